@@ -11,7 +11,7 @@ from pathlib import Path
 import numpy as np
 
 ROOT = Path(__file__).resolve().parents[2]
-BUILD = ROOT / "build" / "top_tb"
+BUILD = Path(os.environ.get("SPUME_TB_BUILD", ROOT / "build" / "top_tb")).resolve()
 HARNESS = ROOT / "sim" / "top" / "harness.cpp"
 RTL = ROOT / "rtl"
 sys.path.insert(0, str(ROOT / "model"))

@@ -27,7 +27,8 @@ core (the planted faults use this), and `--threads N` builds a threaded model.
 The core is built with `ACTIVE_ROWS_RESET` and `FRAME_ROWS_RESET` taken from the
 cases of the suite (H = 16 and F = 25 for the short cases), and every run reads
 ACTIVE_ROWS and FRAME_ROWS first to confirm that the core took them.
-Everything generated goes to `build/top_tb/`: the builds (`obj_TAG_H_F`), the
+Everything generated goes to `build/top_tb/` (or to the folder named by the
+environment variable `SPUME_TB_BUILD`): the builds (`obj_TAG_H_F`), the
 rendered cases (`cases/`) and one folder per run (`runs/TAG/RUN`), which holds
 the harness configuration, the captures and `report.txt`.
 
