@@ -109,8 +109,8 @@ P9    The planned sensor clock pins PCLKT7_0,   moderate  The clocks use PCLKT7_
       true differential pairs in this package.            reach every edge clock of their side.
 ====  ========================================  ========  ===========================================  ============================================
 
-Th   445.5 Mb/s input budget closes on the data-sheet setup and hold figures only
-wi    the input delay set for centred data, so the budget uses that mode. The PLL
-di   sors, the link framing (275 words per lane per line, 1,284 = 6 x 214), the
-L    d M ring depths with a three-slot skew, the radiance and log rings, the QSPI
-re    margin and the bank and pin counts were checked and found sound.
+The 445.5 Mb/s input budget closes on the data-sheet setup and hold figures only
+with the input delay set for centred data, so the budget uses that mode. The PLL
+divisors, the link framing (275 words per lane per line, 1,284 = 6 x 214), the
+L and M ring depths with a three-slot skew, the radiance and log rings, the QSPI
+read margin and the bank and pin counts were checked and found sound.
