@@ -46,7 +46,8 @@ Address  Name            Access  Reset    Content
                                           bit 4 hold the ``pix`` domain in reset
 0x0006   SCRATCH         RW      0
 0x0007   ACCESS_ERROR    R/W1C   0        bits 3:0 channel access refused (reset),
-                                          bits 7:4 table write refused (busy)
+                                          bits 7:4 table write refused (busy),
+                                          bits 11:8 value refused (frame size rule)
 =======  ==============  ======  =======  ===============================================
 
 Channel registers
@@ -74,8 +75,8 @@ Offset     Name         Access  Reset    Content
                                          at most 600
 0x00C      ROW_PERIOD   RW      2200     nominal row period ``T``, ``sys`` cycles
 0x00D      TICK_WINDOW  RW      32       flywheel window ``W``, ``sys`` cycles
-0x00E      ACTIVE_ROWS  RW      720      ``H``
-0x00F      FRAME_ROWS   RW      750      ``F``
+0x00E      ACTIVE_ROWS  RW      720      ``H``, 10 to 1,014, frame size rule below
+0x00F      FRAME_ROWS   RW      750      ``F``, ``H + 9`` to 1,023
 0x010-020  CURVE_C      RW      note     C nodes 0 to 16, 13-bit two's complement
 0x040      FRAME_COUNT  R       0        frames started since reset, the one in
                                          progress included, bits 15:0
@@ -86,6 +87,8 @@ Offset     Name         Access  Reset    Content
 0x045      ERR_FATAL    R       0        uncorrectable code words, cumulative
 0x046      ERR_CHECK    R       0        check-word failures, cumulative
 0x047      SUBST_ROWS   R       0        substituted rows, cumulative
+0x048      LANE_STATUS  R       0x003F   bits 5:0 lanes down, bits 13:8 lanes of the
+                                         last lane failure
 0x800-FFF  RESPONSE     W                response table, entry ``i`` at ``0x800 + 2i``
                                          (bits 15:0) and ``0x801 + 2i`` (bits 17:16)
 =========  ===========  ======  =======  ==================================================
@@ -223,7 +226,9 @@ Access and a ``reg`` reset         A transaction whose CS fell more than one ``r
                                    needs ten SCLK periods, is taken.
 ``pix`` and sensor resets          No register port leads into these domains, so accesses
                                    are unaffected. A sensor whose clock is lost shows in STATUS
-                                   bits 11:8 and raises the loss interrupt.
+                                   bits 11:8 and raises the loss interrupt. While its sensor
+                                   clock domain is in reset, LANE_STATUS reads 0x003F, whatever
+                                   the receiver's flags held when the clock stopped.
 First cycle after a reset          A transaction whose CS falls in the first ``reg`` cycle after
                                    the reset ends (or up to one period before) is carried out
                                    whole, within the limit for channel reads given above. An access that reaches a channel in the first cycle
@@ -238,6 +243,19 @@ Overlapping crossings              Only possible with SCLK above 12 MHz. A shado
                                    COMMIT that meets its own channel's commit handshake is
                                    refused with ACCESS_ERROR bit ``n``, and a table entry that
                                    meets the previous entry is refused with bit ``4 + n``.
+ACTIVE_ROWS or FRAME_ROWS and the  A write whose value breaks the frame size rule against the
+other register                     other register's shadow is refused with ACCESS_ERROR bit
+                                   ``8 + n``. The shadow keeps its value, and the rest of a
+                                   burst is carried out. Each word is checked against the
+                                   shadows as they are when it arrives, so when both change the
+                                   host writes FRAME_ROWS first if the frame grows and
+                                   ACTIVE_ROWS first if it shrinks. A write that is refused for
+                                   a reset or a commit handshake sets only bit ``n``.
+LANE_STATUS and a lane change      Each bit crosses on its own. A read whose word is fetched
+                                   61 ns (three ``reg`` cycles) or more after the receiver
+                                   changes a flag shows the change, and a read that meets
+                                   changes of several flags can show some old and some new.
+                                   LANE_STATUS is not part of the status snapshot.
 =================================  ===========================================================
 
 Registers
@@ -245,6 +263,12 @@ Registers
 
 These details complete the register tables.
 
+* ACTIVE_ROWS (``H``) and FRAME_ROWS (``F``) follow the frame size rule of
+  the specification, ``H >= 10`` and ``H + 9 <= F <= 1,023``, so ``H`` is
+  at most 1,014. A write that breaks it against the other register is
+  refused. For example, to go from the reset size to short frames of 16 and
+  25 rows the host writes ACTIVE_ROWS = 16 and then FRAME_ROWS = 25. The
+  other order is refused, because 25 is less than 720 + 9.
 * KNEE_SHIFT holds 4 bits and a value outside 8 to 11 is stored as the
   nearest of the two limits. LINE_OFFSET holds 10 bits and a value above 600
   is stored as 600. The register reads back the stored value.
@@ -261,6 +285,12 @@ These details complete the register tables.
   lost. The loss and return interrupts follow the rising and falling edges of
   these bits. Every sensor starts lost, so the first qualification of each
   sensor after power-up raises its return interrupt.
+* LANE_STATUS bits 5:0 show the lanes that are down, and bits 13:8 the lanes
+  of the last lane failure, both as the receiver defines them
+  (specification, Lane failure). Bits 13:8 are held until the next lane failure
+  or a reset of the sensor clock domain, and the register reads 0x003F while
+  that domain is in reset. A lane that is dead from power-up therefore shows
+  in bits 5:0 once the sensor clock is qualified.
 * A channel reset returns the active set to the reset values and clears the
   cumulative counters. The shadows keep their values, and the host applies
   them again with COMMIT.

@@ -46,9 +46,14 @@ Output port read          t - 5                   (in the ``pix`` domain)
 
 ``H`` is the number of active rows (720; the testbench also uses short frames).
 Passes run for ``t = 0 .. H + 3``, so the last four filter rows are finished on
-blanking ticks. A frame has ``F`` row slots (750), and ``F >= H + 9`` is
-required, so that the status line fits before the next frame even when a change
-of skew drops three blanking rows.
+blanking ticks. A frame has ``F`` row slots (750). ``F >= H + 9`` keeps room for
+the status line before the next frame even when a change of skew drops three
+blanking rows, and ``H >= 10`` keeps the row tags of a short frame from matching
+rows left in the rings by the frame before. The channel registers enforce both:
+a write of ACTIVE_ROWS or FRAME_ROWS that would break them is refused, and so is
+an ``F`` above 1,023, the largest that the 10-bit row and pass counters hold
+(which also limits ``H`` to 1,014). The interface document gives the outcome
+(Access outcomes).
 
 Borders are mirrored without repeating the edge sample (index ``-k`` reads
 ``k`` and index ``N - 1 + k`` reads ``N - 1 - k``), in rows and in columns, for
@@ -190,22 +195,133 @@ sees the pattern at a different position on two consecutive preambles
 re-aligns. A lane is aligned after two matches at the same position.
 
 Lane deskew. Each lane writes its words into an 8-word FIFO from its first
-aligned preamble onwards. Reading starts when all six lanes have seen the same
-preamble, so up to 6 words of lane-to-lane skew are removed. Skew is re-measured
-at every preamble, and a change is counted as an alignment error and re-aligns.
+aligned preamble onwards. The six lanes run as one group, which pops one word
+from every FIFO each word time (three ``sclk`` cycles). The group starts when all
+six lanes have seen the same preamble and no lane is down (see Lane failure), so
+up to 6 words of lane-to-lane skew are removed. Skew is re-measured at every
+preamble, and a change is counted as an alignment error and re-aligns.
 
-Line events. At the row tag word of a line the receiver raises a line event with
-its payload: exposure, V, F, voted row tag (or lost), code error flags and the
-ring slot. The payload is held for the whole line and crosses to ``sys`` with a
-toggle synchronizer. The S line event also carries the ratio packet for the
-frame and the *live* bit (see Sensor loss and return).
+Line events. Each line that begins with a start code raises two events, unless
+the group stops inside it (see Lane failure). The start event comes at the row
+tag and carries the exposure, V, F, the voted row tag (or lost), the code flags
+and the ring slot. The end event comes at the check word, or where the line ends
+early, and carries the line's error counts, its check result, its pixel count
+and, for a blanking line, its ratio packet. The group raises an event two word
+times after it pops the word that decides it, so two events are always at least
+two word times (six ``sclk`` cycles) apart. Each payload is held until the next
+event and crosses to ``sys`` with a toggle synchronizer.
 
 Rings. Active L and M lines are written into 5-line rings at slot
 ``row mod 5``, where ``row`` comes from the voted row tag. The S line goes into a
 1-line ring. A line with a lost start code or row tag is not written, and its
 ring slot keeps its old row tag, so the merge sees a tag mismatch. Three pixels
 form one 36-bit ring word (pixel ``3j`` in bits 11:0, ``3j+1`` in 23:12, ``3j+2``
-in 35:24), so a line is 427 words.
+in 35:24), so a line is 427 words. The flywheel keeps the pixel count of each L
+and M line beside the row tag of its slot. It is 0 from the line's start event
+until its end event brings the count, so a line whose end event never comes (the
+group stopped inside it) has none of its pixels used.
+
+Line ends
+~~~~~~~~~
+
+A line is *framed* when its start code and row tag are both voted usable. A
+framed line is *complete* when the code word at its end place is voted as a
+usable end code with the exposure of its start code. The end place is line word
+222, and the receiver reads it as the end code whether or not the end preamble
+before it arrived, so a start code voted there does not start a line. A framed
+line that is not complete is *cut*. This is what a sensor that stops sending
+words in mid-line while its clock keeps running produces: the receiver reads
+idle words up to the end place, and ``0x040`` decodes as a corrected code word
+with data 0, which is not usable.
+
+A line also ends early when the group takes a preamble marked on at least four
+lanes whose last word falls on line word 5 to 220 of the line, which happens when
+the next line starts early. The line ends at that word, and the code word after
+the preamble is decoded as usual, so a start code there starts the next line. A
+framed line that is cut or ends early has no valid check word and counts once
+as a check failure (status word 7), whatever its check word shows. Lines whose
+start code or row tag was lost are not framed and follow the decoding rules of
+the flywheel: their check words are not tested, they are not written, their
+slot keeps its old tag, and an S line's tick is inserted.
+
+Active word ``k`` of a line (0 to 213, line word ``5 + k``) is *good* when all
+six of its lane words are pixel words (``0x001 .. 0xFFE``) and not all six are
+``0x040``. The end event carries ``n``, which is 214 for a complete line and
+otherwise ``g + 1``, where ``g`` is the last good active word popped before the
+line ended (``n = 0`` when there was none). The pixel count is
+``min(6 n, 1280)``, and the first missing pixel of a line is pixel ``6 n``. For
+example, an L line whose words stop after line word 119, with idle words from
+there on, has good words 0 to 114, so ``n = 115``, and it keeps 690 pixels.
+
+S ring count. The merge reads the S line while it arrives and compares its read
+address with the S ring's written-word count, which crosses into ``sys`` in Gray
+code. The count is 0 from the start event of every S line with a usable start
+code. While that line is written, its target becomes ``min(2 (k + 1), 427)``
+ring words when the group votes good active word ``k``, and 427 when the end
+code completes the line. The count steps towards its target by one word a
+``sclk`` cycle, so only one Gray bit changes at a time, and it never gets ahead
+of the words written or of the last good word. The merge therefore overtakes a
+cut S line exactly at its first missing pixel. The target of word ``k`` moves in
+the ``sclk`` cycle that writes the second ring word of ``k``.
+
+The count waits at the last good word, so a complete S line with a long run of
+words that are not good (six pixels of exactly ``0x040``, repeated) can be
+overtaken too, and the row is then substituted from the start of the run. This
+is a known weakness. The merge reads a ring word every 30.3 ns and the group
+writes two every 26.9 ns, so a run of ``m`` such words after good word ``g``
+(``g = -1`` for a run from word 0) is overtaken when ``m > 4.8 + 1.25 (g + 1)``,
+with the end code counting as word 217. That threshold holds at nominal clocks,
+and the sensor's drift and the phase of the two clocks move it by up to a word.
+A run from word 0 is therefore overtaken from 5 words (30 pixels) on, and a
+complete line whose last good word is word 93 or lower is overtaken before its
+end code. A silent lane makes every word it carries not good, so an S line
+whose lane falls silent before its active words is substituted from pixel 0.
+
+Lane failure
+~~~~~~~~~~~~
+
+Lane down. A lane is down when it has seen no preamble pattern for 1,024
+``sclk`` cycles (341 word times, about 1.24 lines), and up again at its next
+pattern. While the group runs, a lane's count also restarts when the group pops
+a preamble marked on that lane, so that it runs in the group's deskewed time.
+A lane that falls silent on a running link is therefore down 1,024 cycles after
+the group popped its last preamble: the last pop of the group is that of word
+``w + 341``, where ``w`` is the last word of that preamble. The group does not run
+while any lane is down. It stops at once, its FIFOs are flushed, and no line
+events reach the flywheel. After a reset of the ``sclk`` domain every lane is
+down until it sees its first preamble.
+
+Lane miss. On a framed line, a lane misses the line when its own start code word
+does not decode (valid or corrected) to the voted start code, or when its check
+word fails while at least four of the other five lanes' check words pass. Two
+misses in a row by the same lane, on consecutive framed lines of any exposure
+(blanking lines included), are a lane failure. A line's start code is judged
+when the line becomes framed, at its row tag, and its check word at its end event
+(a line that ends early has none). A failure found at the row tag raises no start
+event, while one found at the check word still raises the line's end event. The
+group then stops as for a down lane.
+
+After any stop the miss history and the error counts of the open line are
+cleared, and the open line gets no end event. The group starts again like after
+power-up, at the first preamble marked on all six lanes that reaches the FIFOs
+after the stop. For a failure at a row tag that is normally the line's own end
+preamble, and for one at a check word the next line's start preamble. An end
+code that follows the preamble the group starts on opens no line, and its code
+errors are not counted. A lane that stays silent is down by then, so the group
+waits until it returns. The
+group also stops, as before, when one to three lanes show a preamble, when a FIFO
+runs empty, and when no preamble has been taken for about 500 words.
+
+For example, when lanes 1 and 4 fall silent (words of 0) at the start of an L
+line, they miss that line at its start code. The line is still framed by the
+other four lanes and is complete, and it counts as a check failure because
+lanes 1 and 4 fail their check words. The next framed line misses again on both
+lanes, so the group stops at its row tag without a start event, and LANE_STATUS
+shows lanes 1 and 4 down and in the last failure.
+
+The receiver's lane state appears in LANE_STATUS (interface document): the
+lanes down, and the lanes whose second miss made the last failure, held until
+the next failure or a reset of the ``sclk`` domain.
 
 Row flywheel
 ~~~~~~~~~~~~
@@ -252,7 +368,10 @@ re-encoded as word 0. Corrected and detected code words are counted per lane
 over the SAV, row tag and EAV words and, in blanking lines, the frame tag word.
 The check word is tested on every framed line, and a line counts once. Only
 active L and M lines with a usable start code and row tag are written into the
-rings. Ring tags are cleared at reset and when the sensor is lost.
+rings. Ring tags and pixel counts are cleared at reset and when the sensor is
+lost. They are kept when the receiver's group stops and starts again, because a
+line that the stop cut short has pixel count 0. Error counts travel with the end
+event, so those of a line without an end event are dropped.
 
 Numbers and the pixel path
 --------------------------
@@ -345,12 +464,16 @@ Radiance code. ``enc(R)`` with ``R < 2^22``::
 The code is exact below 256 and has a relative step of 2^-8 above.
 
 Substituted rows. A row is substituted when its S tick was inserted, when the L,
-M or S row tags disagree with the row count, or when the merge's read address
-would overtake the S ring's written-word count. From the first missing pixel
-(pixel 0 in the first two cases) to the end of the row, the merge writes the
+M or S row tags disagree with the row count, when its L or M line is short, or
+when the merge's read address would overtake the S ring's written-word count.
+From the first missing pixel to the end of the row, the merge writes the
 radiance code of the same column of row ``r - 2``, which has the same Bayer
 colour and is still in the radiance ring. In rows 0 and 1 it writes code 0.
-Every substituted row is counted in the status line.
+The first missing pixel is 0 in the first two cases. Otherwise it is the
+smallest of the pixel counts of the L and M lines in the ring (see Line ends)
+and of the first pixel of the S ring word that the read would overtake, which
+for a cut S line is its own pixel count. Every substituted row is counted in the
+status line (words 2 and 3) and in SUBST_ROWS.
 
 Frames without valid ratios, and every frame while the sensor is lost, are
 merged as radiance code 0 throughout.
@@ -544,12 +667,16 @@ cycles), or row ``r + 2`` would overwrite row ``r`` before it is sent.
 
 The frame number counts the frames sent since reset, black frames included,
 starting at 0. Sensor frames that are not sent get no number. The per-frame
-counters (words 5 to 8) count the events between the pass ``H`` of the previous
-frame and the pass ``H`` of this one, so an event is never lost between frames,
-and all counters saturate at 4,095. A line counts when its check word arrives.
-Substituted rows are counted over the passes that ran in this frame, and only
-in frames that are merged, because a frame sent black from its start has
-nothing to substitute.
+counters (words 5 to 8) count the events after the pass ``H`` of the previous
+frame sent, up to the pass ``H`` of this one, so an event is never lost between
+frames, and all counters saturate at 4,095. A sensor frame that is not sent has
+no passes, so its events count in the next frame sent. For example, when a
+sensor returns and one sensor frame is skipped, the code errors of that frame
+after the pass ``H`` of the last black frame show in the status line of the
+first live frame. The first frame after a reset counts from the reset. A line
+counts when its check word arrives. Substituted rows are counted over the
+passes that ran in this frame, and only in frames that are merged, because a
+frame sent black from its start has nothing to substitute.
 
 Status line words (all others are 0):
 
@@ -627,7 +754,8 @@ sclk to sys        pixel lines                   dual-clock EBR rings     none (
 sclk to sys        S ring written-word count     Gray code, two flops     each bit at most 8.9 ns
                                                                           (one sclk period)
 sclk to sys        line events and payload       toggle, payload held     payload at most 10.1 ns
-                                                  a whole line             (one sys period)
+                                                  at least six sclk        (one sys period)
+                                                  cycles
 sys to pix         pass ticks with pass index,   toggle, payload held     payload at most 13.4 ns
                    line offset and flags         a whole row              (one pix period)
 sys to pix         output lines and the status   dual-clock EBR, two      none (writer and reader
@@ -638,6 +766,8 @@ sys to reg         status snapshots, events      request and acknowledge  data a
                                                   or toggle
 sclk to reg        clock monitor                 free-running sclk / 16,  none (one bit)
                                                   two flops
+sclk to reg        lane flags (LANE_STATUS)      two flops per bit,       none (each bit alone)
+                                                  quasi-static levels
 pins to reg        QSPI clock, select, data      two flops, edge detect   none (sampled)
 reg to all         reset release                 asynchronous assert,     none
                                                   synchronous release
@@ -645,7 +775,11 @@ reg to all         reset release                 asynchronous assert,     none
 
 The payload bounds are far tighter than needed, because a payload is stable for
 at least a row (7.4 us) before its toggle moves. They are chosen so that a
-routing fault is visible long before it matters.
+routing fault is visible long before it matters. Line events are the exception:
+the end event of a line that ends early and the start event of the next line
+can be six ``sclk`` cycles (53.9 ns) apart, but the destination takes the
+payload at most four ``sys`` edges (40.4 ns) after the toggle moved, so it never
+sees the next payload early.
 
 Resets
 ------
@@ -707,6 +841,18 @@ When a sensor is lost in the middle of a frame, every row whose output line
 starts at or after the loss is black, and the frame is flagged and counts as not
 live, so it leaves the curve state untouched. A loss after pass ``H + 4``, when
 the status line has already been written, leaves the frame as it is.
+
+A lane failure or a down lane stops the receiver's group while the clock keeps
+running, so no line events arrive (see Lane failure). The flywheel then inserts
+ticks, declares the sensor lost after two missed ticks, and flagged black frames
+follow. The sensor returns by the rule above once all six lanes align again and
+the group runs. While a lane stays silent, its pixels can reach the merge only
+from an S line that is the lane's first miss, because the next framed line stops
+the group before a later S line arrives. That S line's tick comes at most two
+slots and a window before the loss, so the output line of its row, which starts
+five slots after the tick, is black. A lane that is dead from power-up keeps the
+group from ever running: the port sends flagged black frames, LANE_STATUS names
+the lane, and the other channels are not disturbed.
 
 Worst case, with ``q`` the time to qualify and align (counted in row slots):
 the next L(0) after alignment comes at most 750 slots later and its S(0) at most

@@ -7,7 +7,8 @@
 // data held by the sender. Toggle, acknowledge and payload flops have no
 // reset, so a reset on either side can never fake an event, and the reg
 // side refuses every access until the channel's sys logic is out of reset
-// and all three handshakes have settled.
+// and all three handshakes have settled. LANE_STATUS is read straight from
+// per-bit synchronizers of the receiver's lane flags.
 module channel_regs #(
     parameter [9:0] ACTIVE_ROWS_RESET = 10'd720,
     parameter [9:0] FRAME_ROWS_RESET  = 10'd750
@@ -15,6 +16,7 @@ module channel_regs #(
     input  wire         reg_clk,
     input  wire         reg_rst_n,
     input  wire         sys_up,
+    input  wire         sclk_up,
 
     input  wire         bus_open,
     input  wire         bus_wr,
@@ -26,9 +28,13 @@ module channel_regs #(
     output reg  [15:0]  bus_rdata,
     output reg          bus_wr_refused,
     output reg          tbl_refused,
+    output reg          value_refused,
     output reg          frame_done,
     output wire         live,
     output reg          lost,
+
+    input  wire [5:0]   lanes_down_sclk,
+    input  wire [5:0]   lanes_failed_sclk,
 
     input  wire         sys_clk,
     input  wire         sys_rst_n,
@@ -187,6 +193,7 @@ module channel_regs #(
     wire is_param  = bus_addr[11:4] == 8'h00 && bus_addr[3:0] != 4'h0;
     wire is_curve  = (bus_addr[11:4] == 8'h01) || (bus_addr == 12'h020);
     wire is_status = bus_addr[11:3] == 9'h008;
+    wire is_lanes  = bus_addr == 12'h048;
     wire is_table  = bus_addr[11];
 
     reg        linked;
@@ -198,10 +205,21 @@ module channel_regs #(
     reg        done_seen;
     reg [15:0] table_low;
 
+    // Frame size rule. A write of H or F is checked against the other
+    // shadow, so the shadows, and every set committed from them, always hold
+    // H >= 10 and F >= H + 9. F stops at 1,023 because the row counters are
+    // 10 bits, which also keeps H at 1,014 or less.
+    wire [16:0] frame_needed = {1'b0, bus_wdata} + 17'd9;
+    wire [16:0] frame_least  = {7'd0, active_rows} + 17'd9;
+    wire        active_bad   = bus_wdata < 16'd10 || frame_needed > {7'd0, frame_rows};
+    wire        frame_bad    = bus_wdata > 16'd1023 || {1'b0, bus_wdata} < frame_least;
+    wire        size_bad     = is_param && ((bus_addr[3:0] == 4'hE && active_bad) ||
+                                            (bus_addr[3:0] == 4'hF && frame_bad));
+
     wire settled   = ~commit_busy & ~table_busy & ~snap_busy;
     wire set_write = bus_wr & linked & ~commit_busy;
     wire commit_go = set_write & is_commit & bus_wdata[0];
-    wire shadow_go = set_write & (is_param | is_curve);
+    wire shadow_go = set_write & (is_param | is_curve) & ~size_bad;
     wire table_hi  = bus_wr & linked & is_table & bus_addr[0];
     wire table_go  = table_hi & ~pending & ~busy_s & ~table_busy & ~table_wait;
     wire snap_go   = bus_rd & linked & is_status & ~snap_valid & ~read_wait;
@@ -354,7 +372,23 @@ module channel_regs #(
         end
     endfunction
 
+    // Lane flags. Each bit is a slow level and crosses alone, so a read that
+    // meets a change can mix old and new bits. The receiver's flags freeze
+    // when its clock stops, so while the sensor clock domain is held in reset
+    // we show the reset state instead.
+    wire [5:0] lanes_down_s;
+    wire [5:0] lanes_failed_s;
+
+    sync_bit #(.WIDTH(12)) u_lanes (
+        .clk (reg_clk),
+        .d   ({lanes_failed_sclk, lanes_down_sclk}),
+        .q   ({lanes_failed_s, lanes_down_s})
+    );
+
+    wire [15:0] lane_status = sclk_up ? {2'd0, lanes_failed_s, 2'd0, lanes_down_s} : 16'h003F;
+
     wire [15:0] read_value = is_commit               ? {14'd0, busy_s, pending} :
+                             is_lanes               ? lane_status :
                              (is_param || is_curve) ? readback[index] : 16'd0;
 
     // Access handling
@@ -373,6 +407,7 @@ module channel_regs #(
             bus_rdata      <= 16'd0;
             bus_wr_refused <= 1'b0;
             tbl_refused    <= 1'b0;
+            value_refused  <= 1'b0;
             frame_done     <= 1'b0;
             lost           <= 1'b0;
         end else begin
@@ -381,6 +416,7 @@ module channel_regs #(
             bus_rdata      <= 16'd0;
             bus_wr_refused <= 1'b0;
             tbl_refused    <= 1'b0;
+            value_refused  <= set_write & size_bad;
 
             if (!sys_up || !init_done)
                 linked <= 1'b0;

@@ -19,6 +19,7 @@ module hdr_channel #(
     input  wire         sclk_in_reset_sys,
     input  wire         clk_lost_sys,
     input  wire         sys_up_reg,
+    input  wire         sclk_up_reg,
 
     input  wire [23:0]  rx_nib,
 
@@ -32,6 +33,7 @@ module hdr_channel #(
     output wire [15:0]  bus_rdata,
     output wire         bus_wr_refused,
     output wire         tbl_refused,
+    output wire         value_refused,
     output wire         frame_done,
     output wire         live,
     output wire         lost,
@@ -43,13 +45,15 @@ module hdr_channel #(
 
     // receiver and rings
     wire        line_event;
-    wire [43:0] line_info;
+    wire [51:0] line_info;
     wire        ring_wr_en;
     wire [1:0]  ring_wr_exposure;
     wire [2:0]  ring_wr_slot;
     wire [8:0]  ring_wr_word;
     wire [35:0] ring_wr_data;
     wire [8:0]  s_wr_gray;
+    wire [5:0]  rx_lanes_down;
+    wire [5:0]  rx_lanes_failed;
 
     sensor_rx u_rx (
         .sclk             (sclk),
@@ -62,7 +66,9 @@ module hdr_channel #(
         .ring_wr_slot     (ring_wr_slot),
         .ring_wr_word     (ring_wr_word),
         .ring_wr_data     (ring_wr_data),
-        .s_wr_gray        (s_wr_gray)
+        .s_wr_gray        (s_wr_gray),
+        .lanes_down       (rx_lanes_down),
+        .lanes_failed     (rx_lanes_failed)
     );
 
     wire        ring_rd_en;
@@ -121,6 +127,7 @@ module hdr_channel #(
     wire [9:0]  pass_t;
     wire        frame_start;
     wire        pass_subst;
+    wire [8:0]  pass_limit;
     wire        frame_live;
     wire [11:0] ratio_m;
     wire [11:0] ratio_s;
@@ -154,6 +161,7 @@ module hdr_channel #(
         .pass_t          (pass_t),
         .frame_start     (frame_start),
         .pass_subst      (pass_subst),
+        .pass_limit      (pass_limit),
         .frame_live      (frame_live),
         .ratio_m         (ratio_m),
         .ratio_s         (ratio_s),
@@ -191,6 +199,7 @@ module hdr_channel #(
         .pass_start      (pass_start),
         .pass_t          (pass_t),
         .pass_subst      (pass_subst),
+        .pass_limit      (pass_limit),
         .frame_start     (frame_start),
         .frame_live      (frame_live),
         .ratio_m         (ratio_m),
@@ -406,6 +415,7 @@ module hdr_channel #(
         .reg_clk         (reg_clk),
         .reg_rst_n       (reg_rst_n),
         .sys_up          (sys_up_reg),
+        .sclk_up         (sclk_up_reg),
         .bus_open        (bus_open),
         .bus_wr          (bus_wr),
         .bus_rd          (bus_rd),
@@ -416,9 +426,12 @@ module hdr_channel #(
         .bus_rdata       (bus_rdata),
         .bus_wr_refused  (bus_wr_refused),
         .tbl_refused     (tbl_refused),
+        .value_refused   (value_refused),
         .frame_done      (frame_done),
         .live            (live),
         .lost            (lost),
+        .lanes_down_sclk   (rx_lanes_down),
+        .lanes_failed_sclk (rx_lanes_failed),
         .sys_clk         (sys_clk),
         .sys_rst_n       (sys_rst_n),
         .frame_start     (frame_start),

@@ -6,8 +6,9 @@
 // response lookups, two ratio multiplies and the blend multiply, and leaves as
 // a radiance code on the rad stream LATENCY cycles after pass_start.
 //
-// We substitute from the first word that the S writer has not reached (or
-// from pixel 0 when the flywheel marks the row) with the code of row t - 2,
+// We substitute from the first word that the S writer has not reached, from
+// the end of a short L or M line, or from pixel 0 when the flywheel marks the
+// row, with the code of row t - 2,
 // which lum_log reads ahead for us: we pulse sub_start, and lum_log drives
 // sub_code with column c of row t - 2 exactly SUB_LATENCY + c cycles later,
 // which is one cycle before rad_code of column c leaves. SUB_LATENCY must
@@ -25,6 +26,7 @@ module merge #(
     input  wire        pass_start,
     input  wire [9:0]  pass_t,
     input  wire        pass_subst,
+    input  wire [8:0]  pass_limit,
     input  wire        frame_start,
     input  wire        frame_live,
     input  wire [11:0] ratio_m,
@@ -111,6 +113,7 @@ module merge #(
     reg [9:0] row = 10'd0;
     reg       row_valid = 1'b0;
     reg       row_marked = 1'b0;
+    reg [8:0] row_limit = 9'd0;
     reg       row_top = 1'b0;
     reg       live = 1'b0;
 
@@ -119,6 +122,7 @@ module merge #(
             row        <= pass_t;
             row_valid  <= pass_t < cfg_active_rows;
             row_marked <= pass_subst;
+            row_limit  <= pass_limit;
             row_top    <= pass_t < 10'd2;
         end
         live <= frame_live;
@@ -179,16 +183,24 @@ module merge #(
 
     assign ring_m_slot = ring_l_slot;
 
-    // overtake check
+    // Overtake check, and the end of a short L or M line. row_missing holds
+    // from the first word of the row that is not to be used.
     reg [8:0] s_written = 9'd0;
-    reg       row_missing = 1'b0;
+    reg       s_overtaken = 1'b0;
+    reg       lm_short = 1'b0;
+    wire      row_missing = s_overtaken || lm_short;
 
     always @(posedge sys_clk) begin
         s_written <= s_wr_count;
-        if (pass_start)
-            row_missing <= 1'b0;
-        else if (ring_rd_en && ring_rd_word >= s_written)
-            row_missing <= 1'b1;
+        if (pass_start) begin
+            s_overtaken <= 1'b0;
+            lm_short    <= 1'b0;
+        end else if (ring_rd_en) begin
+            if (ring_rd_word >= s_written)
+                s_overtaken <= 1'b1;
+            if (ring_rd_word >= row_limit)
+                lm_short <= 1'b1;
+        end
     end
 
     // Unpack. The ring words go straight into registers because the ring

@@ -32,6 +32,7 @@ module reg_port (
     input  wire [63:0] bus_rdata,
     input  wire [3:0]  bus_wr_refused,
     input  wire [3:0]  tbl_refused,
+    input  wire [3:0]  value_refused,
     input  wire [3:0]  frame_done,
     input  wire [3:0]  ch_live,
     input  wire [3:0]  ch_lost
@@ -183,7 +184,7 @@ module reg_port (
     reg  [15:0] irq_status;
     reg  [15:0] irq_enable;
     reg  [15:0] scratch;
-    reg  [7:0]  access_error;
+    reg  [11:0] access_error;
     reg  [3:0]  lost_last;
 
     wire [3:0]  lost_now = ~sensor_ok | ch_lost;
@@ -194,8 +195,9 @@ module reg_port (
     // A refused read counts once the host has clocked in its first nibble,
     // so the word fetched ahead at the end of a burst never raises an error
     wire [3:0]  reset_refusal = bus_wr_refused | (first_taken ? word_refused : 4'd0);
-    wire [15:0] irq_set = {reset_refusal | tbl_refused, ~lost_now & lost_last,
+    wire [15:0] irq_set = {reset_refusal | tbl_refused | value_refused, ~lost_now & lost_last,
                            lost_now & ~lost_last, frame_done};
+    wire [11:0] error_set = {value_refused, tbl_refused, reset_refusal};
 
     always @(posedge reg_clk or negedge reg_rst_n) begin
         if (!reg_rst_n) begin
@@ -203,7 +205,7 @@ module reg_port (
             irq_enable   <= 16'd0;
             reset_ctrl   <= 5'd0;
             scratch      <= 16'd0;
-            access_error <= 8'd0;
+            access_error <= 12'd0;
             lost_last    <= 4'hF;
             irq_n        <= 1'b1;
         end else begin
@@ -216,9 +218,9 @@ module reg_port (
                 irq_status <= irq_status | irq_set;
 
             if (global_write && write_addr[2:0] == 3'd7)
-                access_error <= (access_error & ~write_data[7:0]) | {tbl_refused, reset_refusal};
+                access_error <= (access_error & ~write_data[11:0]) | error_set;
             else
-                access_error <= access_error | {tbl_refused, reset_refusal};
+                access_error <= access_error | error_set;
 
             if (global_write && write_addr[2:0] == 3'd4)
                 irq_enable <= write_data;
@@ -258,7 +260,7 @@ module reg_port (
             3'd4:    global_word = irq_enable;
             3'd5:    global_word = {11'd0, reset_ctrl};
             3'd6:    global_word = scratch;
-            default: global_word = {8'd0, access_error};
+            default: global_word = {4'd0, access_error};
         endcase
     end
 

@@ -14,7 +14,7 @@ module row_flywheel (
 
     input  wire        sclk,
     input  wire        line_event,
-    input  wire [43:0] line_info,
+    input  wire [51:0] line_info,
     input  wire        sclk_in_reset,
     input  wire        clk_lost,
 
@@ -27,6 +27,7 @@ module row_flywheel (
     output reg  [9:0]  pass_t,
     output reg         frame_start,
     output reg         pass_subst,
+    output reg  [8:0]  pass_limit,
     output reg         frame_live,
     output reg         frame_no_ratio,
     output reg         frame_lost_flag,
@@ -58,9 +59,9 @@ module row_flywheel (
     sync_bit u_lost_sync  (.clk(sys_clk), .d(clk_lost),      .q(lost_in));
 
     wire        event_in;
-    wire [43:0] info;
+    wire [51:0] info;
 
-    sync_event #(.WIDTH(44)) u_event (
+    sync_event #(.WIDTH(52)) u_event (
         .src_clk     (sclk),
         .src_event   (line_event),
         .src_payload (line_info),
@@ -79,7 +80,6 @@ module row_flywheel (
     wire        ev_tag_ok   = info[6];
     wire [6:0]  ev_tag      = info[13:7];
     wire [2:0]  ev_slot     = info[16:14];
-    wire        ev_restart  = info[17];
     wire        ev_written  = info[18];
 
     // end event, raised at the check word
@@ -90,6 +90,7 @@ module row_flywheel (
     wire [6:0]  ev_frame_tag = info[19:13];
     wire [11:0] ev_rho_m     = info[31:20];
     wire [11:0] ev_rho_s     = info[43:32];
+    wire [7:0]  ev_good      = info[51:44];
 
     // Limits from the configuration. The timer comparisons are registered,
     // so each limit is set to meet the count of the cycle before.
@@ -503,28 +504,60 @@ module row_flywheel (
         end
     end
 
-    // L and M ring slot tags, seven bits per slot; zero never matches. The
-    // first event after the receiver (re)started clears them all, because a
-    // line cut off by the restart already had its tag.
+    // L and M ring slot tags, seven bits per slot; zero never matches. Beside
+    // each tag sits the good-word count of the line written there, which counts
+    // only once the line's end event has brought it (l_done, m_done), so a
+    // line that the receiver dropped in mid-line has none. An end event always
+    // belongs to the start event just before it, whose slot is kept.
     reg [34:0] l_tags = 35'd0;
     reg [34:0] m_tags = 35'd0;
+    reg [4:0]  l_done = 5'd0;
+    reg [4:0]  m_done = 5'd0;
+    reg [7:0]  l_goods [0:7];
+    reg [7:0]  m_goods [0:7];
+    reg        open_l = 1'b0;
+    reg        open_m = 1'b0;
+    reg [2:0]  open_slot = 3'd0;
 
     wire lm_event = event_in && !ev_end && ev_written;
+    wire l_end    = event_in && ev_end && open_l;
+    wire m_end    = event_in && ev_end && open_m;
 
     always @(posedge sys_clk) begin
         if (!sys_rst_n || lose_late) begin
             l_tags <= 35'd0;
             m_tags <= 35'd0;
+            l_done <= 5'd0;
+            m_done <= 5'd0;
+            open_l <= 1'b0;
+            open_m <= 1'b0;
         end else begin
-            if (event_in && !ev_end && ev_restart) begin
-                l_tags <= 35'd0;
-                m_tags <= 35'd0;
+            if (event_in && !ev_end) begin
+                open_l    <= lm_event && ev_exposure == EXPOSURE_L;
+                open_m    <= lm_event && ev_exposure == EXPOSURE_M;
+                open_slot <= ev_slot;
             end
-            if (lm_event && ev_exposure == EXPOSURE_L)
+            if (lm_event && ev_exposure == EXPOSURE_L) begin
                 l_tags[7 * ev_slot +: 7] <= ev_tag;
-            if (lm_event && ev_exposure == EXPOSURE_M)
+                l_done[ev_slot]          <= 1'b0;
+            end
+            if (lm_event && ev_exposure == EXPOSURE_M) begin
                 m_tags[7 * ev_slot +: 7] <= ev_tag;
+                m_done[ev_slot]          <= 1'b0;
+            end
+            if (l_end)
+                l_done[open_slot] <= 1'b1;
+            if (m_end)
+                m_done[open_slot] <= 1'b1;
         end
+    end
+
+    // the counts themselves need no reset, so they fit in distributed RAM
+    always @(posedge sys_clk) begin
+        if (l_end)
+            l_goods[open_slot] <= ev_good;
+        if (m_end)
+            m_goods[open_slot] <= ev_good;
     end
 
     // Pass 16 cycles after the line event came out of the crossing, which is
@@ -542,6 +575,9 @@ module row_flywheel (
     reg [11:0] pend_s = 12'd0;
     reg [6:0]  pend_ratio_tag = 7'd0;
     reg        pend_mismatch = 1'b0;
+    reg [7:0]  pend_l_good = 8'd0;
+    reg [7:0]  pend_m_good = 8'd0;
+    reg [7:0]  pend_good = 8'd0;
     reg        pend_dropped = 1'b0;
 
     always @(posedge sys_clk) begin
@@ -566,6 +602,9 @@ module row_flywheel (
         end
         pend_mismatch <= pend_check && (pend_t <= active_last) &&
                          (l_tags[7 * pend_slot +: 7] != pend_tag || m_tags[7 * pend_slot +: 7] != pend_tag);
+        pend_l_good   <= l_done[pend_slot] ? l_goods[pend_slot] : 8'd0;
+        pend_m_good   <= m_done[pend_slot] ? m_goods[pend_slot] : 8'd0;
+        pend_good     <= (pend_l_good < pend_m_good) ? pend_l_good : pend_m_good;
     end
 
     wire issue = (pend_count == 5'd1);
@@ -617,6 +656,7 @@ module row_flywheel (
             frame_start     <= 1'b0;
             pass_t          <= 10'd0;
             pass_subst      <= 1'b0;
+            pass_limit      <= 9'd0;
             frame_live      <= 1'b0;
             frame_no_ratio  <= 1'b0;
             frame_lost_flag <= 1'b0;
@@ -645,6 +685,7 @@ module row_flywheel (
             if (issue) begin
                 pass_t     <= pend_t;
                 pass_subst <= pend_inserted || pend_mismatch;
+                pass_limit <= {pend_good, 1'b0};
                 // Once the frame is marked lost, later passes merge black
                 // and count no substituted row. A pass already under way
                 // finishes live, as its tick came before the loss.

@@ -6,33 +6,41 @@
 // the same preamble the group pops one word from each every three cycles, and
 // two shared units decode, check-sum and vote the lanes one pair per cycle. The
 // voted start code and row tag raise the start event of a line, and its check
-// word raises the end event with the line's error counts and, for a blanking
-// line, its ratio packet. Active lines go into the rings three pixels to a word.
+// word, or a preamble that ends it early, raises the end event with the line's
+// error counts, pixel count and, for a blanking line, its ratio packet. Active
+// lines go into the rings three pixels to a word. A lane that is down or that
+// misses two lines in a row stops the group until all six lanes align again.
 module sensor_rx (
     input  wire        sclk,
     input  wire        sclk_rst_n,
     input  wire [23:0] rx_nib,
 
     output reg         line_event,
-    output reg  [43:0] line_info,
+    output reg  [51:0] line_info,
 
     output reg         ring_wr_en,
     output reg  [1:0]  ring_wr_exposure,
     output reg  [2:0]  ring_wr_slot,
     output reg  [8:0]  ring_wr_word,
     output reg  [35:0] ring_wr_data,
-    output reg  [8:0]  s_wr_gray
+    output reg  [8:0]  s_wr_gray,
+
+    output wire [5:0]  lanes_down,
+    output reg  [5:0]  lanes_failed
 );
 
     localparam [1:0] EXPOSURE_L = 2'd0;
     localparam [1:0] EXPOSURE_S = 2'd2;
     localparam [7:0] LAST_ACTIVE = 8'd213;
+    localparam [7:0] ACTIVE_WORDS = 8'd214;
+    localparam [8:0] S_RING_WORDS = 9'd427;
 
     // lanes
     wire [71:0] head_word;
     wire [5:0]  head_mark;
     wire [5:0]  head_valid;
     wire [5:0]  lane_pop;
+    wire [5:0]  lane_taken;
     wire        flush;
 
     genvar lane;
@@ -44,9 +52,11 @@ module sensor_rx (
                 .nib        (rx_nib[4 * lane + 3 -: 4]),
                 .pop        (lane_pop[lane]),
                 .flush      (flush),
+                .taken      (lane_taken[lane]),
                 .head_word  (head_word[12 * lane + 11 -: 12]),
                 .head_mark  (head_mark[lane]),
-                .head_valid (head_valid[lane])
+                .head_valid (head_valid[lane]),
+                .down       (lanes_down[lane])
             );
         end
     endgenerate
@@ -85,6 +95,8 @@ module sensor_rx (
 
     wire boundary = pop_all && (mark_count >= 3'd4);
 
+    assign lane_taken = boundary ? marks : 6'd0;
+
     // Word position after the last preamble: the code word is at 510, the
     // tag at 511 and active word k at k. No preamble for about 500 words
     // means the group has lost the lanes.
@@ -99,9 +111,14 @@ module sensor_rx (
 
     reg [8:0] position = POSITION_IDLE;
 
+    // A lane failure is found in a step and stops the group a cycle later,
+    // which is still before the next pop.
+    reg failure_stop = 1'b0;
+    wire any_down = |lanes_down;
+
     wire group_error = running && ((pop_all && !heads_full) ||
                                    (pop_all && mark_count != 3'd0 && mark_count < 3'd4) ||
-                                   (position == POSITION_LOST));
+                                   (position == POSITION_LOST) || any_down || failure_stop);
 
     assign flush = group_error;
 
@@ -110,14 +127,16 @@ module sensor_rx (
             running <= 1'b0;
         else if (group_error)
             running <= 1'b0;
-        else if (!running && all_ready && at_pop)
+        else if (!running && all_ready && at_pop && !any_down)
             running <= 1'b1;
     end
 
     // Kind of the word at the FIFO heads. The word after a start or end code
     // is taken as a row tag and as a check word at once, and active counting
     // always follows it; the voted code settles later which of them counts.
+    // A code word that follows position 216 stands at the end place of the line.
     reg        word_code = 1'b0;
+    reg        word_placed = 1'b0;
     reg        word_tag = 1'b0;
     reg        word_active = 1'b0;
     wire [7:0] word_index = position[7:0];
@@ -126,11 +145,13 @@ module sensor_rx (
         if (!sclk_rst_n || !running || group_error) begin
             position    <= POSITION_IDLE;
             word_code   <= 1'b0;
+            word_placed <= 1'b0;
             word_tag    <= 1'b0;
             word_active <= 1'b0;
         end else if (pop_all) begin
             position    <= boundary ? POSITION_CODE : position + 9'd1;
             word_code   <= boundary || (position == POSITION_LATE && expect_eav);
+            word_placed <= (position == POSITION_LATE);
             word_tag    <= !boundary && word_code;
             word_active <= !boundary && (position == 9'd511 || position < POSITION_IDLE - 9'd1);
         end
@@ -216,15 +237,32 @@ module sensor_rx (
     reg [11:0] value_b = 12'd0;
     reg [1:0]  pair_corrected = 2'd0;
     reg [1:0]  pair_detected = 2'd0;
-    reg        pair_bad = 1'b0;
+    reg        bad_a = 1'b0;
+    reg        bad_b = 1'b0;
+    reg        pair_pixels = 1'b0;
+    reg        pair_idle = 1'b0;
+
+    // A pixel word is 0x001 .. 0xFFE. A word is good when all six lanes carry
+    // pixel words and not all six carry the idle word.
+    function pixel_word;
+        input [11:0] word;
+        begin
+            pixel_word = (word != 12'h000) && (word != 12'hFFF);
+        end
+    endfunction
 
     always @(posedge sclk) begin
         value_a <= !unit_protected ? unit_a : valid_a ? {5'd0, data_a} : 12'd0;
         value_b <= !unit_protected ? unit_b : valid_b ? {5'd0, data_b} : 12'd0;
         pair_corrected <= {1'b0, corrected_a} + {1'b0, corrected_b};
         pair_detected  <= {1'b0, detected_a} + {1'b0, detected_b};
-        pair_bad       <= (unit_a != {1'b1, sum_a0}) || (unit_b != {1'b1, sum_b0});
+        bad_a          <= (unit_a != {1'b1, sum_a0});
+        bad_b          <= (unit_b != {1'b1, sum_b0});
+        pair_pixels    <= pixel_word(unit_a) && pixel_word(unit_b);
+        pair_idle      <= (unit_a == 12'h040) && (unit_b == 12'h040);
     end
+
+    wire pair_bad = bad_a || bad_b;
 
     // Unit stage 2: the vote candidate. A value held by four of six lanes
     // fills both lanes of at least one pair, so the candidate is the value of
@@ -237,6 +275,9 @@ module sensor_rx (
     reg [2:0]  sum_corrected = 3'd0;
     reg [2:0]  sum_detected = 3'd0;
     reg        any_bad = 1'b0;
+    reg        all_pixels = 1'b0;
+    reg        all_idle = 1'b0;
+    reg [3:0]  bad_early = 4'd0;
 
     wire pair_equal = (value_a == value_b);
     wire pair_same  = (value_a == candidate);
@@ -248,6 +289,11 @@ module sensor_rx (
     wire [2:0]  corrected_next = (first_pair ? 3'd0 : sum_corrected) + {1'b0, pair_corrected};
     wire [2:0]  detected_next  = (first_pair ? 3'd0 : sum_detected) + {1'b0, pair_detected};
     wire        bad_next       = (!first_pair && any_bad) || pair_bad;
+    wire        pixels_next    = (first_pair || all_pixels) && pair_pixels;
+    wire        idle_next      = (first_pair || all_idle) && pair_idle;
+
+    // check results lane by lane: lanes 0 and 3 come first, then 1 and 4, 2 and 5
+    wire [5:0] bad_lanes_next = {bad_b, bad_early[3], bad_early[1], bad_a, bad_early[2], bad_early[0]};
 
     always @(posedge sclk) begin
         candidate      <= candidate_next;
@@ -256,6 +302,12 @@ module sensor_rx (
         sum_corrected  <= corrected_next;
         sum_detected   <= detected_next;
         any_bad        <= bad_next;
+        all_pixels     <= pixels_next;
+        all_idle       <= idle_next;
+        if (first_pair)
+            bad_early[1:0] <= {bad_b, bad_a};
+        else
+            bad_early[3:2] <= {bad_b, bad_a};
     end
 
     // lane values three cycles back, so that the count meets each pair again
@@ -276,15 +328,26 @@ module sensor_rx (
     reg [2:0]  first_corrected = 3'd0;
     reg [2:0]  first_detected = 3'd0;
     reg        first_bad = 1'b0;
+    reg [5:0]  first_bad_lanes = 6'd0;
+    reg        first_good = 1'b0;
 
     // unit stage 3: count the lanes that carry the candidate
     reg [2:0] agree = 3'd0;
+    reg [3:0] agree_early = 4'd0;
 
-    wire [1:0] pair_agree = {1'b0, delay_a0 == first_candidate} + {1'b0, delay_b0 == first_candidate};
+    wire       agree_a = (delay_a0 == first_candidate);
+    wire       agree_b = (delay_b0 == first_candidate);
+    wire [1:0] pair_agree = {1'b0, agree_a} + {1'b0, agree_b};
     wire [2:0] agree_next = (first_pair ? 3'd0 : agree) + {1'b0, pair_agree};
+    wire [5:0] agree_lanes_next = {agree_b, agree_early[3], agree_early[1], agree_a, agree_early[2], agree_early[0]};
 
-    always @(posedge sclk)
+    always @(posedge sclk) begin
         agree <= agree_next;
+        if (first_pair)
+            agree_early[1:0] <= {agree_b, agree_a};
+        else
+            agree_early[3:2] <= {agree_b, agree_a};
+    end
 
     // (tag - 1) mod 5 from the folded tag, where 16 = 1 (mod 5)
     function [2:0] slot_of_folded;
@@ -308,6 +371,25 @@ module sensor_rx (
     reg [13:0] packet_sum = 14'd0;
     reg [10:0] packet_residue = 11'd0;
 
+    // lane misses, and the framed line whose misses count
+    reg       line_framed = 1'b0;
+    reg       line_complete = 1'b0;
+    reg [5:0] start_agree = 6'd0;
+    reg [5:0] line_miss = 6'd0;
+    reg [5:0] miss_before = 6'd0;
+    reg       start_risk = 1'b0;
+
+    // check-word misses count only while at most two lanes fail
+    function few_bad;
+        input [5:0] lanes;
+        reg   [2:0] count;
+        begin
+            count = {2'd0, lanes[0]} + {2'd0, lanes[1]} + {2'd0, lanes[2]} +
+                    {2'd0, lanes[3]} + {2'd0, lanes[4]} + {2'd0, lanes[5]};
+            few_bad = (count <= 3'd2);
+        end
+    endfunction
+
     // line state from the voted start code
     reg       line_sav = 1'b0;
     reg       line_code_ok = 1'b0;
@@ -317,8 +399,10 @@ module sensor_rx (
 
     // kind of the word in each stage
     reg       popped_code = 1'b0, popped_tag = 1'b0, popped_active = 1'b0;
+    reg       popped_placed = 1'b0, popped_mark = 1'b0;
     reg [7:0] popped_index = 8'd0;
     reg       first_code = 1'b0, first_tag = 1'b0, first_active = 1'b0;
+    reg       first_placed = 1'b0, first_mark = 1'b0;
     reg [7:0] first_index = 8'd0;
 
     // voted word
@@ -332,7 +416,14 @@ module sensor_rx (
     reg [2:0]  vote_detected = 3'd0;
     reg        vote_counted = 1'b0;
     reg        vote_bad_check = 1'b0;
+    reg [5:0]  vote_bad_lanes = 6'd0;
+    reg        vote_check_risk = 1'b0;
+    reg [5:0]  vote_agree = 6'd0;
+    reg        vote_good = 1'b0;
+    reg        vote_end_match = 1'b0;
     reg        voted_code = 1'b0;
+    reg        voted_placed = 1'b0;
+    reg        voted_early = 1'b0;
     reg        voted_tag = 1'b0;
     reg        voted_active = 1'b0;
     reg [7:0]  voted_index = 8'd0;
@@ -353,15 +444,20 @@ module sensor_rx (
             popped_code   <= 1'b0;
             popped_tag    <= 1'b0;
             popped_active <= 1'b0;
+            popped_mark   <= 1'b0;
             first_code    <= 1'b0;
             first_tag     <= 1'b0;
             first_active  <= 1'b0;
+            first_mark    <= 1'b0;
             voted_code    <= 1'b0;
             voted_tag     <= 1'b0;
             voted_active  <= 1'b0;
+            voted_early   <= 1'b0;
         end else begin
             if (pop_all) begin
                 popped_code   <= word_code;
+                popped_placed <= word_placed;
+                popped_mark   <= boundary;
                 popped_tag    <= word_tag;
                 popped_active <= word_active;
                 popped_index  <= word_index;
@@ -371,7 +467,11 @@ module sensor_rx (
                 first_corrected <= corrected_next;
                 first_detected  <= detected_next;
                 first_bad       <= bad_next;
+                first_bad_lanes <= bad_lanes_next;
+                first_good      <= pixels_next && !idle_next;
                 first_code      <= popped_code;
+                first_placed    <= popped_placed;
+                first_mark      <= popped_mark;
                 first_tag       <= popped_tag;
                 first_active    <= popped_active;
                 first_index     <= popped_index;
@@ -389,7 +489,14 @@ module sensor_rx (
                                   (first_active && first_index == 8'd0 &&
                                    line_sav && line_code_ok && line_v);
                 vote_bad_check <= first_bad;
+                vote_bad_lanes <= first_bad_lanes;
+                vote_check_risk <= few_bad(first_bad_lanes) && |(first_bad_lanes & miss_before);
+                vote_end_match <= first_candidate[1] && first_candidate[5:4] == line_exposure;
+                vote_agree     <= agree_lanes_next;
+                vote_good      <= first_good;
                 voted_code     <= first_code;
+                voted_placed   <= first_placed;
+                voted_early    <= first_mark && (first_index < 8'd216);
                 voted_tag      <= first_tag;
                 voted_active   <= first_active;
                 voted_index    <= first_index;
@@ -401,22 +508,44 @@ module sensor_rx (
     wire step = pop_all;
     wire packet_line = line_sav && line_code_ok && line_v;
 
+    // The code word at the end place of an open line is its end code, even
+    // when it votes as a start code, so a line never starts there.
     wire code_ok = vote_ok && vote_code_form;
-    wire code_sav = code_ok ? !vote_value[1] : !expect_eav;
+    wire end_place = voted_placed && expect_eav;
+    wire code_sav = !end_place && (code_ok ? !vote_value[1] : !expect_eav);
     wire tag_ok = vote_ok && vote_tag_fit;
     wire raise = step && voted_tag && line_sav;
 
     // The check word after an end code closes a line that a start event
-    // opened, and raises its end event.
+    // opened, and raises its end event. A preamble on line word 5 to 220 ends
+    // the open line early.
     reg  check_armed = 1'b0;
     wire finish = step && voted_tag && !line_sav && check_armed;
+    wire cut_early = step && voted_early && check_armed && line_sav;
 
-    // error counts since the previous end event, saturating
+    // Lane misses of the open line and of the framed line before it. Two in a
+    // row by one lane are a lane failure: found at the row tag, the line gets
+    // no start event; found at the check word, its end event still goes out.
+    // The parts that do not depend on the word being voted are worked out
+    // ahead, because the vote lands only a cycle before its step.
+    always @(posedge sclk)
+        start_risk <= line_code_ok && |(~start_agree & miss_before);
+
+    wire [5:0] start_miss = (line_code_ok && tag_ok) ? ~start_agree : 6'd0;
+    wire       start_fail = raise && tag_ok && start_risk;
+    wire       opens = raise && !start_fail;
+
+    wire [5:0] check_miss = (line_framed && few_bad(vote_bad_lanes)) ? vote_bad_lanes : 6'd0;
+    wire       check_fail = finish && line_framed && vote_check_risk;
+
+    // error counts since the previous end event, saturating; an end code with
+    // no line open (after the group started on an end preamble) is not counted
     reg [4:0] corrected_count = 5'd0;
     reg [4:0] detected_count = 5'd0;
 
-    wire [5:0] corrected_sum = {1'b0, corrected_count} + ((step && vote_counted) ? {3'd0, vote_corrected} : 6'd0);
-    wire [5:0] detected_sum  = {1'b0, detected_count} + ((step && vote_counted) ? {3'd0, vote_detected} : 6'd0);
+    wire count_vote = step && vote_counted && !(voted_code && !code_sav && !check_armed);
+    wire [5:0] corrected_sum = {1'b0, corrected_count} + (count_vote ? {3'd0, vote_corrected} : 6'd0);
+    wire [5:0] detected_sum  = {1'b0, detected_count} + (count_vote ? {3'd0, vote_detected} : 6'd0);
     wire [4:0] corrected_sat = corrected_sum[5] ? 5'd31 : corrected_sum[4:0];
     wire [4:0] detected_sat  = detected_sum[5] ? 5'd31 : detected_sum[4:0];
 
@@ -460,7 +589,17 @@ module sensor_rx (
 
     // write side of the current line
     reg        write_line = 1'b0;
-    reg [8:0]  s_count = 9'd0;
+
+    // Good active words of the open line, 214 once it is complete. The S ring
+    // count steps towards twice the good count of the S line being written, one
+    // word a cycle, so that one Gray bit changes at a time.
+    reg  [7:0] good_count = 8'd0;
+    reg  [7:0] s_good = 8'd0;
+    reg  [8:0] s_count = 9'd0;
+    wire       s_writing = write_line && ring_wr_exposure == EXPOSURE_S;
+    wire       good_step = step && voted_active && check_armed && line_sav && vote_good;
+    wire       completes = step && voted_code && end_place && check_armed && line_framed && code_ok &&
+                           vote_end_match;
 
     // The merge reads the slot of an active S line for most of the next
     // line. A correct L line after it never has that slot, so one that does
@@ -487,8 +626,14 @@ module sensor_rx (
             reading_slot  <= 1'b0;
             fresh         <= 1'b1;
             s_count       <= 9'd0;
+            s_good        <= 8'd0;
+            line_framed   <= 1'b0;
+            miss_before   <= 6'd0;
+            lanes_failed  <= 6'd0;
+            failure_stop  <= 1'b0;
         end else begin
-            line_event <= raise || finish;
+            line_event   <= opens || finish || cut_early;
+            failure_stop <= start_fail || check_fail;
 
             // start and end codes
             if (step && voted_code) begin
@@ -499,34 +644,59 @@ module sensor_rx (
                 line_f        <= vote_value[2];
                 expect_eav    <= code_sav;
                 write_line    <= 1'b0;
+                if (code_sav)
+                    start_agree <= vote_agree;
             end
 
             // Start event at the row tag. The sums only mean something at
             // the check word, after the row tag has cleared them.
-            if (raise) begin
-                fresh        <= 1'b0;
-                check_armed  <= 1'b1;
-                line_packet  <= 1'b0;
-                write_line   <= lands;
-                line_info    <= {25'd0, lands, fresh, vote_slot, vote_value[6:0], tag_ok,
-                                 line_f, line_v, line_code_ok, line_exposure, 1'b0};
-                reading_slot <= line_code_ok && tag_ok && !line_v && line_exposure == EXPOSURE_S;
-                read_slot    <= vote_slot;
+            if (opens) begin
+                fresh         <= 1'b0;
+                check_armed   <= 1'b1;
+                line_packet   <= 1'b0;
+                write_line    <= lands;
+                line_framed   <= line_code_ok && tag_ok;
+                line_complete <= 1'b0;
+                line_miss     <= start_miss;
+                good_count    <= 8'd0;
+                line_info     <= {33'd0, lands, fresh, vote_slot, vote_value[6:0], tag_ok,
+                                  line_f, line_v, line_code_ok, line_exposure, 1'b0};
+                reading_slot  <= line_code_ok && tag_ok && !line_v && line_exposure == EXPOSURE_S;
+                read_slot     <= vote_slot;
                 ring_wr_exposure <= line_exposure;
                 ring_wr_slot     <= vote_slot;
             end
+            if (start_fail)
+                lanes_failed <= start_miss & miss_before;
 
-            // end event at the check word
-            if (finish) begin
+            // pixel count of the open line
+            if (good_step)
+                good_count <= voted_index + 8'd1;
+            if (completes) begin
+                good_count    <= ACTIVE_WORDS;
+                line_complete <= 1'b1;
+            end
+
+            // End event at the check word, or early at a preamble. Only
+            // framed lines count check failures, and a cut one always does.
+            if (finish || cut_early) begin
                 check_armed     <= 1'b0;
+                expect_eav      <= 1'b0;
                 corrected_count <= 5'd0;
                 detected_count  <= 5'd0;
-                line_info <= {packet_s, packet_m, packet_tag, line_packet,
-                              vote_bad_check, detected_sat, corrected_sat, 1'b1};
+                line_info <= {good_count, packet_s, packet_m, packet_tag, line_packet,
+                              line_framed && (cut_early || vote_bad_check || !line_complete),
+                              detected_sat, corrected_sat, 1'b1};
             end else begin
                 corrected_count <= corrected_sat;
                 detected_count  <= detected_sat;
             end
+            if (cut_early && line_framed)
+                miss_before <= line_miss;
+            if (finish && line_framed)
+                miss_before <= line_miss | check_miss;
+            if (check_fail)
+                lanes_failed <= check_miss & miss_before;
 
             // ratio packet words 0 to 3
             if (packet_step) begin
@@ -551,12 +721,20 @@ module sensor_rx (
                 endcase
             end
 
-            // S ring count restarts with every S line
-            if (raise && line_code_ok && line_exposure == EXPOSURE_S)
+            // S ring count, restarting with every S line
+            if (s_writing && good_step)
+                s_good <= voted_index + 8'd1;
+            if (s_writing && completes)
+                s_good <= ACTIVE_WORDS;
+            if (opens && line_code_ok && line_exposure == EXPOSURE_S) begin
                 s_count <= 9'd0;
-            else if (ring_wr_en && ring_wr_exposure == EXPOSURE_S)
+                s_good  <= 8'd0;
+            end else if (s_count < {s_good, 1'b0} && s_count != S_RING_WORDS) begin
                 s_count <= s_count + 9'd1;
+            end
 
+            // A stopped group drops the open line with its counts and forgets
+            // the misses.
             if (!running) begin
                 fresh        <= 1'b1;
                 check_armed  <= 1'b0;
@@ -564,6 +742,10 @@ module sensor_rx (
                 line_sav     <= 1'b0;
                 expect_eav   <= 1'b0;
                 write_line   <= 1'b0;
+                line_framed  <= 1'b0;
+                miss_before  <= 6'd0;
+                corrected_count <= 5'd0;
+                detected_count  <= 5'd0;
             end
         end
     end

@@ -6,7 +6,8 @@
 // all four bit offsets. The first hit sets the offset and the word phase, a
 // second hit at the same place makes the lane aligned, and two hits in a row at
 // another place move it. Aligned words go into an 8-word FIFO, each marked when
-// it is the last word of a preamble, and the group logic pops the FIFO.
+// it is the last word of a preamble, and the group logic pops the FIFO. A lane
+// that sees no preamble for 1,024 cycles is down.
 module sensor_rx_lane (
     input  wire        clk,
     input  wire        rst_n,
@@ -14,9 +15,11 @@ module sensor_rx_lane (
 
     input  wire        pop,
     input  wire        flush,
+    input  wire        taken,
     output wire [11:0] head_word,
     output wire        head_mark,
-    output wire        head_valid
+    output wire        head_valid,
+    output reg         down = 1'b1
 );
 
     // bit history, newest nibble in bits 3:0; bits 35:28 are only seen
@@ -117,6 +120,25 @@ module sensor_rx_lane (
                     missed <= 1'b1;
                 end
             end
+        end
+    end
+
+    // Down after 1,024 cycles without a preamble. The group's pop of a preamble
+    // marked here restarts the count as well, so that a lane that falls silent
+    // on a running link goes down at the same place whatever its skew.
+    reg [9:0] quiet = 10'd0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            quiet <= 10'd0;
+            down  <= 1'b1;
+        end else if (any_match || taken) begin
+            quiet <= 10'd0;
+            down  <= 1'b0;
+        end else if (&quiet) begin
+            down <= 1'b1;
+        end else begin
+            quiet <= quiet + 10'd1;
         end
     end
 

@@ -79,7 +79,7 @@ module spume_core #(
         .sys_up_pix   (sys_up_pix)
     );
 
-    wire unused_resets = &{1'b0, sys_rst_n, pix_up_reg, sclk_up_reg, pix_up_sys, sys_up_pix};
+    wire unused_resets = &{1'b0, sys_rst_n, pix_up_reg, pix_up_sys, sys_up_pix};
 
     // register port
     wire        bus_open;
@@ -92,6 +92,7 @@ module spume_core #(
     wire [63:0] bus_rdata;
     wire [3:0]  bus_wr_refused;
     wire [3:0]  tbl_refused;
+    wire [3:0]  value_refused;
     wire [3:0]  frame_done;
     wire [3:0]  ch_live;
     wire [3:0]  ch_lost;
@@ -118,6 +119,7 @@ module spume_core #(
         .bus_rdata      (bus_rdata),
         .bus_wr_refused (bus_wr_refused),
         .tbl_refused    (tbl_refused),
+        .value_refused  (value_refused),
         .frame_done     (frame_done),
         .ch_live        (ch_live),
         .ch_lost        (ch_lost)
@@ -142,6 +144,7 @@ module spume_core #(
                 .sclk_in_reset_sys (~sclk_up_sys[n]),
                 .clk_lost_sys      (clk_lost_sys[n]),
                 .sys_up_reg        (sys_up_reg[n]),
+                .sclk_up_reg       (sclk_up_reg[n]),
                 .rx_nib            (rx_nib[24*n +: 24]),
                 .bus_open          (bus_open),
                 .bus_wr            (bus_wr[n]),
@@ -153,6 +156,7 @@ module spume_core #(
                 .bus_rdata         (bus_rdata[16*n +: 16]),
                 .bus_wr_refused    (bus_wr_refused[n]),
                 .tbl_refused       (tbl_refused[n]),
+                .value_refused     (value_refused[n]),
                 .frame_done        (frame_done[n]),
                 .live              (ch_live[n]),
                 .lost              (ch_lost[n]),

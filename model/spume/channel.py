@@ -11,6 +11,36 @@ NOMINAL_PERIOD = 2200
 WORDS_PER_MICROSECOND = link.SLOT_WORDS / (1e6 * NOMINAL_PERIOD / 99e6)
 LINE_END = link.WORD_CHECK
 
+# Receiver group. Word w of the stream is popped in pop w, and the event that it decides is
+# raised in pop w + 2. A lane whose last preamble ends at word w is down after pop w + 341
+# (1,024 sclk cycles). A preamble ending on line word 5 to 220 ends the line early.
+DOWN_WORDS = 341
+EARLY_FIRST = link.WORD_ACTIVE
+EARLY_LAST = link.WORD_END_PREAMBLE + 1
+STEP = 2
+
+# The S ring count waits at the last good word g. The merge overtakes it when the next good word
+# (or the end code, which counts as word 217) is more than WAIT_WORDS + WAIT_SLOPE (g + 1) words
+# later: it reads a ring word every 3 sys cycles, the group writes a word every 3 sclk cycles.
+# This is the threshold at nominal clocks; within a word of it, drift and clock phase decide.
+WAIT_WORDS = 4.8
+WAIT_SLOPE = 1.25
+END_CODE_WORD = link.WORD_EAV - link.WORD_ACTIVE
+
+
+def s_overtake(good, last):
+    """First pixel of an S line that the merge overtakes, from the good active words that the line
+    has up to word `last` (END_CODE_WORD when the end code completes it); WIDTH when none."""
+    words = np.nonzero(good[:min(last, link.ACTIVE_WORDS)])[0]
+    following = np.append(words, last)
+    previous = np.insert(words, 0, -1)
+    waits = following - previous - 1 > WAIT_WORDS + WAIT_SLOPE * (previous + 1)
+    if last < END_CODE_WORD:
+        waits[-1] = True
+    if not waits.any():
+        return link.WIDTH
+    return int(min(6 * (previous[np.argmax(waits)] + 1), link.WIDTH))
+
 FLAG_LIVE = 1
 FLAG_LOST = 2
 FLAG_BLACK = 4
@@ -55,7 +85,18 @@ class Lines:
     check_fail: np.ndarray
     packet: np.ndarray
     pixels: np.ndarray
+    sav_agree: np.ndarray = None
+    check_bad: np.ndarray = None
+    good_upto: np.ndarray = None
+    eav_ok: np.ndarray = None
+    eav_counts: np.ndarray = None
     cut_word: np.ndarray = None
+    ended: np.ndarray = None
+    cut: np.ndarray = None
+    end_word: np.ndarray = None
+    good_words: np.ndarray = None
+    pixel_limit: np.ndarray = None
+    failures: list = None
 
 
 @dataclass
@@ -73,6 +114,7 @@ class Record:
     loss_time: float = None
     black_from: int = None
     rows: dict = field(default_factory=dict)
+    cut_from: dict = field(default_factory=dict)
 
 
 class Channel:
@@ -126,7 +168,7 @@ class Channel:
             clock_loss.append(stop + self.loss_words)
             dead |= (time >= time[at]) & (time < time[at] + self.qualify_words)
 
-        # start preambles on at least four lanes
+        # preambles, lane by lane, and the start preambles on at least four lanes
         last = count - 2
         pattern = (words[:last] == 0xFFF) & (words[1:last + 1] == 0) & (words[2:last + 2] == 0)
         candidates = np.nonzero(pattern.sum(axis=1) >= 4)[0]
@@ -156,19 +198,172 @@ class Channel:
             starts, cut_word = starts[keep], cut_word[keep]
         lines = self._decode_lines(words, starts, time)
         lines.cut_word = cut_word
-        cut = cut_word >= 0
-        lines.corrected[cut] = 0
-        lines.detected[cut] = 0
-        lines.check_fail[cut] = False
-        lines.packet[cut, 0] = -1
+        resume = [(at, int(np.argmax(~dead[at:])) + at if (~dead[at:]).any() else count) for at, _ in long_pauses]
+        raised = self._receive(lines, pattern, resume)
+
+        # Lines without a start event are not seen at all. A line without an end event brings no
+        # error counts and no ratio packet, and a line that ends early has no end code. Only
+        # framed lines count check failures, and a cut one always does.
+        lines = self._select(lines, raised)
+        early = lines.end_word >= 0
+        lines.end_time = np.where(early, time[np.maximum(lines.end_word, 0)], lines.end_time)
+        lines.corrected = np.where(early, lines.corrected - lines.eav_counts[:, 0], lines.corrected)
+        lines.detected = np.where(early, lines.detected - lines.eav_counts[:, 1], lines.detected)
+        framed = lines.code_ok & (lines.tag >= 1)
+        lines.check_fail = framed & ((lines.check_fail & ~early) | lines.cut)
+        silent = ~lines.ended
+        lines.corrected[silent] = 0
+        lines.detected[silent] = 0
+        lines.check_fail[silent] = False
+        lines.packet[silent, 0] = -1
         return lines, clock_loss, float(time[count])
+
+    PER_LINE = ("start", "time", "end_time", "exposure", "v", "f", "code_ok", "tag", "corrected", "detected",
+                "check_fail", "packet", "pixels", "sav_agree", "check_bad", "good_upto", "eav_ok", "eav_counts")
+    RECEIVED = ("cut_word", "ended", "cut", "end_word", "good_words", "pixel_limit")
 
     def _decode_lines(self, words, starts, time):
         parts = [self._decode_block(words, starts[i:i + 2048], time) for i in range(0, len(starts), 2048)]
         if not parts:
             parts = [self._decode_block(words, starts, time)]
-        return Lines(*(np.concatenate([getattr(part, name) for part in parts]) for name in Lines.__dataclass_fields__
-                       if name != "cut_word"))
+        return Lines(*(np.concatenate([getattr(part, name) for part in parts]) for name in self.PER_LINE))
+
+    def _select(self, lines, mask):
+        chosen = {name: getattr(lines, name)[mask] for name in self.PER_LINE + self.RECEIVED}
+        return Lines(**chosen, failures=lines.failures)
+
+    def _receive(self, lines, pattern, resume):
+        """Follow the receiver's lane group through the lines and return which of them raise a
+        start event. Sets, per line, whether it raised an end event, whether it is cut, its good
+        word count and the first pixel that the merge may not use, and the list of lane failures.
+
+        The group starts at a preamble marked on all six lanes and stops when a lane is down,
+        when one to three lanes show a preamble, at a lane failure and at a clock stop. A line
+        that ends early has its end event at the last word of the preamble that ended it, which
+        end_word keeps (-1 for the others).
+        """
+        count = len(lines.start)
+        marked = pattern.sum(axis=1)
+        full = np.nonzero(marked == link.LANES)[0] + 2
+        framing = np.nonzero(marked >= 4)[0] + 2
+        partial = np.nonzero((marked >= 1) & (marked < 4))[0] + 2
+        downs = []
+        for lane in range(link.LANES):
+            ends = np.nonzero(pattern[:, lane])[0] + 2
+            if len(ends):
+                quiet = np.append(np.diff(ends) > DOWN_WORDS, True)
+                downs.append(ends[quiet] + DOWN_WORDS)
+        downs = np.unique(np.concatenate(downs)) if downs else np.zeros(0, np.int64)
+
+        def first_stop(begin):
+            stops = [np.inf]
+            index = np.searchsorted(downs, begin)
+            if index < len(downs):
+                stops.append(downs[index])
+            index = np.searchsorted(partial, begin, side="right")
+            if index < len(partial):
+                stops.append(partial[index])
+            return min(stops)
+
+        raised = np.zeros(count, bool)
+        ended = np.zeros(count, bool)
+        cut = np.zeros(count, bool)
+        good_words = np.zeros(count, np.int64)
+        end_word = np.full(count, -1, np.int64)
+        failures = []
+        previous = np.zeros(link.LANES, bool)
+        none = np.zeros(link.LANES, bool)
+        running, stop, floor = False, -1, -1
+        pauses = list(resume)
+
+        def good_until(i, last_word):
+            k = min(int(last_word) - int(lines.start[i]) - link.WORD_ACTIVE, link.ACTIVE_WORDS - 1)
+            return int(lines.good_upto[i, k]) + 1 if k >= 0 else 0
+
+        for i in range(count):
+            start = int(lines.start[i])
+            mark = start + 2
+
+            # A clock stop holds the receiver in reset; it starts again after qualification.
+            while pauses and pauses[0][0] <= mark:
+                running, floor = False, pauses[0][1] - 1
+                previous = none.copy()
+                pauses.pop(0)
+
+            # the group must run when it pops the start preamble
+            while True:
+                if running and mark > stop:
+                    running, floor = False, stop
+                    previous = none.copy()
+                if running:
+                    break
+                index = np.searchsorted(full, floor, side="right")
+                if index == len(full) or full[index] > mark:
+                    break
+                running, stop = True, first_stop(full[index])
+            if not running:
+                continue
+
+            # clock stop inside the line: the existing rules of decode apply
+            if lines.cut_word[i] >= 0:
+                raised[i] = True
+                continue
+
+            # start event at the row tag, unless the start code makes a lane failure
+            tag_step = start + link.WORD_TAG + STEP
+            if tag_step > stop:
+                continue
+            framed = bool(lines.code_ok[i] and lines.tag[i] >= 1)
+            line_miss = ~lines.sav_agree[i] if framed else none
+            if (line_miss & previous).any():
+                failures.append((tag_step, line_miss & previous))
+                stop = tag_step
+                continue
+            raised[i] = True
+
+            # a preamble on at least four lanes can end the line early
+            index = np.searchsorted(framing, start + EARLY_FIRST)
+            early = framing[index] if index < len(framing) and framing[index] <= start + EARLY_LAST else None
+            if early is not None:
+                if early + STEP <= stop:
+                    ended[i], cut[i] = True, framed
+                    end_word[i] = early
+                    good_words[i] = good_until(i, early)
+                    if framed:
+                        previous = line_miss
+                else:
+                    good_words[i] = good_until(i, stop - STEP)
+                continue
+
+            # end code and check word at their places
+            complete = framed and bool(lines.eav_ok[i]) and start + link.WORD_EAV + STEP <= stop
+            check_step = start + link.WORD_CHECK + STEP
+            good_words[i] = link.ACTIVE_WORDS if complete else good_until(i, min(stop - STEP, start + link.WORD_IDLE))
+            if check_step > stop:
+                continue
+            ended[i] = True
+            cut[i] = framed and not complete
+            if framed:
+                bad = lines.check_bad[i]
+                check_miss = bad if bad.sum() <= 2 else none
+                if (check_miss & previous).any():
+                    failures.append((check_step, check_miss & previous))
+                    stop = check_step
+                else:
+                    previous = line_miss | check_miss
+
+        # The first pixel that the merge may not use: the good words of an L or M line whose end
+        # event came, and for an S line where the merge meets its ring count.
+        pixels = np.minimum(6 * good_words, link.WIDTH)
+        complete = good_words == link.ACTIVE_WORDS
+        limit = np.where(complete, link.WIDTH, np.where(ended, pixels, 0))
+        for i in np.nonzero(raised & (lines.exposure == link.EXPOSURE_S))[0]:
+            good = lines.good_upto[i] == np.arange(link.ACTIVE_WORDS)
+            limit[i] = s_overtake(good, END_CODE_WORD if complete[i] else good_words[i])
+        lines.ended, lines.cut, lines.end_word, lines.good_words = ended, cut, end_word, good_words
+        lines.pixel_limit = limit
+        lines.failures = failures
+        return raised
 
     def _decode_block(self, words, starts, time):
         n = len(starts)
@@ -176,13 +371,24 @@ class Channel:
 
         sav, sav_corr, sav_det = vote_protected(block[:, link.WORD_SAV])
         tag, tag_corr, tag_det = vote_protected(block[:, link.WORD_TAG])
-        _, eav_corr, eav_det = vote_protected(block[:, link.WORD_EAV])
+        eav, eav_corr, eav_det = vote_protected(block[:, link.WORD_EAV])
         code_ok = (sav >= 0) & ((sav & 0x43) == 0x40) & (((sav >> 4) & 3) != 3)
         tag = np.where((tag >= 1) & (tag <= 120), tag, -1)
+        eav_ok = (code_ok & (eav >= 0) & ((eav & 0x43) == 0x42) & (((eav >> 4) & 3) == ((sav >> 4) & 3)))
+
+        # lanes that miss the start code, lanes that fail the check word
+        sav_words = block[:, link.WORD_SAV]
+        sav_agree = (link.DECODE_STATUS[sav_words] < 2) & (link.DECODE_DATA[sav_words] == sav[:, None])
 
         active = block[:, link.WORD_ACTIVE:link.WORD_END_PREAMBLE]
         check = link.check_value(active.sum(axis=1))
-        check_fail = (check != block[:, link.WORD_CHECK]).any(axis=1)
+        check_bad = check != block[:, link.WORD_CHECK]
+        check_fail = check_bad.any(axis=1)
+
+        # good active words, and the last good one up to each word
+        in_range = ((active >= 0x001) & (active <= 0xFFE)).all(axis=2)
+        good = in_range & ~(active == link.IDLE).all(axis=2)
+        good_upto = np.maximum.accumulate(np.where(good, np.arange(link.ACTIVE_WORDS)[None, :], -1), axis=1)
 
         exposure = np.where(code_ok, (sav >> 4) & 3, -1)
         v = np.where(code_ok, (sav >> 3) & 1, 0)
@@ -204,7 +410,8 @@ class Channel:
         detected = sav_det + tag_det + eav_det + np.where(blank, pkt_det, 0)
         pixels = active.reshape(n, link.ACTIVE_WORDS * link.LANES)[:, :link.WIDTH].astype(np.uint16)
         return Lines(starts, time[starts], time[starts + LINE_END], exposure, v, f, code_ok, tag,
-                     corrected, detected, check_fail, packet, pixels)
+                     corrected, detected, check_fail, packet, pixels, sav_agree, check_bad,
+                     good_upto.astype(np.int16), eav_ok, np.stack([eav_corr, eav_det], axis=1))
 
     # flywheel and frame sequence
     def _consistent(self, lines, index, row):
@@ -262,6 +469,22 @@ class Channel:
         black_end = None
         timer_end = -np.inf
 
+        # No usable S line for 2 (T + W) from the start, as with a lane dead from power-up: the
+        # sensor is lost there, and black frames run until the receiver aligns.
+        usable = [lines.time[i] for i in s_lines if lines.tag[i] >= 1]
+        silence = 2 * (period + window)
+        if (usable[0] if usable else end_time) > silence:
+            loss_times.append(silence)
+            align = next((lines.time[i] for i in order if lines.time[i] > silence), end_time)
+            sync = first_sync(align)
+            resync = lines.time[sync] if sync is not None else np.inf
+            timer = silence
+            while timer < align and timer <= resync and timer + (height + 5) * period <= end_time:
+                records.append(Record("timer", timer, output=True, lost=True, pass_h=timer + height * period))
+                black_end = timer + (height + 5) * period
+                timer += frame_rows * period
+            timer_end = timer
+
         while True:
             sync = first_sync(align)
             if sync is None:
@@ -299,6 +522,11 @@ class Channel:
                     s_cut = accepted and 0 <= lines.cut_word[line_index] < link.WORD_END_PREAMBLE
                     record.rows[row] = (not accepted or not tags_ok or s_cut, ring_rows[0][1], ring_rows[1][1],
                                         line_index if accepted else None)
+                    # short L, M or S lines: substituted from their first missing pixel
+                    if not record.rows[row][0]:
+                        column = min(lines.pixel_limit[i] for i in record.rows[row][1:])
+                        if column < link.WIDTH:
+                            record.cut_from[row] = int(column)
                 if row == height:
                     record.pass_h = tick
                 last_tick, last_pass = tick, pass_index
@@ -393,6 +621,12 @@ class Channel:
 
         return records, inserted_times, loss_times
 
+    def _first_missing(self, record, number, row):
+        """First pixel of a merged row that comes from row - 2: a short line, or a column given from
+        outside for an S line that a clock pause let the merge overtake; None when there is none."""
+        columns = [c for c in (record.cut_from.get(row), self.substitute_from.get((number, row))) if c is not None]
+        return min(columns) if columns else None
+
     # frames
     def run(self, words, meta=None, max_frames=None):
         """Return (frames, metadata): output frames (H+1, 1280) uint16 and one dict each."""
@@ -406,8 +640,6 @@ class Channel:
     def render(self, lines, records, inserted_times, loss_times, max_frames=None):
         height = self.height
         records = sorted(records, key=lambda r: r.start)
-        pass_h = np.array([r.pass_h for r in records])
-        bounds = np.concatenate([[-np.inf], pass_h])
         line_end = lines.end_time
         inserted_times = np.sort(np.array(inserted_times))
         loss_times = np.sort(np.array(loss_times))
@@ -416,14 +648,17 @@ class Channel:
         curve_state = fixed.INITIAL_STATE.copy()
         curve_params = self.params
         number = 0
-        for index, record in enumerate(records):
+        # The counters of a sent frame run from the pass H of the previous sent frame, because a
+        # frame that is not sent has no passes, so nothing latches its counts.
+        window_start = -np.inf
+        for record in records:
             if not record.output:
                 continue
             if max_frames is not None and number >= max_frames:
                 break
             params = self.params_for(number)
             g_nodes = fixed.curve_nodes(curve_state, curve_params["out_lo"], curve_params["out_mid"], curve_params["out_hi"])
-            in_window = (line_end > bounds[index]) & (line_end <= bounds[index + 1])
+            in_window = (line_end > window_start) & (line_end <= record.pass_h)
 
             # merge, substitution and the pixel path
             codes = np.zeros((height, link.WIDTH), np.int64)
@@ -434,7 +669,7 @@ class Channel:
                     substituted.append(r)
             if record.kind == "sensor":
                 for r in range(height):
-                    column = self.substitute_from.get((number, r))
+                    column = self._first_missing(record, number, r)
                     if column is not None and r in merged and r not in substituted:
                         substituted.append(r)
                 substituted.sort()
@@ -454,7 +689,7 @@ class Channel:
                     codes[direct] = fixed.merge_pixels(xl, xm, xs, rho_m, rho_s, params["response"],
                                                        params["knee_t0"], params["knee_shift"])
                 for r in range(height):
-                    column = 0 if r in record.rows and record.rows[r][0] else self.substitute_from.get((number, r))
+                    column = 0 if r in record.rows and record.rows[r][0] else self._first_missing(record, number, r)
                     if column is None or r not in record.rows:
                         continue
                     codes[r, column:] = codes[r - 2, column:] if r >= 2 else 0
@@ -476,8 +711,8 @@ class Channel:
             corrected = int(lines.corrected[in_window].sum())
             detected = int(lines.detected[in_window].sum())
             check_lines = int(lines.check_fail[in_window].sum())
-            inserted = int(np.sum((inserted_times > bounds[index]) & (inserted_times <= bounds[index + 1])))
-            losses = int(np.sum(loss_times <= bounds[index + 1]))
+            inserted = int(np.sum((inserted_times > window_start) & (inserted_times <= record.pass_h)))
+            losses = int(np.sum(loss_times <= record.pass_h))
             if check_lines:
                 flags |= FLAG_CHECK
             anchor = fixed.anchors(curve_state)
@@ -512,5 +747,6 @@ class Channel:
                 hist = fixed.histogram(L)
                 curve_state = fixed.stats_update(curve_state, hist, fixed.sample_count(height), params["leak_shift"])
             curve_params = params
+            window_start = record.pass_h
             number += 1
         return frames, metadata

@@ -599,6 +599,28 @@ def _fault_line_truncated(words, starts, order, fault, rng):
     return _fault_line_missing(words, starts, order, fault, rng)
 
 
+def _fault_line_cut_early(words, starts, order, fault, rng):
+    """The next line starts at word after_word of the faulted line, inside its active words. The
+    words of the next line's own place that it no longer covers become idle words, so the line
+    after it keeps its time."""
+    after = int(fault["after_word"])
+    if not link.WORD_ACTIVE <= after < link.WORD_END_PREAMBLE:
+        raise CaseError("an early next line must start inside the active words of the cut line")
+    records = []
+    for number in _fault_lines(fault, order):
+        if number + 1 >= len(starts):
+            raise CaseError("the last line of a stream has no next line to start early")
+        time, following = int(starts[number]), int(starts[number + 1])
+        if EXPOSURES[int(order[number + 1, 1])] == "S":
+            # An early S line moves the row tick out of its window, which is another fault.
+            raise CaseError("an early next line may not be an S line")
+        moved = words[following:following + link.LINE_WORDS].copy()
+        words[time + after:following + link.LINE_WORDS] = link.IDLE
+        words[time + after:time + after + link.LINE_WORDS] = moved
+        records.append({"time": time, "end": following + link.LINE_WORDS, "line": number, "after_word": after})
+    return records
+
+
 def _fault_start_lost(words, starts, order, fault, rng):
     lost = dict(fault, word="sav", bits=2)
     lost.setdefault("lanes", [0, 2, 4])
@@ -632,6 +654,7 @@ FAULTS = {
     "packet_bits": _fault_packet_bits,
     "line_missing": _fault_line_missing,
     "line_truncated": _fault_line_truncated,
+    "line_cut_early": _fault_line_cut_early,
     "start_lost": _fault_start_lost,
     "silent_lanes": _fault_silent_lanes,
     "frame_start_lost": _fault_frame_start_lost,

@@ -233,7 +233,8 @@ CHANNEL_OFFSETS = {
     "leak_shift": 0x00A, "line_offset": 0x00B, "row_period": 0x00C, "tick_window": 0x00D,
     "active_rows": 0x00E, "frame_rows": 0x00F, "curve_c": 0x010, "frame_count": 0x040,
     "anchor_lo": 0x041, "anchor_mid": 0x042, "anchor_hi": 0x043, "err_code": 0x044,
-    "err_fatal": 0x045, "err_check": 0x046, "subst_rows": 0x047, "response": 0x800,
+    "err_fatal": 0x045, "err_check": 0x046, "subst_rows": 0x047, "lane_status": 0x048,
+    "response": 0x800,
 }
 
 

@@ -21,6 +21,8 @@ LIVE, LOST, BLACK, NO_RATIO, CHECK = 1, 2, 4, 8, 16
 #   inserted  ticks inserted in the frame, where timing or a loss decides them
 #   no_ratio  a frame without a valid packet
 #   loss      the first pass at or after the sensor loss; output lines from pass loss + 5 are black
+#   timer     a black frame of the flywheel's own timing, without ratios
+#   check     lines with a check failure, where lines that a stopped receiver drops do not count
 EXPECT = {
     "short_clean": {},
     "short_code_one_lane": {},
@@ -29,14 +31,15 @@ EXPECT = {
     "short_miscorrect": {1: {"subst": {9: 0, 12: 0}}, 2: {"subst": {6: 0}, "ring": {(1, 4): 6}}},
     "short_pixel_bits": {},
     "short_line_missing": {1: {"subst": {5: 0, 9: 0}}, 2: {"subst": {3: 0}}},
-    "short_line_truncated": {},
+    "short_line_truncated": {1: {"subst": {6: 690, 10: 1170}}},
     "short_start_lost": {1: {"subst": {4: 0, 11: 0}}},
     "short_packet_bits": {2: {"no_ratio": True}},
     "short_ratios": {},
     "short_skew": {},
     "short_skew_s": {},
     "short_frame_start_lost": {1: {"no_ratio": True}, 2: {"no_ratio": True}},
-    "short_silent_lanes": {1: {"subst": {6: 0, 7: 0}, "loss": 7, "inserted": 2}},
+    "short_silent_lanes": {1: {"subst": {6: 0, 7: 0}, "loss": 7, "inserted": 2},
+                           3: {"loss": 0, "timer": True, "inserted": 2, "check": 1}},
     "short_clock_stop": {1: {"loss": 3, "inserted": 0}},
     "short_pause": {1: {"subst": {6: 6}, "overtake": {6: 6}}},
     "short_pause_long": {1: {"subst": {6: 210, 7: 0}, "overtake": {6: 210}, "inserted": 1}},
@@ -197,6 +200,7 @@ def test_status_and_pictures(runs, name):
         assert status[2] == len(subst) and status[3] == (subst[0] if subst else 0xFFF), \
             f"{where}: substituted rows {status[2]} from {status[3]}, expected {subst}"
         expected = counters[number].copy()
+        expected[2] = plan.get("check", expected[2])
         expected[3] = plan.get("inserted", expected[3])
         assert list(status[5:9]) == list(np.minimum(expected, 4095)), \
             f"{where}: counters {list(status[5:9])}, expected {list(expected)}"
@@ -212,7 +216,7 @@ def test_status_and_pictures(runs, name):
         if status[7]:
             flags |= CHECK
         assert status[4] == flags, f"{where}: state {status[4]:#x}, expected {flags:#x}"
-        if plan.get("no_ratio"):
+        if plan.get("no_ratio") or plan.get("timer"):
             assert list(status[13:16]) == [0, 0, 0], where
         else:
             rho_m, rho_s = case.meta["ratios"][number]

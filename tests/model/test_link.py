@@ -141,6 +141,11 @@ def pattern_offsets(lane_words):
 def check_preambles(case):
     words = case.words
     starts = case.lines[:, 0]
+    # a line that starts early brings its preambles with it
+    for applied in case.meta["faults"]:
+        if applied["fault"]["kind"] == "line_cut_early":
+            moved = [change["time"] + change["after_word"] for change in applied["changes"]]
+            starts = np.union1d(starts, moved)
     expected = np.union1d(12 * starts, 12 * (starts + link.WORD_END_PREAMBLE))
     for lane in range(link.LANES):
         found = pattern_offsets(words[:, lane])

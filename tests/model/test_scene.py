@@ -181,6 +181,14 @@ def test_faults_land_as_described(generated, name):
                 assert (words[span] == 0x040).all()
                 touched[span] = True
                 continue
+            if kind == "line_cut_early":
+                # the next line moved up to after_word, idle words behind it
+                moved = time + change["after_word"]
+                assert (words[moved:moved + link.LINE_WORDS] == reference[change["end"] - link.LINE_WORDS:
+                                                                          change["end"]]).all()
+                assert (words[moved + link.LINE_WORDS:change["end"]] == 0x040).all()
+                touched[moved:change["end"]] = True
+                continue
             if kind == "silent_lanes":
                 lanes = change["lanes"]
                 assert (words[change["time"]:change["end"], lanes] == change["level"]).all()
@@ -198,7 +206,8 @@ def test_faults_land_as_described(generated, name):
                 assert (data, result) == (change["target"], "corrected"), change
     assert (words[~touched] == reference[~touched]).all()
     assert touched.any()
-    assert (words[touched] != 0).all() or any(a["fault"]["kind"] == "silent_lanes" for a in case.meta["faults"])
+    assert (words[touched] != 0).all() or any(a["fault"]["kind"] in ("silent_lanes", "line_cut_early")
+                                              for a in case.meta["faults"])
 
 
 def test_timing_faults_pass_through(generated):

@@ -129,20 +129,22 @@ def merge_frames(kind):
 
     def frame(**kw):
         base = dict(rows=16, frame_rows=22, live=1, rho_m=256, rho_s=4095, t0=3072, shift=9,
-                    commit=0, subst=(), stall={}, reset=None)
+                    commit=0, subst=(), stall={}, short={}, reset=None)
         base.update(kw)
         frames.append(base)
         return len(frames) - 1
 
     if kind == "full":
-        frame(rows=720, frame_rows=750, subst=(0, 1, 400), stall={2: 0, 300: 211, 719: 426})
+        frame(rows=720, frame_rows=750, subst=(0, 1, 400), stall={2: 0, 300: 211, 719: 426},
+              short={1: 20, 500: 200, 501: 0})
     else:
-        f0 = frame(subst=(0, 5), stall={1: 0, 7: 200, 9: 2})
+        f0 = frame(subst=(0, 5), stall={1: 0, 7: 200, 9: 2}, short={3: 100, 11: 0, 12: 426})
         writes += [(f0, 3 + i // 8, 100 + 150 * (i % 8), a, d) for i, (a, d) in enumerate(modified_entries(rng, 64))]
-        f1 = frame(rho_m=96, rho_s=1024, t0=2000, shift=11, commit=1, subst=(15,), stall={2: 426, 14: 100})
+        f1 = frame(rho_m=96, rho_s=1024, t0=2000, shift=11, commit=1, subst=(15,), stall={2: 426, 14: 100},
+                   short={2: 300, 6: 2, 14: 140})
         writes += [(f1, 0, 500, 5, 0x3FFFF), (f1, 0, 900, 6, 0x00001)]
         writes += [(f1, 2 + i // 8, 100 + 150 * (i % 8), a, d) for i, (a, d) in enumerate(modified_entries(rng, 64))]
-        frame(live=0, subst=(3,), stall={4: 50})
+        frame(live=0, subst=(3,), stall={4: 50}, short={5: 10})
         frame(rho_m=16, rho_s=16, t0=100, shift=8, commit=1)
         f4 = frame(rho_m=4095, rho_s=4095, t0=4095, shift=10, commit=1, subst=(8,), reset=(10, 700, 30))
         writes += [(f4, 2 + i // 8, 100 + 150 * (i % 8), a, d) for i, (a, d) in enumerate(modified_entries(rng, 32))]
@@ -171,7 +173,7 @@ def merge_schedule(frames, writes, period):
                 reset_at, reset_len = f["reset"][1], f["reset"][2]
             lines.append((int(t == 0), t, f["live"], f["rho_m"], f["rho_s"], f["t0"], f["shift"], f["rows"],
                           int(t in f["subst"]), stall_word, stall_len, f["commit"] if t == 0 else 0,
-                          reset_at, reset_len))
+                          reset_at, reset_len, f["short"].get(t, 428)))
             number += 1
     write_lines = [(first[fi] + p, off, a, d) for fi, p, off, a, d in writes]
     return lines, first, write_lines
@@ -237,7 +239,8 @@ def expected_frame(f, table):
     codes = fixed.merge_pixels(f["L"], f["M"], f["S"], f["rho_m"], f["rho_s"], table, f["t0"], f["shift"])
     flags = np.zeros_like(codes)
     for t in range(rows):
-        start = 0 if t in f["subst"] else 3 * f["stall"][t] if t in f["stall"] else None
+        starts = [3 * f[key][t] for key in ("stall", "short") if t in f[key]]
+        start = 0 if t in f["subst"] else min(starts) if starts else None
         if start is None:
             continue
         codes[t, start:] = 0 if t < 2 else codes[t - 2, start:]
@@ -312,7 +315,7 @@ def check_merge(kind, out, frames, first, write_lines, dropped, frame_tables):
 
         if f["reset"]:
             continue
-        subst_rows = sorted(set(f["subst"]) | set(f["stall"])) if f["live"] else []
+        subst_rows = sorted(set(f["subst"]) | set(f["stall"]) | set(f["short"])) if f["live"] else []
         want = (len(subst_rows), subst_rows[0] if subst_rows else 0xFFF)
         number = first[index] + rows + 1
         if number not in out["S"]:

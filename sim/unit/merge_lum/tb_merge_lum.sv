@@ -35,6 +35,7 @@ module tb_merge_lum;
     integer p_reset_at [0:MAX_PASSES-1];
     integer p_reset_len [0:MAX_PASSES-1];
     integer p_line [0:MAX_PASSES-1];
+    integer p_limit [0:MAX_PASSES-1];
 
     integer w_pass [0:MAX_WRITES-1];
     integer w_offset [0:MAX_WRITES-1];
@@ -63,12 +64,12 @@ module tb_merge_lum;
         passes = 0;
         lines = 0;
         while (!$feof(fd)) begin
-            code = $fscanf(fd, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d\n",
+            code = $fscanf(fd, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d %d\n",
                            p_frame_start[passes], p_t[passes], p_live[passes], p_rho_m[passes],
                            p_rho_s[passes], p_t0[passes], p_shift[passes], p_rows[passes],
                            p_subst[passes], p_stall_word[passes], p_stall_len[passes],
-                           p_commit[passes], p_reset_at[passes], p_reset_len[passes]);
-            if (code == 14) begin
+                           p_commit[passes], p_reset_at[passes], p_reset_len[passes], p_limit[passes]);
+            if (code == 15) begin
                 p_line[passes] = (p_t[passes] < p_rows[passes]) ? lines : -1;
                 if (p_t[passes] < p_rows[passes])
                     lines = lines + 1;
@@ -110,6 +111,7 @@ module tb_merge_lum;
     reg         pass_start = 1'b0;
     reg  [9:0]  pass_t = 10'd0;
     reg         pass_subst = 1'b0;
+    reg  [8:0]  pass_limit = 9'd428;
     reg         frame_start = 1'b0;
     reg         frame_live = 1'b0;
     reg  [11:0] ratio_m = 12'd16;
@@ -154,6 +156,7 @@ module tb_merge_lum;
         .pass_start      (pass_start),
         .pass_t          (pass_t),
         .pass_subst      (pass_subst),
+        .pass_limit      (pass_limit),
         .frame_start     (frame_start),
         .frame_live      (frame_live),
         .ratio_m         (ratio_m),
@@ -237,6 +240,7 @@ module tb_merge_lum;
             pass_start  <= 1'b1;
             pass_t      <= p_t[next_pass][9:0];
             pass_subst  <= p_subst[next_pass] != 0;
+            pass_limit  <= p_limit[next_pass][8:0];
             if (p_frame_start[next_pass] != 0) begin
                 frame_start     <= 1'b1;
                 frame_live      <= p_live[next_pass] != 0;

@@ -30,6 +30,9 @@ module regs_harness (
     output wire [3:0]    sys_up_pix,
     output wire [3:0]    clk_lost,
 
+    input  wire [23:0]   lanes_down,
+    input  wire [23:0]   lanes_failed,
+
     input  wire [3:0]    frame_start,
     input  wire [3:0]    pass_start,
     input  wire [39:0]   pass_t,
@@ -65,6 +68,7 @@ module regs_harness (
     wire [63:0] bus_rdata;
     wire [3:0]  bus_wr_refused;
     wire [3:0]  tbl_refused;
+    wire [3:0]  value_refused;
     wire [3:0]  frame_done;
     wire [3:0]  ch_live;
     wire [3:0]  ch_lost;
@@ -113,6 +117,7 @@ module regs_harness (
         .bus_rdata      (bus_rdata),
         .bus_wr_refused (bus_wr_refused),
         .tbl_refused    (tbl_refused),
+        .value_refused  (value_refused),
         .frame_done     (frame_done),
         .ch_live        (ch_live),
         .ch_lost        (ch_lost)
@@ -134,6 +139,7 @@ module regs_harness (
                 .reg_clk         (reg_clk),
                 .reg_rst_n       (reg_rst_n),
                 .sys_up          (sys_up_reg[n]),
+                .sclk_up         (sclk_up_reg[n]),
                 .bus_open        (bus_open),
                 .bus_wr          (bus_wr[n]),
                 .bus_rd          (bus_rd[n]),
@@ -144,9 +150,12 @@ module regs_harness (
                 .bus_rdata       (bus_rdata[16*n +: 16]),
                 .bus_wr_refused  (bus_wr_refused[n]),
                 .tbl_refused     (tbl_refused[n]),
+                .value_refused   (value_refused[n]),
                 .frame_done      (frame_done[n]),
                 .live            (ch_live[n]),
                 .lost            (ch_lost[n]),
+                .lanes_down_sclk   (lanes_down[6*n +: 6]),
+                .lanes_failed_sclk (lanes_failed[6*n +: 6]),
                 .sys_clk         (sys_clk),
                 .sys_rst_n       (sys_ch_rst_n[n]),
                 .frame_start     (frame_start[n]),

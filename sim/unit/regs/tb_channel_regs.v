@@ -23,6 +23,7 @@ module tb_channel_regs;
     // Reset control
     reg        rst_pin_n  = 1'b0;
     reg  [4:0] reset_ctrl = 5'd0;
+    reg  [3:0] sensor_ok  = 4'hF;
     wire       reg_rst_n;
     wire       sys_rst_n;
     wire [3:0] sys_ch_rst_n;
@@ -43,7 +44,7 @@ module tb_channel_regs;
         .rst_pin_n    (rst_pin_n),
         .pll_lock     (1'b1),
         .reset_ctrl   (reset_ctrl),
-        .clk_ok       (4'hF),
+        .clk_ok       (sensor_ok),
         .reg_rst_n    (reg_rst_n),
         .sys_rst_n    (sys_rst_n),
         .sys_ch_rst_n (sys_ch_rst_n),
@@ -68,9 +69,14 @@ module tb_channel_regs;
     wire [15:0] bus_rdata;
     wire        bus_wr_refused;
     wire        tbl_refused;
+    wire        value_refused;
     wire        frame_done;
     wire        live;
     wire        lost;
+
+    // Receiver lane flags, held like flop outputs of the sensor clock domain
+    reg  [5:0]  lanes_down   = 6'h3F;
+    reg  [5:0]  lanes_failed = 6'h00;
 
     // Sys side stimulus
     reg         frame_start     = 1'b0;
@@ -116,6 +122,7 @@ module tb_channel_regs;
         .reg_clk         (reg_clk),
         .reg_rst_n       (reg_rst_n),
         .sys_up          (sys_up),
+        .sclk_up         (sclk_up_reg[0]),
         .bus_open        (bus_open),
         .bus_wr          (bus_wr),
         .bus_rd          (bus_rd),
@@ -126,9 +133,12 @@ module tb_channel_regs;
         .bus_rdata       (bus_rdata),
         .bus_wr_refused  (bus_wr_refused),
         .tbl_refused     (tbl_refused),
+        .value_refused   (value_refused),
         .frame_done      (frame_done),
         .live            (live),
         .lost            (lost),
+        .lanes_down_sclk   (lanes_down),
+        .lanes_failed_sclk (lanes_failed),
         .sys_clk         (sys_clk),
         .sys_rst_n       (sys_ch_rst_n[0]),
         .frame_start     (frame_start),
@@ -184,14 +194,18 @@ module tb_channel_regs;
     integer gap_cycles = 16;
     integer max_read_latency = 0;
     reg     last_refused;
+    reg     last_value_refused;
     integer tbl_refusals = 0;
     integer wr_refusals = 0;
+    integer value_refusals = 0;
 
     always @(posedge reg_clk) begin
         if (tbl_refused)
             tbl_refusals = tbl_refusals + 1;
         if (bus_wr_refused)
             wr_refusals = wr_refusals + 1;
+        if (value_refused)
+            value_refusals = value_refusals + 1;
     end
 
     task bus_write;
@@ -205,8 +219,9 @@ module tb_channel_regs;
             bus_wdata = data;
             @(posedge reg_clk);
             #1;
-            bus_wr       = 1'b0;
-            last_refused = bus_wr_refused;
+            bus_wr             = 1'b0;
+            last_refused       = bus_wr_refused;
+            last_value_refused = value_refused;
             repeat (gap_cycles - 1) @(posedge reg_clk);
         end
     endtask
@@ -377,10 +392,12 @@ module tb_channel_regs;
         end
     endtask
 
+    // F goes to its largest value first, so that any legal H is taken
     task write_set;
         input integer set_index;
         integer j;
         begin
+            bus_write(12'h00F, 16'd1023);
             for (j = 0; j < 32; j = j + 1)
                 bus_write(shadow_offset(j), set_value(set_index, j));
         end
@@ -407,6 +424,9 @@ module tb_channel_regs;
     integer     writes_before;
     integer     written;
     integer     refused;
+    integer     shadow_h;
+    integer     shadow_f;
+    reg         taken;
 
     // Random frame starts for the commit test
     always begin
@@ -418,6 +438,22 @@ module tb_channel_regs;
                 sys_pulse_frame;
         end
     end
+
+    // Write H or F and expect it taken or refused by the frame size rule
+    task size_write;
+        input [11:0] address;
+        input [15:0] value;
+        input        expect_taken;
+        reg   [15:0] old_value;
+        reg   [15:0] new_value;
+        begin
+            bus_read(address, old_value);
+            bus_write(address, value);
+            check(!last_refused && last_value_refused === !expect_taken, "frame_size", "write taken or refused");
+            bus_read(address, new_value);
+            check(new_value === (expect_taken ? value : old_value), "frame_size", "shadow after the write");
+        end
+    endtask
 
     // Hold an access on the bus until the channel links, then one more cycle
     task first_cycle_access;
@@ -518,17 +554,30 @@ module tb_channel_regs;
         bus_open = 1'b0;
         repeat (3) @(posedge reg_clk);
 
-        // Every shadow, masks and clamps, unmapped offsets
+        // Every shadow, masks and clamps, unmapped offsets. H and F keep
+        // the frame size rule, and every other pass writes them near range.
+        shadow_h = 720;
+        shadow_f = 750;
         bus_open = 1'b1;
         for (n = 0; n < 6; n = n + 1) begin
             for (j = 0; j < 32; j = j + 1) begin
                 data = n == 0 ? 16'hFFFF : n == 1 ? 16'h0000 : $random(seed);
+                if (n % 2 == 1 && (j == 13 || j == 14))
+                    data = data % 1100;
+                taken = size_ok(j, data, shadow_h, shadow_f);
                 bus_write(shadow_offset(j), data);
                 check(!last_refused, "rw_all", "shadow write refused");
+                check(last_value_refused === !taken, "frame_size", "value refused exactly when the rule is broken");
+                if (taken && j == 13)
+                    shadow_h = data;
+                if (taken && j == 14)
+                    shadow_f = data;
                 bus_read(shadow_offset(j), expect_value);
-                check(expect_value === stored(j, data), "rw_all", "shadow read-back");
+                check(expect_value === (j == 13 ? shadow_h : j == 14 ? shadow_f : stored(j, data)),
+                      "rw_all", "shadow read-back");
             end
         end
+        $display("frame size: %0d of 12 random H and F writes refused", value_refusals);
         bus_write(12'h022, 16'h1234);
         bus_read(12'h022, data);
         check(data === 16'd0, "rw_all", "unmapped offset reads 0");
@@ -546,6 +595,7 @@ module tb_channel_regs;
         set_in_use = 0;
         busy_length = 0;
         bus_open = 1'b1;
+        bus_write(12'h00F, 16'd1023);
         for (j = 0; j < 32; j = j + 1)
             bus_write(shadow_offset(j), reset_value(j));
         frame_gen_on = 1;
@@ -565,6 +615,8 @@ module tb_channel_regs;
                 check(data[0] === 1'b0 && set_in_use == n, "commit_frame", "commit applied and pending cleared");
             end
         end
+        // frames keep coming until the last set has surely applied
+        repeat (600) @(posedge reg_clk);
         frame_gen_on = 0;
         repeat (600) @(posedge reg_clk);
         check(set_in_use == 60, "commit_frame", "last commit applied");
@@ -613,6 +665,102 @@ module tb_channel_regs;
                  first_applied, last_missed);
         check(last_missed < first_applied, "commit_boundary", "outcome decided by the time between them");
         check(first_applied <= 45.0 && last_missed >= 15.0, "commit_boundary", "boundary where the handshake puts it");
+
+        // The sweep above meets the capture cycle only at some phases of the
+        // two clocks, so the frame start is also placed on it directly
+        for (i = 0; i < 4; i = i + 1) begin
+            bus_write(12'h003, 16'h0100 + i);
+            @(posedge reg_clk);
+            #1;
+            bus_wr    = 1'b1;
+            bus_addr  = 12'h000;
+            bus_wdata = 16'h0001;
+            @(posedge reg_clk);
+            #1;
+            bus_wr = 1'b0;
+            n = 0;
+            while (!dut.commit_seen && n < 40) begin
+                @(posedge sys_clk);
+                #1;
+                n = n + 1;
+            end
+            frame_start = 1'b1;
+            @(posedge sys_clk);
+            #1;
+            frame_start = 1'b0;
+            check(n < 40 && cfg_det_t1 != 16'h0100 + i, "commit_boundary", "capture in the frame start cycle waits");
+            repeat (20) @(posedge reg_clk);
+            sys_pulse_frame;
+            repeat (20) @(posedge reg_clk);
+            check(cfg_det_t1 == 16'h0100 + i, "commit_boundary", "and applies at the next frame start");
+        end
+
+        // Frame size rule at its limits; a refused write leaves the shadow
+        bus_open = 1'b1;
+        refusals_before = value_refusals;
+        size_write(12'h00F, 16'd1023, 1'b1);
+        size_write(12'h00E, 16'd10, 1'b1);
+        size_write(12'h00E, 16'd9, 1'b0);
+        size_write(12'h00E, 16'd0, 1'b0);
+        size_write(12'h00E, 16'd1014, 1'b1);
+        size_write(12'h00E, 16'd1015, 1'b0);
+        size_write(12'h00F, 16'd1022, 1'b0);
+        size_write(12'h00F, 16'd1024, 1'b0);
+        size_write(12'h00E, 16'd16, 1'b1);
+        size_write(12'h00F, 16'd25, 1'b1);
+        size_write(12'h00F, 16'd24, 1'b0);
+        size_write(12'h00E, 16'd17, 1'b0);
+        size_write(12'h00F, 16'h8019, 1'b0);
+        size_write(12'h00F, 16'h0419, 1'b0);
+        size_write(12'h00E, 16'h8010, 1'b0);
+        check(value_refusals == refusals_before + 10, "frame_size", "one refusal pulse per refused write");
+        bus_write(12'h000, 16'h0001);
+        repeat (10) @(posedge reg_clk);
+        sys_pulse_frame;
+        repeat (10) @(posedge reg_clk);
+        check(cfg_active_rows == 10'd16 && cfg_frame_rows == 10'd25, "frame_size", "commit carries the values taken");
+        bus_open = 1'b0;
+        repeat (3) @(posedge reg_clk);
+
+        // LANE_STATUS: each flag in its bit, three reg edges after it changes
+        bus_open = 1'b1;
+        repeat (4) @(posedge reg_clk);
+        bus_read(12'h048, data);
+        check(data === 16'h003F && !last_refused, "lane_status", "all lanes down, none failed");
+        for (i = 0; i <= 12; i = i + 1) begin
+            @(posedge sys_clk);
+            #1;
+            {lanes_failed, lanes_down} = i < 12 ? 12'd1 << i : 12'd0;
+            @(posedge reg_clk);
+            bus_read(12'h048, data);
+            check(data === {2'd0, lanes_failed, 2'd0, lanes_down}, "lane_status", "one flag at a time");
+        end
+        lanes_down   = 6'h12;
+        lanes_failed = 6'h21;
+        bus_write(12'h048, 16'hFFFF);
+        check(!last_refused && !last_value_refused, "lane_status", "write to LANE_STATUS ignored, not refused");
+        bus_read(12'h048, data);
+        check(data === 16'h2112, "lane_status", "mixed flags");
+        bus_read(12'h049, data);
+        check(data === 16'h0000, "lane_status", "offset 0x049 reads 0");
+
+        // The flags stop with the sensor clock, so its reset shows as all down
+        sensor_ok[0] = 1'b0;
+        repeat (2) @(posedge reg_clk);
+        bus_read(12'h048, data);
+        check(data === 16'h003F, "lane_status", "sensor clock domain in reset reads 0x003F");
+        sensor_ok[0] = 1'b1;
+        n = 0;
+        while (!sclk_up_reg[0] && n < 100) begin
+            @(posedge reg_clk);
+            n = n + 1;
+        end
+        bus_read(12'h048, data);
+        check(data === 16'h2112, "lane_status", "flags again after the release");
+        lanes_down   = 6'h3F;
+        lanes_failed = 6'h00;
+        bus_open = 1'b0;
+        repeat (3) @(posedge reg_clk);
 
         // Table writes: idle, pending, busy, last lower half
         busy_length = 300;
@@ -682,7 +830,7 @@ module tb_channel_regs;
 
         // Status snapshot: coherent within a transaction, fresh in the next
         busy_length = 0;
-        bus_write(12'h00E, 16'd3);
+        bus_write(12'h00E, 16'd10);
         host_commit(61);
         sys_pulse_frame;
         repeat (20) @(posedge reg_clk);
@@ -762,6 +910,10 @@ module tb_channel_regs;
         check(last_refused && data === 16'd0, "reset_refuse", "status read refused");
         bus_write(12'h003, 16'h6666);
         check(last_refused, "reset_refuse", "shadow write refused");
+        bus_write(12'h00E, 16'd3);
+        check(last_refused && !last_value_refused, "reset_refuse", "bad H refused as an access, not as a value");
+        bus_read(12'h048, data);
+        check(last_refused && data === 16'd0, "reset_refuse", "LANE_STATUS read refused");
         writes_before = tbl_writes;
         bus_write(12'h801, 16'h0001);
         check(last_refused, "reset_refuse", "table write refused");

@@ -86,6 +86,13 @@ module tb_regs;
     wire [71:0]   tbl_wr_data;
     wire [3:0]    tbl_wr_dropped;
 
+    // Receiver lane flags: sclk flops with a synchronous reset, as in the
+    // receiver, so a stopped clock freezes them
+    reg  [23:0]   lanes_down_next   = 24'hFFFFFF;
+    reg  [23:0]   lanes_failed_next = 24'd0;
+    reg  [23:0]   lanes_down        = 24'hFFFFFF;
+    reg  [23:0]   lanes_failed      = 24'd0;
+
     regs_harness dut (
         .reg_clk         (reg_clk),
         .sys_clk         (sys_clk),
@@ -111,6 +118,8 @@ module tb_regs;
         .pix_up_sys      (pix_up_sys),
         .sys_up_pix      (sys_up_pix),
         .clk_lost        (clk_lost),
+        .lanes_down      (lanes_down),
+        .lanes_failed    (lanes_failed),
         .frame_start     (frame_start),
         .pass_start      (pass_start),
         .pass_t          (pass_t),
@@ -137,6 +146,20 @@ module tb_regs;
     `include "tb_shadow_model.vh"
 
     integer reset_drive = 0;
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_lanes
+            always @(posedge sclk[g]) begin
+                if (!sclk_rst_n[g]) begin
+                    lanes_down[6*g +: 6]   <= 6'h3F;
+                    lanes_failed[6*g +: 6] <= 6'h00;
+                end else begin
+                    lanes_down[6*g +: 6]   <= lanes_down_next[6*g +: 6];
+                    lanes_failed[6*g +: 6] <= lanes_failed_next[6*g +: 6];
+                end
+            end
+        end
+    endgenerate
 
     // ------------------------------------------------------------------
     // Channel models: passes of 40 cycles, frames of 30 passes, bank copy
@@ -428,6 +451,7 @@ module tb_regs;
     integer     j;
     integer     n;
     integer     accepted;
+    reg  [3:0]  refused_mask;
     integer     refused_count;
     integer     ignored;
     real        offset;
@@ -496,6 +520,8 @@ module tb_regs;
                   rbuf[3] === 16'd3000 + 100 * ch, "qspi_map", "anchors through the status snapshot");
             check(rbuf[4] === 16'd0 && rbuf[5] === 16'd0 && rbuf[6] === 16'd0 && rbuf[7] === 16'd0,
                   "qspi_map", "error counters start at 0");
+            qspi_read(channel_base(ch) + 16'h048, data);
+            check(data === 16'h003F, "qspi_lanes", "LANE_STATUS all down before the sensor clock qualifies");
         end
 
         // Every read/write register
@@ -510,19 +536,36 @@ module tb_regs;
         qspi_write(16'h0001, 16'h1234);
         expect_global(16'h0001, 16'h0100, "qspi_map");
         scratch_value = value;
-        for (ch = 0; ch < 4; ch = ch + 1)
+        refused_mask = 4'd0;
+        for (ch = 0; ch < 4; ch = ch + 1) begin
+            expect_shadow[32 * ch + 13] = reset_value(13);
+            expect_shadow[32 * ch + 14] = reset_value(14);
             for (j = 0; j < 32; j = j + 1) begin
                 value = $random(seed);
+                if ((j == 13 || j == 14) && ch % 2 == 1)
+                    value = value % 1100;
+                if (size_ok(j, value, expect_shadow[32 * ch + 13], expect_shadow[32 * ch + 14]))
+                    expect_shadow[32 * ch + j] = stored(j, value);
+                else
+                    refused_mask[ch] = 1'b1;
                 qspi_write(channel_base(ch) + shadow_offset(j), value);
-                expect_shadow[32 * ch + j] = stored(j, value);
             end
+        end
         for (ch = 0; ch < 4; ch = ch + 1)
             for (j = 0; j < 32; j = j + 1) begin
                 qspi_read(channel_base(ch) + shadow_offset(j), data);
                 check(data === expect_shadow[32 * ch + j], "qspi_map", "channel shadow write and read");
             end
+        qspi_read(16'h0007, data);
+        check(data === {4'd0, refused_mask, 8'd0}, "qspi_refuse", "ACCESS_ERROR bits 11:8 name the channels with refused sizes");
+        qspi_read(16'h0003, data);
+        check(data[15:12] === refused_mask, "qspi_refuse", "IRQ_STATUS bits 15:12 follow them");
+        qspi_write(16'h0007, 16'hFFFF);
+        qspi_write(16'h0003, 16'hFFFF);
+        expect_global(16'h0007, 16'h0000, "qspi_refuse");
 
         // Bursts
+        qspi_write(channel_base(1) + 16'h00F, 16'd1023);
         for (j = 0; j < 32; j = j + 1)
             wbuf[j] = set_value(7, j);
         qspi_write_n(channel_base(1) + 16'h001, 32, 0);
@@ -609,6 +652,53 @@ module tb_regs;
         qspi_write(16'h0003, 16'hFFFF);
         expect_global(16'h0007, 16'h0000, "qspi_table");
 
+        // Frame size rule through the pins
+        qspi_write(channel_base(2) + 16'h00F, 16'd1023);
+        qspi_write(channel_base(2) + 16'h00E, 16'd9);
+        expect_global(16'h0007, 16'h0400, "qspi_refuse");
+        qspi_read(16'h0003, data);
+        check(data[15:12] === 4'b0100, "qspi_refuse", "refused value raises IRQ bit 14");
+        qspi_read(channel_base(2) + 16'h00E, data);
+        check(data === expect_shadow[64 + 13], "qspi_refuse", "refused H leaves the shadow");
+        qspi_write(channel_base(2) + 16'h00E, 16'd100);
+        expect_shadow[64 + 13] = 16'd100;
+        expect_shadow[64 + 14] = 16'd1023;
+        qspi_write(16'h0007, 16'h00FF);
+        expect_global(16'h0007, 16'h0400, "qspi_refuse");
+        qspi_write(16'h0007, 16'h0400);
+        expect_global(16'h0007, 16'h0000, "qspi_refuse");
+
+        // A refused word of a burst is dropped and the burst goes on, so the
+        // order of H and F matters when both change. H stays at 30 or more,
+        // where the 30-pass frames of the channel models never end a frame.
+        qspi_write(channel_base(3) + 16'h00F, 16'd1023);
+        qspi_write(channel_base(3) + 16'h00E, 16'd40);
+        wbuf[0] = 16'd5;
+        wbuf[1] = 16'd60;
+        qspi_write_n(channel_base(3) + 16'h00E, 2, 0);
+        qspi_read_n(channel_base(3) + 16'h00E, 2);
+        check(rbuf[0] === 16'd40 && rbuf[1] === 16'd60, "qspi_refuse", "H refused, F taken in one burst");
+        expect_global(16'h0007, 16'h0800, "qspi_refuse");
+        qspi_write(16'h0007, 16'hFFFF);
+        wbuf[0] = 16'd30;
+        wbuf[1] = 16'd39;
+        qspi_write_n(channel_base(3) + 16'h00E, 2, 0);
+        qspi_read_n(channel_base(3) + 16'h00E, 2);
+        check(rbuf[0] === 16'd30 && rbuf[1] === 16'd39, "qspi_refuse", "shrinking frame, H first");
+        expect_global(16'h0007, 16'h0000, "qspi_refuse");
+        wbuf[0] = 16'd1000;
+        wbuf[1] = 16'd1023;
+        qspi_write_n(channel_base(3) + 16'h00E, 2, 0);
+        qspi_read_n(channel_base(3) + 16'h00E, 2);
+        check(rbuf[0] === 16'd30 && rbuf[1] === 16'd1023, "qspi_refuse", "growing frame, H first is refused");
+        expect_global(16'h0007, 16'h0800, "qspi_refuse");
+        qspi_read(16'h0003, data);
+        check(data[15:12] === 4'b1100, "qspi_refuse", "IRQ bits 14 and 15");
+        expect_shadow[96 + 13] = 16'd30;
+        expect_shadow[96 + 14] = 16'd1023;
+        qspi_write(16'h0007, 16'hFFFF);
+        qspi_write(16'h0003, 16'hFFFF);
+
         for (i = 0; i < 16; i = i + 1) begin
             t_high = 1000.0 / 24.0 + i * 0.77;
             qspi_write(channel_base(i & 3), 16'h0001);
@@ -638,6 +728,14 @@ module tb_regs;
         #1000;
         qspi_read(16'h0002, data);
         check(data[11:8] === 4'h0, "qspi_irq", "sensors qualified");
+        lanes_down_next   = {6'h08, 6'h04, 6'h02, 6'h01};
+        lanes_failed_next = {6'h15, 6'h00, 6'h20, 6'h3F};
+        #200;
+        for (ch = 0; ch < 4; ch = ch + 1) begin
+            qspi_read(channel_base(ch) + 16'h048, data);
+            check(data === {2'd0, lanes_failed_next[6*ch +: 6], 2'd0, lanes_down_next[6*ch +: 6]},
+                  "qspi_lanes", "each channel shows its own flags");
+        end
         qspi_write(16'h0003, 16'hFFFF);
         qspi_write(16'h0004, 16'h0F00);
         sclk_run[3] = 1'b0;
@@ -647,11 +745,18 @@ module tb_regs;
         qspi_read(16'h0003, data);
         check(data[7] === 1'b1 && data[6:4] === 3'd0, "qspi_irq", "loss interrupt for channel 3");
         check(!sclk_rst_n[3] && clk_lost[3], "qspi_irq", "sensor clock domain held");
+        qspi_read(channel_base(3) + 16'h048, data);
+        check(data === 16'h003F && lanes_down[23:18] === 6'h08, "qspi_lanes",
+              "stopped sensor clock reads all lanes down while its flags are frozen");
+        qspi_read(channel_base(2) + 16'h048, data);
+        check(data === 16'h0004, "qspi_lanes", "other channels unchanged");
         sclk_run[3] = 1'b1;
         #130000;
         qspi_read(16'h0003, data);
         check(data[11] === 1'b1 && irq_n === 1'b0, "qspi_irq", "return interrupt for channel 3");
         check(sclk_rst_n[3] && !clk_lost[3], "qspi_irq", "sensor clock domain released");
+        qspi_read(channel_base(3) + 16'h048, data);
+        check(data === 16'h1508, "qspi_lanes", "flags again after the return");
         qspi_write(16'h0004, 16'h0000);
         qspi_write(16'h0003, 16'hFFFF);
 

@@ -58,7 +58,26 @@ function [15:0] stored;
     end
 endfunction
 
-// Legal value of register j in test set k
+// Frame size rule: a write of H (j = 13) or F (j = 14) is taken only if
+// H >= 10, F >= H + 9 and F <= 1023 hold with the other shadow
+function size_ok;
+    input integer j;
+    input [15:0] data;
+    input [15:0] shadow_h;
+    input [15:0] shadow_f;
+    begin
+        case (j)
+            13:      size_ok = data >= 10 && data + 9 <= shadow_f;
+            14:      size_ok = data <= 1023 && data >= shadow_h + 9;
+            default: size_ok = 1'b1;
+        endcase
+    end
+endfunction
+
+// Legal value of register j in test set k. H stays in 30 to 229 and F in
+// 238 to 1023, so the sets can follow each other in any order once F has
+// been raised from a small value, and H is never reached by the 30-pass
+// frames of the pin-level testbench.
 function [15:0] set_value;
     input integer k;
     input integer j;
@@ -69,6 +88,10 @@ function [15:0] set_value;
         set_value = stored(j, h[15:0]);
         if (j == 10)
             set_value = h[15:0] % 601;
+        if (j == 13)
+            set_value = 30 + h[15:0] % 200;
+        if (j == 14)
+            set_value = 238 + h[15:0] % 786;
     end
 endfunction
 

@@ -112,8 +112,15 @@ int main(int argc, char **argv) {
     int read_wait = 0;
     int pending_word = -1;
     int overtakes = 0;
+    // The merge reads word j in the (3 j + 1)-th cycle after pass_start and
+    // compares it with a registered copy of s_wr_count; its first word past the
+    // count is kept here.
+    long merge_cycle = -1;
+    int merge_missing = -1;
     std::vector<uint64_t> lw(RING_WORDS), mw(RING_WORDS), swd(RING_WORDS);
     int last_lost = -1;
+    int last_lanes = -1;
+    int last_gray = 0;
 
     while (sc < stim.size()) {
         if (t_sclk <= t_sys) {
@@ -139,6 +146,17 @@ int main(int argc, char **argv) {
                             top->ring_wr_slot, top->ring_wr_word,
                             (unsigned long long)top->ring_wr_data);
                 }
+                // The S count crosses in Gray code: one bit a cycle, except the
+                // return to zero at the start of an S line.
+                int gray = top->s_wr_gray;
+                if (gray != 0 && __builtin_popcount(gray ^ last_gray) > 1)
+                    fprintf(log, "Q %zu gray count %03x after %03x\n", sc, gray, last_gray);
+                last_gray = gray;
+                int lanes = (top->lanes_failed << 6) | top->lanes_down;
+                if (lanes != last_lanes) {
+                    fprintf(log, "N %zu %d %d\n", sc, top->lanes_down, top->lanes_failed);
+                    last_lanes = lanes;
+                }
             } else {
                 top->eval();
             }
@@ -149,6 +167,14 @@ int main(int argc, char **argv) {
             top->sys_rst_n = (sy >= (uint64_t)opt.sys_reset) ? 1 : 0;
             top->ring_rd_en = 0;
             int issued = -1;
+            if (merge_cycle >= 0) {
+                merge_cycle++;
+                if (merge_cycle % 3 == 1) {
+                    int j = (int)(merge_cycle / 3);
+                    if (j >= RING_WORDS) merge_cycle = -1;
+                    else if (merge_missing < 0 && j >= (int)top->s_wr_count) merge_missing = j;
+                }
+            }
             if (reading) {
                 if (read_wait > 0) {
                     read_wait--;
@@ -177,7 +203,7 @@ int main(int argc, char **argv) {
                 mw[arrived] = top->ring_m_data;
                 swd[arrived] = top->ring_s_data;
                 if (arrived == RING_WORDS - 1) {
-                    fprintf(log, "R %llu %d %d ", (unsigned long long)sy, read_t, overtakes);
+                    fprintf(log, "R %llu %d %d %d ", (unsigned long long)sy, read_t, overtakes, merge_missing);
                     for (int j = 0; j < RING_WORDS; j++) fprintf(log, "%09llx", (unsigned long long)lw[j]);
                     fputc(' ', log);
                     for (int j = 0; j < RING_WORDS; j++) fprintf(log, "%09llx", (unsigned long long)mw[j]);
@@ -190,12 +216,12 @@ int main(int argc, char **argv) {
             pending_word = issued;
 
             if (top->pass_start) {
-                fprintf(log, "P %llu %zu %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d\n",
+                fprintf(log, "P %llu %zu %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d\n",
                         (unsigned long long)sy, sc, top->pass_t, top->frame_start, top->pass_subst,
                         top->frame_live, top->fly_lost, top->ratio_m, top->ratio_s, top->ratio_tag,
                         top->frame_number, top->frm_inserted, top->frm_code_corr,
                         top->frm_code_fatal, top->frm_check_fail, top->loss_events,
-                        top->frame_no_ratio, top->frame_lost_flag);
+                        top->frame_no_ratio, top->frame_lost_flag, top->pass_limit);
                 if (top->pass_t < (unsigned)opt.active) {
                     if (reading) fprintf(log, "Q %llu read overrun\n", (unsigned long long)sy);
                     reading = true;
@@ -203,6 +229,8 @@ int main(int argc, char **argv) {
                     read_next = 0;
                     read_wait = 0;
                     overtakes = 0;
+                    merge_cycle = 0;
+                    merge_missing = -1;
                 }
             }
             if ((int)top->fly_lost != last_lost) {

@@ -185,7 +185,7 @@ def decode_info(value):
         return dict(end=1, corr=(value >> 1) & 0x1F, fatal=(value >> 6) & 0x1F,
                     check=(value >> 11) & 1, packet=(value >> 12) & 1,
                     ratio_tag=(value >> 13) & 0x7F, rho_m=(value >> 20) & 0xFFF,
-                    rho_s=(value >> 32) & 0xFFF)
+                    rho_s=(value >> 32) & 0xFFF, good=(value >> 44) & 0xFF)
     return dict(end=0, exposure=(value >> 1) & 3, code_ok=(value >> 3) & 1, v=(value >> 4) & 1,
                 f=(value >> 5) & 1, tag_ok=(value >> 6) & 1, tag=(value >> 7) & 0x7F,
                 slot=(value >> 14) & 7, restart=(value >> 17) & 1)
@@ -193,12 +193,12 @@ def decode_info(value):
 
 PASS_FIELDS = ("sy", "sc", "t", "frame_start", "subst", "live", "lost", "rho_m", "rho_s",
                "ratio_tag", "frame_number", "inserted", "corr", "fatal", "check", "loss",
-               "no_ratio", "lost_flag")
+               "no_ratio", "lost_flag", "limit")
 
 
 def parse(path):
     """Parse a bench log; any line the parser does not know fails the run."""
-    log = dict(events=[], ends=[], writes=[], passes=[], reads=[], lost=[], end=None, errors=[])
+    log = dict(events=[], ends=[], writes=[], passes=[], reads=[], lost=[], lanes=[], end=None, errors=[])
     with open(path) as handle:
         for line in handle:
             fields = line.split()
@@ -213,12 +213,14 @@ def parse(path):
                 log["passes"].append(dict(zip(PASS_FIELDS, (int(x) for x in fields[1:]))))
             elif kind == "R":
                 words = [np.array([int(h[i:i + 9], 16) for i in range(0, len(h), 9)], np.int64)
-                         for h in fields[4:7]]
+                         for h in fields[5:8]]
                 log["reads"].append(dict(sy=int(fields[1]), t=int(fields[2]),
-                                         overtakes=int(fields[3]), l=words[0], m=words[1],
-                                         s=words[2]))
+                                         overtakes=int(fields[3]), missing=int(fields[4]),
+                                         l=words[0], m=words[1], s=words[2]))
             elif kind == "L":
                 log["lost"].append((int(fields[1]), int(fields[2]), int(fields[3])))
+            elif kind == "N":
+                log["lanes"].append((int(fields[1]), int(fields[2]), int(fields[3])))
             elif kind == "Q":
                 log["errors"].append(line.strip())
             elif kind == "END":

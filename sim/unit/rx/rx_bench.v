@@ -25,17 +25,21 @@ module rx_bench (
     output wire [8:0]  s_wr_count,
 
     output wire        line_event,
-    output wire [43:0] line_info,
+    output wire [51:0] line_info,
     output wire        ring_wr_en,
     output wire [1:0]  ring_wr_exposure,
     output wire [2:0]  ring_wr_slot,
     output wire [8:0]  ring_wr_word,
     output wire [35:0] ring_wr_data,
+    output wire [5:0]  lanes_down,
+    output wire [5:0]  lanes_failed,
+    output wire [8:0]  s_wr_gray,
 
     output wire        pass_start,
     output wire [9:0]  pass_t,
     output wire        frame_start,
     output wire        pass_subst,
+    output wire [8:0]  pass_limit,
     output wire        frame_live,
     output wire        frame_no_ratio,
     output wire        frame_lost_flag,
@@ -51,8 +55,6 @@ module rx_bench (
     output wire [11:0] loss_events
 );
 
-    wire [8:0] s_wr_gray;
-
     sensor_rx u_rx (
         .sclk             (sclk),
         .sclk_rst_n       (sclk_rst_n),
@@ -64,7 +66,9 @@ module rx_bench (
         .ring_wr_slot     (ring_wr_slot),
         .ring_wr_word     (ring_wr_word),
         .ring_wr_data     (ring_wr_data),
-        .s_wr_gray        (s_wr_gray)
+        .s_wr_gray        (s_wr_gray),
+        .lanes_down       (lanes_down),
+        .lanes_failed     (lanes_failed)
     );
 
     exposure_rings u_rings (
@@ -102,6 +106,7 @@ module rx_bench (
         .pass_t          (pass_t),
         .frame_start     (frame_start),
         .pass_subst      (pass_subst),
+        .pass_limit      (pass_limit),
         .frame_live      (frame_live),
         .frame_no_ratio  (frame_no_ratio),
         .frame_lost_flag (frame_lost_flag),

@@ -196,6 +196,19 @@ def rtl_status(run):
     """The status line fields of every frame the flywheel sent, as the channel would show them."""
     result = []
     height = run.active
+    reads = sorted(run.log["reads"], key=lambda r: r["sy"])
+    read_times = np.array([r["sy"] for r in reads])
+
+    # A row is substituted when the flywheel marks it, when its L or M line is
+    # short, or when the merge, whose reads the bench follows cycle by cycle,
+    # overtakes the S ring count.
+    def overtaken(p):
+        later = np.nonzero(read_times > p["sy"])[0]
+        return bool(len(later)) and reads[later[0]]["t"] == p["t"] and reads[later[0]]["missing"] >= 0
+
+    def substituted(p):
+        return p["subst"] or 3 * p["limit"] < link.WIDTH or overtaken(p)
+
     for passes in frames(run):
         by_t = {p["t"]: p for p in passes}
         if height + 5 not in by_t:
@@ -204,10 +217,12 @@ def rtl_status(run):
         lost = shown["lost_flag"]
         live = start["live"] and not lost
         # the merge counts a marked row only in a pass that merges live
-        subst = [p["t"] for p in passes if p["t"] < height and p["subst"] and p["live"]]
+        subst = [p["t"] for p in passes if p["t"] < height and p["live"] and substituted(p)]
+        only_s = [p["t"] for p in passes if p["t"] < height and p["live"] and overtaken(p)
+                  and not p["subst"] and 3 * p["limit"] >= link.WIDTH]
         flags = (live | (lost << 1) | ((not live) << 2) | (start["no_ratio"] << 3)
                  | ((latched["check"] != 0) << 4))
-        result.append(dict(number=start["frame_number"], flags=flags, subst=subst,
+        result.append(dict(number=start["frame_number"], flags=flags, subst=subst, only_s=only_s,
                            corr=latched["corr"], fatal=latched["fatal"], check=latched["check"],
                            inserted=latched["inserted"], loss=latched["loss"],
                            ratios=(start["rho_m"], start["rho_s"], start["ratio_tag"])))
@@ -228,19 +243,24 @@ def model_status(metadata):
 WINDOW_COUNTS = ("corr", "fatal", "check", "inserted")
 
 
-def compare_with_model(run, metadata, after_unsent=()):
+def compare_with_model(run, metadata, after_unsent=(), paused=False):
     """The flywheel's frames against the model's status lines, frame by frame.
 
     The model starts the counting window of a frame at the pass H of the frame
     before it even when that frame was not sent, and so drops the events in
     between; the flywheel counts from the pass H of the frame sent before. The
-    counts of the frames in after_unsent are therefore not compared.
+    counts of the frames in after_unsent are therefore not compared. Where the
+    sensor clock pauses, the model cannot time the merge's overtake of the S
+    ring, so rows that only the overtake substitutes are not compared.
     """
     rtl = rtl_status(run)
     model = model_status(metadata)
     count = min(len(rtl), len(model))
     differences = []
     for index in range(count):
+        if paused:
+            rtl[index]["subst"] = [r for r in rtl[index]["subst"]
+                                   if r not in rtl[index]["only_s"] or r in model[index]["subst"]]
         for key in model[index]:
             rtl_value, model_value = rtl[index][key], model[index][key]
             if index in after_unsent and key in WINDOW_COUNTS:
@@ -266,18 +286,23 @@ def model_run(words, meta, active, frame_rows):
     sent = [record for record in sorted(records, key=lambda r: r.start) if record.output]
     for frame, item, record in zip(frames, metadata, sent):
         item["status"] = [int(x) for x in frame[-1, :16]]
-        rows = {}
+        rows, short = {}, {}
         for row, (subst, l_line, m_line, s_line) in record.rows.items():
             if subst:
                 rows[row] = None
             else:
                 rows[row] = tuple(lines.pixels[index] for index in (l_line, m_line, s_line))
+                short[row] = (int(min(lines.pixel_limit[l_line], lines.pixel_limit[m_line])),
+                              int(lines.pixel_limit[s_line]))
         item["rows"] = rows
+        item["short"] = short
     return metadata
 
 
-def compare_reads(run, metadata):
-    """Ring words read in every merged, unsubstituted pass against the model's line pixels."""
+def compare_reads(run, metadata, paused=False):
+    """Ring words read in every merged, unsubstituted pass against the model's line pixels, up to
+    the first pixel that the model substitutes, and the merge's first overtaken S word against the
+    model's (unless the sensor clock pauses, which the model cannot time)."""
     reads = sorted(run.log["reads"], key=lambda r: r["sy"])
     times = np.array([r["sy"] for r in reads])
     checked = 0
@@ -299,9 +324,20 @@ def compare_reads(run, metadata):
             read = reads[later[0]]
             assert read["t"] == p["t"], (p, read["t"])
             expected = item["rows"].get(p["t"])
+            if expected is None and paused and read["missing"] >= 0:
+                continue
             assert expected is not None, ("model substitutes or skips", item["frame_number"], p["t"])
+            # The flywheel's limit of the L and M lines, the merge's overtake of the S
+            # ring, and the words the merge may use.
+            lm_limit, s_limit = item["short"][p["t"]]
+            assert min(3 * p["limit"], link.WIDTH) == lm_limit, (item["frame_number"], p, lm_limit)
+            overtake = 3 * read["missing"] if read["missing"] >= 0 else link.WIDTH
+            if not paused:
+                assert overtake == s_limit, (item["frame_number"], p["t"], overtake, s_limit)
+            s_limit = min(s_limit, overtake)
+            used = (min(lm_limit, s_limit) + 2) // 3
             for key, pixels in zip("lms", expected):
-                bad = np.nonzero(read[key] != lg.ring_words(pixels))[0]
+                bad = np.nonzero(read[key][:used] != lg.ring_words(pixels)[:used])[0]
                 assert not len(bad), (item["frame_number"], p["t"], key, bad[:4])
             checked += 1
     return checked

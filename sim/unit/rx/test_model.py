@@ -21,6 +21,12 @@ def test_case_against_model(workdir, name):
     ppm = meta.get("drift_ppm", meta.get("timing", {}).get("drift_ppm", 0.0))
     run = rc.simulate(workdir, name, stimulus, [], active=active, frame_rows=frame_rows, ppm=ppm)
     metadata = rc.model_run(words, meta, active, frame_rows)
-    assert metadata, "the model sends no frame"
-    assert rc.compare_with_model(run, metadata) == len(metadata)
-    assert rc.compare_reads(run, metadata) >= active * (len(metadata) - 1)
+    if not metadata:
+        # The lane group never runs, so the flywheel only sends its own black frames.
+        assert not run.log["events"] and not run.log["ends"], name
+        assert run.log["passes"] and not any(p["live"] for p in run.log["passes"])
+        return
+    paused = bool(meta.get("pauses"))
+    assert rc.compare_with_model(run, metadata, paused=paused) == len(metadata)
+    merged = sum(row is not None for item in metadata[:-1] for row in item["rows"].values())
+    assert rc.compare_reads(run, metadata, paused) >= merged

@@ -744,8 +744,11 @@ def test_receiver_reset_alone(workdir):
     frames = check_never_cut(run)
     for passes in frames[:-1]:
         assert [p["t"] for p in passes] == list(range(F))
-    substituted = [(n, p["t"]) for n, passes in enumerate(frames) for p in passes if p["subst"]]
-    assert substituted and all(n == 1 and 3 <= t <= 7 for n, t in substituted), substituted
+    # M(5), cut by the reset, keeps pixel count 0 in its slot, so row 5 is
+    # substituted from pixel 0 whatever else the reset costs.
+    substituted = [(n, p["t"]) for n, passes in enumerate(frames) for p in passes
+                   if p["subst"] or 3 * p["limit"] < link.WIDTH]
+    assert (1, 5) in substituted and all(n == 1 and 3 <= t <= 7 for n, t in substituted), substituted
     assert all(p["lost"] == 0 for p in run.log["passes"])
     assert frames[2][0]["live"] == 1
     in_reset = [e for e in run.log["events"] + run.log["ends"] if base + start <= e["sc"] < base + start + 300]
@@ -756,14 +759,16 @@ def test_full_size_frame(workdir):
     # One whole 720-row frame of the specification with the largest skew.
     # Every SAV, row tag and EAV has single-bit errors on three lanes and a
     # double-bit error on a fourth, so the per-frame counts saturate at 4,095.
+    # The fourth lane takes turns among lanes 3 to 5, because a lane whose
+    # start code fails on two lines in a row is a lane failure.
     active, frame_rows = 720, 750
 
     def edit(words, lines):
-        for meta in lines:
+        for number, meta in enumerate(lines):
             for position in (link.WORD_SAV, link.WORD_TAG, link.WORD_EAV):
                 index = meta["word"] + position
                 lg.flip(words, index, [0, 1, 2], single_bit(5))
-                lg.flip(words, index, [3], double_bits(1, 7))
+                lg.flip(words, index, [3 + number % 3], double_bits(1, 7))
 
     sensor = lg.Sensor(active, frame_rows, (0, 2, 3))
     stimulus = lg.Stimulus()
@@ -782,3 +787,130 @@ def test_full_size_frame(workdir):
     assert (latched["corr"], latched["fatal"], latched["check"]) == (4095, 4095, 0), latched
     before = frames[0][active]
     assert before["corr"] == 0 and before["fatal"] == 0
+
+
+# lane failure and lanes down
+
+def lane_changes(run, lane, field):
+    """Stimulus cycles at which a lane's down (field 1) or failed (field 2) bit changes, with its value."""
+    result, last = [], None
+    for cycle, down, failed in run.log["lanes"]:
+        value = ((down, failed)[field - 1] >> lane) & 1
+        if value != last:
+            result.append((cycle, value))
+            last = value
+    return result
+
+
+def test_silent_lane_fails_and_goes_down(workdir):
+    # Lane 2 falls silent at the first word of L(10). L(10) is framed by the
+    # other lanes and is its first miss; M(9) is the second, so the group stops
+    # at M(9)'s row tag without a start event and LANE_STATUS names lane 2 in
+    # the failure. The lane goes down 1,024 cycles after the group popped its
+    # last preamble, the end preamble of the line before L(10), and stays down.
+    l_slot = slot_of(1, 10, link.EXPOSURE_L)
+
+    def edit(words, lines):
+        words[lg.word_index(lines, l_slot, link.EXPOSURE_L, 0):, 2] = 0
+
+    run = clean_run(workdir, "silent_lane", edit=edit, slots=2 * F)
+    lines = run.segments[0].lines
+    index, l_meta = lg.find_line(lines, l_slot, link.EXPOSURE_L)
+    m_meta, before = lines[index + 1], lines[index - 1]
+    rc.match_events(run)
+    assert "event" in l_meta and l_meta["end"]["check"] == 1, l_meta.get("end")
+    assert "event" not in m_meta and "end" not in m_meta
+    assert not [e for e in run.log["events"] + run.log["ends"] if e["sc"] > l_meta["check_cycle"] + 60]
+
+    failed = lane_changes(run, 2, 2)
+    assert [value for _, value in failed] == [0, 1], failed
+    assert 0 <= failed[1][0] - m_meta["tag_cycle"] <= rc.EVENT_LATENCY[1], (failed, m_meta["tag_cycle"])
+    assert all(failed_lanes in (0, 0x04) for _, _, failed_lanes in run.log["lanes"])
+
+    down = lane_changes(run, 2, 1)
+    mark = run.segments[0].base + lg.word_cycle(before["word"] + link.WORD_END_PREAMBLE + 2, LEAD)
+    assert [value for _, value in down] == [1, 0, 1], down
+    assert 1024 <= down[2][0] - mark <= 1024 + 16, (down, mark)
+    assert all(value == 0 for _, value in lane_changes(run, 0, 1)[1:])
+
+    frames = rc.frames(run)
+    assert any(p["lost"] for p in frames[1])
+
+
+def test_lane_dead_from_power_up(workdir):
+    # Lane 4 never carries a preamble: it stays down, the group never runs, and
+    # the flywheel sends its own black frames. The other lanes come up at their
+    # first preamble.
+    def edit(words, lines):
+        words[:, 4] = 0
+
+    run = clean_run(workdir, "dead_lane", edit=edit, slots=3 * F + 4)
+    assert not run.log["events"] and not run.log["ends"] and not run.log["writes"]
+    assert run.log["lanes"][0][1:] == (0x3F, 0), run.log["lanes"][0]
+    assert run.log["lanes"][-1][1:] == (0x10, 0), run.log["lanes"][-1]
+    check_black_frames(run)
+
+
+def test_two_start_code_misses_are_a_lane_failure(workdir):
+    # Lane 3's start code fails on L(8) and on M(7), the next framed line. M(7)
+    # gets no start event, so row 7 meets a tag mismatch. The group starts again
+    # at M(7)'s end preamble, so S(6) of the same slot is received, and the
+    # failure stays in LANE_STATUS.
+    slot = slot_of(1, 8, link.EXPOSURE_L)
+
+    def edit(words, lines):
+        for exposure in (link.EXPOSURE_L, link.EXPOSURE_M):
+            lg.flip(words, lg.word_index(lines, slot, exposure, link.WORD_SAV), [3], double_bits(0, 5))
+
+    run = clean_run(workdir, "start_misses", edit=edit)
+    rc.match_events(run)
+    lines = run.segments[0].lines
+    _, l_meta = lg.find_line(lines, slot, link.EXPOSURE_L)
+    _, m_meta = lg.find_line(lines, slot, link.EXPOSURE_M)
+    _, s_meta = lg.find_line(lines, slot, link.EXPOSURE_S)
+    assert "event" in l_meta and "end" in l_meta
+    assert "event" not in m_meta and "end" not in m_meta
+    rc.check_event(s_meta["event"], s_meta)
+    failed = lane_changes(run, 3, 2)
+    assert [value for _, value in failed] == [0, 1], failed
+    assert 0 <= failed[1][0] - m_meta["tag_cycle"] <= rc.EVENT_LATENCY[1]
+    assert run.log["lanes"][-1][1:] == (0, 0x08)
+    frames = check_never_cut(run)
+    substituted = [(n, p["t"]) for n, passes in enumerate(frames) for p in passes if p["subst"]]
+    assert substituted == [(1, 7)], substituted
+    assert all(p["lost"] == 0 and p["inserted"] == 0 for p in run.log["passes"])
+    agrees_with_model(run, run.segments[0].words)
+
+
+def wait_threshold(good):
+    """Shortest run of idle words after good word `good` that the merge overtakes, at nominal clocks."""
+    return int(4.8 + 1.25 * (good + 1)) + 1
+
+
+def test_idle_runs_in_complete_s_lines(workdir):
+    # Runs of 0x040 on all six lanes in complete S lines of frame 1, two words
+    # short of the overtake and one word past it. The ring count waits at the
+    # last good word, and the merge's first overtaken word must be where the
+    # model puts it: none for the short runs, the start of the run for the long.
+    runs = {}
+    for row, (good, extra) in enumerate((g, e) for g in (-1, 0, 5, 20, 40, 80) for e in (-2, 1)):
+        runs[row] = (good, wait_threshold(good) + extra)
+
+    def edit(words, lines):
+        for row, (good, length) in runs.items():
+            base = lg.word_index(lines, slot_of(1, row, link.EXPOSURE_S), link.EXPOSURE_S, 0)
+            first = base + link.WORD_ACTIVE + good + 1
+            words[first:first + length, :] = link.IDLE
+            for lane in range(link.LANES):
+                active = words[base + link.WORD_ACTIVE:base + link.WORD_END_PREAMBLE, lane].astype(np.int64)
+                words[base + link.WORD_CHECK, lane] = link.check_word(active)
+
+    run = clean_run(workdir, "idle_runs", edit=edit)
+    metadata = agrees_with_model(run, run.segments[0].words)
+    reads = {r["t"]: r for r in sorted(run.log["reads"], key=lambda r: r["sy"])
+             if rc.frames(run)[1][0]["sy"] < r["sy"] < rc.frames(run)[2][0]["sy"]}
+    for row, (good, length) in runs.items():
+        expected = 2 * (good + 1) if length >= wait_threshold(good) else -1
+        assert reads[row]["missing"] == expected, (row, good, length, reads[row]["missing"])
+    assert metadata[1]["substituted_rows"] == [row for row, (good, length) in runs.items()
+                                               if length >= wait_threshold(good)]
