@@ -7,7 +7,7 @@ which the plan failed, with the fix now in the specification and the test or run
 that covers it. A covering test that does not exist yet is marked *open*.
 
 Rows R1 to R11 come from the first review of the plan, rows S1 to S5 from a
-second review, and rows P1 to P9 were found while the specification and the top level were built.
+second review, and rows P1 to P11 were found while the specification and the top level were built.
 
 ====  ========================================  ========  ===========================================  ============================================
 ID    Failing case                              Severity  Fix                                          Covered by
@@ -32,9 +32,13 @@ R4    Two EBRs could not serve three 12-bit     serious   One 1024 x 18 table pe
                                                           EBRs).                                       (test_fixed_float)
 R5    The S line could be read before it was    moderate  The merge starts 16 cycles after the         Top-level runs ci_a pause and ci_c
       written, and a short clock pause let the            synchronized event and compares its read     pause_long (clock pause below the loss
-      reader overtake the writer unflagged.               address with a Gray-coded written count.     threshold mid-line); merge unit testbench
-                                                                                                       overtake cases; a ring address assertion is
-                                                                                                       not written (open)
+      reader overtake the writer unflagged.               address with a Gray-coded written count.     threshold mid-line), ci_i stop_s (clock
+                                                                                                       stop above it inside an S line) and ci_g
+                                                                                                       cut_s (S lines cut short); merge unit
+                                                                                                       testbench overtake cases; S ring assertion
+                                                                                                       on every cycle of every top-level run
+                                                                                                       (sim/top/channel_probe.sv), seen to fire
+                                                                                                       with the merge's overtake check removed
 R6    A frame start during a table or curve     moderate  Writes go to shadows and the idle bank and   Top-level run ci_c table_commit (table write
       rewrite ran a frame on mixed values.                switch together at the first frame start     and commit across a frame start); register
                                                           after a commit.                              unit testbench, commit across about 400
@@ -46,9 +50,11 @@ R7    Resetting a crossing's source made a      moderate  Toggle and payload flo
 R8    The exposure ratios had no path into the  moderate  Ratio packets in every blanking line,        Top-level run ci_a ratios (ratios change
       merge.                                              handed to the merge with the S frame-start   every frame); model tests with changing
                                                           event.                                       ratios
-R9    Resuming after loss usually needed an     moderate  The black frame in progress finishes, no     Top-level run ci_f (four return phases); the
-      idle gap, because black and sensor                  new one starts, and one vertical blanking    worst-case phase sweep is not run (open)
-      frames have the same period.                        stretches.
+R9    Resuming after loss usually needed an     moderate  The black frame in progress finishes, no     Top-level runs ci_f (four return phases) and
+      idle gap, because black and sensor                  new one starts, and one vertical blanking    ci_i second_loss and second_loss_early (a
+      frames have the same period.                        stretches.                                   second clock stop while the black frames of
+                                                                                                       the first run); the worst-case phase sweep
+                                                                                                       is not run (open)
 R10   A right-side filter needs 25 multipliers  moderate  The two filters of a multiplier row share    Floorplan run record of the multiplier
       and its half of the row holds 24.                   the centre DSP block, with an extra          registers and the channel floorplan
                                                           pipeline stage on the longer paths.
@@ -77,16 +83,21 @@ P1    A row tag word for row 0 would be         serious   The tag is ``(row mod 
       ``0x000`` and form a second preamble, so            non-preamble word is non-zero.               bit offset (test_link)
       word alignment could lock on it.
 P2    With the live rule of S3, waiting for     serious   A live S(0) is taken as soon as the black    Derivation in the specification (Sensor loss
-      the whole black frame in progress to end            frame has run the pass of its status line,   and return); top-level run ci_f; the worst-
-      pushes the worst return past two frames             so the worst case is ``q + 1,480`` slots to  case sweep is not run (open)
-      (about ``q + 1,505`` slots).                        the first live line.
+      the whole black frame in progress to end            frame has run the pass of its status line,   and return); top-level runs ci_f and ci_i
+      pushes the worst return past two frames             so the worst case is ``q + 1,480`` slots to  return_gap (a sensor frame not taken because
+      (about ``q + 1,505`` slots).                        the first live line.                         the black frame has not run its status
+                                                                                                       pass, with code errors before it); the
+                                                                                                       worst-case sweep is not run (open)
 P3    A failed line check had no defined        minor     The row is flagged in the status line and    Model test short_pixel_bits; top-level run
       action.                                             its pixels are used, because a bit error     ci_d pixel_bits
                                                           damages one pixel.
 P4    A row tag of seven bits cannot count 750  moderate  The tag period is 120 rows, a multiple of 5  Model decoder test with lost codes
-      rows, and a tag period that is not a                that divides 720.                            (test_channel); a lost code at the tag wrap
-      multiple of 5 breaks the ring slot rule                                                          is not generated (open)
-      at the wrap.
+      rows, and a tag period that is not a                that divides 720.                            (test_channel); top-level run ci_wrap at
+      multiple of 5 breaks the ring slot rule                                                          full size (H = 720, F = 750): start codes
+      at the wrap.                                                                                     lost at rows 119 and 120, 239 and 240, and
+                                                                                                       from row 719 to rows 0 and 1 of the next
+                                                                                                       frame; a tag that wraps after 121 passes
+                                                                                                       the short runs and fails ci_wrap
 P5    A 12-bit code at 256 times the exposure   minor     None. The 120 dB target needs ``rho_S`` of   Model test that every generated scene spans
       ratio covers 120.3 dB, so the span only             at least 248, and the scene generator        120 dB (test_scene)
       holds at the largest ratios.                        renders with such ratios.
@@ -107,6 +118,20 @@ P8    With the lanes of the two sensors of a    serious   The lanes of both sens
 P9    The planned sensor clock pins PCLKT7_0,   moderate  The clocks use PCLKT7_1, PCLKT6_1, PCLKT2_1  Pin plan generator rule check
       PCLKT6_0, PCLKT2_0 and PCLKT3_0 are not             and PCLKT3_1, which are true pairs and       (flow/pinplan.py --check, in CI)
       true differential pairs in this package.            reach every edge clock of their side.
+P10   A sensor that stops sending words in      moderate  A framed line without a usable end code is   Top-level runs ci_g cut_lm and cut_s (L, M
+      mid-line while its clock runs leaves                cut and keeps six pixels for each active     and S lines cut at pixel 0, in mid-line, at
+      idle words in the rings, and the merge              word up to its last good one. The merge      the end code and by an early next line) and
+      used them as pixels. Only the check-                substitutes from the first missing pixel,    ci_d line_truncated. The checker takes each
+      failure counter showed it.                          the S ring count never passes the last good  cut row's first substituted column from the
+                                                          word, and the row is counted (Line ends).    stream words by the rule and compares it
+                                                                                                       with the probe's report and the status line
+P11   Two silent lanes out of six on a running  serious   A lane without a preamble for 1,024 sclk     Top-level runs ci_h (one, two and six lanes
+      clock never lost the sensor, so their               cycles is down, and two misses in a row by   silent in mid-frame, one lane dead from
+      pixels were sent as 0, and a lane dead              one lane are a lane failure. Either stops    power-up beside three compared channels),
+      from power-up kept the receiver from                the lane group, so the flywheel loses the    ci_g lane_failed (two start code misses in a
+      ever aligning.                                      sensor, and LANE_STATUS shows both (Lane     row) and ci_b silent_lanes: every line after
+                                                          failure).                                    the loss black, LANE_STATUS read through
+                                                                                                       QSPI
 ====  ========================================  ========  ===========================================  ============================================
 
 The 445.5 Mb/s input budget closes on the data-sheet setup and hold figures only

@@ -66,6 +66,7 @@ struct Sensor {
     std::map<int, size_t> by_slot;
     std::map<int, std::vector<size_t>> by_row;
     int offset = 32;
+    bool never_live = false;
 
     int64_t c0 = 0;
     double t0 = 0;
@@ -190,6 +191,9 @@ Config read_config(const char *path) {
         } else if (key == "offset") {
             need(3);
             c.sensor[sensor_index(w[1], line)].offset = (int)integer(w[2], line);
+        } else if (key == "never_live") {
+            need(2);
+            c.sensor[sensor_index(w[1], line)].never_live = true;
         } else if (key == "host") {
             need(4);
             HostOp op;
@@ -518,7 +522,53 @@ struct Host {
     }
 };
 
+// Probe bound into every channel (channel_probe.sv). Builds without it, such as the netlist
+// run, never call these, and the summary says that the probe is absent.
+struct Probe {
+    bool present = false;
+    long passes = 0;
+    long reads = 0;
+    long unwritten = 0;
+    long fired = 0;
+};
+
+// simulation time of the event being evaluated
+double now_ps = 0;
+Probe probes[SENSORS];
+FILE *probe_log = nullptr;
+int probe_fired_logged = 0;
+
+int probe_channel(const char *scope) {
+    const char *at = strstr(scope, "g_channel[");
+    if (!at) fail(std::string("probe in an unknown scope ") + scope);
+    int n = atoi(at + 10);
+    if (n < 0 || n >= SENSORS) fail(std::string("probe scope out of range ") + scope);
+    return n;
+}
+
 }  // namespace
+
+extern "C" void probe_hello(const char *scope) { probes[probe_channel(scope)].present = true; }
+
+extern "C" void probe_pass(const char *scope, int row, int live, int first, int count, int reads, int unwritten) {
+    int n = probe_channel(scope);
+    Probe &p = probes[n];
+    p.passes++;
+    p.reads += reads;
+    p.unwritten += unwritten;
+    if (probe_log)
+        fprintf(probe_log, "pass %d ps %.1f row %d live %d first %d count %d reads %d unwritten %d\n", n, now_ps, row,
+                live, first, count, reads, unwritten);
+}
+
+extern "C" void probe_fired(const char *scope, int row, int column) {
+    int n = probe_channel(scope);
+    probes[n].fired++;
+    if (probe_log && probe_fired_logged < 40) {
+        probe_fired_logged++;
+        fprintf(probe_log, "fired %d ps %.1f row %d column %d\n", n, now_ps, row, column);
+    }
+}
 
 int main(int argc, char **argv) {
     if (argc < 2) fail("usage: harness CONFIG [+verilator options]");
@@ -541,6 +591,8 @@ int main(int argc, char **argv) {
         ports[n].txt = fopen((base + ".txt").c_str(), "w");
         if (!ports[n].bin || !ports[n].txt) fail("cannot write " + base);
     }
+    probe_log = fopen((cfg.out + "/probe.txt").c_str(), "w");
+    if (!probe_log) fail("cannot write probe log");
     Host host;
     host.half = cfg.qspi_half;
     host.ops = cfg.host;
@@ -584,7 +636,6 @@ int main(int argc, char **argv) {
     for (int n = 0; n < SENSORS; n++)
         if (cfg.sensor[n].enabled) set_nibble(n, nibbles(cfg.sensor[n], 0));
 
-    double now = 0;
     while (true) {
         double t_pll = (double)u * VCO_PS;
         double t = t_pll;
@@ -607,7 +658,7 @@ int main(int argc, char **argv) {
             source = 11;
         }
         if (t > cfg.end_ps) break;
-        now = t;
+        now_ps = t;
 
         if (source == -1) {
             bool sys_edge = u % 3 == 0, pix_edge = u % 4 == 0, reg_edge = u % 6 == 0;
@@ -737,7 +788,7 @@ int main(int argc, char **argv) {
     FILE *summary = fopen((cfg.out + "/summary.txt").c_str(), "w");
     if (!summary) fail("cannot write summary");
     bool pass = true;
-    fprintf(summary, "sim end_ps %.1f evals %llu pix_cycles %lld finish %d\n", now, (unsigned long long)evals,
+    fprintf(summary, "sim end_ps %.1f evals %llu pix_cycles %lld finish %d\n", now_ps, (unsigned long long)evals,
             (long long)pix_cycle, context->gotFinish() ? 1 : 0);
     if (context->gotFinish()) pass = false;
     for (int n = 0; n < SENSORS; n++) {
@@ -757,6 +808,8 @@ int main(int argc, char **argv) {
         const DelayStats &d = p.delay;
         bool delay_ok = d.lines > 0 && d.latency_min >= 0 && d.latency_max <= cfg.latency_max &&
                         d.latency_max - d.latency_min <= cfg.tolerance;
+        // a sensor that never aligns must never give a live line
+        if (cfg.sensor[n].never_live) delay_ok = d.lines == 0;
         if (cfg.sensor[n].enabled)
             fprintf(summary,
                     "port %d delay lines %d delay_pix %.2f %.2f slots %.5f %.5f latency_pix %.2f %.2f spread %.2f "
@@ -770,6 +823,17 @@ int main(int argc, char **argv) {
         fclose(p.txt);
         fclose(p.bin);
     }
+    for (int n = 0; n < SENSORS; n++) {
+        const Probe &p = probes[n];
+        if (!p.present) {
+            fprintf(summary, "probe %d absent\n", n);
+            continue;
+        }
+        fprintf(summary, "probe %d passes %ld reads %ld unwritten %ld fired %ld %s\n", n, p.passes, p.reads,
+                p.unwritten, p.fired, p.fired ? "FAIL" : "PASS");
+        if (p.fired) pass = false;
+    }
+    fclose(probe_log);
     fprintf(summary, "host ops %zu of %zu contention %d %s\n", host.next_op - (host.busy ? 1 : 0), host.ops.size(),
             host.contention, (host.contention == 0 && host.next_op == host.ops.size() && !host.busy) ? "PASS" : "FAIL");
     if (host.contention || host.next_op != host.ops.size() || host.busy) pass = false;

@@ -13,8 +13,11 @@ import numpy as np
 ROOT = Path(__file__).resolve().parents[2]
 BUILD = Path(os.environ.get("SPUME_TB_BUILD", ROOT / "build" / "top_tb")).resolve()
 HARNESS = ROOT / "sim" / "top" / "harness.cpp"
+PROBE = ROOT / "sim" / "top" / "channel_probe.sv"
 RTL = ROOT / "rtl"
-sys.path.insert(0, str(ROOT / "model"))
+# Another copy of the model can be checked against, as --rtl does for the core.
+MODEL = Path(os.environ.get("SPUME_TB_MODEL", ROOT / "model")).resolve()
+sys.path.insert(0, str(MODEL))
 
 from spume import channel, fixed, link, scene, tables  # noqa: E402
 from spume import run as model_run  # noqa: E402
@@ -29,7 +32,9 @@ QSPI_HALF_PS = 1e12 / 12e6 / 2
 
 REG_ID, REG_VERSION, REG_STATUS, REG_IRQ_STATUS = 0x0000, 0x0001, 0x0002, 0x0003
 REG_IRQ_ENABLE, REG_RESET_CTRL, REG_SCRATCH, REG_ACCESS_ERROR = 0x0004, 0x0005, 0x0006, 0x0007
-OFFSETS = tables.CHANNEL_OFFSETS
+# A model copy from before LANE_STATUS does not list it.
+OFFSETS = dict(tables.CHANNEL_OFFSETS)
+OFFSETS.setdefault("lane_status", 0x048)
 
 
 class BenchError(RuntimeError):
@@ -50,7 +55,7 @@ def dut_sources(variant_dir=None):
     return core, [rtl] if rtl == RTL else [rtl, RTL]
 
 
-def build(name, core, libraries, height, frame_rows, threads=1, log=None):
+def build(name, core, libraries, height, frame_rows, threads=1, log=None, jobs=None):
     """Verilate the harness around spume_core into build/top_tb/obj_NAME and return the binary."""
     if shutil.which("verilator") is None:
         raise BenchError("verilator is not on PATH")
@@ -60,7 +65,7 @@ def build(name, core, libraries, height, frame_rows, threads=1, log=None):
     flags = ["-O2", f"-GACTIVE_ROWS_RESET={height}", f"-GFRAME_ROWS_RESET={frame_rows}",
              "--threads", str(threads)]
     digest = hashlib.sha256(" ".join(flags).encode())
-    for path in files + [HARNESS]:
+    for path in files + [PROBE, HARNESS]:
         digest.update(path.name.encode())
         digest.update(path.read_bytes())
     stamp = obj / "inputs.sha"
@@ -69,9 +74,9 @@ def build(name, core, libraries, height, frame_rows, threads=1, log=None):
     if obj.exists():
         shutil.rmtree(obj)
     obj.mkdir(parents=True)
-    command = ["verilator", "--cc", "--exe", "--build", "-j", str(os.cpu_count() or 4), "--Mdir", str(obj),
+    command = ["verilator", "--cc", "--exe", "--build", "-j", str(jobs or os.cpu_count() or 4), "--Mdir", str(obj),
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "spume_core", *flags,
-               *[item for folder in libraries for item in ("-y", str(Path(folder).resolve()))], str(Path(core).resolve()), str(HARNESS), "-o", "harness",
+               *[item for folder in libraries for item in ("-y", str(Path(folder).resolve()))], str(Path(core).resolve()), str(PROBE), str(HARNESS), "-o", "harness",
                "-CFLAGS", "-O2 -std=c++17", "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"]
     env = dict(os.environ)
     if shutil.which("ccache"):
@@ -82,6 +87,10 @@ def build(name, core, libraries, height, frame_rows, threads=1, log=None):
         raise BenchError(f"verilator build {name} failed, see {log or obj / 'build.log'}")
     stamp.write_text(digest.hexdigest())
     return binary
+
+
+# Builds that replace this one (netlist, coverage) have no probe bound in.
+build.probe = True
 
 
 # streams

@@ -94,6 +94,8 @@ SUMMARY_PATTERNS = [
     re.compile(r"port (\d) delay lines (\d+) delay_pix (\S+) (\S+) slots (\S+) (\S+) latency_pix (\S+) (\S+) spread (\S+) (PASS|FAIL)$"),
     re.compile(r"host ops \d+ of \d+ contention \d+ (PASS|FAIL)$"),
     re.compile(r"done (PASS|FAIL)$"),
+    re.compile(r"probe (\d) absent$"),
+    re.compile(r"probe (\d) passes (\d+) reads (\d+) unwritten (\d+) fired (\d+) (PASS|FAIL)$"),
 ]
 
 
@@ -101,7 +103,8 @@ def parse_summary(run_dir):
     path = Path(run_dir) / "summary.txt"
     if not path.exists():
         raise ParseError("summary.txt missing: the harness did not finish")
-    result = {"t0": {}, "period": {}, "windows": {n: [] for n in range(4)}, "lines": [], "delay": {}, "done": None}
+    result = {"t0": {}, "period": {}, "windows": {n: [] for n in range(4)}, "lines": [], "delay": {}, "done": None,
+              "probe": {}}
     for number, text in enumerate(path.read_text().splitlines(), start=1):
         kind = next((i for i, pattern in enumerate(SUMMARY_PATTERNS) if pattern.match(text)), None)
         if kind is None:
@@ -122,9 +125,34 @@ def parse_summary(run_dir):
                 "spread": float(values[8]), "verdict": values[9]}
         elif kind == 6:
             result["done"] = match.group(1)
+        elif kind == 7:
+            result["probe"][int(match.group(1))] = None
+        elif kind == 8:
+            values = [int(v) for v in match.groups()[1:5]]
+            result["probe"][int(match.group(1))] = dict(zip(("passes", "reads", "unwritten", "fired"), values))
     if result["done"] is None:
         raise ParseError("summary.txt has no done line")
     return result
+
+
+PASS_RE = re.compile(r"pass (\d) ps (\S+) row (\d+) live ([01]) first (-?\d+) count (\d+) reads (\d+) unwritten (\d+)$")
+FIRED_RE = re.compile(r"fired (\d) ps (\S+) row (\d+) column (\d+)$")
+
+
+def parse_probe(run_dir):
+    """Merged rows reported by the channel probe, per port, in time order."""
+    path = Path(run_dir) / "probe.txt"
+    if not path.exists():
+        raise ParseError("probe.txt missing")
+    passes = {n: [] for n in range(4)}
+    for number, text in enumerate(path.read_text().splitlines(), start=1):
+        if match := PASS_RE.match(text):
+            n, ps, row, live, first, count, reads, unwritten = match.groups()
+            passes[int(n)].append({"ps": float(ps), "row": int(row), "live": live == "1", "first": int(first),
+                                   "count": int(count), "reads": int(reads), "unwritten": int(unwritten)})
+        elif not FIRED_RE.match(text):
+            raise ParseError(f"probe.txt:{number}: cannot parse {text[:60]!r}")
+    return passes
 
 
 WRITE_RE = re.compile(r"write start (\S+) end (\S+) addr (0x[0-9a-f]{4})((?: 0x[0-9a-f]{4}@\S+)+)$")
@@ -210,6 +238,47 @@ def pause_rows(sensor, model, latency_pix):
     return result
 
 
+def line_extent(words, start):
+    """Pixel count of the framed line starting at word `start` by the cut-line rule: 1,280 when
+    its end code is usable, else six for every active word up to the last good one."""
+    last_good = -1
+    for k in range(link.ACTIVE_WORDS):
+        at = start + link.WORD_ACTIVE + k
+        if at + 2 < len(words) and np.sum((words[at] == 0xFFF) & (words[at + 1] == 0) & (words[at + 2] == 0)) >= 4:
+            return min(link.LANES * (last_good + 1), link.WIDTH)
+        group = words[at]
+        if np.all((group >= 0x001) & (group <= 0xFFE)) and not np.all(group == link.IDLE):
+            last_good = k
+    sav = bench.channel.vote_protected(words[start + link.WORD_SAV][None, :])[0][0]
+    eav = bench.channel.vote_protected(words[start + link.WORD_EAV][None, :])[0][0]
+    if eav >= 0 and link.code_is_wellformed(int(eav)) and eav & 2 and (eav ^ sav) & 0x30 == 0:
+        return link.WIDTH
+    return min(link.LANES * (last_good + 1), link.WIDTH)
+
+
+def cut_rows(case_dir, meta, height):
+    """{(frame, row): {exposure: pixel count}} of the active rows whose lines a fault cuts after
+    the row tag, so that the line is framed but may be cut."""
+    cuts = [(change["line"], int(change["after_word"])) for applied in meta.get("faults", [])
+            if applied["fault"]["kind"] in ("line_truncated", "line_missing", "line_cut_early")
+            for change in applied["changes"]]
+    cuts = [line for line, after in cuts if after > link.WORD_TAG]
+    if not cuts:
+        return {}
+    words, _ = link.read_stream(Path(case_dir) / "stream.bin")
+    lines = np.load(Path(case_dir) / "lines.npy")
+    rows = {}
+    for number in cuts:
+        start, _, exposure, frame, row = (int(v) for v in lines[number])
+        if row < height:
+            rows.setdefault((frame, row), {})[link.EXPOSURE_NAMES[exposure]] = line_extent(words, start)
+    return rows
+
+
+def format_counts(counts):
+    return ", ".join(f"{name} {count}" for name, count in sorted(counts.items()))
+
+
 def record_number(model, s_start):
     """Output frame number and row of the record that merged the S line starting at s_start."""
     number = 0
@@ -281,6 +350,7 @@ class Checker:
         for text in self.summary["lines"]:
             if text.endswith("FAIL"):
                 self.fail(f"harness: {text}")
+        self.check_probe()
         self.check_reads()
         for n, sensor in enumerate(self.cfg["sensors"]):
             if sensor is None:
@@ -304,6 +374,23 @@ class Checker:
         (self.run_dir / "report.txt").write_text(report)
         return not self.failures, report
 
+    def check_probe(self):
+        probes = self.summary["probe"]
+        if not self.cfg.get("probe"):
+            self.note("the core was built without the channel probe, so the S ring assertion did not run")
+            return
+        for n in range(4):
+            if n not in probes:
+                self.fail(f"summary.txt has no probe line for channel {n}")
+            elif probes[n] is None:
+                self.fail(f"channel {n}: the probe was not bound in, so the S ring assertion did not run")
+            elif probes[n]["passes"] == 0 or probes[n]["reads"] == 0:
+                self.fail(f"channel {n}: the S ring assertion saw no read")
+        if any(p and p["fired"] for p in probes.values()):
+            fired = [text for text in (self.run_dir / "probe.txt").read_text().splitlines() if text.startswith("fired")]
+            self.fail("S ring assertion: the merge used ring words that were not written; first: "
+                      + "; ".join(fired[:4]))
+
     # register reads
     def read(self, label):
         item = self.reads.get(label)
@@ -322,6 +409,15 @@ class Checker:
                 mask = rule.get("mask", 0xFFFF)
                 if value is not None and value & mask != rule["value"]:
                     self.fail(f"read {rule['label']}: 0x{value:04x} (mask 0x{mask:04x}), expected 0x{rule['value']:04x}")
+            elif kind == "lane_status":
+                value = self.read(rule["label"])
+                if value is None:
+                    continue
+                down, failed = value & 0x3F, value >> 8 & 0x3F
+                if value & ~0x3F3F or down != rule["down"] or failed not in rule["failed"]:
+                    allowed = " or ".join(f"0x{f:02x}" for f in rule["failed"])
+                    self.fail(f"read {rule['label']}: LANE_STATUS 0x{value:04x}, expected lanes down 0x{rule['down']:02x} "
+                              f"and failed {allowed}")
             elif kind == "not_equal":
                 value = self.read(rule["label"])
                 if value is not None and value == rule["value"]:
@@ -523,9 +619,26 @@ class Checker:
         # starts at the stream; they are checked on their own and shift the frame numbers.
         t0 = self.summary["t0"][n]
         probe = bench.Model(sensor["case_dir"], sensor["drift"], sensor["registers"])
-        first_start = min(r.start for r in probe.records if r.output)
-        first_ps = stream_time_ps(t0, probe, first_start) + 5 * SLOT_PS + sensor["offset"] * PIX_PS
+        never_aligns = sensor.get("never_aligns")
+        # The model's black frames of a sensor that never aligns run on its own timer, whose
+        # phase the port's power-up black frames need not share, so only sensor frames count.
+        outputs = [r.start for r in probe.records if r.output and (r.kind == "sensor" or not never_aligns)]
+        if never_aligns:
+            first_ps = math.inf
+            if outputs:
+                self.fail(f"port {n}: the sensor never aligns, but the model gives {len(outputs)} sensor frames")
+        elif outputs:
+            first_ps = stream_time_ps(t0, probe, min(outputs)) + 5 * SLOT_PS + sensor["offset"] * PIX_PS
+        else:
+            raise ParseError(f"port {n}: the model gives no frame")
         leading = [f for f in captured if f.line_ps and f.line_ps[0] < first_ps - MATCH_SLOTS * SLOT_PS]
+        # a black frame still running when the simulation ends is never judged
+        if math.isinf(first_ps) and leading and leading[-1].state == "open":
+            leading.pop()
+        if math.isinf(first_ps):
+            frames = json.loads((Path(sensor["case_dir"]) / "stream.json").read_text())["frames"]
+            if len(leading) < frames:
+                self.fail(f"port {n}: {len(leading)} black frames while the stream ran {frames} frames")
         losses = 0
         for number, frame in enumerate(leading):
             if frame.state != "ok":
@@ -541,7 +654,7 @@ class Checker:
                 self.fail(f"port {n}: power-up black frame {number} status line: {status}")
         self._powerup[n] = (len(leading), losses)
 
-        expected, models = self.expected_frames(n, sensor)
+        expected, models = self.expected_frames(n, sensor) if not never_aligns else ([], [])
         used = set()
         compared = mismatched = 0
         beyond = 0
@@ -582,6 +695,8 @@ class Checker:
             if item.required and item.label not in used:
                 self.fail(f"port {n}: model frame {item.label} ({item.kind}) is missing from the capture")
         self.check_counters(n, sensor, expected)
+        self.check_cut_lines(n, sensor, captured)
+        self.check_silent_lanes(n, sensor, captured)
         if self.cfg.get("table"):
             self.frame_table(n, captured)
         delay = self.summary["delay"].get(n, {})
@@ -590,6 +705,93 @@ class Checker:
                            f"{beyond} after the stream; delay {delay.get('delay_pix')} pix "
                            f"({delay.get('slots')} slots), latency {delay.get('latency_pix')} over "
                            f"{delay.get('lines')} lines")
+
+    # rules checked on their own, beside the model
+    def stream_ps(self, n, meta, drift, index):
+        return self.summary["t0"][n] + bench.word_time(meta, drift, index) * WORD_PS
+
+    def captured_line(self, n, sensor, s_ps, row):
+        """The captured frame whose output line `row` belongs to the S line sent at s_ps."""
+        start = s_ps + 5 * SLOT_PS + sensor["offset"] * PIX_PS
+        for frame in self._captured[n]:
+            if len(frame.line_ps) > row and abs(frame.line_ps[row] - start) < MATCH_SLOTS * SLOT_PS:
+                return frame
+        return None
+
+    def check_cut_lines(self, n, sensor, captured):
+        """Every row with a framed line cut short is substituted from the first missing pixel
+        that the cut-line rule gives, to the end of the row, and its frame's status line counts
+        the row and the line's check failure."""
+        case_dir = Path(sensor["case_dir"])
+        meta = json.loads((case_dir / "stream.json").read_text())
+        rows = cut_rows(case_dir, meta, self.height)
+        if not rows:
+            return
+        passes = parse_probe(self.run_dir)[n]
+        lines = np.load(case_dir / "lines.npy")
+        drift = float(sensor["drift"])
+        frames = {}
+        for (frame_index, row), counts in sorted(rows.items()):
+            column = min(counts.values())
+            s_line = lines[(lines[:, 2] == link.EXPOSURE_S) & (lines[:, 3] == frame_index) & (lines[:, 4] == row)]
+            s_ps = self.stream_ps(n, meta, drift, int(s_line[0, 0]))
+            found = [p for p in passes if p["row"] == row and s_ps < p["ps"] < s_ps + 1.5 * SLOT_PS]
+            where = f"port {n}: cut row {row} of sensor frame {frame_index}"
+            if len(found) != 1 or not found[0]["live"]:
+                self.fail(f"{where}: no live merge of the row in the probe report")
+                continue
+            merged = found[0]
+            want_first, want_count = (column, link.WIDTH - column) if column < link.WIDTH else (-1, 0)
+            if (merged["first"], merged["count"]) != (want_first, want_count):
+                self.fail(f"{where} (pixel counts {format_counts(counts)}): substituted from column "
+                          f"{merged['first']} for {merged['count']} columns, the rule gives {want_first} for {want_count}")
+            frame = self.captured_line(n, sensor, s_ps, row)
+            if frame is None or frame.state != "ok":
+                self.fail(f"{where}: its output frame is not captured whole")
+                continue
+            item = frames.setdefault(frame.index, {"frame": frame, "rows": [], "lines": 0})
+            item["lines"] += len(counts)
+            if column < link.WIDTH:
+                item["rows"].append(row)
+        for item in frames.values():
+            status = item["frame"].lines[self.height]
+            where = f"port {n}: capture frame {item['frame'].index}"
+            if status[2] < len(item["rows"]) or (item["rows"] and status[3] > min(item["rows"])):
+                self.fail(f"{where}: status line counts {status[2]} substituted rows from row {status[3]}, "
+                          f"but rows {item['rows']} hold cut lines")
+            if status[7] < item["lines"]:
+                self.fail(f"{where}: status line counts {status[7]} check failures for {item['lines']} cut lines")
+        self.note(f"port {n}: {len(rows)} rows with cut lines in {len(frames)} frames checked against the cut-line rule")
+
+    def check_silent_lanes(self, n, sensor, captured):
+        """Lanes that fall silent on a running clock lose the sensor, so every image line that
+        starts from three slots after the silence began until five slots after it ended is black,
+        and the frame in progress is flagged lost."""
+        case_dir = Path(sensor["case_dir"])
+        meta = json.loads((case_dir / "stream.json").read_text())
+        drift = float(sensor["drift"])
+        for applied in meta["faults"]:
+            if applied["fault"]["kind"] != "silent_lanes" or "stop" not in applied["fault"]:
+                continue
+            change = applied["changes"][0]
+            begin = self.stream_ps(n, meta, drift, int(change["time"]))
+            end = self.stream_ps(n, meta, drift, int(change["end"]))
+            where = f"port {n}: lanes {change['lanes']} silent from {begin / 1e6:.1f} to {end / 1e6:.1f} us"
+            if end - begin < 3 * SLOT_PS:
+                self.note(f"{where}: too short for the black-line check")
+                continue
+            lines = [(frame, row) for frame in captured for row, at in enumerate(frame.line_ps)
+                     if row < self.height and begin + 3 * SLOT_PS <= at <= end + 5 * SLOT_PS]
+            if not lines:
+                self.fail(f"{where}: no output line in the time the sensor must be lost")
+                continue
+            lit = [(frame.index, row) for frame, row in lines if np.any(frame.lines[row])]
+            if lit:
+                self.fail(f"{where}: {len(lit)} of {len(lines)} lines are not black, the first frame {lit[0][0]} "
+                          f"row {lit[0][1]}")
+            first = lines[0][0]
+            if first.state == "ok" and not first.lines[self.height][4] & STATUS_LOST:
+                self.fail(f"{where}: capture frame {first.index} is not flagged lost")
 
     def frame_table(self, n, captured):
         """Frame rate, rows lost and delay per frame, for the full-size record."""
@@ -635,6 +837,10 @@ class Checker:
             for only_b, (black, _) in sets:
                 frames = [e for e in expected if e.start_ps < rule["before_ps"]
                           and (e.label.startswith("B") or not only_b)]
+                if sensor.get("never_aligns"):
+                    # black frames only; a frame starts five slots before its first line
+                    lead = 5 * SLOT_PS + sensor["offset"] * PIX_PS
+                    black = sum(1 for f in self._captured[n] if f.line_ps and f.line_ps[0] - lead < rule["before_ps"])
                 if rule["word"] == "frames":
                     choices.append((len(frames) + black) & 0xFFFF)
                 else:

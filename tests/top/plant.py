@@ -21,7 +21,7 @@ from suites import SUITES
 HERE = Path(__file__).resolve().parent
 PLANTS = bench.BUILD / "plants"
 
-# Faults in a copy of the RTL: (name, file, text, replacement, expected report text)
+# Faults in a copy of the RTL: (name, file, text, replacement, expected report text[, CI run])
 RTL_FAULTS = [
     ("line_length", "out_port.v", "read_word == 9'd426 && read_phase == 2'd1",
      "read_word == 9'd426 && read_phase == 2'd0", r"is \w+ \(\S*length_\d+_\d+"),
@@ -34,6 +34,13 @@ RTL_FAULTS = [
     ("line_delay", "out_port.v", "elapsed[9:0] == offset;", "elapsed[9:0] == offset + 10'd100;",
      r"delay lines \d+ .* FAIL"),
     ("register_id", "reg_port.v", "ID        = 16'h5348;", "ID        = 16'h5349;", "read id"),
+    # The merge never flags an overtaken S line. Where the S exposure has no weight the pixels
+    # stay exact, so only the probe's assertion can see it.
+    ("ring_assertion", "merge.v", "ring_rd_word >= s_written)", "ring_rd_word >= s_written && 1'b0)",
+     "S ring assertion", "ci_c"),
+    # A row tag that wraps after 121 instead of 120 only shows in full-size frames.
+    ("tag_wrap", "row_flywheel.v", "next_tag     <= (row_tag == 7'd120) ? 7'd1 : row_tag + 7'd1;",
+     "next_tag     <= (row_tag == 7'd121) ? 7'd1 : row_tag + 7'd1;", r"model frame A\d \(sensor\)", "ci_wrap"),
 ]
 
 
@@ -264,11 +271,14 @@ def capture_plants(base, faults):
 def rtl_plants(names, run, jobs, source):
     """Each fault in a copy of the RTL must add its own failure to the run's report."""
     outcomes = []
-    selected = [p for p in RTL_FAULTS if not names or p[0] in names]
-    base = subprocess.run([sys.executable, str(HERE / "run.py"), "--suite", "ci", "--only", run, "--rtl", str(source),
-                           "--tag", "plant_base"], capture_output=True, text=True)
+    selected = [p if len(p) == 6 else (*p, run) for p in RTL_FAULTS if not names or p[0] in names]
+    unplanted = {}
+    for name in sorted({p[5] for p in selected}):
+        result = subprocess.run([sys.executable, str(HERE / "run.py"), "--suite", "ci", "--only", name, "--rtl",
+                                 str(source), "--tag", "plant_base", "--jobs", "2"], capture_output=True, text=True)
+        unplanted[name] = result.stdout
     commands = []
-    for name, path, text, replacement, expected in selected:
+    for name, path, text, replacement, expected, plant_run in selected:
         folder = PLANTS / "rtl" / name
         if folder.exists():
             shutil.rmtree(folder)
@@ -278,25 +288,26 @@ def rtl_plants(names, run, jobs, source):
             outcomes.append((name, False, f"{path}: the planted text occurs {original.count(text)} times"))
             continue
         (folder / path).write_text(original.replace(text, replacement))
-        commands.append((name, expected, [sys.executable, str(HERE / "run.py"), "--suite", "ci", "--only", run,
-                                          "--rtl", str(folder), "--tag", f"plant_{name}"]))
+        commands.append((name, expected, unplanted[plant_run],
+                         [sys.executable, str(HERE / "run.py"), "--suite", "ci", "--only", plant_run, "--rtl",
+                          str(folder), "--tag", f"plant_{name}", "--jobs", "2"]))
     running = []
-    for name, expected, command in commands:
+    for name, expected, before, command in commands:
         while len(running) >= jobs:
-            running = _reap(running, outcomes, base.stdout)
-        running.append((name, expected, subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                                                          text=True)))
+            running = _reap(running, outcomes)
+        running.append((name, expected, before, subprocess.Popen(command, stdout=subprocess.PIPE,
+                                                                  stderr=subprocess.STDOUT, text=True)))
     while running:
-        running = _reap(running, outcomes, base.stdout)
+        running = _reap(running, outcomes)
     return outcomes
 
 
-def _reap(running, outcomes, unplanted):
+def _reap(running, outcomes):
     time.sleep(2)
     still = []
-    for name, expected, process in running:
+    for name, expected, unplanted, process in running:
         if process.poll() is None:
-            still.append((name, expected, process))
+            still.append((name, expected, unplanted, process))
             continue
         report = process.stdout.read()
         line = new_failure(report, unplanted, expected)

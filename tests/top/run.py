@@ -84,7 +84,14 @@ class Sensor:
         self.registers = dict(spec.get("registers", {}))
         self.offset = int(self.registers.get("line_offset", tables.default_registers()["line_offset"]))
         self.model = bench.Model(self.case_dir, self.drift, self.registers)
-        self.starts = sorted(r.start for r in self.model.records if r.output)
+        self.lines = np.load(self.case_dir / "lines.npy")
+        if spec.get("never_aligns"):
+            # A sensor that never aligns, such as one with a lane dead from power-up, is placed
+            # by its stream's frame starts, and the checker expects black frames only.
+            first = self.lines[(self.lines[:, 2] == link.EXPOSURE_S) & (self.lines[:, 4] == 0) & (self.lines[:, 3] >= 0)]
+            self.starts = [bench.word_time(self.meta, self.drift, int(start)) for start in first[:, 0]]
+        else:
+            self.starts = sorted(r.start for r in self.model.records if r.output)
         if not self.starts:
             raise BenchError(f"{spec['case']}: the model gives no frame")
 
@@ -103,6 +110,28 @@ class Sensor:
             raise BenchError(f"{self.name}: the model has no frame {frame}")
         return self.t0 + (self.starts[frame] + slot * link.SLOT_WORDS) * WORD_PS
 
+    def word_ps(self, index):
+        """Wire time of stream word `index`, pauses before it included."""
+        return self.t0 + bench.word_time(self.meta, self.drift, index) * WORD_PS
+
+    def line_ps(self, frame, row, exposure, words=0):
+        """Wire time of word `words` of a line of the stream, by its frame, row and exposure."""
+        exposure = link.EXPOSURE_NAMES.index(exposure)
+        match = self.lines[(self.lines[:, 2] == exposure) & (self.lines[:, 3] == frame) & (self.lines[:, 4] == row)]
+        if len(match) != 1:
+            raise BenchError(f"{self.name}: the stream has no line {exposure} of frame {frame} row {row}")
+        return self.word_ps(int(match[0, 0]) + words)
+
+    def event_ps(self, event):
+        """Time of an event, given as a stream line and a number of slots after it, or as a time
+        after the start of one of the case's clock pauses."""
+        if "line" in event:
+            frame, row, exposure = event["line"]
+            return self.line_ps(frame, row, exposure) + float(event.get("slots", 0.0)) * SLOT_PS
+        pause = self.meta["pauses"][event["pause"]]
+        stop = self.word_ps(int(pause["at"])) - float(pause["word_times"]) * WORD_PS
+        return stop + float(event["after_us"]) * 1e6
+
     def end_ps(self, height):
         return self.frame_ps(len(self.starts) - 1, height + 5) + self.offset * PIX_PS + link.WIDTH * PIX_PS
 
@@ -115,6 +144,8 @@ class Sensor:
         for word, frame, row, slot, clean in self.slines:
             yield f"sline {self.index} word {word} frame {frame} row {row} slot {slot} clean {int(clean)}"
         yield f"offset {self.index} {self.offset}"
+        if self.spec.get("never_aligns"):
+            yield f"never_live {self.index}"
 
 
 def register_words(registers):
@@ -149,7 +180,8 @@ def plan(run, out, seed):
     sensors = [Sensor(spec, n, run, rng) for n, spec in enumerate(run["sensors"])]
     host = Host()
     description = {"name": run["name"], "height": height, "frame_rows": run["frame_rows"], "seed": seed,
-                   "table": bool(run.get("table")), "sensors": [], "expect": host.expect}
+                   "table": bool(run.get("table")), "probe": getattr(bench.build, "probe", False),
+                   "sensors": [], "expect": host.expect}
 
     # identification, scratch and status
     t = 5e6
@@ -195,6 +227,10 @@ def plan(run, out, seed):
                 channel_reset(host, sensor, event)
             elif event["kind"] == "table":
                 table_commit(host, sensor)
+            elif event["kind"] == "lane_status":
+                lane_status(host, sensor, event)
+            elif event["kind"] == "frame_size":
+                frame_size_refusal(host, sensor, event, height, run["frame_rows"])
             else:
                 raise BenchError(f"unknown event {event['kind']}")
     if run.get("pix_reset"):
@@ -219,7 +255,7 @@ def plan(run, out, seed):
             "name": sensor.name, "case": str(sensor.spec["case"]), "case_dir": str(sensor.case_dir),
             "drift": sensor.drift, "registers": sensor.registers, "offset": sensor.offset,
             "param_changes": sensor.param_changes, "covers": sensor.spec.get("covers", ""),
-            "lanes": sensor.lanes, "t0_request": sensor.t0})
+            "lanes": sensor.lanes, "t0_request": sensor.t0, "never_aligns": bool(sensor.spec.get("never_aligns"))})
 
     lines = [f"out {out}", f"end_ps {end:.1f}", f"lock_ps {LOCK_PS:.1f}", f"release_ps {RELEASE_PS:.1f}",
              f"active_rows {height}", f"frame_rows {run['frame_rows']}", f"qspi_half_ps {QSPI_HALF_PS:.1f}"]
@@ -302,6 +338,53 @@ def table_commit(host, sensor):
     host.write(sensor.frame_ps(3, 8), channel_address(n, "commit"), 1)
 
 
+def lane_status(host, sensor, event):
+    """LANE_STATUS read at an event time: the lanes down exactly, the lanes of the last lane
+    failure as one of the sets the event allows."""
+    n = sensor.index
+    label = f"lanes{n}_{event['label']}"
+    host.read(sensor.event_ps(event), channel_address(n, "lane_status"), label)
+    host.expect.append({"rule": "lane_status", "label": label, "down": event["down"],
+                        "failed": event.get("failed", [0])})
+
+
+def frame_size_refusal(host, sensor, event, height, frame_rows):
+    """Writes of ACTIVE_ROWS and FRAME_ROWS that break the frame size rule against the other
+    register's shadow are refused; legal ones are taken. The shadows are put back at the end,
+    and the channel is never committed after, so no test value reaches the active set."""
+    n = sensor.index
+    error_bit, irq_bit = 1 << (8 + n), 1 << (12 + n)
+    active, frame = channel_address(n, "active_rows"), channel_address(n, "frame_rows")
+    at = sensor.event_ps(event)
+    # name, register, value, refused, then ACTIVE_ROWS and FRAME_ROWS as they must read
+    steps = [
+        ("frame_short", frame, height + 8, True, height, frame_rows),
+        ("frame_large", frame, 1024, True, height, frame_rows),
+        ("active_small", active, 9, True, height, frame_rows),
+        ("active_large", active, frame_rows - 8, True, height, frame_rows),
+        ("frame_largest", frame, 1023, False, height, 1023),
+        ("active_legal", active, frame_rows - 8, False, frame_rows - 8, 1023),
+        ("active_smallest", active, 10, False, 10, 1023),
+        ("active_back", active, height, False, height, 1023),
+        ("frame_back", frame, frame_rows, False, height, frame_rows),
+    ]
+    host.write(at, bench.REG_ACCESS_ERROR, 0xFFFF)
+    host.write(at, bench.REG_IRQ_STATUS, irq_bit)
+    for name, address, value, refused, active_after, frame_after in steps:
+        label = f"size{n}_{name}"
+        host.write(at, address, value)
+        host.read(at, bench.REG_ACCESS_ERROR, f"{label}_error")
+        host.value(f"{label}_error", error_bit if refused else 0, mask=error_bit)
+        host.read(at, bench.REG_IRQ_STATUS, f"{label}_irq")
+        host.value(f"{label}_irq", irq_bit if refused else 0, mask=irq_bit)
+        host.read(at, active, f"{label}_active")
+        host.value(f"{label}_active", active_after)
+        host.read(at, frame, f"{label}_frame")
+        host.value(f"{label}_frame", frame_after)
+        host.write(at, bench.REG_ACCESS_ERROR, error_bit)
+        host.write(at, bench.REG_IRQ_STATUS, irq_bit)
+
+
 def pix_reset(host, sensors, event):
     sensor = sensors[event["sensor"]]
     at = sensor.frame_ps(event["frame"], event["slot"])
@@ -363,6 +446,21 @@ def execute(run, binary, root, seed, timeout):
     return ok, report, seconds
 
 
+def build_cores(runs, rtl, tag, threads, jobs):
+    """Build one harness per frame size of the runs; return {(H, F): binary}."""
+    sizes = sorted({frame_size(run) for run in runs})
+    core, library = bench.dut_sources(rtl)
+    binaries = {}
+    # With a job limit the builds go one after the other, each with that many compile jobs.
+    extra = {"jobs": jobs} if jobs else {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=1 if jobs else len(sizes)) as pool:
+        futures = {size: pool.submit(bench.build, f"{tag}_{size[0]}_{size[1]}", core, library, size[0], size[1],
+                                     threads, **extra) for size in sizes}
+        for size, future in futures.items():
+            binaries[size] = future.result()
+    return binaries
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--suite", choices=sorted(SUITES), default="ci")
@@ -371,6 +469,7 @@ def main(argv=None):
     parser.add_argument("--tag", default="rtl", help="build and output name, for variants of the core")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=1, help="Verilator model threads")
+    parser.add_argument("--jobs", type=int, help="parallel simulations and compile jobs (default: one per run)")
     parser.add_argument("--timeout", type=float, default=1500.0, help="seconds per simulation")
     args = parser.parse_args(argv)
 
@@ -382,24 +481,23 @@ def main(argv=None):
         runs = [r for r in runs if r["name"] in args.only]
     started = time.time()
     try:
-        sizes = {frame_size(run) for run in runs}
-        if len(sizes) != 1:
-            raise BenchError(f"the runs need cores of different frame sizes {sorted(sizes)}")
-        height, frame_rows = sizes.pop()
-        core, library = bench.dut_sources(args.rtl)
-        binary = bench.build(f"{args.tag}_{height}_{frame_rows}", core, library, height, frame_rows, args.threads)
+        binaries = build_cores(runs, args.rtl, args.tag, args.threads, args.jobs)
     except BenchError as error:
         print(f"top testbench: FAIL: {error}")
         return 1
-    digest = (binary.parent / "inputs.sha").read_text()[:12]
-    print(f"build {time.time() - started:.0f} s: {binary} (sources {digest})")
+    for binary in binaries.values():
+        digest = (binary.parent / "inputs.sha").read_text()[:12]
+        print(f"build {time.time() - started:.0f} s: {binary} (sources {digest})")
 
     root = bench.BUILD / "runs" / args.tag
     results = []
-    with concurrent.futures.ThreadPoolExecutor(max_workers=len(runs)) as pool:
-        futures = [pool.submit(execute, run, binary, root, args.seed + i, args.timeout) for i, run in enumerate(runs)]
-        for future in futures:
-            results.append(future.result())
+    # Full-size runs go first, because they take longest.
+    order = sorted(range(len(runs)), key=lambda i: -frame_size(runs[i])[0])
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs or len(runs)) as pool:
+        futures = {i: pool.submit(execute, runs[i], binaries[frame_size(runs[i])], root, args.seed + i, args.timeout)
+                   for i in order}
+        for i in range(len(runs)):
+            results.append(futures[i].result())
     for ok, report, _ in results:
         print(report, end="")
     passed = all(ok for ok, _, _ in results)

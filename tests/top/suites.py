@@ -68,10 +68,76 @@ CI = [
     {
         "name": "ci_f",
         "sensors": [
-            {"name": "stop_150", "case": OWN / "top_stop_150.json", "drift": 2000, "covers": "R3 R9"},
+            {"name": "stop_150", "case": OWN / "top_stop_150.json", "drift": 2000, "covers": "R3 R9 C2",
+             "events": [
+                 {"kind": "lane_status", "label": "stopped", "pause": 0, "after_us": 20, "down": 0x3F},
+                 {"kind": "lane_status", "label": "back", "line": [3, 2, "L"], "down": 0},
+             ]},
             {"name": "stop_290", "seed": 71, "case": OWN / "top_stop_290.json", "drift": -2000, "covers": "R3 R9"},
             {"name": "stop_430", "seed": 73, "case": OWN / "top_stop_430.json", "drift": 500, "covers": "R3 R9"},
             {"name": "stop_blank", "case": OWN / "top_stop_blank.json", "drift": -500, "covers": "R3 R9"},
+        ],
+    },
+]
+
+CI += [
+    {
+        "name": "ci_g",
+        "sensors": [
+            {"name": "cut_lm", "case": CASES / "short_cut_lm.json", "drift": 800, "covers": "A1"},
+            {"name": "cut_s", "case": CASES / "short_cut_s.json", "drift": -1200, "covers": "A1 R5"},
+            {"name": "lane_failed", "case": CASES / "short_lane_failed.json", "drift": 400, "covers": "B2",
+             "events": [
+                 {"kind": "lane_status", "label": "before", "line": [1, 2, "L"], "down": 0},
+                 {"kind": "lane_status", "label": "after", "line": [1, 12, "L"], "down": 0, "failed": [0x08]},
+             ]},
+            {"name": "frame_size", "seed": 113, "case": CASES / "short_clean.json", "drift": -400, "covers": "C1",
+             "events": [{"kind": "frame_size", "line": [1, 3, "L"]}]},
+        ],
+    },
+    {
+        "name": "ci_h",
+        "sensors": [
+            {"name": "silent_one", "case": CASES / "short_silent_one.json", "drift": 600, "covers": "B1",
+             "events": [
+                 {"kind": "lane_status", "label": "silent", "line": [1, 7, "L"], "down": 0x04, "failed": [0x04]},
+                 {"kind": "lane_status", "label": "back", "line": [2, 4, "L"], "down": 0, "failed": [0x04]},
+             ]},
+            {"name": "silent_two", "case": CASES / "short_silent_two.json", "drift": -600, "covers": "B1",
+             "events": [
+                 {"kind": "lane_status", "label": "silent", "line": [1, 10, "S"], "down": 0x21, "failed": [0x21]},
+                 {"kind": "lane_status", "label": "back", "line": [2, 6, "L"], "down": 0, "failed": [0x21]},
+             ]},
+            {"name": "silent_six", "case": CASES / "short_silent_six.json", "drift": 1500, "covers": "B1",
+             "events": [
+                 {"kind": "lane_status", "label": "silent", "line": [1, 7, "M"], "down": 0x3F},
+                 {"kind": "lane_status", "label": "back", "line": [2, 3, "L"], "down": 0},
+             ]},
+            {"name": "dead_lane", "case": CASES / "short_dead_lane.json", "drift": -900, "covers": "B3",
+             "never_aligns": True,
+             "events": [
+                 {"kind": "lane_status", "label": "first", "line": [0, 5, "L"], "down": 0x10},
+                 {"kind": "lane_status", "label": "later", "line": [2, 3, "L"], "down": 0x10},
+             ]},
+        ],
+    },
+    {
+        "name": "ci_i",
+        "sensors": [
+            {"name": "return_gap", "case": CASES / "top_return_gap.json", "drift": 300, "covers": "counting window"},
+            {"name": "stop_s", "case": CASES / "short_stop_s.json", "drift": -700, "covers": "R5 R9",
+             "events": [{"kind": "lane_status", "label": "stopped", "pause": 0, "after_us": 5, "down": 0x3F}]},
+            {"name": "second_loss", "case": CASES / "top_second_loss.json", "drift": 900, "covers": "R9"},
+            {"name": "second_loss_early", "case": CASES / "top_second_loss_early.json", "drift": -300, "covers": "R9"},
+        ],
+    },
+    {
+        "name": "ci_wrap",
+        "sensors": [
+            {"name": "tag_wrap", "case": CASES / "full_tag_wrap.json", "drift": 300, "covers": "P4"},
+            {"name": "gradient", "case": CASES / "gradient_120db.json", "drift": -1000},
+            {"name": "motion", "case": CASES / "motion_full.json", "drift": 1000},
+            {"name": "angles", "case": CASES / "angles_full.json", "drift": -300},
         ],
     },
 ]

@@ -3,14 +3,16 @@
 The testbench runs `spume_core` in Verilator with four sensors, the register
 port and all four output ports, and compares every output word with the channel
 model. The C++ harness in `sim/top/harness.cpp` drives the clocks, the sensor
-lanes and a QSPI host, captures the ports and checks their timing. The Python
+lanes and a QSPI host, captures the ports and checks their timing. A probe
+(`sim/top/channel_probe.sv`) is bound into every channel for the S ring
+assertion and reports the substituted columns of every merged row. The Python
 side in this folder plans each run, builds the harness, and checks the captures
 against the model.
 
 ## Running
 
 ```
-python3 tests/top/run.py --suite ci          # short frames, about a minute with the build
+python3 tests/top/run.py --suite ci          # short frames and one full-size run, about five minutes
 python3 tests/top/run.py --suite full        # 1280 x 720, F = 750, three frames a sensor
 python3 tests/top/plant.py                   # every check must fail on its own planted fault
 ```
@@ -23,10 +25,14 @@ checks of the harness. A fault counts as caught only when it adds a failure line
 that the unplanted run does not show.
 
 `--only ci_b` picks runs, `--rtl DIR --tag NAME` simulates another copy of the
-core (the planted faults use this), and `--threads N` builds a threaded model.
-The core is built with `ACTIVE_ROWS_RESET` and `FRAME_ROWS_RESET` taken from the
-cases of the suite (H = 16 and F = 25 for the short cases), and every run reads
-ACTIVE_ROWS and FRAME_ROWS first to confirm that the core took them.
+core (the planted faults use this), `--threads N` builds a threaded model and
+`--jobs N` limits the simulations and compile jobs that run at once. The
+environment variable `SPUME_TB_MODEL` names another copy of the model folder to
+check against, for runs on an older tree. The core is built with
+`ACTIVE_ROWS_RESET` and `FRAME_ROWS_RESET` taken from the cases of each run, one
+harness per frame size (H = 16 and F = 25 for the short cases, 720 and 750 for
+ci_wrap), and every run reads ACTIVE_ROWS and FRAME_ROWS first to confirm that
+the core took them.
 Everything generated goes to `build/top_tb/` (or to the folder named by the
 environment variable `SPUME_TB_BUILD`): the builds (`obj_TAG_H_F`), the
 rendered cases (`cases/`) and one folder per run (`runs/TAG/RUN`), which holds
@@ -57,6 +63,12 @@ last frame. The runs add these events:
 | ci_c | 0 | RESET_CTRL reset of channel 0 for 30 us mid-frame; a read and a write while held; a read, then a write, at once after the release |
 | ci_c | 1 | full response table written across a frame start, committed with a knee change; table writes while the commit is pending and during the bank copy; a second commit |
 | ci_c | all | RESET_CTRL reset of pix for 25 us, with reads at once after the release |
+| ci_f | 0 | LANE_STATUS read 20 us into the clock stop (lanes down 0x3F) and after the return (0) |
+| ci_g | 2 | LANE_STATUS read before and after a lane failure (lane 3 misses two lines in a row) |
+| ci_g | 3 | FRAME_ROWS written as H + 8 and as 1,024 and ACTIVE_ROWS as 9 and as F - 8, each refused; then FRAME_ROWS 1,023 and ACTIVE_ROWS F - 8 and 10 taken, and the old values written back (F = H + 9 exactly); ACCESS_ERROR, IRQ_STATUS and both registers read after every write. The channel is never committed afterwards |
+| ci_h | 0 to 2 | LANE_STATUS read while one, two and six lanes are silent and after they return |
+| ci_h | 3 | LANE_STATUS read twice with lane 4 dead from power-up |
+| ci_i | 1 | LANE_STATUS read 5 us into a clock stop inside an S line |
 
 ## Checks
 
@@ -65,9 +77,15 @@ last frame. The runs add these events:
 | harness | 1,280 cycles of line valid per line, H + 1 lines per frame, frame valid rising with the first line valid and falling right after the last, no line valid outside frame valid |
 | harness | delay from the wire start of S(r) to output line r; its latency after S(r + 5) less the line offset must lie in 0 .. 80 pix cycles and vary by at most 6 over every counted line |
 | harness | every host operation done, no bus contention, read data driven |
+| harness | S ring assertion on every cycle of every channel: a ring word that the merge reads before the receiver wrote it for the current S line must come out of the merge substituted (or black in a frame that is not live) |
+| harness | a sensor that never aligns gives no live line |
 | checker | every pixel and status word of every frame equal to the model, the first mismatches by frame, row and column |
 | checker | every model frame present, no frame the model does not have, capture files complete and parsed |
-| checker | register reads, reset refusals, the outcome of the first access after a reset, table-write refusals, cumulative counters against the model |
+| checker | register reads, reset refusals, the outcome of the first access after a reset, table-write refusals, frame-size refusals, LANE_STATUS, cumulative counters against the model |
+| checker | the probe is bound into all four channels and its assertion saw reads |
+| checker | cut lines, from the stream words and the rule alone: each row with a framed line cut short is substituted from the first missing pixel (the smallest pixel count of its three lines) to the end, or not at all when every count is 1,280, and its frame's status line counts at least those rows and the cut lines as check failures |
+| checker | silent lanes: every image line that starts from three slots after lanes fall silent until five slots after they return is black, and the frame in progress is flagged lost |
+| checker | a sensor that never aligns sends only black frames, numbered from 0, at least as many as its stream has frames |
 
 Frames cut by a reset are compared as far as they go. Lines are counted in the
 delay check only in live frames that are not flagged lost and only when no fault
@@ -80,6 +98,12 @@ open. For such a row the checker tries no substitution and every third column
 within 30 of an estimate from the measured latency, and passes the row only if
 one of them makes the image exact.
 
+The S ring assertion keeps one bit per ring word, set by the receiver's S
+writes and cleared at the start of each S line. The pixel comparison alone cannot
+see a merge that reads unwritten words where the S exposure has no weight, which
+is most of a dark row. With the merge's overtake check removed, ci_c passes the
+pixel comparison and fails on the assertion.
+
 ## Limits
 
 The output buffer is not observed directly, because the core exposes no public
@@ -87,4 +111,6 @@ signals. The comparison of every pixel at offset 600 is the check that its
 writer never passes the reader. The host's first access after a reset reaches
 the channel some 60 sys cycles after the release, because a QSPI transaction
 needs six nibbles before its address is known. The reg reset (the reset pin)
-alone in mid-traffic is not run.
+alone in mid-traffic is not run. Builds that replace the harness build, such as
+the netlist smoke test and the coverage run, have no probe, so the S ring
+assertion and the cut-line check do not run there, and the checker says so.
