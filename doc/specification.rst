@@ -858,12 +858,16 @@ Worst case, with ``q`` the time to qualify and align (counted in row slots):
 the next L(0) after alignment comes at most 750 slots later and its S(0) at most
 3 slots after that. When that S(0) falls within the first 725 slots of the
 black frame in progress, the next one comes 750 slots later, which is less than
-1,475 slots after the black frame started, and the black frame started before
-the return. So the first live frame starts within ``q + 1,475`` slots of the
-clock's return and its first line leaves 5 slots later. Two frames are 1,500
-slots, so ``q`` must stay under 20 slots (0.44 ms). Qualification takes 100 us
-and alignment two lines (15 us), so ``q`` is about 5.3 slots. The budget of 0.3
-ms (13.5 slots) leaves 6.5 slots of margin.
+1,475 slots after the black frame started, and that black frame started no
+later than the alignment. So the first live frame starts within ``q + 1,475``
+slots of the clock's return and its first line leaves 5 slots later. Two frames
+are 1,500 slots, so ``q`` must stay under 20 slots (0.44 ms). The clock monitor
+qualifies a clock in 122 to 125 us and alignment takes two lines (15 us), so
+``q`` is at most 6.3 slots and the first live line comes within 1,486.3 slots,
+13.7 slots inside two frames. The slots here are nominal, so a slow sensor adds
+its own drift. The model's sweep of the return time over a whole frame measured 1,485.9 slots
+at worst with nominal clocks and 1,493.6 slots with the sensor 1% slow, which
+is still inside two frames (run record *Return phase sweep*).
 
 Output buffer margin
 --------------------
