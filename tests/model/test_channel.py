@@ -22,7 +22,16 @@ LIVE, LOST, BLACK, NO_RATIO, CHECK = 1, 2, 4, 8, 16
 #   no_ratio  a frame without a valid packet
 #   loss      the first pass at or after the sensor loss; output lines from pass loss + 5 are black
 #   timer     a black frame of the flywheel's own timing, without ratios
-#   check     lines with a check failure, where lines that a stopped receiver drops do not count
+#   corrected, detected, check
+#             status words 5 to 7 where a stopped receiver drops lines
+#
+# A lane failure or a down lane stops the receiver, and a line without an end event brings no
+# counts. The helpers below cannot tell that from the words, so those frames give the counts.
+# In short_stop_s the column of row 7 is the ring count that the words written before the clock
+# stop allow. Words still in flight at the stop are never written, so the RTL can overtake a few
+# columns earlier. No output pixel shows the difference, because the loss comes before pass 8 and every
+# output line that row 7 feeds is black. LANE_STATUS of the lane cases is read by the top-level
+# testbench only.
 EXPECT = {
     "short_clean": {},
     "short_code_one_lane": {},
@@ -43,6 +52,18 @@ EXPECT = {
     "short_clock_stop": {1: {"loss": 3, "inserted": 0}},
     "short_pause": {1: {"subst": {6: 6}, "overtake": {6: 6}}},
     "short_pause_long": {1: {"subst": {6: 210, 7: 0}, "overtake": {6: 210}, "inserted": 1}},
+    "short_cut_lm": {1: {"subst": {3: 0, 5: 600, 11: 0, 13: 432}},
+                     2: {"subst": {1: 258, 6: 690, 15: 1278}}},
+    "short_cut_s": {1: {"subst": {2: 0, 13: 342}},
+                    2: {"subst": {0: 810, 4: 1278, 9: 570, 14: 0}}},
+    "short_dead_lane": {0: {"loss": 0, "timer": True, "check": 0, "inserted": 0},
+                        1: {"timer": True, "check": 0, "inserted": 0},
+                        2: {"timer": True, "check": 0, "inserted": 0}},
+    "short_lane_failed": {1: {"subst": {5: 0}, "detected": 1}},
+    "short_silent_one": {1: {"subst": {2: 0, 3: 0}, "loss": 3, "inserted": 2, "check": 1}},
+    "short_silent_two": {1: {"subst": {8: 0, 9: 0, 10: 0}, "loss": 10, "inserted": 2, "check": 1}},
+    "short_silent_six": {1: {"subst": {2: 0, 3: 0}, "loss": 3, "inserted": 2}},
+    "short_stop_s": {1: {"subst": {7: 690}, "overtake": {7: 690}, "loss": 8, "inserted": 0}},
 }
 
 CHANNEL_CASES = [name for name in case_names("short_")]
@@ -55,26 +76,56 @@ def test_every_short_case_has_an_expectation():
 # stream reading by the specification's rules
 def received(case, words):
     """Return a dict (frame, exposure, row) -> the 1280 pixels of that line as they arrive."""
+    starts = case.lines[:, 0].copy()
+    for applied in case.meta["faults"]:
+        if applied["fault"]["kind"] == "line_cut_early":
+            for change in applied["changes"]:
+                starts[change["line"] + 1] = change["time"] + change["after_word"]
     pixels = {}
-    for start, _, exposure, frame, row in case.lines:
+    for start, (_, _, exposure, frame, row) in zip(starts, case.lines):
         if 0 <= frame and row < case.meta["height"]:
             pixels[frame, exposure, row] = link.line_pixels(words[start:start + link.LINE_WORDS]).astype(np.int64)
     return pixels
 
 
+def voted_word(block, index):
+    results = [rules.decode(int(w)) for w in block[index]]
+    valid = [data for data, result in results if result != "detected"]
+    return next((value for value in set(valid) if valid.count(value) >= 4), None), results
+
+
+def preamble_at(block, index):
+    return ((block[index] == 0xFFF) & (block[index + 1] == 0) & (block[index + 2] == 0)).sum() >= 4
+
+
+def usable(code, eav):
+    return code is not None and (code & 0x43) == (0x40 | eav << 1) and (code >> 4 & 3) != 3
+
+
 def line_counts(block):
     """Return (seen, corrected, detected, check failure, voted start code) of one line's words."""
     block = np.asarray(block, np.int64)
-    seen = ((block[0] == 0xFFF) & (block[1] == 0) & (block[2] == 0)).sum() >= 4
-    results = [[rules.decode(int(w)) for w in block[index]] for index in (link.WORD_SAV, link.WORD_TAG, link.WORD_EAV)]
-    valid = [data for data, result in results[0] if result != "detected"]
-    start = next((value for value in set(valid) if valid.count(value) >= 4), None)
+    seen = preamble_at(block, 0)
+    start, sav = voted_word(block, link.WORD_SAV)
+    tag, row_tag = voted_word(block, link.WORD_TAG)
+    end, eav = voted_word(block, link.WORD_EAV)
+    results = [sav, row_tag, eav]
+    framed = usable(start, 0) and tag is not None and 1 <= tag <= 120
+
+    # A preamble that ends on line word 5 to 220 ends the line there, before its end code.
+    early = any(preamble_at(block, index) for index in range(link.WORD_SAV, link.WORD_END_PREAMBLE))
+    if early:
+        results.pop()
     if start is not None and start >> 3 & 1:
         results.append([rules.decode(int(w)) for w in block[link.WORD_ACTIVE + link.PACKET_TAG]])
     corrected = sum(result == "corrected" for word in results for _, result in word)
     detected = sum(result == "detected" for word in results for _, result in word)
+
+    # A framed line that is cut or ends early counts as a check failure whatever its check word.
+    complete = framed and not early and usable(end, 1) and (end >> 4 & 3) == (start >> 4 & 3)
     check = rules.check(block[link.WORD_ACTIVE:link.WORD_END_PREAMBLE].sum(axis=0))
-    return seen, corrected, detected, bool((check != block[link.WORD_CHECK]).any()), start
+    failed = framed and (not complete or bool((check != block[link.WORD_CHECK]).any()))
+    return seen, corrected, detected, failed, start
 
 
 def clean_words(case):
@@ -131,7 +182,7 @@ def expected_frames(case, words, expect):
         plan = expect.get(frame, {})
         rho_m, rho_s = case.meta["ratios"][frame]
         nodes = fixed.curve_nodes(state, *limits)
-        if plan.get("no_ratio"):
+        if plan.get("no_ratio") or plan.get("timer"):
             result.append((np.zeros((height, link.WIDTH), np.int64), state.copy()))
             continue
         exposures = [np.array([pixels[frame, e, r] for r in range(height)]) for e in range(3)]
@@ -200,14 +251,14 @@ def test_status_and_pictures(runs, name):
         assert status[2] == len(subst) and status[3] == (subst[0] if subst else 0xFFF), \
             f"{where}: substituted rows {status[2]} from {status[3]}, expected {subst}"
         expected = counters[number].copy()
-        expected[2] = plan.get("check", expected[2])
-        expected[3] = plan.get("inserted", expected[3])
+        for index, key in enumerate(("corrected", "detected", "check", "inserted")):
+            expected[index] = plan.get(key, expected[index])
         assert list(status[5:9]) == list(np.minimum(expected, 4095)), \
             f"{where}: counters {list(status[5:9])}, expected {list(expected)}"
         losses += "loss" in plan
         assert status[9] == losses, f"{where}: {status[9]} loss events, expected {losses}"
 
-        if "loss" in plan:
+        if "loss" in plan or plan.get("timer"):
             flags = LOST | BLACK
         elif plan.get("no_ratio"):
             flags = BLACK | NO_RATIO
