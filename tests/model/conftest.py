@@ -31,7 +31,10 @@ def pytest_configure(config):
 
 
 def case_names(prefix=""):
-    return sorted(path.stem for path in CASES.glob(f"{prefix}*.json"))
+    # The long_ cases are the full-length runs' scenes over 121 frames; only the
+    # long-run driver renders them.
+    names = sorted(path.stem for path in CASES.glob(f"{prefix}*.json"))
+    return [name for name in names if prefix.startswith("long_") or not name.startswith("long_")]
 
 
 def full_size_cases():
