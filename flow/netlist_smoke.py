@@ -4,6 +4,7 @@
 import argparse
 import hashlib
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -58,6 +59,42 @@ def synthesize(rtl, out, height, frame_rows):
     Path(f"{netlist}.tmp").replace(netlist)
     stamp.write_text(digest)
     return netlist
+
+
+def channel_blocks(netlist):
+    """{channel: {cell type: count}} of the block RAMs and multipliers, by instance name."""
+    counts = {n: {"DP16KD": 0, "MULT18X18D": 0} for n in range(4)}
+    kind = None
+    with open(netlist) as handle:
+        for line in handle:
+            if line.startswith("  DP16KD ") or line.startswith("  MULT18X18D "):
+                kind = line.split()[0]
+                if line.split()[1] == "#(":
+                    continue
+                name = line.split()[1]
+            elif kind and line.startswith("  ) "):
+                name = line.split()[1]
+            else:
+                continue
+            match = re.search(r"g_channel\[(\d)\]\.u_channel\.", name)
+            if match:
+                counts[int(match.group(1))][kind] += 1
+            kind = None
+    return counts
+
+
+def check_channels(netlist, stamp=None):
+    """The four channels are the same RTL, so their block RAM and multiplier counts must agree.
+    We have seen synth_ecp5 drop the Retinex stage and output buffer of one channel in some
+    runs of the same input, so a netlist that fails here is never kept as up to date."""
+    counts = channel_blocks(netlist)
+    if len({tuple(sorted(c.items())) for c in counts.values()}) != 1 or not counts[0]["DP16KD"]:
+        if stamp is not None and stamp.exists():
+            stamp.unlink()
+        listed = "; ".join(f"channel {n} {c['DP16KD']} DP16KD {c['MULT18X18D']} MULT18X18D"
+                           for n, c in counts.items())
+        raise bench.BenchError(f"the channels of the netlist differ: {listed}")
+    return counts[0]
 
 
 # The installed cell library has no behaviour for DP16KD (a black box) and none
@@ -277,10 +314,10 @@ endmodule
 """
 
 
-def netlist_build(out, netlist, size):
+def netlist_build(out, netlist, size, default_jobs):
     """A replacement for bench.build that verilates the netlist with the installed cell models."""
 
-    def build(name, core, libraries, height, frame_rows, threads=1, log=None):
+    def build(name, core, libraries, height, frame_rows, threads=1, log=None, jobs=None):
         if (height, frame_rows) != size:
             raise bench.BenchError(f"the netlist is built for H = {size[0]}, F = {size[1]}")
         cells = datdir()
@@ -303,7 +340,7 @@ def netlist_build(out, netlist, size):
         if obj.exists():
             shutil.rmtree(obj)
         obj.mkdir(parents=True)
-        command = ["verilator", "--cc", "--exe", "--build", "-j", str(os.cpu_count() or 4), "--Mdir", str(obj),
+        command = ["verilator", "--cc", "--exe", "--build", "-j", str(jobs or default_jobs), "--Mdir", str(obj),
                    "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "--top-module", "spume_core",
                    "--threads", str(threads), f"-I{cells}", str(netlist), str(library), str(primitives),
                    str(bench.HARNESS), "-o", "harness", "-CFLAGS", "-O1 -std=c++17",
@@ -325,7 +362,8 @@ def main():
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "release" / "netlist")
     parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="RTL folder to synthesize")
     parser.add_argument("--netlist", type=Path, help="simulate this netlist instead of synthesizing one")
-    parser.add_argument("--only", nargs="*", default=["ci_a"], help="runs of the CI suite")
+    parser.add_argument("--only", nargs="*", default=["ci_a", "ci_c", "ci_f"], help="runs of the CI suite")
+    parser.add_argument("--jobs", type=int, default=os.cpu_count() or 4, help="compile jobs of the netlist build")
     parser.add_argument("--timeout", type=float, default=7200.0, help="seconds per simulation")
     args = parser.parse_args()
 
@@ -339,13 +377,15 @@ def main():
             raise bench.BenchError(f"runs {args.only} need one frame size, not {sorted(sizes)}")
         size = sizes.pop()
         netlist = args.netlist.resolve() if args.netlist else synthesize(args.rtl.resolve(), out, *size)
+        blocks = check_channels(netlist, None if args.netlist else out / "netlist.sha")
     except bench.BenchError as error:
         print(f"netlist smoke: FAIL: {error}")
         return 1
-    print(f"netlist smoke: {netlist} ({time.time() - started:.0f} s)")
+    print(f"netlist smoke: {netlist} ({time.time() - started:.0f} s), per channel {blocks['DP16KD']} DP16KD "
+          f"and {blocks['MULT18X18D']} MULT18X18D")
 
     bench.BUILD = out
-    bench.build = netlist_build(out, netlist, size)
+    bench.build = netlist_build(out, netlist, size, args.jobs)
     result = top_run.main(["--suite", "ci", "--only", *args.only, "--tag", "netlist",
                            "--timeout", str(args.timeout)])
     print(f"netlist smoke: {'PASS' if result == 0 else 'FAIL'} in {time.time() - started:.0f} s")

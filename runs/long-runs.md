@@ -1,0 +1,207 @@
+# Full-length runs of four drifting sensors
+
+These two runs check the stated rates over two seconds of sensor time. Four
+sensors at 1280 x 720 and F = 750 drift at +300, -300, +1,000 and -1,000 ppm and
+each send 121 frames. `tests/top/long.py` drives the top-level testbench (the
+Verilator harness, the planner and the checker in `tests/top/`), compares every
+captured frame with the channel model bit for bit, and measures on every port
+the frame rate over the whole run, the frame numbering, the lines of every frame
+and the delay from the S line of row r to output line r on every line of every
+live frame.
+
+| Run | Port 0 | Port 1 | Port 2 | Port 3 |
+|---|---|---|---|---|
+| long_clean | `long_static`, +300 ppm | `long_motion`, -300 ppm | `long_angles`, +1,000 ppm | `long_gradient`, -1,000 ppm |
+| long_events | `long_stop`, +300 ppm, sensor clock stopped for 40 ms in the L line of row 360 of sensor frame 60 | `long_motion`, -300 ppm, RESET_CTRL reset of channel 1 held for 1 ms from slot 300 of frame 40 | `long_angles`, +1,000 ppm, response table written across the start of frame 80, committed with a knee change in frame 81, second commit in frame 83 | `long_gradient`, -1,000 ppm |
+
+The channel reset and the table sequence are the ones of CI run ci_c (reads and
+writes while held, accesses at once after the release, writes refused while the
+commit is pending and during the bank copy), moved to the middle of the run. The
+moving objects of `long_motion` cross the picture over the whole run.
+
+## Command, tree and times
+
+```
+SPUME_TB_BUILD=build/top_tb_long python3 tests/top/long.py --rtl build/long/rtl --jobs 4
+```
+
+The testbench and the RTL in the working tree were being changed while these
+runs were made, so they ran on an export of commit 8d77815 with the new driver
+and cases added. `--rtl` named a copy of `rtl/` taken at the start, which is
+identical to `rtl/` of 8d77815, and the tables came from `model/tables` of that
+commit. The tools were Verilator 5.046 and, for the netlist below, Yosys 0.69.
+For a release the same command runs on the checkout itself, as
+`python3 tests/top/long.py` (make target `long`).
+
+The harness already writes each captured frame to disk when it ends, so a
+simulation holds only its four sensor streams (about 0.9 GB each, 3.6 GB a
+run). The two runs simulate side by side with one thread each. The checker then
+compares the four ports of a run in four processes, each with its own decode of
+its sensor's stream (4.6 GB at most, measured on port 1 of long_events).
+
+We tried `--threads 4` first, on a trial of the clean run cut to ten frames. It
+reached four frames in about nine minutes, while one thread took 40 s a frame,
+because the harness evaluates the model on every clock edge and each evaluation
+waits for all threads. Single-threaded runs are the default of `long.py`.
+
+| Step | long_clean | long_events |
+|---|---|---|
+| case generation (five cases, four at a time, once for both runs) | 6 min | |
+| plan | 92 s | 88 s |
+| simulation | 4,644 s for 2.035 s | 4,712 s for 2.072 s |
+| model comparison, four ports side by side | 198 s | 292 s |
+
+The whole command took 95 minutes on the shared machine with other jobs
+running. A rerun from an empty build folder also builds the harness, which we
+did not time without the compiler cache. We expect such a rerun to take about
+1 hour 45 minutes.
+
+## Results
+
+Both runs passed. Every model frame of every port was captured and matched the
+model in every pixel and status word, and every register read matched.
+
+```
+run long_clean
+  port 0 static: 123 captured, 1 power-up black, 121 compared, 0 with mismatches, 121 expected, 1 after the stream
+  port 0 static (+300 ppm): 122 frames sent (1 power-up, 121 live, 1 black, 0 cut; 1 after the stream), 0 substituted rows, 0 inserted ticks, 0 lines missing
+    rate: sensor 60.01800, live frames 60.01800, all after power-up 60.01800 frames/s; live period 16.66166 .. 16.66168 ms
+    delay: 5.04880 .. 5.04971 rows (8328.02 .. 8329.52 pix) on 121 frames, 87241 lines, at least 721 a frame
+  verdict PASS
+run long_events
+  port 0 stop (+300 ppm): 124 frames sent (1 power-up, 120 live, 4 black, 0 cut; 0 after the stream), 0 substituted rows, 0 inserted ticks, 0 lines missing
+    stop at 1023.946 ms, clock back at 1063.946 ms, 2 black frames started, first live frame at 1072.800 ms (0.531 frames after the return)
+  verdict PASS
+long runs: PASS (2 of 2 runs) in 5688 s
+```
+
+| Run, port | Frames sent | Live frames, all compared | Sensor rate (frames/s) | Port rate over the live frames (frames/s) | Delay (rows), lowest and highest line | Rows lost |
+|---|---|---|---|---|---|---|
+| long_clean 0 | 122 | 121 | 60.01800 | 60.01800 | 5.04880 .. 5.04971 | 0 |
+| long_clean 1 | 122 | 121 | 59.98200 | 59.98200 | 5.04918 .. 5.05009 | 0 |
+| long_clean 2 | 122 | 121 | 60.06000 | 60.06000 | 5.04843 .. 5.04931 | 0 |
+| long_clean 3 | 122 | 121 | 59.94000 | 59.94000 | 5.04876 .. 5.04966 | 0 |
+| long_events 0, stop | 124 | 120 | 60.01800 | 58.35049 (59.82151 over all frames) | 5.04839 .. 5.04930 | 0 |
+| long_events 1, reset | 122 | 120 | 59.98200 | 59.48215 (59.98200 over all frames) | 5.04878 .. 5.04968 | 0 |
+| long_events 2, table | 122 | 121 | 60.06000 | 60.06000 | 5.04964 .. 5.05054 | 0 |
+| long_events 3 | 122 | 121 | 59.94000 | 59.94000 | 5.04876 .. 5.04966 | 0 |
+
+Frames sent count the power-up black frame and leave out the black frames that
+follow the end of a sensor's stream. A port delivers exactly its sensor's rate,
+60 frames/s scaled by the drift, and each live frame period lies within 20 ns of
+the sensor's frame time. No row was lost: every sent frame outside the reset
+window had 720 image lines and the status line, the frame numbers ran without a
+gap, and no clean port substituted a row or inserted a tick.
+
+The delay was measured on all 721 lines of every live frame, 87,241 lines a
+port in the clean run. Within a frame it moves by 1.5 pix cycles (0.0009 row)
+with the sampling of the sensor clock. The lowest line of each frame lies within
+0.00002 row of the lowest line of the run, on every port, so the delay in rows is
+the same on every frame, at 5.05 rows against the specification's limit of
+eight. The drift does not show in it, because the flywheel takes every tick
+from an S line.
+
+Around the events the ports behaved as the specification gives them, and the
+model comparison covers every frame:
+
+- Stop and return (port 0). The clock stopped 7.8 ms into output frame 61,
+  which carries sensor frame 60. Its rows 0 to 351 hold the image, rows 352 to
+  719 are black, and its status line is flagged lost and black. Two black frames
+  of the flywheel's own timing followed. The clock came back at 1,063.9 ms and
+  the first live frame (sensor frame 61) started 8.85 ms later, 0.531 frames
+  after the return, against the limit of two. That gap stretched one vertical
+  blanking (a period of 23.33 ms). The other three ports were not disturbed.
+- Channel reset (port 1). The frame in progress was cut at the reset, and the
+  next frame, at its normal time, started the numbering again at 0. The first
+  read after the release, with its address complete 62 sys cycles after the
+  release write, was served, and the first write was taken. Only the cut frame
+  was lost, which the rate over the live frames shows as one missing period.
+- Table commit (port 2). The new table and knee applied from model frame 82,
+  the first frame start after the commit, and both refused writes were
+  refused.
+
+## Checks of the driver
+
+`long.py` adds its own checks to those of `check.py`: at least 120 frames sent,
+frame numbers without a gap, a delay spread of at most six pix cycles and at
+most eight rows, and on ports without a stop or reset every frame live, every
+line counted, no substituted row or inserted tick and the sensor's rate within
+1 ppm. A stopped sensor must send black frames and be live again within two
+frames of its clock's return. We planted one fault for each in copies of the
+ten-frame trial runs (the capture files changed, the RTL untouched) and checked
+them with a script kept in the build folder. Each added its own failure line:
+
+| Planted fault | Failure line |
+|---|---|
+| a live frame removed from port 2 | frame 5 numbered 6 after 4; live frame rate 53.38667 against the sensor's 60.06000 |
+| the delay of one frame raised by 10 pix cycles | delay varies by 11.49 pix cycles over the run |
+| the delay of one frame raised by 5,000 pix cycles | delay 8.0769 rows exceeds 8 |
+| substituted-row count set to 1 in one status line | 1 substituted rows, 0 inserted ticks, 0 lines missing |
+| one frame flagged black and lost | 1 frames after power-up are not live |
+| one line left out of the delay count | a live frame has fewer than 721 lines in the delay measurement |
+| the two live frames after the return removed | first live frame 2.531 frames after the clock returned |
+| unplanted trial judged against 120 frames | 11 frames sent, fewer than 120 |
+
+## Netlist smoke test on more runs
+
+`flow/netlist_smoke.py` now runs CI runs ci_a, ci_c (channel and pix resets,
+table write and commit) and ci_f (four clock stops and returns) on the
+synthesized `spume_core`. It ran on the same RTL copy, with the testbench of
+8d77815, two compile jobs for the netlist build and the three runs side by side.
+
+The first synthesis came out with 146 DP16KD and 121 MULT18X18D instead of 152
+and 124. Channel 1 had lost its Retinex stage and output buffer, and its `out_d`
+was tied to zero in the netlist. All three runs failed on port 1 alone (every
+pixel and status word 0), while ports 0, 2 and 3 matched. The RTL with the same
+harness passed ci_a, ci_c and ci_f. We then ran the same Yosys command on the
+same files several times:
+
+| Synthesis of the same spume_core copy | Result |
+|---|---|
+| first run | 146 DP16KD, 121 MULT18X18D, channel 1 `out_d` constant |
+| three more runs through the script | segmentation fault in OPT_CLEAN each time, after 15 to 25 s |
+| four runs of the plain Yosys command | 152 and 124, 152 and 124, segmentation fault, 146 and 121 with channel 1 `out_d` constant |
+
+Yosys 0.69 is therefore not deterministic on this design. The RTL of the four
+channels is the same, so this is a tool fault and not a design fault. The
+script now counts the block RAMs and multipliers of every channel by instance
+name before it builds anything, fails when the channels differ, and never keeps
+such a netlist as up to date. On the 146 netlist it fails at once:
+
+```
+netlist smoke: FAIL: the channels of the netlist differ: channel 0 38 DP16KD 31 MULT18X18D;
+channel 1 32 DP16KD 28 MULT18X18D; channel 2 38 DP16KD 31 MULT18X18D; channel 3 38 DP16KD 31 MULT18X18D
+```
+
+On a good netlist (152 and 124, 38 DP16KD and 31 MULT18X18D per channel) all
+three runs passed:
+
+| Step | Figure |
+|---|---|
+| synthesis | 343 s |
+| Verilator build of the netlist, two jobs | 1,121 s |
+| ci_a on the netlist | PASS, 304 s of simulation |
+| ci_c on the netlist | PASS, 360 s, first read and write after the channel reset as in the RTL run |
+| ci_f on the netlist | PASS, 439 s, all four stops and returns |
+| whole script after synthesis, build included | 1,564 s |
+
+The synthesis of the whole design in the flow can meet the same fault. An
+earlier synthesis found in the flow's `build/synth` folder has 146 DP16KD and
+121 MULT18X18D, while the release place-and-route runs were built from
+syntheses with 152 and 124. Nothing in the flow checks these counts, so a
+bitstream with a dead port would still pack.
+
+## Not run or not checked
+
+- The runs used the testbench of 8d77815, without the S ring probe that the
+  testbench has since gained. Only a three-frame trial of long_clean ran with
+  the probe bound in (it passed, and the probe fired on no ring word).
+- The rate is judged only on ports without a stop or reset. On the other two
+  ports it is reported, and the frames around the events are judged by the model
+  comparison and the return rule.
+- One stop (in an L line, not in an S line), one channel reset and one table
+  commit were run, each once. No pix reset or reg reset was run at full length.
+- A single-threaded run of one run alone was not timed, so the figures above
+  include two simulations sharing the machine with other jobs.
+- The netlist smoke test was not run on ci_b, ci_d or ci_e, and the channel
+  count check covers block RAMs and multipliers only.
