@@ -469,21 +469,35 @@ class Channel:
         black_end = None
         timer_end = -np.inf
 
+        def black_frames(timer, lost_at):
+            """Send black frames from `timer` on until the receiver aligns after the loss at
+            `lost_at`. Return the alignment and the end of the last black frame."""
+            nonlocal black_end
+            while True:
+                align = next((lines.time[i] for i in order if lines.time[i] > lost_at), end_time)
+                sync = first_sync(align)
+                resync = lines.time[sync] if sync is not None else np.inf
+                while timer < align and timer <= resync and timer + (height + 5) * period <= end_time:
+                    records.append(Record("timer", timer, output=True, lost=True, pass_h=timer + height * period))
+                    black_end = timer + (height + 5) * period
+                    timer += frame_rows * period
+
+                # A clock stop after the alignment and before the next S frame start is a loss of
+                # its own. Black frames go on from the end of the one in progress, or start at
+                # the loss when they had already ended.
+                again = next((c for c in clock_loss if align < c <= resync), None)
+                if again is None:
+                    return align, timer
+                loss_times.append(again)
+                lost_at, timer = again, max(timer, again)
+
         # No usable S line for 2 (T + W) from the start, as with a lane dead from power-up: the
         # sensor is lost there, and black frames run until the receiver aligns.
         usable = [lines.time[i] for i in s_lines if lines.tag[i] >= 1]
         silence = 2 * (period + window)
         if (usable[0] if usable else end_time) > silence:
             loss_times.append(silence)
-            align = next((lines.time[i] for i in order if lines.time[i] > silence), end_time)
-            sync = first_sync(align)
-            resync = lines.time[sync] if sync is not None else np.inf
-            timer = silence
-            while timer < align and timer <= resync and timer + (height + 5) * period <= end_time:
-                records.append(Record("timer", timer, output=True, lost=True, pass_h=timer + height * period))
-                black_end = timer + (height + 5) * period
-                timer += frame_rows * period
-            timer_end = timer
+            align, timer_end = black_frames(silence, silence)
 
         while True:
             sync = first_sync(align)
@@ -608,15 +622,12 @@ class Channel:
             if record.output:
                 black_end = record.start + (height + 5) * period
             timer = last_tick + max(frame_rows - last_pass, 0) * period
+            # The flywheel did not take a sensor frame that started while black frames ran, so its
+            # own frames go on, or start at the loss when they had already ended.
+            if awaiting and record.start < timer_end:
+                timer = max(timer_end, lost_at)
 
-            align = next((lines.time[i] for i in order if lines.time[i] > lost_at), end_time)
-            sync = first_sync(align)
-            resync = lines.time[sync] if sync is not None else np.inf
-            while timer < align and timer <= resync and timer + (height + 5) * period <= end_time:
-                records.append(Record("timer", timer, output=True, lost=True, pass_h=timer + height * period))
-                black_end = timer + (height + 5) * period
-                timer += frame_rows * period
-            timer_end = timer
+            align, timer_end = black_frames(timer, lost_at)
             restart(align)
 
         return records, inserted_times, loss_times
