@@ -10,6 +10,7 @@ SEED      ?= 1
 OTHER_SEEDS ?= 2 3 4
 PLACER    ?= heap
 FLOORPLAN ?= flow/floorplan.py
+DSP_CONTROLS := flow/dsp_controls.py
 SYNTH_FLAGS ?=
 
 DEVICE := --85k --package CABGA756 --speed 8
@@ -74,14 +75,21 @@ PNR_UNTIMED := --untimed osc_27m --untimed 'sensor?_clk' --untimed 'eclk[[]?]'
 
 $(OUT)/pnr/seed-%/inputs.sha: $(SYNTH_DIR)/spume.json FORCE
 	$(PYTHON) flow/pinplan.py --check > /dev/null
-	$(call stamp,"seed=$*" "placer=$(PLACER)" "floorplan=$(FLOORPLAN)" "device=$(DEVICE)" "nextpnr=$(NEXTPNR_VERSION)",$(SYNTH_DIR)/spume.json $(LPF) $(FLOORPLAN))
+	$(call stamp,"seed=$*" "placer=$(PLACER)" "floorplan=$(FLOORPLAN)" "device=$(DEVICE)" "nextpnr=$(NEXTPNR_VERSION)",$(SYNTH_DIR)/spume.json $(LPF) $(FLOORPLAN) $(DSP_CONTROLS))
+
+# A seed still routing after ROUTE_MINUTES is stopped and reported as not
+# finished, so that a release ends with a verdict even if router1 stalls.
+# dsp_controls.py drops the duplicate constant arcs that it stalled on.
+ROUTE_MINUTES ?= 90
 
 $(OUT)/pnr/seed-%/spume.config: $(OUT)/pnr/seed-%/inputs.sha
 	rm -f $(@D)/report.json $(@D)/routed.json
-	nextpnr-ecp5 $(DEVICE) --json $(SYNTH_DIR)/spume.json --lpf $(LPF) \
-	    --seed $* --placer $(PLACER) --threads 1 $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) \
-	    --report $(@D)/report.json --write $(@D)/routed.json \
-	    --textcfg $@.tmp -l $(@D)/pnr.log -q \
+	$(PYTHON) flow/route_limit.py --minutes $(ROUTE_MINUTES) --log $(@D)/pnr.log \
+	    --stopped $(@D)/route_stopped.txt -- \
+	    nextpnr-ecp5 $(DEVICE) --json $(SYNTH_DIR)/spume.json --lpf $(LPF) \
+	        --seed $* --placer $(PLACER) --threads 1 $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) \
+	        --pre-route $(DSP_CONTROLS) --report $(@D)/report.json --write $(@D)/routed.json \
+	        --textcfg $@.tmp -l $(@D)/pnr.log -q \
 	|| { $(PYTHON) flow/report.py $(@D) --lpf $(LPF) $(PNR_UNTIMED) > $(@D)/summary.txt; \
 	     cat $(@D)/summary.txt; exit 1; }
 	mv -f $@.tmp $@

@@ -89,7 +89,15 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--tilegrid", default=DEFAULT_TILEGRID)
     parser.add_argument("--channel-regex", default=r"(?:channel|sensor|port|chan)[_\[]?(\d)")
+    parser.add_argument("--mark", action="append", default=[], metavar="X/Y",
+                        help="tile to ring in black, for example one where routing stalled")
     args = parser.parse_args()
+    marks = []
+    for mark in args.mark:
+        match = re.match(r"X?(\d+)/Y?(\d+)$", mark.upper())
+        if not match:
+            parser.error("--mark takes tile coordinates such as X81/Y58, not %s" % mark)
+        marks.append((int(match.group(1)), int(match.group(2))))
 
     design = json.load(open(args.routed))
     modules = design.get("modules", {})
@@ -144,6 +152,14 @@ def main():
             image[top + 1:top + TILE - 1, left + 1:left + TILE - 1] = colour
         else:
             image[top + 1:top + TILE - 1, left + 1:left + TILE - 1] = colour
+
+    for x, y in marks:
+        left, top = max(0, (x - 1) * TILE), max(0, (y - 1) * TILE)
+        right, bottom = min(width, (x + 2) * TILE), min(height, (y + 2) * TILE)
+        image[top:top + 2, left:right] = (0, 0, 0)
+        image[bottom - 2:bottom, left:right] = (0, 0, 0)
+        image[top:bottom, left:left + 2] = (0, 0, 0)
+        image[top:bottom, right - 2:right] = (0, 0, 0)
 
     x = 4
     legend = [("CH%d" % i, c) for i, c in enumerate(CHANNEL_COLOURS)]

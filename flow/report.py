@@ -9,6 +9,8 @@ import re
 import sys
 
 GLOBAL_PREFIX = "$glbnet$"
+# written by flow/route_limit.py when it stops a run at its routing limit
+STOPPED_NOTE = "route_stopped.txt"
 MAIN_RESOURCES = [
     ("TRELLIS_COMB", "LUT4"), ("TRELLIS_FF", "FF"), ("TRELLIS_RAMW", "RAMW"), ("DP16KD", "EBR"),
     ("MULT18X18D", "MULT18"), ("ALU54B", "ALU54"), ("TRELLIS_IO", "IO"), ("IOLOGIC", "IOLOGIC"),
@@ -67,6 +69,11 @@ def strip_clock(name):
 def summarize(run, args, out, achieved_by_clock):
     """Write the summary of one run, fill achieved_by_clock and return the failures."""
     failures = []
+    stopped_path = os.path.join(run, STOPPED_NOTE)
+    if os.path.exists(stopped_path):
+        note = open(stopped_path).read().strip()
+        out.write("Run %s\n  not finished: %s\nResult: NOT FINISHED\n\n" % (run, note))
+        return ["not finished: %s" % note]
     report_path = os.path.join(run, "report.json")
     log_path = os.path.join(run, "pnr.log")
     for path in (report_path, log_path):
@@ -218,16 +225,26 @@ def main():
         print("  %-12s" % "clock" + "".join("%12s" % os.path.basename(run) for run, _ in results))
         for clock in clocks:
             print("  %-12s" % clock + "".join("%12s" % ("%.2f" % a[clock] if clock in a else "-") for a in achieved))
+        stopped = [bool(failures) and failures[0].startswith("not finished") for _, failures in results]
+        routed = ["no" if stop else "yes" if a else "-" for stop, a in zip(stopped, achieved)]
+        print("  %-12s" % "routed" + "".join("%12s" % word for word in routed))
         print()
         print("Release runs")
         for index, (run, failures) in enumerate(results):
             role = "committed" if index == 0 else "other"
-            print("  %-40s %-9s %s" % (run, role, "PASS" if not failures else "FAIL (%d)" % len(failures)))
+            if not failures:
+                verdict = "PASS"
+            elif stopped[index]:
+                verdict = "NOT FINISHED (%s)" % failures[0].split(": ", 1)[1]
+            else:
+                verdict = "FAIL (%d)" % len(failures)
+            print("  %-40s %-9s %s" % (run, role, verdict))
         committed_ok = not results[0][1]
         others_ok = sum(1 for _, failures in results[1:] if not failures)
         passed = committed_ok and others_ok >= 1 and len(results) >= 4
-        print("Release: %s (committed seed %s, %d of %d other seeds pass)"
-              % ("PASS" if passed else "FAIL", "passes" if committed_ok else "fails", others_ok, len(results) - 1))
+        print("Release: %s (committed seed %s, %d of %d other seeds pass, not finished: %d)"
+              % ("PASS" if passed else "FAIL", "passes" if committed_ok else "fails", others_ok, len(results) - 1,
+                 sum(stopped)))
         return 0 if passed else 1
     return 0 if all(not failures for _, failures in results) else 1
 
