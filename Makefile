@@ -55,13 +55,24 @@ pinplan-check:
 SYNTH_DIR = $(OUT)/synth
 
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp,"top=$(TOP)" "flags=$(SYNTH_FLAGS)" "yosys=$(YOSYS_VERSION)",$(SOURCES))
+	$(call stamp,"top=$(TOP)" "flags=$(SYNTH_FLAGS)" "yosys=$(YOSYS_VERSION)",$(SOURCES) flow/netlist_check.py)
 
+# This Yosys sometimes crashes in opt_clean or drops one channel's Retinex
+# stage and output buffer from the same input, so every netlist must show
+# four equal channels, and a bad attempt is run again up to twice.
 $(SYNTH_DIR)/spume.json: $(SYNTH_DIR)/inputs.sha
-	yosys -q -l $(SYNTH_DIR)/synth.log \
-	    -p "read_verilog -sv $(SOURCES)" \
-	    -p "synth_ecp5 $(SYNTH_FLAGS) -top $(TOP) -json $@.tmp" \
-	    -p "tee -q -o $(SYNTH_DIR)/utilization.txt stat"
+	for attempt in 1 2 3; do \
+	    rm -f $@.tmp; \
+	    yosys -q -l $(SYNTH_DIR)/synth.log \
+	        -p "read_verilog -sv $(SOURCES)" \
+	        -p "synth_ecp5 $(SYNTH_FLAGS) -top $(TOP) -json $@.tmp" \
+	        -p "tee -q -o $(SYNTH_DIR)/utilization.txt stat" \
+	    && $(PYTHON) flow/netlist_check.py --top $(TOP) $@.tmp | tee $(SYNTH_DIR)/netlist_check.txt \
+	    && break; \
+	    test ! -f $(SYNTH_DIR)/synth.log || cp -f $(SYNTH_DIR)/synth.log $(SYNTH_DIR)/synth.attempt$$attempt.log; \
+	    echo "synth: attempt $$attempt failed, log kept as $(SYNTH_DIR)/synth.attempt$$attempt.log"; \
+	    test $$attempt -lt 3 || exit 1; \
+	done
 	mv -f $@.tmp $@
 
 synth: $(SYNTH_DIR)/spume.json
@@ -178,7 +189,7 @@ FORCE:
 RELEASE_DIR = $(OUT)/release
 CDC_RUN ?=
 
-.PHONY: coverage netlist-smoke cdc-bounds release-checks
+.PHONY: coverage netlist-smoke cdc-bounds release-checks long
 
 coverage:
 	$(PYTHON) flow/coverage.py --out $(RELEASE_DIR)/coverage
@@ -191,3 +202,7 @@ cdc-bounds: $(if $(CDC_RUN),,$(OUT)/pnr/seed-$(SEED)/spume.config)
 
 release-checks:
 	$(MAKE) -k coverage netlist-smoke cdc-bounds
+
+# Full-length runs of four drifting sensors, 121 frames each (about 1 h 45 min)
+long:
+	$(PYTHON) tests/top/long.py --jobs 4
