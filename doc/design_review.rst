@@ -53,8 +53,11 @@ R8    The exposure ratios had no path into the  moderate  Ratio packets in every
 R9    Resuming after loss usually needed an     moderate  The black frame in progress finishes, no     Top-level runs ci_f (four return phases) and
       idle gap, because black and sensor                  new one starts, and one vertical blanking    ci_i second_loss and second_loss_early (a
       frames have the same period.                        stretches.                                   second clock stop while the black frames of
-                                                                                                       the first run); the worst-case phase sweep
-                                                                                                       is not run (open)
+                                                                                                       the first run); model sweep of the return
+                                                                                                       phase over a full-size frame: latest first
+                                                                                                       live line 1,485.94 slots after the return
+                                                                                                       (run record return-sweep, repeated in CI by
+                                                                                                       test_return_sweep)
 R10   A right-side filter needs 25 multipliers  moderate  The two filters of a multiplier row share    Floorplan run record of the multiplier
       and its half of the row holds 24.                   the centre DSP block, with an extra          registers and the channel floorplan
                                                           pipeline stage on the longer paths.
@@ -85,9 +88,12 @@ P1    A row tag word for row 0 would be         serious   The tag is ``(row mod 
 P2    With the live rule of S3, waiting for     serious   A live S(0) is taken as soon as the black    Derivation in the specification (Sensor loss
       the whole black frame in progress to end            frame has run the pass of its status line,   and return); top-level runs ci_f and ci_i
       pushes the worst return past two frames             so the worst case is ``q + 1,480`` slots to  return_gap (a sensor frame not taken because
-      (about ``q + 1,505`` slots).                        the first live line.                         the black frame has not run its status
-                                                                                                       pass, with code errors before it); the
-                                                                                                       worst-case sweep is not run (open)
+      (about ``q + 1,505`` slots).                        the first live line.                         the black frame has not run its status pass,
+                                                                                                       with code errors before it); model sweep of
+                                                                                                       the return phase: latest first live line
+                                                                                                       1,485.94 slots after the return, against q +
+                                                                                                       1,480 = 1,486.29 and two frames, 1,500 (run
+                                                                                                       record return-sweep)
 P3    A failed line check had no defined        minor     The row is flagged in the status line and    Model test short_pixel_bits; top-level run
       action.                                             its pixels are used, because a bit error     ci_d pixel_bits
                                                           damages one pixel.
@@ -126,11 +132,11 @@ P10   A sensor that stops sending words in      moderate  A framed line without 
                                                           word, and the row is counted (Line ends).    stream words by the rule and compares it
                                                                                                        with the probe's report and the status line
 P11   Two silent lanes out of six on a running  serious   A lane without a preamble for 1,024 sclk     Top-level runs ci_h (one, two and six lanes
-      clock never lost the sensor, so their               cycles is down, and two misses in a row by   silent in mid-frame, one lane dead from
-      pixels were sent as 0, and a lane dead              one lane are a lane failure. Either stops    power-up beside three compared channels),
-      from power-up kept the receiver from                the lane group, so the flywheel loses the    ci_g lane_failed (two start code misses in a
-      ever aligning.                                      sensor, and LANE_STATUS shows both (Lane     row) and ci_b silent_lanes: every line after
-                                                          failure).                                    the loss black, LANE_STATUS read through
+      clock never lost the sensor, so their               cycles is down and holds the lane group      silent in mid-frame, one lane dead from
+      pixels were sent as 0, and a lane dead              stopped until it returns, so the flywheel    power-up beside three compared channels),
+      from power-up kept the receiver from                loses the sensor. Two misses in a row by     ci_g lane_failed (two start code misses in a
+      ever aligning.                                      one lane stop the group and start it again.  row) and ci_b silent_lanes: every line after
+                                                          LANE_STATUS shows both (Lane failure).       the loss black, LANE_STATUS read through
                                                                                                        QSPI
 ====  ========================================  ========  ===========================================  ============================================
 
