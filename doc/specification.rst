@@ -842,6 +842,11 @@ starts at or after the loss is black, and the frame is flagged and counts as not
 live, so it leaves the curve state untouched. A loss after pass ``H + 4``, when
 the status line has already been written, leaves the frame as it is.
 
+A loss while the black frames of an earlier loss still run is a loss event of
+its own and is counted in status word 9. The black frames go on, and the
+receiver aligns again, so the frame that goes live needs frame starts and a
+packet received after the new alignment.
+
 A lane failure or a down lane stops the receiver's group while the clock keeps
 running, so no line events arrive (see Lane failure). The flywheel then inserts
 ticks, declares the sensor lost after two missed ticks, and flagged black frames
