@@ -14,8 +14,16 @@ against the model.
 ```
 python3 tests/top/run.py --suite ci          # short frames and one full-size run, about five minutes
 python3 tests/top/run.py --suite full        # 1280 x 720, F = 750, three frames a sensor
+python3 tests/top/long.py                    # two full-length runs, 121 frames a sensor (make long)
 python3 tests/top/plant.py                   # every check must fail on its own planted fault
 ```
+
+`long.py` runs the four drifting sensors of the full suite over 121 frames each,
+once clean and once with a clock stop, a channel reset and a table commit in
+mid-run. It checks every frame against the model like `check.py`, and adds the
+frame numbering, the rate over the whole run and the delay on every line. It
+takes about 1 h 45 min with the two runs side by side (run record
+*Full-length runs of four drifting sensors*).
 
 The planted faults go into three kinds of copies: a capture of run ci_a that
 `model_capture.py` makes from the model (so that a passing base exists whatever
