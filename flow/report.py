@@ -40,7 +40,7 @@ def read_log(path):
     log = {"constrained": {}, "fmax": {}, "cross": [], "warnings": [], "errors": [], "hold": []}
     for match in re.finditer(r"constraining clock net '([^']+)' to ([0-9.]+) MHz", text):
         log["constrained"][match.group(1)] = float(match.group(2))
-    for match in re.finditer(r"Max frequency for clock '([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)", text):
+    for match in re.finditer(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)", text):
         log["fmax"][match.group(1)] = (float(match.group(2)), match.group(3), float(match.group(4)))
     crosses = {}
     for match in re.finditer(r"Max delay (.+?)\s+-> (.+?)\s*: ([0-9.]+) ns", text):

@@ -148,6 +148,28 @@ worst of the full sweep above. The last flywheel step is a functional fix
 its pass substituted), so the change from 157.8 to 161.5 MHz is placement
 noise rather than a gain.
 
+## Cut lines and lane failure
+
+The receiver gained the line-end rules, the lane-down counters and the miss
+history, the flywheel the pixel count of each ring slot, and the merge the
+limit of a short L or M line (*spume-hdr specification*, "Line ends" and "Lane
+failure"). The runs below were made on the working tree that became commit
+c3cd478, with `make ooc UNIT=<unit> FREQ=... SEED=<n> OUT=<folder>`, HeAP placer.
+
+| Unit | Synthesis | Target MHz | Fmax MHz, seeds 1 to 4 | LUT4 + CCU2C | Before |
+|---|---|---|---|---|---|
+| sensor_rx | `-nowidelut` | sclk 148 | 155.55, 176.46, 165.84, 156.10 | 970 + 118 | 785 + 51 |
+| sensor_rx | default | sclk 148 | 160.4, 168.6, 170.1 (seeds 1 to 3) | 1,030 + 118 | |
+| row_flywheel | default | sys 132 | 170.56 (seed 1) | 668 + 226, 4 DPR16X4 | 640 + 222 |
+| merge | default | sys 132 | 160.31 (seed 1) | 754 + 150 | |
+
+The receiver first reached only 144.3 MHz. Its failure and early-end decisions
+are now worked out a cycle ahead of the step that uses them, which gave the
+figures above. Most of the growth is the six lane-down counters (about 48 LUT4
+and 30 carry cells) and the line-end logic. The flywheel run was first reported
+as failed, because `flow/report.py` did not read nextpnr's clock lines when the
+names are padded; the script now reads them, and the run passes.
+
 ## Not met or not checked
 
 - The static placer did not finish `exposure_rings` alone on seven of its
@@ -155,7 +177,7 @@ noise rather than a gain.
   iterations. The earlier record saw the same on three seeds. The loaded rings,
   which are the rings as the merge uses them, finished on all eight static
   runs.
-- `sensor_rx` is over the 700-LUT estimate.
+- `sensor_rx` is over the 700-LUT estimate (970 LUT4 and 118 carry cells).
 - The path from the L and M output registers through the five-way OR into the
   merge's register is timed only in `rings_loaded`, where it is far from
   critical; the merge's own placement is seen only in the top-level run.
