@@ -66,7 +66,7 @@ def coverage_build(out):
         flags = ["-O2", f"-GACTIVE_ROWS_RESET={height}", f"-GFRAME_ROWS_RESET={frame_rows}",
                  "--threads", str(threads), "--coverage-line"]
         digest = hashlib.sha256(" ".join(flags).encode())
-        for path in files + [bench.HARNESS, dump_module, dump_writer]:
+        for path in files + [bench.PROBE, bench.HARNESS, dump_module, dump_writer]:
             digest.update(path.name.encode())
             digest.update(path.read_bytes())
         stamp = obj / "inputs.sha"
@@ -79,7 +79,7 @@ def coverage_build(out):
         library_flags = [item for folder in libraries for item in ("-y", str(Path(folder).resolve()))]
         command = ["verilator", "--cc", "--exe", "--build", "-j", str(os.cpu_count() or 4), "--Mdir", str(obj),
                    "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "spume_core", *flags, *library_flags,
-                   str(Path(core).resolve()), str(dump_module), str(bench.HARNESS), str(dump_writer),
+                   str(Path(core).resolve()), str(bench.PROBE), str(dump_module), str(bench.HARNESS), str(dump_writer),
                    "-o", "harness", "-CFLAGS", "-O2 -std=c++17",
                    "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"]
         with open(log or obj / "build.log", "w") as handle:
@@ -89,6 +89,9 @@ def coverage_build(out):
         stamp.write_text(digest.hexdigest())
         return binary
 
+    # The probe is bound in as in the testbench's own build, so the S ring
+    # assertion and the cut-line check run here too.
+    build.probe = True
     return build
 
 
