@@ -11,6 +11,29 @@ routed designs that were on disk: `build/int1/pnr-heap`, the run described in
 `seed-4`, which were synthesized from a copy of rtl/ taken for the timing work
 and match no commit.
 
+## Release 1.0
+
+The three checks ran again on the release RTL, which is the RTL of commit
+31ed2b3 (later commits change documents, run records and scripts, not `rtl/`),
+each from a clean clone with an empty build folder.
+
+| Check | Command | Result |
+|---|---|---|
+| line coverage | `make coverage` at commit b9e78a2 | PASS: 3,012 of 3,060 lines, 98.4%, over the ten CI runs (all ten runs passed, with the channel probe bound in) |
+| netlist smoke test | `make netlist-smoke` at commit 31ed2b3 | PASS: ci_a, ci_c and ci_f on the synthesized `spume_core` (38 DP16KD and 31 MULT18X18D per channel), 1,470 s after synthesis |
+| crossing bounds | `make cdc-bounds` on seed 1 of the release run (clean clone of 31ed2b3) | PASS, 0 failures; largest routed delay 5.18 ns (sys_clk to pix_clk), record *Release 1.0: place and route of four seeds from a clean clone* |
+
+Commit b9e78a2 binds the channel probe into the coverage build. Without it, the
+first coverage run at 31ed2b3 gave the same 98.4% but runs ci_d and ci_g failed
+their cut-line check, which needs the probe's report of each merged row. The
+netlist build still has no probe, so the ring assertion and the cut-line check
+do not run on the netlist (ci_a, ci_c and ci_f have no cut line).
+
+The netlist run of the full-length runs' record found that Yosys 0.69 can drop
+one channel's Retinex stage and output buffer, or crash, on the same input. The
+netlist of this run had four equal channels, which the script checks before it
+builds anything.
+
 ## Line coverage
 
 `flow/coverage.py` builds the top-level testbench's harness with
@@ -136,11 +159,10 @@ checked, and the comparison with the model remains the real test.
 
 ## Not run, open points
 
-- The crossing check has not run on a routed design of a commit. `make
-  cdc-bounds` routes the committed seed first when its netlist is out of date,
-  which takes about 50 minutes.
-- Only run ci_a ran on the netlist. Resets, table writes and clock loss (ci_b,
-  ci_c, ci_f) were not simulated on it, at about 6 minutes of simulation each.
+- The first runs of this record checked crossings only on routed designs of
+  uncommitted trees and simulated only ci_a on the netlist. The release runs
+  above close both points. Runs ci_b, ci_d, ci_e, ci_g, ci_h, ci_i and ci_wrap
+  were not simulated on the netlist.
 - The DP16KD and MULT18X18D models are ours. They follow the Yosys mapping of
   the block RAM, not vendor documentation, so a wrong mapping in Yosys would be
   repeated by the model and not caught.
