@@ -42,102 +42,137 @@ make ci
 
 `.ci/run` installs what the checks use and calls it. It runs, side by side, the
 lint of the whole design, the table and pin-plan checks, the I/O budgets, the
-model tests, every unit testbench, the top-level testbench on short frames
-(1280 wide, 16 active rows), synthesis of the whole design with a pack onto the
-device, and the planted-fault table. It prints one line per check and a closing
-line `ci: N passed, N failed`. The tools Yosys, nextpnr-ecp5, ecppack, Verilator
-and Icarus Verilog come with the machine image; `.ci/run` fails when one is
+model tests, every unit testbench, the top-level testbench (nine short-frame
+runs, 1280 wide with 16 active rows, and one full-size run), a four-state run in
+Icarus, synthesis of the whole design with a pack onto the device, and the
+planted-fault table. It prints one line per check and a closing line
+`ci: N passed, N failed`. The tools Yosys, nextpnr-ecp5, ecppack, Verilator and
+Icarus Verilog come with the machine image; `.ci/run` fails when one is
 missing.
 
 Full-size runs are outside CI:
 
 ```
-make release                          # place and route on seeds 1 to 4 side by side, all reported
-python3 tests/top/run.py --suite full # 1280x720 frames from four drifting sensors
+make release          # place and route of seeds 1 to 4 side by side, all reported
+make bit cdc-bounds   # bitstream and crossing bounds of the committed seed
+make release-checks   # line coverage, netlist smoke test, crossing bounds
+make long             # full-length runs: four drifting sensors, 121 frames each
 ```
 
 ## Status
 
-Figures below come from the runs named with them; each run record in `runs/`
-says which tree it was built from. The RTL, constraints and model of commit
-07b50de are those of commit 88fe841, from which the release run, the coverage
-and the netlist run were built; CI passed on 07b50de from a fresh clone with an
-empty HOME (15 of 15 checks, about 9 minutes).
+This is release 1.0; the VERSION register reads 0x0100. The release RTL is that
+of commit 31ed2b3. Later commits change documents, run records and test
+scripts, not `rtl/`, the constraints or the place-and-route flow. Every figure
+below names the run that made it, and each run record says which tree it was
+built from.
 
 | Target | State | Evidence |
 |---|---|---|
-| Bit-exact RTL against the model on generated scenes | met on all six short-frame CI runs (24 sensor cases with drift from 100 to 5,000 ppm, faults, resets and returns) and on the full-size run of four drifting sensors | top-level testbench (`tests/top/`) |
-| Model within the fixed tolerance of the floating-point method | met on every full-size scene: worst mean 0.0084 stop, 99.9th percentile 0.057 stop, 1.7e-4 beyond a quarter stop | `runs/model-tolerance.md` |
-| 60 frames per second, no row lost, constant delay | met in the full-size run of four sensors at +/-300 and +/-1000 ppm: 59.94 to 60.06 frames/s, no row lost, delay 5.05 slots on every frame | top-level testbench, full suite |
-| Delay of at most eight rows | met: five row slots by construction, 5.05 measured | specification, testbench |
-| Every clock met on the whole device, hold included | met on four of four seeds with the channel floorplan on a working tree of the same RTL (sys_clk 128.6 to 129.7 MHz against 99); rebuilt from commit 717e125, seeds 1 to 3 met (127.6 to 130.0 MHz) and seed 4 did not finish routing; without the floorplan, seeds 1, 2 and 4 met (103.9 to 111.5 MHz) and seed 3 did not finish routing | `runs/pnr-timing.md`, `runs/pnr-release.md` |
-| Bitstream packs | met on seed 1 of the release run | `runs/pnr-release.md` |
-| Every unit a third above its clock out of context | met for every unit | `runs/ooc-*.md` |
-| Sensor and output timing budgets close | met with marked assumptions | spume-hdr I/O timing budgets; `flow/io_budget.py` |
+| Bit-exact RTL against the model on generated scenes | met on all ten CI runs of the top-level testbench (40 sensor cases with drift from 100 to 5,000 ppm, link faults, cut lines, silent and dead lanes, pauses, stops and returns, resets, table writes) and on both full-length runs | CI at 31ed2b3; *Full-length runs of four drifting sensors* |
+| Model within the fixed tolerance of the floating-point method | met on every full-size scene: worst mean 0.0084 stop, 99.9th percentile 0.057 stop, 1.7e-4 beyond a quarter stop; the pixel arithmetic has not changed since that run | *Fixed point against the floating-point method* |
+| 60 frames per second from four drifting sensors, no row lost, the same delay on every frame | met on the RTL of commit 8d77815, before the line-end and lane rules: 121 frames per sensor at +300, -300, +1,000 and -1,000 ppm, 60.018, 59.982, 60.060 and 59.940 frames/s, every frame bit-exact, no row lost, delay 5.048 to 5.051 rows on every line; the rerun on the release RTL is known issue 5 | *Full-length runs of four drifting sensors* |
+| Delay of at most eight rows | met: five row slots by construction, 5.048 to 5.051 rows measured on every line of the full-length runs | specification (Output stream), full-length runs |
+| A stopped sensor disturbs no other channel and resumes within two frames | met: full-length run with a 40 ms stop (first live frame 0.531 frames after the return); the model's sweep of the return time over a whole frame puts the latest first live line 1,485.94 slots after the return, against 1,500 | *Full-length runs of four drifting sensors*; *Return phase sweep* |
+| Every clock met on the whole device, hold included, on the committed seed and at least one other | met on all four seeds from a clean clone, all routed: `sys_clk` 112.70 (seed 1), 123.53, 121.77 and 121.82 MHz against 99, every other clock with wider margin | *Release 1.0: place and route of four seeds from a clean clone* |
+| Bitstream packs | met on seed 1 of the release run | same record |
+| Every clock crossing listed, synchronized and within its routed-delay bound | met on seed 1 of the release run (`make cdc-bounds`, 0 failures) | same record; specification (Clock crossings) |
+| Every port has its pin and I/O standard | met: 97 signals on 125 balls, checked by `flow/pinplan.py --check` in CI | specification (Pins and banks); interface document (Pins) |
+| Every unit a third above its clock out of context | met for every unit; the receiver, flywheel and merge were run again after the line-end and lane rules | `runs/ooc-*.md` |
+| Sensor and output timing budgets close | met, with 21 of 39 figures marked as assumptions | *spume-hdr I/O timing budgets*; `flow/io_budget.py` |
+| Testbench covers 90% of the RTL's lines | met: 98.4% (3,012 of 3,060 lines) over the ten CI runs, at b9e78a2 | *Release checks* |
+| Smoke test on the synthesized netlist | met on runs ci_a, ci_c and ci_f (resets, table write, clock stops) | *Release checks* |
+| No unknown control output after reset | met in a four-state Icarus run of 60 us (CI at 31ed2b3) | `sim/four_state/` |
 | Planted faults caught by CI | 4 of 4 | `tests/faults/table.csv` |
-| CI from a fresh clone with an empty HOME | all 15 checks pass in about 10 minutes | `.ci/run` |
-| No unknown control output after reset | met in a four-state Icarus run of 60 us | `sim/four_state/` |
-| Testbench covers 90% of the RTL's lines | met: 98.1% over the six CI runs | `runs/release-checks.md` |
-| Smoke test on the synthesized netlist | met on run ci_a | `runs/release-checks.md` |
-| Every crossing synchronized and within its routed-delay bound | met on the routed runs checked, which were built from earlier trees | `runs/release-checks.md` |
-
-Not yet run: full-length frame counts over many frames; the netlist smoke test
-on the runs with resets, table writes and clock loss.
+| CI from a fresh clone with an empty HOME | all 15 checks pass in 8 min 36 s at 31ed2b3 | `.ci/run` |
+| Resources against the estimate of about 47,700 LUTs, 132 RAMs and 116 multipliers | 45,554 LUT4 (carry halves included), 152 DP16KD and 124 MULT18X18D on seed 1 of the release run; see known issue 2 | release run record |
 
 ## Known issues
 
 This is the one list of what is unmet, open or weak. Each item says why.
 
 Targets and checks
-1. The four-seed result with the floorplan (128.6 to 129.7 MHz) was built from
-   the same RTL as this commit with `FLOORPLAN=flow/floorplan.py`, which is now
-   the default, but `make release` has not been rerun from a clean checkout with
-   that default. About one floorplanned seed in four has not finished routing
-   (seed 4 of the rebuild from 717e125), and the release run without the
-   floorplan left seed 3 unrouted
-   after 306,000 router iterations, and the static placer was not tried again
-   after the first run (83 MHz).
-2. Per-unit LUT estimates of the statement of work are exceeded by three units,
-   out of context: the receiver (785 LUT4 against 700), the register port with
-   clocks, resets and monitors (2,992 against 2,500) and the statistics unit
-   (1,062 against 700). The whole design uses about 42,000 LUT4 against the
-   estimate of 47,700. The design uses 146 EBRs against the estimate of 132 (the
-   plan derives 148) and 121 to 124 multipliers against 116 (the plan derives
-   124).
-3. The full-size testbench runs three frames a sensor; runs over many frames,
-   and the netlist smoke test on the resets, table writes and clock loss, have
-   not been made.
+1. Three units exceed their per-unit LUT estimate of the statement of work, out
+   of context: the receiver (970 LUT4 and 118 carry cells against 700, after the
+   line-end and lane rules), the register port with clocks, resets and monitors
+   (2,992 against 2,500, measured before LANE_STATUS and the frame-size rule
+   added about 40 LUT4 to each channel's register block) and the statistics unit
+   (1,062 against 700). The whole design stays below the total of 47,700.
+2. The design uses 152 EBRs against the estimate of 132 (the plan derives 148)
+   and 124 multipliers against 116 (the plan derives 124, with the two Retinex
+   curve multipliers of each channel).
+3. Yosys 0.69 is not deterministic on this design: runs on the same input have
+   crashed in opt_clean or dropped one channel's Retinex stage and output buffer
+   (record *Full-length runs of four drifting sensors*). The synthesis step now
+   checks that the four channels have equal EBR and multiplier counts and runs
+   again, up to three attempts; the netlist smoke test checks the same. The
+   tool fault itself is not fixed.
+4. The DSP control fix (`flow/dsp_controls.py`) drops duplicate connections into
+   shared DSP control inputs. That the bitstream is unchanged by it rests on
+   nextpnr's device database and a comparison of the textual configurations; no
+   bitstream was loaded onto a device.
+5. The full-length runs passed on the RTL of 8d77815. Their rerun on the
+   release RTL (31ed2b3) with `make long` was under way when this list was
+   written.
+6. The netlist smoke test runs without the channel probe, so the ring assertion
+   and the cut-line check do not run on the netlist, and runs ci_b, ci_d, ci_e,
+   ci_g, ci_h, ci_i and ci_wrap were not simulated on it.
+7. The sensor lanes of both sensors of a side share one bank (6 on the left, 3 on
+   the right) instead of one bank per sensor as planned, because nextpnr gives
+   the first edge clock of every bank the same CLKDIVF. Pins freeze at this
+   release, so the board must accept this departure from the plan.
 
 Design weaknesses
-4. A row tag miscorrected identically on four lanes (three bit errors on each)
+8. The row flywheel departs from the specification on a second loss while the
+   black frames of the first still run: such a loss is counted only if the clock
+   is still lost when the black frame ends, it is counted then rather than at
+   the stop, and a packet or frame start received before it is not cleared, so
+   the next live frame could use ratios from before the second stop. CI run
+   ci_i covers a second stop that lasts past the black frame, where RTL, model
+   and specification agree; the shorter variants were found by reading the code
+   and running three cases outside CI.
+9. A row tag miscorrected identically on four lanes (three bit errors on each)
    can put another row's L or M line into a ring slot without a flag.
-5. A line cut short while the clock keeps running is merged with idle words as
-   pixels; only the check-failure counter marks it.
-6. Two silent lanes out of six do not declare the sensor lost; their pixels
-   read 0 and only the check-failure counter shows it. A lane that is dead from
-   power-up keeps the receiver from ever aligning.
-7. Short frames with fewer than 10 active rows can alias row tags with rows left
-   in the ring from the previous frame. The CI frames use 16 rows; 720 is safe.
-8. The frame length must satisfy F >= H + 9; the registers do not enforce it.
+10. A complete S line with a long run of words that are not good (six pixels of
+    exactly 0x040 on all lanes, repeated) is overtaken and substituted, when the
+    run is longer than about 4.8 + 1.25 (g + 1) words after good word g
+    (specification, Line ends). Drift moves the threshold by up to a word, while
+    the model uses the nominal one. The full-size scenes have runs of one word
+    at most.
+11. A lane that drops out for less than a line misses only once, so there is no
+    lane failure, and a complete L or M line is merged with zeros in that lane's
+    pixels. A lane with bit errors but intact preambles that misses twice in a
+    row restarts the lane group (one line lost) and does not lose the sensor.
+12. An L or M line cut by a stop of the lane group is substituted from pixel 0,
+    even if part of it arrived. A preamble within about eight words after a stop
+    can be missed by the restart, which the model does not reproduce.
+13. A LANE_STATUS read that meets a change of several lanes can show some old and
+    some new bits, because each bit crosses on its own.
+14. The reset values of ACTIVE_ROWS and FRAME_ROWS built into the core are not
+    checked against the frame-size rule; only register writes are.
 
 Verification gaps
-9. The model starts from word-aligned lane words, so bit alignment and lane
+15. The model starts from word-aligned lane words, so bit alignment and lane
     deskew are checked only by the receiver's unit testbench.
-10. The column at which a paused S line is overtaken cannot be predicted from
+16. The column at which a paused S line is overtaken cannot be predicted from
     the words; the top-level checker searches 30 columns either side of an
-    estimate and fails if no column matches exactly.
-11. The assertion that the output buffer's writer never passes its reader runs
+    estimate and fails if no column matches exactly. Cut lines do not need this.
+17. The assertion that the output buffer's writer never passes its reader runs
     in the port's unit testbench; at top level the case with the largest line
     offset is covered by comparing every pixel.
-12. After a frame that is not sent, the model starts the next frame's counting
-    window at the unsent frame's pass H, while the specification and the RTL
-    start it at the previous sent frame; no case has code errors in that gap.
-13. No case covers a long stop inside an active S line, a second loss while
-    black frames still run, the worst-case return phase (R9, P2), or a lost
-    code at the row-tag wrap (P4). The ring address assertion of R5 is not
-    written.
-14. The first cycle after a channel reset cannot be reached through QSPI, so it
+18. The first cycle after a channel reset cannot be reached through QSPI, so it
     is tested at the channel bus in the register unit testbench only.
-15. Of the 39 figures in the I/O budgets, 21 are assumptions, because the
+19. The return sweep ran in the model only, with the sensor phase below 749
+    slots, and with drift only at the latest phase. With the sensor clock 1%
+    slow the latest first line is 1,493.57 slots, past the derivation's
+    q + 1,480 (counted in nominal slots) but inside two frames.
+20. A silence of one or two lanes shorter than three slots is not in any case.
+    For frames in which the receiver stops, some counts of the model tests'
+    expectations are worked out by hand rather than from the words.
+21. In a case where a clock loss stops an S line, the model substitutes that row
+    from column 0, while the specification gives the overtake at the S ring
+    count. No output pixel depends on it, because the row's output line comes
+    after the loss and is black.
+22. Of the 39 figures in the I/O budgets, 21 are assumptions, because the
     stored material did not contain the family data sheet's switching tables
     (spume-hdr I/O timing budgets, section "Open items").
