@@ -71,7 +71,7 @@ built from.
 |---|---|---|
 | Bit-exact RTL against the model on generated scenes | met on all ten CI runs of the top-level testbench (40 sensor cases with drift from 100 to 5,000 ppm, link faults, cut lines, silent and dead lanes, pauses, stops and returns, resets, table writes) and on both full-length runs | CI at 31ed2b3; *Full-length runs of four drifting sensors* |
 | Model within the fixed tolerance of the floating-point method | met on every full-size scene: worst mean 0.0084 stop, 99.9th percentile 0.057 stop, 1.7e-4 beyond a quarter stop; the pixel arithmetic has not changed since that run | *Fixed point against the floating-point method* |
-| 60 frames per second from four drifting sensors, no row lost, the same delay on every frame | met on the RTL of commit 8d77815, before the line-end and lane rules: 121 frames per sensor at +300, -300, +1,000 and -1,000 ppm, 60.018, 59.982, 60.060 and 59.940 frames/s, every frame bit-exact, no row lost, delay 5.048 to 5.051 rows on every line; the rerun on the release RTL is known issue 5 | *Full-length runs of four drifting sensors* |
+| 60 frames per second from four drifting sensors, no row lost, the same delay in rows on every frame | met in the full-length runs on the release RTL: 121 frames per sensor at +300, -300, +1,000 and -1,000 ppm, 60.018, 59.982, 60.060 and 59.940 frames/s over the whole run, every frame bit-exact, no row lost, delay 5.048 to 5.051 rows on every line of every frame; a second run with a stop, a channel reset and a table commit also passed | *Full-length runs of four drifting sensors* (clean clone of 92bf877, release RTL) |
 | Delay of at most eight rows | met: five row slots by construction, 5.048 to 5.051 rows measured on every line of the full-length runs | specification (Output stream), full-length runs |
 | A stopped sensor disturbs no other channel and resumes within two frames | met: full-length run with a 40 ms stop (first live frame 0.531 frames after the return); the model's sweep of the return time over a whole frame puts the latest first live line 1,485.94 slots after the return, against 1,500 | *Full-length runs of four drifting sensors*; *Return phase sweep* |
 | Every clock met on the whole device, hold included, on the committed seed and at least one other | met on all four seeds from a clean clone, all routed: `sys_clk` 112.70 (seed 1), 123.53, 121.77 and 121.82 MHz against 99, every other clock with wider margin | *Release 1.0: place and route of four seeds from a clean clone* |
@@ -111,9 +111,10 @@ Targets and checks
    shared DSP control inputs. That the bitstream is unchanged by it rests on
    nextpnr's device database and a comparison of the textual configurations; no
    bitstream was loaded onto a device.
-5. The full-length runs passed on the RTL of 8d77815. Their rerun on the
-   release RTL (31ed2b3) with `make long` was under way when this list was
-   written.
+5. The full-length runs judge the rate only on ports without a stop or reset,
+   ran one stop, one channel reset and one table commit each once, and ran no
+   cut line, silent lane, pix reset or reg reset at full length; those are
+   checked on short frames in CI.
 6. The netlist smoke test runs without the channel probe, so the ring assertion
    and the cut-line check do not run on the netlist, and runs ci_b, ci_d, ci_e,
    ci_g, ci_h, ci_i and ci_wrap were not simulated on it.

@@ -19,6 +19,51 @@ writes while held, accesses at once after the release, writes refused while the
 commit is pending and during the bank copy), moved to the middle of the run. The
 moving objects of `long_motion` cross the picture over the whole run.
 
+## Release RTL
+
+Both runs were made again on the release RTL, from a clean clone of commit
+92bf877, whose `rtl/`, `model/` and `tests/` are those of the release commit
+31ed2b3 (the commits between them change only the Makefile and a netlist check
+script). This time the testbench had the channel probe bound in, so the S ring
+assertion ran on every cycle.
+
+```
+git clone <repository> longclone && cd longclone && mkdir build
+SPUME_TB_BUILD=$PWD/build/top_tb python3 tests/top/long.py --jobs 4      # make long
+```
+
+The command took 6,347 s (1 h 46 min) from the empty build folder: case
+generation about 7 minutes, the harness build 385 s, planning 207 s, simulation
+4,920 s and 4,984 s side by side, and checking 256 s and 372 s. The machine ran
+the release place and route and the release checks at the same time.
+
+```
+run long_clean ... verdict PASS
+run long_events ... verdict PASS
+long runs: PASS (2 of 2 runs) in 6347 s
+```
+
+| Run, port | Frames sent | Live frames, all compared | Sensor rate (frames/s) | Port rate over the live frames (frames/s) | Delay (rows), lowest and highest line | Rows lost |
+|---|---|---|---|---|---|---|
+| long_clean 0 | 122 | 121 | 60.01800 | 60.01800 | 5.04880 .. 5.04971 | 0 |
+| long_clean 1 | 122 | 121 | 59.98200 | 59.98200 | 5.04918 .. 5.05009 | 0 |
+| long_clean 2 | 122 | 121 | 60.06000 | 60.06000 | 5.04843 .. 5.04931 | 0 |
+| long_clean 3 | 122 | 121 | 59.94000 | 59.94000 | 5.04876 .. 5.04966 | 0 |
+| long_events 0, stop | 124 | 120 | 60.01800 | 58.35049 (59.82151 over all frames) | 5.04839 .. 5.04930 | 0 |
+| long_events 1, reset | 122 | 120 | 59.98200 | 59.48215 (59.98200 over all frames) | 5.04878 .. 5.04968 | 0 |
+| long_events 2, table | 122 | 121 | 60.06000 | 60.06000 | 5.04964 .. 5.05054 | 0 |
+| long_events 3 | 122 | 121 | 59.94000 | 59.94000 | 5.04876 .. 5.04966 | 0 |
+
+Every frame of every port matched the model, and the figures are those of the
+earlier runs below to the last digit, because the line-end and lane rules change
+nothing on a clean link. The stopped sensor's first live frame again came 0.531
+frames after its clock returned. The probe checked 150.2 million S ring reads
+in the clean run (1.4 million of them of words not yet written, all in rows
+that were substituted or black) and 152.6 million in the run with events, and
+never fired.
+
+The rest of this record describes the first runs, on the RTL of 8d77815.
+
 ## Command, tree and times
 
 ```
@@ -193,9 +238,10 @@ bitstream with a dead port would still pack.
 
 ## Not run or not checked
 
-- The runs used the testbench of 8d77815, without the S ring probe that the
-  testbench has since gained. Only a three-frame trial of long_clean ran with
-  the probe bound in (it passed, and the probe fired on no ring word).
+- The first runs used the testbench of 8d77815, without the S ring probe. The
+  runs on the release RTL had it bound in.
+- No cut line, silent lane or lane failure was run at full length; those rules
+  are checked in the CI runs on short frames.
 - The rate is judged only on ports without a stop or reset. On the other two
   ports it is reported, and the frames around the events are judged by the model
   comparison and the return rule.
