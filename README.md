@@ -130,8 +130,10 @@ Design weaknesses
    the stop, and a packet or frame start received before it is not cleared, so
    the next live frame could use ratios from before the second stop. CI run
    ci_i covers a second stop that lasts past the black frame, where RTL, model
-   and specification agree; the shorter variants were found by reading the code
-   and running three cases outside CI.
+   and specification agree. A stop that starts and ends inside a black frame was
+   simulated outside CI and is not counted; the late count and the stale packet
+   were worked out from the code and not simulated. The RTL was left as it is
+   for this release.
 9. A row tag miscorrected identically on four lanes (three bit errors on each)
    can put another row's L or M line into a ring slot without a flag.
 10. A complete S line with a long run of words that are not good (six pixels of
