@@ -84,7 +84,7 @@ built from.
 | Smoke test on the synthesized netlist | met on runs ci_a, ci_c and ci_f (resets, table write, clock stops) | *Release checks* |
 | No unknown control output after reset | met in a four-state Icarus run of 60 us (CI at 31ed2b3) | `sim/four_state/` |
 | Planted faults caught by CI | 4 of 4 | `tests/faults/table.csv` |
-| CI from a fresh clone with an empty HOME | all 15 checks pass in 8 min 36 s at 31ed2b3 | `.ci/run` |
+| CI from a fresh clone with an empty HOME | all 15 checks pass: 8 min 36 s at 31ed2b3, 8 min 6 s at 48f85d6 | `.ci/run` |
 | Resources against the estimate of about 47,700 LUTs, 132 RAMs and 116 multipliers | 45,554 LUT4 (carry halves included), 152 DP16KD and 124 MULT18X18D on seed 1 of the release run; see known issue 2 | release run record |
 
 ## Known issues
