@@ -203,6 +203,12 @@ cdc-bounds: $(if $(CDC_RUN),,$(OUT)/pnr/seed-$(SEED)/spume.config)
 release-checks:
 	$(MAKE) -k coverage netlist-smoke cdc-bounds
 
+# Pins, clocks, PLL settings and floorplan regions against release 1.0, which
+# units in the field keep when they take a new image
+.PHONY: freeze-check
+freeze-check:
+	$(PYTHON) flow/freeze_check.py
+
 # Full-length runs of four drifting sensors, 121 frames each (about 1 h 45 min)
 long:
 	$(PYTHON) tests/top/long.py --jobs 4
