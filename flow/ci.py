@@ -15,6 +15,7 @@ LOGS = ROOT / "build" / "ci"
 CHECKS = [
     ("lint", "make lint", 600),
     ("tables", "python3 -m spume.tables --check", 300),
+    ("frame size reset values", "python3 flow/reset_values.py", 300),
     ("pin plan", "python3 flow/pinplan.py --check", 120),
     ("pin table", "python3 flow/pin_table.py --check", 120),
     ("I/O budgets", "python3 flow/io_budget.py", 120),

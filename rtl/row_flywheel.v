@@ -58,6 +58,15 @@ module row_flywheel (
     sync_bit u_block_sync (.clk(sys_clk), .d(sclk_in_reset), .q(block));
     sync_bit u_lost_sync  (.clk(sys_clk), .d(clk_lost),      .q(lost_in));
 
+    // A clock loss while black frames already run is a new loss event, and
+    // only its rising edge marks it, because the first loss may still hold
+    // lost_in high.
+    reg  lost_before = 1'b1;
+    wire lost_again = lost_in && !lost_before;
+
+    always @(posedge sys_clk)
+        lost_before <= lost_in;
+
     wire        event_in;
     wire [51:0] info;
 
@@ -210,10 +219,12 @@ module row_flywheel (
     reg        status_done = 1'b0;
     reg        loss_cut = 1'b0;
     reg        quiet = 1'b0;
-    reg        aligned = 1'b0;
+    reg        realigned = 1'b0;
     reg        lost_state = 1'b0;
     reg        frame_lost = 1'b0;
 
+    // a new loss cancels the alignment in its own cycle
+    wire aligned   = realigned && !lost_again;
     wire ready     = packet_valid && seen_l && seen_m;
     wire s_zero    = q_valid && q_fits_zero;
     wire s_accept  = q_valid && window_open && (q_fits_next || (q_fits_zero && next_restart));
@@ -334,8 +345,11 @@ module row_flywheel (
 
             // Lost: our own ticks at the period T, passes up to the status
             // line, and no new black frame once the receiver has aligned.
+            // A second loss is counted at once and clears the alignment and
+            // what the receiver brought since, while the ticks go on.
             default: begin
                 clear_start = s_zero;
+                lose        = lost_again;
                 if (s_zero && may_join) begin
                     tick         = 1'b1;
                     tick_zero    = 1'b1;
@@ -389,7 +403,7 @@ module row_flywheel (
             status_done   <= 1'b0;
             loss_cut      <= 1'b0;
             quiet         <= 1'b1;
-            aligned       <= 1'b0;
+            realigned     <= 1'b0;
             lost_state    <= 1'b0;
             frame_lost    <= 1'b0;
         end else begin
@@ -461,10 +475,10 @@ module row_flywheel (
 
             // the receiver aligns again after a loss
             if (mode == MODE_LOST && event_in && !ev_end)
-                aligned <= 1'b1;
+                realigned <= 1'b1;
 
             if (lose) begin
-                aligned    <= 1'b0;
+                realigned  <= 1'b0;
                 lost_state <= 1'b1;
             end else if (mode_next == MODE_RUN && sending_next) begin
                 lost_state <= 1'b0;
