@@ -246,23 +246,38 @@ slot keeps its old tag, and an S line's tick is inserted.
 
 Active word ``k`` of a line (0 to 213, line word ``5 + k``) is *good* when all
 six of its lane words are pixel words (``0x001 .. 0xFFE``) and not all six are
-``0x040``. The end event carries ``n``, which is 214 for a complete line and
-otherwise ``g + 1``, where ``g`` is the last good active word popped before the
-line ended (``n = 0`` when there was none). The pixel count is
-``min(6 n, 1280)``, and the first missing pixel of a line is pixel ``6 n``. For
-example, an L line whose words stop after line word 119, with idle words from
-there on, has good words 0 to 114, so ``n = 115``, and it keeps 690 pixels.
+``0x040``. Let ``n`` be 214 for a complete line and otherwise ``g + 1``, where
+``g`` is the last good active word popped before the line ended (``n = 0`` when
+there was none). For example, an L line whose words stop after line word 119,
+with idle words from there on, has good words 0 to 114, so ``n = 115``.
+
+A lane word of ``0x000`` or ``0xFFF`` among the active words of an active line
+is never a pixel, even when the line is complete, because it is what a lane
+sends while it drops out. Let ``k_d`` be the first active word of the line in
+which some lane word is ``0x000`` or ``0xFFF`` (``k_d = 214`` when there is
+none). The end event carries ``min(n, k_d)``, the pixel count of the line is
+``min(6 n, 6 k_d, 1280)``, and its first missing pixel is its pixel count. The
+stop-sending example above keeps 690 pixels. As a second example, when lane 3 of
+a complete M line carries ``0x000`` in active words 40 and 41 only, ``k_d = 40``
+and the line keeps 240 pixels. The first dropped pixel is 243, and pixels 240 to
+242 of the same word time are substituted with it. The dropped lane fails its
+check word, which is one lane miss (see Lane failure), except where it sent
+``0x000`` in place of pixels of 4,094, which is 0 mod 2047. A word time of six
+``0x040`` pixels is not a dropout and never shortens a complete line. Blanking
+lines are not affected, and a dropout in their ratio packet is voted out like a
+bit error.
 
 S ring count. The merge reads the S line while it arrives and compares its read
 address with the S ring's written-word count, which crosses into ``sys`` in Gray
 code. The count is 0 from the start event of every S line with a usable start
 code. While that line is written, its target becomes ``min(2 (k + 1), 427)``
 ring words when the group votes good active word ``k``, and 427 when the end
-code completes the line. The count steps towards its target by one word a
-``sclk`` cycle, so only one Gray bit changes at a time, and it never gets ahead
-of the words written or of the last good word. The merge therefore overtakes a
-cut S line exactly at its first missing pixel. The target of word ``k`` moves in
-the ``sclk`` cycle that writes the second ring word of ``k``.
+code completes the line, but never more than ``2 k_d``. The count steps towards
+its target by one word a ``sclk`` cycle, so only one Gray bit changes at a time,
+and it never gets ahead of the words written or of the last good word. The merge
+therefore overtakes a cut S line exactly at its first missing pixel, and an S
+line with a dropout at pixel ``6 k_d`` at the latest. The target of word ``k``
+moves in the ``sclk`` cycle that writes the second ring word of ``k``.
 
 The count waits at the last good word, so a complete S line with a long run of
 words that are not good (six pixels of exactly ``0x040``, repeated) can be
@@ -472,11 +487,280 @@ colour and is still in the radiance ring. In rows 0 and 1 it writes code 0.
 The first missing pixel is 0 in the first two cases. Otherwise it is the
 smallest of the pixel counts of the L and M lines in the ring (see Line ends)
 and of the first pixel of the S ring word that the read would overtake, which
-for a cut S line is its own pixel count. Every substituted row is counted in the
-status line (words 2 and 3) and in SUBST_ROWS.
+for a cut S line is its own pixel count and for an S line with a lane dropout is
+at most pixel ``6 k_d``. A lane dropout in a complete line therefore substitutes
+the row from the first pixel of the word time that carries the first dropped
+pixel. Every substituted row is counted in the status line (words 2 and 3) and
+in SUBST_ROWS.
 
 Frames without valid ratios, and every frame while the sensor is lost, are
 merged as radiance code 0 throughout.
+
+Motion check
+~~~~~~~~~~~~
+
+The three exposures of a row are taken at different times, so an object that
+moves between them gives the L, M and S lines different radiance at the same
+pixel, and the blend turns that into a ghost. The motion check compares the two
+radiances that the blend pairs for the pixel. Where they differ by more than the
+sensor noise expected at their codes, the merge writes the radiance of the
+shortest exposure below full scale instead of the blend. Bit 0 of the channel's
+MOTION register enables the check. It is a shadow like the other pixel
+registers, so the check turns on or off at the frame start that applies the
+next commit. With the bit cleared the merge output is that of release 1.0, bit
+for bit.
+
+Rule. The pair ``(R_a, R_b)``, the weight and the blend's own ``s`` and ``d``
+are those of Merge. ``x_b`` and ``rho_b`` are the code and ratio of the shorter
+exposure of the pair (``x_M`` and ``rho_M`` for the pair (L, M), ``x_S`` and
+``rho_S`` for (M, S)). Full scale is the sensor's largest code, 4,094::
+
+    e = NOISE[x_b >> 2]                 # 4 bits {f, m[2:0]}
+    m = e & 7,  f = (e >> 3) & 1
+    B = rho_b >> 4                      if f == 1
+    B = R_b >> s                        otherwise
+    T = (B << 3) >> m
+    disagree = MOTION[0] and |d| > T
+
+    F = R_S    if x_S < 4094
+        R_M    else if x_M < 4094
+        R_L    else if x_L < 4094
+        R_S    otherwise
+    R = F                               if disagree
+    R = the blend of Merge              otherwise
+
+The radiance code, the substituted rows and the frames without valid ratios
+then follow Merge unchanged, so they apply after the check.
+
+The threshold is ``B`` times ``2^(3 - m)``, from ``8 B`` down to ``B / 16``, so it
+takes a shift and no multiplier. A relative entry (``f = 0``) scales the shorter
+exposure's own radiance. A floor entry (``f = 1``) uses ``rho_b >> 4``, one LSB
+of the shorter exposure in L-exposure LSB (truncated), because a code at or below
+black gives ``R_b = 0`` and a relative threshold of zero. Note that the floor
+base is not shifted by ``s``. This matters only when ``s > 0`` while
+``x_b <= 67``, which needs ``R_a >= 2^17`` against ``R_b <= 768``, and then
+``|d| >= 2^16 - 384`` is far above the largest floor threshold (``8 * 255``), so
+the check fires either way.
+
+The fallback reaches all three radiances because under motion S can saturate
+while L does not, for example when a headlight arrives after L is read. Where
+all three are saturated, ``F`` is ``R_S``, which is what the blend gives there
+too. Some cases with the default tables, ``rho_M = 256`` and ``rho_S = 4,095``:
+
+==================  ===========================  =====  ========  =========  ======
+x_L, x_M, x_S       R_L, R_M, R_S                Entry  ``T``     Disagree   ``R``
+==================  ===========================  =====  ========  =========  ======
+1,064, 127, 68      1,000, 1,008, 1,024          0x4    504       no         1,000
+1,064, 200, 64      1,000, 2,176, 0              0x5    544       yes        0
+200, 66, 64         136, 32, 0                   0x8    128       no         136
+500, 4,094, 4,094   436, 68,568, 1,096,820       0x7    4,285     yes        436
+==================  ===========================  =====  ========  =========  ======
+
+The first is a still pixel at 1,000 L-exposure LSB. In the second, M saw
+something brighter than L did, and the pixel falls back to S, which reads black
+here because one S LSB is 256 L-exposure LSB. The third is decided by the floor.
+The fourth is a headlight that reached the pixel after L was read: M and S are
+saturated, and the pixel keeps L.
+
+Noise table. The table holds one 4-bit entry ``{f, m[2:0]}`` for every group of
+four codes of the shorter exposure, 1,024 entries per channel. The host writes
+entry ``i`` at NOISE (offset ``0x400 + i``), bits 3:0, and bits 15:4 are
+ignored. Like the response table it has two banks, which swap at the frame
+start that applies a commit (interface document, Registers). Its reset contents
+are ``model/tables/noise.hex``, generated by ``noise_words`` in
+``model/spume/tables.py``.
+
+We derive the default table from the sensor model of the scene generator, in
+which shot and read noise are added to the linear exposure before the response::
+
+    sigma_E(E)^2 = sigma_read^2 + max(E, 0) / g,   sigma_read = 1.5 LSB,  g = 2.8 electrons per LSB
+
+with ``E(x)`` the exact inverse of the default response (black level 64). The
+ratio scales a radiance and its noise alike, so the relative noise of a radiance
+depends only on its own code, and one lookup at the shorter exposure's code
+serves every ratio. With the design ratio ``r = 16`` between the two exposures
+of a pair (the default ratios give 16 for both pairs), the noise of the pair's
+difference in LSB of the shorter exposure is::
+
+    sigma_d(E_b)^2 = sigma_E(E_b)^2 + sigma_E(r E_b)^2 / r^2
+
+where the second term is the longer exposure's own noise, ``r`` times smaller.
+Entry ``i`` is then::
+
+    relative, i >= 17:   E_b = E(4 i),  t = K sigma_d(E_b) / E_b
+    floor,    i <= 16:   E_b = 1,       t = K sigma_d(1)
+    m = clamp(floor(3 - log2 t), 0, 7)
+
+so ``2^(3 - m) >= t`` unless ``m`` is clamped at 0. A relative entry is taken at
+the lowest code of its group, where the relative noise is largest. The floor
+covers codes 0 to 67 (black and the three codes above it) with the noise of one
+LSB above black. ``K`` is the threshold in standard deviations and is folded into
+the table, so a host that wants another ``K`` writes another table. At the
+default ``K = 4`` every relative threshold lies between 4.0 and 8.0 times
+``sigma_d`` because of the power-of-two step, and none is clamped. The floor has
+``t = 4 * 1.62 = 6.5``, so ``m = 0`` and its threshold is 8 LSB of the shorter
+exposure. The default table has these entries:
+
+==============  =====  ===================
+Codes of x_b    Entry  Threshold ``T``
+==============  =====  ===================
+0 to 67         0x8    ``8 (rho_b >> 4)``
+68 to 75        0x2    ``2 R_b``
+76 to 95        0x3    ``R_b``
+96 to 167       0x4    ``R_b / 2``
+168 to 459      0x5    ``R_b / 4``
+460 to 1,627    0x6    ``R_b / 8``
+1,628 to 4,095  0x7    ``R_b / 16``
+==============  =====  ===================
+
+Floating-point version. The floating-point version applies the same rule, table
+included, to its exact radiances. It chooses the pair from the same integer codes
+and reads the same entry, and with ``R_a``, ``R_b`` exact::
+
+    B_f = rho_b / 16                    if f == 1
+    B_f = R_b                           otherwise
+    disagree_f = MOTION[0] and |R_a - R_b| > B_f 2^(3 - m)
+    R_f = F_f                           if disagree_f
+    R_f = the exact blend               otherwise
+
+where ``F_f`` is the exact radiance of the exposure that the same code rule
+picks.
+
+Branch differences. Both versions see the same codes, the same pair and the same
+entry, so they choose different branches only where rounding puts ``|d|`` on one
+side of ``T`` in one version and on the other side in the other. The fixed-point
+radiances are within 0.75 L-exposure LSB (L), 4 (M at ``rho_M = 256``) and 64 (S
+at ``rho_S = 4,095``) of the exact ones, from the response table's error of at
+most a quarter LSB times the ratio and the rounding. For given ratios the
+decision depends only on the two codes of the pair, so the code pairs on which
+the versions differ can be listed in full (``python3 -m spume.compare --branches
+RHO_M RHO_S``). At the default ratios there are 40 of the 14.7 million (L, M)
+pairs and 20 of the 16.8 million (M, S) pairs, all with ``|d|`` within 0.07% of
+``T``.
+
+On a still scene both codes come from one radiance. From the sensor model (with
+each code taken as Gaussian in the exposure domain), over radiance from 1 to
+2 x 10^6 L-exposure LSB, the chance that a pixel lands on one of the listed pairs
+is at most 1.1 x 10^-5 (at 3,770 L-exposure LSB). At the
+other ratios of the moving scenes (224 and 3,800, 288 and 4,095) it is at most
+1.9 x 10^-6. A pixel whose branches differ takes ``F`` in one version and the
+blend in the other. Even if every such pixel lands beyond a quarter stop, this
+uses 1.1 x 10^-5 of the 5 x 10^-4 that the tolerance allows there, of which the
+method without the check already uses up to 1.7 x 10^-4. On a moving scene the
+two codes are not tied to one radiance and no bound of this kind holds, so the
+rate is measured: at the default table no pixel of any frame of the six
+full-size scenes chose differently (run record *Motion check in the model*).
+
+Figures of the check
+^^^^^^^^^^^^^^^^^^^^
+
+A pixel *falls back* when the check fires and ``F`` differs from the blend. The
+check fires on many more pixels of a still scene (up to 14% of the 120 dB
+gradient), nearly all of them where M is saturated and the pair (M, S) already
+takes S with ``alpha = 256``, so that ``F`` equals the blend.
+
+A *ghost pixel* is defined against the scene generator's noise-free radiance of
+each exposure, averaged over that exposure's own time. The reference radiance
+``R_ref`` of a pixel is that of the shortest exposure whose noise-free code is
+below full scale, and ``sigma_ref`` is that exposure's noise from the sensor
+model, in L-exposure LSB. A pixel with at least one exposure below full scale is
+a ghost pixel when its merged radiance ``R`` satisfies::
+
+    |log2(max(R, 0.5) / max(R_ref, 0.5))| > 1/4   and   |R - R_ref| > 3 sigma_ref
+
+The statement of work asks for a fallback to the shortest unsaturated exposure
+under motion, so its radiance is what a moving pixel should show. The quarter
+stop is the coarse bound of the tolerance. The second condition keeps out errors
+within that exposure's own noise, which the fallback cannot avoid (a dark road
+pixel that falls back to S reads 0 or 256). Without motion the release 1.0 merge
+has no ghost pixel by this definition on any frame of the still scenes, so the
+count isolates motion. The check's share of removed ghost pixels is
+``1 - G_on / G_off``, with ``G_off`` and ``G_on`` the ghost pixels of the same
+codes with the check off (release 1.0) and on, so that pixels that the check
+itself turns into ghosts count against it.
+
+The figures are fixed at the default table on every frame of every full-size
+scene, with these measured values (run record *Motion check in the model*):
+
+============================================  ===============  ==================
+Figure                                        Limit            Worst measured
+============================================  ===============  ==================
+pixels that fall back, each still frame       at most 10^-4    2.8 x 10^-5
+ghost pixels removed, each moving frame       at least 75%     82.3%
+mean of ``e`` with the check on               see below        0.0084 stop
+99.9th percentile of ``e`` with the check on  see below        0.057 stop
+fraction with ``e`` > 1/4 stop, check on      see below        1.7 x 10^-4
+============================================  ===============  ==================
+
+The last three rows are held to the unchanged limits of Tolerance against the
+floating-point method, with ``e`` as defined there.
+
+The moving scenes are ``motion_full`` and ``motion_headlight_full``. The second
+adds a headlight of 3 x 10^6 L-exposure LSB that crosses the darkest road rows at
+two pixels per row slot. Its leading edge reaches pixels after L is read, so in
+32 pixels of every frame M and S are saturated while L is not, 24 of them on the
+dark road (about 50 L-exposure LSB). The check fires on all 32 and keeps
+``R_L``.
+
+We chose ``K = 4`` from the same runs. Smaller ``K`` makes false fallbacks on the
+still scenes, which then turn into ghost pixels of their own, and larger ``K``
+misses more of the moving scenes' ghosts:
+
+=====  ========================  ======================  =====================
+K      Fallback, still (worst)   Ghosts removed (worst)  Branches differ
+=====  ========================  ======================  =====================
+3      2.4 x 10^-4               77.7%                   4.3 x 10^-6
+4      2.8 x 10^-5               82.3%                   0
+5      1.4 x 10^-5               71.9%                   0
+6      1.4 x 10^-5               68.2%                   0
+=====  ========================  ======================  =====================
+
+Latency and size
+^^^^^^^^^^^^^^^^
+
+The check adds no pipeline stage. It works in the registers that the blend
+already has, so the merge keeps its latency of 16 cycles from ``pass_start`` to
+the first ``rad_code`` and no later stage moves. The noise entry is read one
+cycle after the pixel enters the datapath, addressed by the pair flag and
+``x_b >> 2``, and travels with the pixel. The stage that pairs the radiances
+also chooses ``F`` from all three, the next one holds ``d`` and the threshold
+base, the one after holds the outcome of a single sum that compares ``|d|``
+with ``T``, and the last stage of the blend holds either ``F`` or the blend.
+
+With the latency unchanged, the times of Output buffer margin stay as derived
+there. Pixel ``c`` of row ``r + 2`` is written ``6.13 + c / 2,200`` rows after
+the tick of S(r), of which the merge's 16 cycles are 0.007 row, so the writer
+stays behind the reader for line offsets below 0.94 rows. The delay from a
+row's last exposure to its output stays at five rows.
+
+After a commit the response and noise tables are copied together, three
+``sys`` cycles an entry, so COMMIT bit 1 reads 1 for 3,072 cycles (31 us) plus
+the crossing into the ``reg`` domain.
+
+The check may grow the merge unit by a tenth of the unit at release 1.0 in
+every resource (Room for the motion check). Measured out of context with the
+same script and settings at both releases (run record *Growth of the merge
+unit with the motion check*):
+
+========  ===========  ===========  ======  ======
+Resource  Release 1.0  Release 2.0  Growth  Budget
+========  ===========  ===========  ======  ======
+LUT4      1,257        1,366        +109    125
+FF        1,360        1,300        -60     136
+EBR       15           16           +1      1
+MULT18    3            3            0       0
+========  ===========  ===========  ======  ======
+
+LUT4 counts a CCU2C carry cell as two. The noise table takes one EBR, both
+banks of 1,024 x 4 bits in one 4,096 x 4 block, and the threshold is a shift,
+so no multiplier is added. The check itself costs about 158 LUT4 and 163
+flip-flops, and the rest of the merge gives back about 49 LUT4 and 223
+flip-flops: the blend multiplier takes ``alpha << s``, so that its product
+needs no shifter, ``R_b`` travels on as its low five bits, the response bank
+select sits ahead of its register, one pixel register replaces each ring word
+register, and both table copies run on one address. Out of context the merge
+meets the 132 MHz target on every seed and placer, at 152 to 167 MHz (run record
+*Out-of-context runs: merge and lum_log*).
 
 Luminance and log
 ~~~~~~~~~~~~~~~~~
@@ -623,14 +907,16 @@ Tolerance against the floating-point method
 -------------------------------------------
 
 The floating-point version of the method (``model/spume/floatref.py``) uses the
-exact inverse response, real weights, real radiance and luminance, exact log2,
-the same detector formulas and kernel choice rules, real Gaussian kernels that
-sum to 1, real curve nodes and an exact gain. Only its final output is rounded
-and clipped.
+exact inverse response, real weights, real radiance and luminance, the motion
+check with the fixed-point noise table at the same codes (Motion check), exact
+log2, the same detector formulas and kernel choice rules, real Gaussian kernels
+that sum to 1, real curve nodes and an exact gain. Only its final output is
+rounded and clipped.
 
 The fixed-point model is compared with it on every frame of every generated
-full-size scene, once with the curve of the reset state and once after six curve
-updates on that frame. The error of a pixel is
+full-size scene, moving scenes included, with the motion check off and on, once
+with the curve of the reset state and once after six curve updates on that
+frame. The error of a pixel is
 ``e = |log2(max(y_fixed, 0.5)) - log2(y_float)|``, taken over the pixels whose
 floating-point output before clipping lies between 16 and 4,095. The tolerance
 is fixed as follows:
@@ -843,9 +1129,15 @@ live, so it leaves the curve state untouched. A loss after pass ``H + 4``, when
 the status line has already been written, leaves the frame as it is.
 
 A loss while the black frames of an earlier loss still run is a loss event of
-its own and is counted in status word 9. The black frames go on, and the
-receiver aligns again, so the frame that goes live needs frame starts and a
-packet received after the new alignment.
+its own. It is counted in status word 9 when it is declared, even if the clock
+comes back before the black frame ends, so the status line of a black frame
+whose pass ``H`` comes after the loss counts it. The black frames go on.
+The frame starts, the ratio packet and the ring tags received before the loss
+are dropped and the receiver aligns again, so the frame that goes live needs
+frame starts and a packet received after the new alignment. A stop that begins
+while the returning clock is still being qualified belongs to the earlier loss
+and is not counted again, because the clock monitor never reported that clock
+back.
 
 A lane failure or a down lane stops the receiver's group while the clock keeps
 running, so no line events arrive (see Lane failure). The flywheel then inserts
@@ -1036,53 +1328,68 @@ Room for the motion check
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The next image adds the motion check to the merge and must close at the same
-clocks and pins with this floorplan. The check grows the merge unit (alignment
-rings and merge) by at most a tenth. We count a tenth of the larger of the built
-unit and the statement of work's estimate of 2,800 LUTs, 13 RAMs and 3
-multipliers per channel, rounded up, and as many flip-flops as LUTs. That is
-280 LUT4, 280 flip-flops, 2 EBRs and 1 multiplier per channel, all of them in
-the region that holds the channel's merge. The report lists each merge unit as
-built plus its growth:
+clocks and pins with this floorplan. The check may grow the merge unit
+(alignment rings and merge) by a tenth of the unit as built at release 1.0,
+rounded down, in every resource. The limit is on net growth, so logic saved
+elsewhere in the unit counts against it. ``flow/merge_growth.py`` (``make
+growth``) measures the unit out of context, each top alone with ``synth_ecp5``
+as the full build runs it, and counts LUT4 with two for every CCU2C carry cell.
+The four merge units of the full netlist below differ by up to 40 LUT4 from the
+same RTL, which is why the budget comes from the unit alone:
+
+========  ===========  ======
+Resource  Release 1.0  Budget
+========  ===========  ======
+LUT4      1,257        125
+FF        1,360        136
+EBR       15           1
+MULT18    3            0
+========  ===========  ======
+
+The report adds the whole budget to every merge unit as built, all of it in the
+region that holds the channel's merge:
 
 ==========  ===========  ===========  ======  ======
 Merge unit  LUT4         FF           EBR     MULT18
 ==========  ===========  ===========  ======  ======
-channel 0   1,300 + 280  1,358 + 280  15 + 2  3 + 1
-channel 1   1,266 + 280  1,357 + 280  15 + 2  3 + 1
-channel 2   1,261 + 280  1,357 + 280  15 + 2  3 + 1
-channel 3   1,260 + 280  1,357 + 280  15 + 2  3 + 1
+channel 0   1,300 + 125  1,358 + 136  15 + 1  3 + 0
+channel 1   1,266 + 125  1,357 + 136  15 + 1  3 + 0
+channel 2   1,261 + 125  1,357 + 136  15 + 1  3 + 0
+channel 3   1,260 + 125  1,357 + 136  15 + 1  3 + 0
 ==========  ===========  ===========  ======  ======
 
 The spare sites of a region are the extra cells of one type that it can take
 while every other cell still has a site, from the same max-flow. The table gives
 them for every region that holds merge cells, before and after the growth of all
-four channels at once. With that growth every cell still fits.
+four channels at once. With that growth every cell still fits. Both tables come
+from the netlist of the release RTL, synthesized again from commit 84d3a0d with
+the same cells as the release run.
 
 ==============  ======  =====  ======  ======  ===========
 Region          Type    Cells  Spare   Growth  Spare after
 ==============  ======  =====  ======  ======  ===========
-channel0        LUT4    8,394  12,774  280     12,494
-channel0        FF      9,820  11,348  280     11,068
-channel0        EBR     26     22      2       18
-channel2        LUT4    8,367  12,465  280     12,185
-channel2        FF      9,809  11,023  280     10,743
-channel2        EBR     26     24      2       22
-products_left   MULT18  12     16      2       14
-products_right  MULT18  12     16      2       14
-band1           LUT4    1,890  10,206  280     9,926
-band1           FF      1,475  10,621  280     10,341
-band1           EBR     8      20      2       18
-band3           LUT4    1,883  10,021  280     9,741
-band3           FF      1,475  10,429  280     10,149
-band3           EBR     8      16      2       12
+channel0        LUT4    8,394  12,774  125     12,649
+channel0        FF      9,820  11,348  136     11,212
+channel0        EBR     26     22      1       20
+channel2        LUT4    8,367  12,465  125     12,340
+channel2        FF      9,809  11,023  136     10,887
+channel2        EBR     26     24      1       23
+band1           LUT4    1,890  10,206  125     10,081
+band1           FF      1,475  10,621  136     10,485
+band1           EBR     8      20      1       19
+band3           LUT4    1,883  10,021  125     9,896
+band3           FF      1,475  10,429  136     10,293
+band3           EBR     8      16      1       14
 ==============  ======  =====  ======  ======  ===========
 
 The spare sites say that the cells fit, not that they meet timing. We also
-placed and routed seed 1 of a netlist of commit 776e24b with a stand-in of the
-growth in every merge unit (280 flip-flops behind one LUT4 each, two EBRs and one multiplier,
-fed from the ring words). It routed with every clock met, ``sys_clk`` at
-130.75 MHz (run record *Routing that stalled on shared DSP control inputs*). The stand-in sits beside the merge datapath, so this says nothing
-about the timing of the check itself.
+placed and routed seed 1 of a netlist of commit 776e24b with a stand-in larger
+than this budget in every merge unit (280 flip-flops behind one LUT4 each, two
+EBRs and one multiplier, fed from the ring words). It routed with every clock
+met, ``sys_clk`` at 130.75 MHz (run record *Routing that stalled on shared DSP
+control inputs*). The stand-in sits beside the merge datapath, so this says
+nothing about the timing of the check itself, which Motion check (Latency and
+size) gives out of context.
 
 Registers
 ---------

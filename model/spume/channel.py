@@ -28,18 +28,34 @@ WAIT_SLOPE = 1.25
 END_CODE_WORD = link.WORD_EAV - link.WORD_ACTIVE
 
 
-def s_overtake(good, last):
+def s_overtake(good, last, drop=link.ACTIVE_WORDS):
     """First pixel of an S line that the merge overtakes, from the good active words that the line
-    has up to word `last` (END_CODE_WORD when the end code completes it); WIDTH when none."""
-    words = np.nonzero(good[:min(last, link.ACTIVE_WORDS)])[0]
-    following = np.append(words, last)
-    previous = np.insert(words, 0, -1)
-    waits = following - previous - 1 > WAIT_WORDS + WAIT_SLOPE * (previous + 1)
-    if last < END_CODE_WORD:
-        waits[-1] = True
-    if not waits.any():
-        return link.WIDTH
-    return int(min(6 * (previous[np.argmax(waits)] + 1), link.WIDTH))
+    has up to word `last` (END_CODE_WORD when the end code completes it) and the first word `drop`
+    in which a lane dropped out; WIDTH when none.
+
+    Each good word k raises the ring count to 2 (k + 1) words. After a dropout the next good word,
+    or the end code, raises it to 2 drop words and no further, so the count then stays there, as it
+    does after the last good word of a cut line. The merge overtakes a count of c words that holds
+    until word t when t - c > WAIT_WORDS + WAIT_SLOPE c, counted in word times and in good words.
+    """
+    end = min(last, link.ACTIVE_WORDS)
+    words = np.nonzero(good[:min(end, drop)])[0]
+    steps = [(int(k), int(k) + 1) for k in words]
+    held = last < END_CODE_WORD or drop < link.ACTIVE_WORDS
+    if drop < link.ACTIVE_WORDS:
+        later = np.nonzero(good[drop:end])[0]
+        if len(later):
+            steps.append((drop + int(later[0]), drop))
+        elif last == END_CODE_WORD:
+            steps.append((END_CODE_WORD, drop))
+    elif last == END_CODE_WORD:
+        steps.append((END_CODE_WORD, link.ACTIVE_WORDS))
+    count = 0
+    for word, reached in steps:
+        if word - count > WAIT_WORDS + WAIT_SLOPE * count:
+            return min(6 * count, link.WIDTH)
+        count = reached
+    return min(6 * count, link.WIDTH) if held else link.WIDTH
 
 FLAG_LIVE = 1
 FLAG_LOST = 2
@@ -90,6 +106,7 @@ class Lines:
     good_upto: np.ndarray = None
     eav_ok: np.ndarray = None
     eav_counts: np.ndarray = None
+    drop_word: np.ndarray = None
     cut_word: np.ndarray = None
     ended: np.ndarray = None
     cut: np.ndarray = None
@@ -219,7 +236,8 @@ class Channel:
         return lines, clock_loss, float(time[count])
 
     PER_LINE = ("start", "time", "end_time", "exposure", "v", "f", "code_ok", "tag", "corrected", "detected",
-                "check_fail", "packet", "pixels", "sav_agree", "check_bad", "good_upto", "eav_ok", "eav_counts")
+                "check_fail", "packet", "pixels", "sav_agree", "check_bad", "good_upto", "eav_ok", "eav_counts",
+                "drop_word")
     RECEIVED = ("cut_word", "ended", "cut", "end_word", "good_words", "pixel_limit")
 
     def _decode_lines(self, words, starts, time):
@@ -353,13 +371,16 @@ class Channel:
                     previous = line_miss | check_miss
 
         # The first pixel that the merge may not use: the good words of an L or M line whose end
-        # event came, and for an S line where the merge meets its ring count.
-        pixels = np.minimum(6 * good_words, link.WIDTH)
+        # event came, but never past the first word in which a lane dropped out, and for an S line
+        # where the merge meets its ring count. Blanking lines are not written, so a dropout in
+        # them changes nothing.
+        drop = np.where(lines.v == 0, lines.drop_word, link.ACTIVE_WORDS)
+        pixels = np.minimum(6 * np.minimum(good_words, drop), link.WIDTH)
         complete = good_words == link.ACTIVE_WORDS
-        limit = np.where(complete, link.WIDTH, np.where(ended, pixels, 0))
+        limit = np.where(complete, np.minimum(6 * drop, link.WIDTH), np.where(ended, pixels, 0))
         for i in np.nonzero(raised & (lines.exposure == link.EXPOSURE_S))[0]:
             good = lines.good_upto[i] == np.arange(link.ACTIVE_WORDS)
-            limit[i] = s_overtake(good, END_CODE_WORD if complete[i] else good_words[i])
+            limit[i] = s_overtake(good, END_CODE_WORD if complete[i] else good_words[i], int(drop[i]))
         lines.ended, lines.cut, lines.end_word, lines.good_words = ended, cut, end_word, good_words
         lines.pixel_limit = limit
         lines.failures = failures
@@ -390,6 +411,9 @@ class Channel:
         good = in_range & ~(active == link.IDLE).all(axis=2)
         good_upto = np.maximum.accumulate(np.where(good, np.arange(link.ACTIVE_WORDS)[None, :], -1), axis=1)
 
+        # first active word in which a lane dropped out (0x000 or 0xFFF), ACTIVE_WORDS when none
+        drop_word = np.where((~in_range).any(axis=1), np.argmax(~in_range, axis=1), link.ACTIVE_WORDS)
+
         exposure = np.where(code_ok, (sav >> 4) & 3, -1)
         v = np.where(code_ok, (sav >> 3) & 1, 0)
         f = np.where(code_ok, (sav >> 2) & 1, 0)
@@ -411,7 +435,7 @@ class Channel:
         pixels = active.reshape(n, link.ACTIVE_WORDS * link.LANES)[:, :link.WIDTH].astype(np.uint16)
         return Lines(starts, time[starts], time[starts + LINE_END], exposure, v, f, code_ok, tag,
                      corrected, detected, check_fail, packet, pixels, sav_agree, check_bad,
-                     good_upto.astype(np.int16), eav_ok, np.stack([eav_corr, eav_det], axis=1))
+                     good_upto.astype(np.int16), eav_ok, np.stack([eav_corr, eav_det], axis=1), drop_word)
 
     # flywheel and frame sequence
     def _consistent(self, lines, index, row):
@@ -698,7 +722,8 @@ class Channel:
                     xm = lines.pixels[[record.rows[r][2] for r in direct]]
                     xs = lines.pixels[[record.rows[r][3] for r in direct]]
                     codes[direct] = fixed.merge_pixels(xl, xm, xs, rho_m, rho_s, params["response"],
-                                                       params["knee_t0"], params["knee_shift"])
+                                                       params["knee_t0"], params["knee_shift"],
+                                                       params["noise"], params["motion"])
                 for r in range(height):
                     column = 0 if r in record.rows and record.rows[r][0] else self._first_missing(record, number, r)
                     if column is None or r not in record.rows:

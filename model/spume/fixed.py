@@ -10,14 +10,17 @@ LOG = tables.log_table()
 EXP = tables.exp_table()
 KERNELS = tables.kernel_table()
 DEFAULT_RESPONSE = tables.response_words()
+DEFAULT_NOISE = tables.noise_words()
+FULL_SCALE = tables.CODE_MAX
 
 INITIAL_STATE = np.array([640 * 16, 1280 * 16, 2048 * 16], np.int64)
 
 
 def default_params():
-    """Return the reset register values plus the default response table."""
+    """Return the reset register values plus the default response and noise tables."""
     params = tables.default_registers()
     params["response"] = DEFAULT_RESPONSE.copy()
+    params["noise"] = DEFAULT_NOISE.copy()
     return params
 
 
@@ -60,8 +63,9 @@ def blend(r_a, r_b, alpha):
     return np.where(alpha == 256, r_b, mixed)
 
 
-def merge_radiance(xL, xM, xS, rho_m, rho_s, table, t0, wshift):
-    """Return linear radiance R (L-exposure LSB) and the blend weight."""
+def merge_check(xL, xM, xS, rho_m, rho_s, table, t0, wshift, noise=None, motion=0):
+    """Return (R, alpha, disagree): radiance after the motion check, the blend weight and where
+    the check took the shortest unsaturated exposure instead of the blend."""
     xL, xM, xS = (np.asarray(x, np.int64) for x in (xL, xM, xS))
     r_l = (resp_lookup(xL, table) + 2) >> 2
     r_m = (resp_lookup(xM, table) * int(rho_m) + 32) >> 6
@@ -71,7 +75,31 @@ def merge_radiance(xL, xM, xS, rho_m, rho_s, table, t0, wshift):
     alpha = np.where(low, knee_weight(xL, t0, wshift), knee_weight(xM, t0, wshift))
     r_a = np.where(low, r_l, r_m)
     r_b = np.where(low, r_m, r_s)
-    return blend(r_a, r_b, alpha), alpha
+    radiance = blend(r_a, r_b, alpha)
+    if noise is None or not int(motion) & 1:
+        return radiance, alpha, np.zeros(radiance.shape, bool)
+
+    # pair difference in the blend's own scale
+    s = np.maximum(0, bitlen(np.maximum(r_a, r_b)) - 17)
+    d = (r_b >> s) - (r_a >> s)
+
+    # threshold from the shorter exposure's code; the floor base is not shifted by s
+    x_b = np.where(low, xM, xS)
+    rho_b = np.where(low, int(rho_m), int(rho_s))
+    entry = np.asarray(noise, np.int64)[x_b >> 2]
+    shift, floor = entry & 7, (entry >> 3) & 1
+    base = np.where(floor == 1, rho_b >> 4, r_b >> s)
+    disagree = np.abs(d) > ((base << 3) >> shift)
+
+    fallback = np.where(xS < FULL_SCALE, r_s,
+                        np.where(xM < FULL_SCALE, r_m, np.where(xL < FULL_SCALE, r_l, r_s)))
+    return np.where(disagree, fallback, radiance), alpha, disagree
+
+
+def merge_radiance(xL, xM, xS, rho_m, rho_s, table, t0, wshift, noise=None, motion=0):
+    """Return linear radiance R (L-exposure LSB) and the blend weight."""
+    radiance, alpha, _ = merge_check(xL, xM, xS, rho_m, rho_s, table, t0, wshift, noise, motion)
+    return radiance, alpha
 
 
 def rad_encode(radiance):
@@ -95,9 +123,9 @@ def rad_decode(codes):
     return np.where(e == 0, m, (256 + m) << np.maximum(e - 1, 0))
 
 
-def merge_pixels(xL, xM, xS, rho_m, rho_s, table, t0, wshift):
+def merge_pixels(xL, xM, xS, rho_m, rho_s, table, t0, wshift, noise=None, motion=0):
     """Return the radiance codes of three exposures of raw sensor codes."""
-    radiance, _ = merge_radiance(xL, xM, xS, rho_m, rho_s, table, t0, wshift)
+    radiance, _ = merge_radiance(xL, xM, xS, rho_m, rho_s, table, t0, wshift, noise, motion)
     return rad_encode(radiance)
 
 
@@ -316,11 +344,13 @@ def process_codes(codes, params, g_nodes):
 def process_frame(xL, xM, xS, rho_m, rho_s, params, g_nodes):
     """Return (out (H, 1280), L, intermediates) for three exposure frames of raw codes."""
     table = params.get("response", DEFAULT_RESPONSE)
-    radiance, alpha = merge_radiance(xL, xM, xS, rho_m, rho_s, table, params["knee_t0"], params["knee_shift"])
+    radiance, alpha, disagree = merge_check(xL, xM, xS, rho_m, rho_s, table, params["knee_t0"], params["knee_shift"],
+                                            params.get("noise"), params.get("motion", 0))
     codes = rad_encode(radiance)
     out, L, intermediates = process_codes(codes, params, g_nodes)
     intermediates["R"] = radiance
     intermediates["alpha"] = alpha
+    intermediates["disagree"] = disagree
     return out, L, intermediates
 
 

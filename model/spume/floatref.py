@@ -14,8 +14,9 @@ def mirror(image, margin):
     return np.pad(np.asarray(image, np.float64), margin, mode="reflect")
 
 
-def merge_radiance(xL, xM, xS, rho_m, rho_s, params):
-    """Return real radiance (L-exposure LSB) from the exact inverse response and real weights."""
+def merge_check(xL, xM, xS, rho_m, rho_s, params):
+    """Return (R, disagree): real radiance (L-exposure LSB) from the exact inverse response and
+    real weights, after the motion check, and where the check took the fallback radiance."""
     xL, xM, xS = (np.asarray(x, np.int64) for x in (xL, xM, xS))
     inverse = params.get("response_inverse", tables.response_inverse)
     r_l = inverse(xL)
@@ -28,7 +29,27 @@ def merge_radiance(xL, xM, xS, rho_m, rho_s, params):
     alpha = np.where(low, np.clip((xL - t0) / scale, 0.0, 256.0), np.clip((xM - t0) / scale, 0.0, 256.0)) / 256.0
     r_a = np.where(low, r_l, r_m)
     r_b = np.where(low, r_m, r_s)
-    return r_a + alpha * (r_b - r_a)
+    radiance = r_a + alpha * (r_b - r_a)
+    noise = params.get("noise")
+    if noise is None or not int(params.get("motion", 0)) & 1:
+        return radiance, np.zeros(radiance.shape, bool)
+
+    # the fixed-point table entry at the same code, applied to exact radiance
+    x_b = np.where(low, xM, xS)
+    rho_b = np.where(low, rho_m, rho_s) / 16.0
+    entry = np.asarray(noise, np.int64)[x_b >> 2]
+    shift, floor = entry & 7, (entry >> 3) & 1
+    base = np.where(floor == 1, rho_b, r_b)
+    disagree = np.abs(r_a - r_b) > base * np.exp2(3.0 - shift)
+
+    full = fixed.FULL_SCALE
+    fallback = np.where(xS < full, r_s, np.where(xM < full, r_m, np.where(xL < full, r_l, r_s)))
+    return np.where(disagree, fallback, radiance), disagree
+
+
+def merge_radiance(xL, xM, xS, rho_m, rho_s, params):
+    """Return real radiance (L-exposure LSB) after the motion check when it is enabled."""
+    return merge_check(xL, xM, xS, rho_m, rho_s, params)[0]
 
 
 def luminance(radiance):
@@ -102,7 +123,7 @@ def process_frame(xL, xM, xS, rho_m, rho_s, params, g_nodes=None, state=None):
     if g_nodes is None:
         state = fixed.INITIAL_STATE if state is None else state
         g_nodes = curve_nodes(np.asarray(state, np.float64), params["out_lo"], params["out_mid"], params["out_hi"])
-    radiance = merge_radiance(xL, xM, xS, rho_m, rho_s, params)
+    radiance, disagree = merge_check(xL, xM, xS, rho_m, rho_s, params)
     y = luminance(radiance)
     l = log2q(y)
     k, strength, orientation, mu = detectors(l, params["det_t1"], params["det_t2"], params["det_t3"], params["dark_t"])
@@ -113,6 +134,6 @@ def process_frame(xL, xM, xS, rho_m, rho_s, params, g_nodes=None, state=None):
     out = np.clip(np.floor(value + 0.5), 0, 4095).astype(np.int64)
     intermediates = {
         "R": radiance, "Y": y, "l": l, "k": k, "strength": strength, "orientation": orientation,
-        "mu": mu, "L": L, "g": g, "value": value,
+        "mu": mu, "L": L, "g": g, "value": value, "disagree": disagree,
     }
     return out, L, intermediates

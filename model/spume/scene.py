@@ -637,6 +637,39 @@ def _fault_silent_lanes(words, starts, order, fault, rng):
     return [{"time": int(begin), "end": int(end), "lanes": lanes, "level": level}]
 
 
+def _preamble_bits(lane_words):
+    """Bit offsets in a run of lane words, sent MSB first, where 12 ones are followed by 24 zeros."""
+    bits = "".join(f"{int(word):012b}" for word in lane_words)
+    pattern = "1" * 12 + "0" * 24
+    found, at = set(), bits.find(pattern)
+    while at >= 0:
+        found.add(at)
+        at = bits.find(pattern, at + 1)
+    return found
+
+
+def _fault_lane_dropout(words, starts, order, fault, rng):
+    """Lanes carry `level` (0 for 0x000, 1 for 0xFFF) from line word first_word for `words` word
+    times, inside one line. The receiver aligns on the bit stream, which the model does not see,
+    so a dropout that would put a preamble pattern at any bit offset of a lane is refused."""
+    first, count = int(fault["first_word"]), int(fault.get("words", 1))
+    if not link.WORD_ACTIVE <= first or count < 1 or first + count > link.LINE_WORDS:
+        raise CaseError("a lane dropout starts in the active words and ends inside its line")
+    level = 0xFFF if int(fault.get("level", 0)) else 0
+    lanes = _lanes(fault, [0])
+    records = []
+    for number in _fault_lines(fault, order):
+        begin = int(starts[number]) + first
+        window = slice(max(begin - 3, 0), min(begin + count + 3, words.shape[0]))
+        for lane in lanes:
+            before = _preamble_bits(words[window, lane])
+            words[begin:begin + count, lane] = level
+            if not _preamble_bits(words[window, lane]) <= before:
+                raise CaseError(f"the dropout at word time {begin} makes a preamble pattern on lane {lane}")
+        records.append({"time": begin, "end": begin + count, "lanes": lanes, "level": level, "line": number})
+    return records
+
+
 def _fault_frame_start_lost(words, starts, order, fault, rng):
     mode = fault.get("mode", "missing")
     lines = dict(fault, row=0, exposures=list(EXPOSURES))
@@ -657,6 +690,7 @@ FAULTS = {
     "line_cut_early": _fault_line_cut_early,
     "start_lost": _fault_start_lost,
     "silent_lanes": _fault_silent_lanes,
+    "lane_dropout": _fault_lane_dropout,
     "frame_start_lost": _fault_frame_start_lost,
 }
 

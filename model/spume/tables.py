@@ -85,6 +85,46 @@ def linear_response_words():
     return response_words(values, slopes)
 
 
+# noise table
+NOISE_K = 4
+NOISE_RATIO = 16
+NOISE_FLOOR_GROUPS = 17
+
+
+def exposure_sigma(exposure, read_noise=1.5, gain=2.8):
+    """Return the noise (LSB) of a linear exposure under the scene generator's sensor model."""
+    e = np.maximum(np.asarray(exposure, np.float64), 0.0)
+    return np.sqrt(read_noise * read_noise + e / gain)
+
+
+def pair_sigma(exposure, ratio=NOISE_RATIO, read_noise=1.5, gain=2.8):
+    """Return the noise of a pair's difference in LSB of the shorter exposure at its exposure E_b."""
+    e = np.asarray(exposure, np.float64)
+    shorter = exposure_sigma(e, read_noise, gain)
+    longer = exposure_sigma(ratio * e, read_noise, gain) / ratio
+    return np.sqrt(shorter * shorter + longer * longer)
+
+
+def noise_shift(t):
+    """Return m = clamp(floor(3 - log2 t), 0, 7), so that 2^(3 - m) >= t unless m is 0."""
+    return np.clip(np.floor(3.0 - np.log2(t)), 0, 7).astype(np.int64)
+
+
+def noise_words(k=NOISE_K, ratio=NOISE_RATIO, read_noise=1.5, gain=2.8):
+    """Return the 1,024 noise table entries {f, m[2:0]}, indexed by the shorter exposure's code >> 2."""
+    words = np.zeros(1024, np.int64)
+
+    # Codes 0 to 67 (black and the three codes above it) get a floor at the noise of one LSB above
+    # black, because R_b is 0 at black and a relative threshold would be 0 too.
+    floor = noise_shift(k * pair_sigma(1.0, ratio, read_noise, gain))
+    words[:NOISE_FLOOR_GROUPS] = 8 | floor
+
+    # relative entries, at the lowest code of each group
+    exposure = response_inverse(4 * np.arange(NOISE_FLOOR_GROUPS, 1024))
+    words[NOISE_FLOOR_GROUPS:] = noise_shift(k * pair_sigma(exposure, ratio, read_noise, gain) / exposure)
+    return words
+
+
 # log2 and exp2 tables
 def log_table():
     """Return LOG[i] = round(128 log2(1 + (i + 0.5) / 512)), 512 entries."""
@@ -212,13 +252,14 @@ def default_registers():
         "tick_window": 32,
         "active_rows": 720,
         "frame_rows": 750,
+        "motion": 0,
         "curve_c": default_curve_c().tolist(),
     }
 
 
 GLOBAL_REGISTERS = {
     "id": (0x0000, 0x5348),
-    "version": (0x0001, 0x0100),
+    "version": (0x0001, 0x0200),
     "status": (0x0002, 0),
     "irq_status": (0x0003, 0),
     "irq_enable": (0x0004, 0),
@@ -231,10 +272,10 @@ CHANNEL_OFFSETS = {
     "commit": 0x000, "knee_t0": 0x001, "knee_shift": 0x002, "det_t1": 0x003, "det_t2": 0x004,
     "det_t3": 0x005, "dark_t": 0x006, "out_lo": 0x007, "out_mid": 0x008, "out_hi": 0x009,
     "leak_shift": 0x00A, "line_offset": 0x00B, "row_period": 0x00C, "tick_window": 0x00D,
-    "active_rows": 0x00E, "frame_rows": 0x00F, "curve_c": 0x010, "frame_count": 0x040,
+    "active_rows": 0x00E, "frame_rows": 0x00F, "curve_c": 0x010, "motion": 0x021, "frame_count": 0x040,
     "anchor_lo": 0x041, "anchor_mid": 0x042, "anchor_hi": 0x043, "err_code": 0x044,
     "err_fatal": 0x045, "err_check": 0x046, "subst_rows": 0x047, "lane_status": 0x048,
-    "response": 0x800,
+    "noise": 0x400, "response": 0x800,
 }
 
 
@@ -269,6 +310,7 @@ def generate(directory):
         "log.hex": hex_lines(log_table(), 2),
         "exp.hex": hex_lines(exp_table(), 4),
         "curve_c.hex": hex_lines(default_curve_c() & 0x1FFF, 4),
+        "noise.hex": hex_lines(noise_words(), 1),
     }
     for name, text in files.items():
         (directory / name).write_text(text)

@@ -64,6 +64,10 @@ EXPECT = {
     "short_silent_two": {1: {"subst": {8: 0, 9: 0, 10: 0}, "loss": 10, "inserted": 2, "check": 1}},
     "short_silent_six": {1: {"subst": {2: 0, 3: 0}, "loss": 3, "inserted": 2}},
     "short_stop_s": {1: {"subst": {7: 690}, "overtake": {7: 690}, "loss": 8, "inserted": 0}},
+    "short_dropout_lm": {1: {"subst": {2: 582, 4: 360, 7: 0, 9: 1278, 12: 480}}, 2: {"subst": {1: 900, 14: 180}}},
+    "short_dropout_s": {1: {"subst": {1: 0, 4: 600, 8: 240, 13: 1278}}, 2: {"subst": {0: 420, 6: 1080}}},
+    "short_dropout_high": {1: {"subst": {3: 60, 6: 1200, 10: 300}}, 2: {"subst": {5: 360, 11: 30}}},
+    "short_dropout_edges": {1: {"subst": {4: 1200, 7: 1140, 10: 1080}}, 2: {"subst": {9: 0}}},
 }
 
 CHANNEL_CASES = [name for name in case_names("short_")]

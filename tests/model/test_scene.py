@@ -15,13 +15,21 @@ FULL = full_size_cases()
 
 
 # scene content
-def check_span(radiance, rho_s):
+# The headlight of this scene must saturate S, because the motion check has to
+# fall back past a saturated S (review finding M2).
+SATURATES_S = {"motion_headlight_full"}
+
+
+def check_span(radiance, rho_s, saturates_s=False):
     lit = radiance[radiance > 0]
     low, high = float(lit.min()), float(lit.max())
     assert low >= 0.5, f"smallest lit radiance {low} is below half an LSB"
     assert high / low >= 1e6, f"span {20 * np.log10(high / low):.1f} dB"
     assert (lit <= 2 * low).sum() >= 16 and (lit >= high / 2).sum() >= 16
-    assert high * 16 / rho_s < tables.response_inverse(4094), "the brightest radiance saturates S"
+    if saturates_s:
+        assert high * 16 / rho_s > tables.response_inverse(4094), "the headlight does not saturate S"
+    else:
+        assert high * 16 / rho_s < tables.response_inverse(4094), "the brightest radiance saturates S"
 
 
 @pytest.mark.fullsize
@@ -30,7 +38,7 @@ def test_scene_spans_120_db(generated, name):
     case = generated(name)
     radiance = np.asarray(case.radiance)
     for frame in range(radiance.shape[0]):
-        check_span(radiance[frame], min(rho_s for _, rho_s in case.meta["ratios"]))
+        check_span(radiance[frame], min(rho_s for _, rho_s in case.meta["ratios"]), name in SATURATES_S)
 
 
 @pytest.mark.fullsize
@@ -189,7 +197,7 @@ def test_faults_land_as_described(generated, name):
                 assert (words[moved + link.LINE_WORDS:change["end"]] == 0x040).all()
                 touched[moved:change["end"]] = True
                 continue
-            if kind == "silent_lanes":
+            if kind in ("silent_lanes", "lane_dropout"):
                 lanes = change["lanes"]
                 assert (words[change["time"]:change["end"], lanes] == change["level"]).all()
                 touched[change["time"]:change["end"], lanes] = True
@@ -206,7 +214,7 @@ def test_faults_land_as_described(generated, name):
                 assert (data, result) == (change["target"], "corrected"), change
     assert (words[~touched] == reference[~touched]).all()
     assert touched.any()
-    assert (words[touched] != 0).all() or any(a["fault"]["kind"] in ("silent_lanes", "line_cut_early")
+    assert (words[touched] != 0).all() or any(a["fault"]["kind"] in ("silent_lanes", "line_cut_early", "lane_dropout")
                                               for a in case.meta["faults"])
 
 
