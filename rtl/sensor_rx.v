@@ -330,6 +330,7 @@ module sensor_rx (
     reg        first_bad = 1'b0;
     reg [5:0]  first_bad_lanes = 6'd0;
     reg        first_good = 1'b0;
+    reg        first_pixels = 1'b0;
 
     // unit stage 3: count the lanes that carry the candidate
     reg [2:0] agree = 3'd0;
@@ -420,6 +421,7 @@ module sensor_rx (
     reg        vote_check_risk = 1'b0;
     reg [5:0]  vote_agree = 6'd0;
     reg        vote_good = 1'b0;
+    reg        vote_pixels = 1'b0;
     reg        vote_end_match = 1'b0;
     reg        voted_code = 1'b0;
     reg        voted_placed = 1'b0;
@@ -469,6 +471,7 @@ module sensor_rx (
                 first_bad       <= bad_next;
                 first_bad_lanes <= bad_lanes_next;
                 first_good      <= pixels_next && !idle_next;
+                first_pixels    <= pixels_next;
                 first_code      <= popped_code;
                 first_placed    <= popped_placed;
                 first_mark      <= popped_mark;
@@ -494,6 +497,7 @@ module sensor_rx (
                 vote_end_match <= first_candidate[1] && first_candidate[5:4] == line_exposure;
                 vote_agree     <= agree_lanes_next;
                 vote_good      <= first_good;
+                vote_pixels    <= first_pixels;
                 voted_code     <= first_code;
                 voted_placed   <= first_placed;
                 voted_early    <= first_mark && (first_index < 8'd216);
@@ -601,6 +605,16 @@ module sensor_rx (
     wire       completes = step && voted_code && end_place && check_armed && line_framed && code_ok &&
                            vote_end_match;
 
+    // Lane dropout. A written line keeps no pixel from the first active word
+    // in which a lane carries 0x000 or 0xFFF, so once that word has passed, a
+    // later good word or the end code raises the count only to that word. The
+    // new count selects on voted_code, because completes settles late.
+    reg        dropped = 1'b0;
+    reg  [7:0] drop_word = 8'd0;
+    wire       drop_step = step && voted_active && check_armed && line_sav && write_line &&
+                           !vote_pixels && !dropped;
+    wire [7:0] good_next = dropped ? drop_word : voted_code ? ACTIVE_WORDS : voted_index + 8'd1;
+
     // The merge reads the slot of an active S line for most of the next
     // line. A correct L line after it never has that slot, so one that does
     // carries a damaged tag and is not written, to keep the read intact.
@@ -659,6 +673,7 @@ module sensor_rx (
                 line_complete <= 1'b0;
                 line_miss     <= start_miss;
                 good_count    <= 8'd0;
+                dropped       <= 1'b0;
                 line_info     <= {33'd0, lands, fresh, vote_slot, vote_value[6:0], tag_ok,
                                   line_f, line_v, line_code_ok, line_exposure, 1'b0};
                 reading_slot  <= line_code_ok && tag_ok && !line_v && line_exposure == EXPOSURE_S;
@@ -670,12 +685,14 @@ module sensor_rx (
                 lanes_failed <= start_miss & miss_before;
 
             // pixel count of the open line
-            if (good_step)
-                good_count <= voted_index + 8'd1;
-            if (completes) begin
-                good_count    <= ACTIVE_WORDS;
-                line_complete <= 1'b1;
+            if (drop_step) begin
+                dropped   <= 1'b1;
+                drop_word <= voted_index;
             end
+            if (good_step || completes)
+                good_count <= good_next;
+            if (completes)
+                line_complete <= 1'b1;
 
             // End event at the check word, or early at a preamble. Only
             // framed lines count check failures, and a cut one always does.
@@ -722,10 +739,8 @@ module sensor_rx (
             end
 
             // S ring count, restarting with every S line
-            if (s_writing && good_step)
-                s_good <= voted_index + 8'd1;
-            if (s_writing && completes)
-                s_good <= ACTIVE_WORDS;
+            if (s_writing && (good_step || completes))
+                s_good <= good_next;
             if (opens && line_code_ok && line_exposure == EXPOSURE_S) begin
                 s_count <= 9'd0;
                 s_good  <= 8'd0;

@@ -914,3 +914,63 @@ def test_idle_runs_in_complete_s_lines(workdir):
         assert reads[row]["missing"] == expected, (row, good, length, reads[row]["missing"])
     assert metadata[1]["substituted_rows"] == [row for row, (good, length) in runs.items()
                                                if length >= wait_threshold(good)]
+
+
+# lane dropout shorter than a line
+
+def preamble_hits(words, lane):
+    """Bit positions in a lane's stream where twelve ones are followed by 24 zeros."""
+    bits = "".join(f"{int(w):012b}" for w in words[:, lane])
+    pattern = "1" * 12 + "0" * 24
+    hits, at = [], bits.find(pattern)
+    while at >= 0:
+        hits.append(at)
+        at = bits.find(pattern, at + 1)
+    return hits
+
+
+# frame 1, (row, exposure): lanes, first and last line word, level
+DROPOUTS = {
+    (2, link.EXPOSURE_L): ([1], 5 + 97, 5 + 97, 0x000),
+    (4, link.EXPOSURE_M): ([0, 4], 5 + 60, 5 + 99, 0xFFF),
+    (6, link.EXPOSURE_S): ([5], 5, 5, 0x000),
+    (8, link.EXPOSURE_S): ([2], 5 + 150, 5 + 150, 0xFFF),
+    (10, link.EXPOSURE_L): ([3], 5 + 200, 230, 0x000),
+    (12, link.EXPOSURE_S): ([1], 5 + 190, 230, 0x000),
+    (13, link.EXPOSURE_M): ([0], 5 + 213, 5 + 213, 0x000),
+    (18, link.EXPOSURE_L): ([2], 5, 5 + 30, 0x000),
+}
+
+
+def test_lane_dropouts(workdir):
+    # Lanes carry 0x000 or 0xFFF for a word time up to a few dozen words,
+    # some through the end code and check word, in complete lines of frame 1.
+    # Each active row keeps pixels up to six times the first dropped word,
+    # from the L and M pixel counts or the S ring count; the blanking line
+    # L(18) loses nothing. Each dropped lane fails one check word, which is no
+    # lane failure.
+    def edit(words, lines):
+        clean = words.copy()
+        for (row, exposure), (lanes, first, last, level) in DROPOUTS.items():
+            base = lg.word_index(lines, slot_of(1, row, exposure), exposure, 0)
+            words[base + first:base + last + 1, lanes] = level
+        for lane in range(link.LANES):
+            assert set(preamble_hits(words, lane)) <= set(preamble_hits(clean, lane)), lane
+
+    run = clean_run(workdir, "dropouts", edit=edit)
+    metadata = agrees_with_model(run, run.segments[0].words)
+    passes = {p["t"]: p for p in rc.frames(run)[1]}
+    reads = {r["t"]: r for r in sorted(run.log["reads"], key=lambda r: r["sy"])
+             if rc.frames(run)[1][0]["sy"] < r["sy"] < rc.frames(run)[2][0]["sy"]}
+    expected = {}
+    for (row, exposure), (_, first, _, _) in DROPOUTS.items():
+        if row < H:
+            expected[row] = 6 * (first - link.WORD_ACTIVE)
+    for row in range(H):
+        lm_limit = min(3 * passes[row]["limit"], link.WIDTH)
+        s_limit = 3 * reads[row]["missing"] if reads[row]["missing"] >= 0 else link.WIDTH
+        assert min(lm_limit, s_limit) == expected.get(row, link.WIDTH), (row, lm_limit, s_limit)
+    assert metadata[1]["substituted_rows"] == sorted(expected)
+    latched = [p for p in run.log["passes"] if p["t"] == H + 1]
+    assert [p["check"] for p in latched][:3] == [0, 8, 0], latched
+    assert run.log["lanes"][-1][1:] == (0, 0), run.log["lanes"][-1]

@@ -186,3 +186,40 @@ names are padded; the script now reads them, and the run passes.
   the line event crossing starts in `sensor_rx` and ends in `row_flywheel`, so
   no out-of-context run sees either; both must be read from the top-level run.
 - Hold was not reported separately out of context.
+
+## Lane dropout
+
+The receiver now keeps no pixel of an active line from the first active word
+in which a lane carries `0x000` or `0xFFF` (*spume-hdr specification*, "Line
+ends"). This adds a flag and an 8-bit word register that are set at that word,
+and a multiplexer in front of the good-word count and the S ring target, all on
+`sclk`. We ran `sensor_rx` out of context at 148 MHz on the working tree of
+commit 84d3a0d with the change ("after") and on the receiver files of that
+commit ("before"), with Yosys 0.69 and nextpnr 0.11.1:
+
+```
+make ooc UNIT=sensor_rx FREQ="sclk=148" SEED=<n> SYNTH_FLAGS=<flags> \
+    RTL="rtl/sensor_rx.v rtl/sensor_rx_lane.v rtl/sensor_rx_decode.v" OUT=<folder>
+```
+
+| Synthesis | Version | Fmax MHz, seeds 1 to 4 | LUT4 + CCU2C | PFUMX, L6MUX21 | TRELLIS_FF |
+|---|---|---|---|---|---|
+| `-nowidelut` | before | 176.80, 177.59, 157.83, 156.84 | 959 + 118 | | 1,343 |
+| `-nowidelut` | after | 165.81, 180.64, 171.32, 177.75 | 959 + 118 | | 1,354 |
+| default | before | 157.23 (seed 1) | 1,027 + 118 | 157, 21 | 1,343 |
+| default | after | 180.02, 168.58, 169.69, 162.95 | 1,123 + 118 | 219, 63 | 1,354 |
+
+Every run met 148 MHz and reported no hold violation. The worst margin after
+the change is 10% (162.95 MHz, default synthesis, seed 4), on the path from the
+pop phase through the end-event decision into the event payload, which the
+change does not touch. A first version selected the new count on `completes`,
+and seed 2 then had its worst path through that select (172.29 MHz); the select
+now uses the registered `voted_code`. With `-nowidelut` the LUT4 count did not
+move and the eleven new flip-flops are the only growth. The default synthesis
+grew by 96 LUT4 and 104 wide-function multiplexers, which we take to be the
+mapper's packing rather than logic, since the same netlist without wide LUTs is
+unchanged. The section above gives 970 LUT4 for the same receiver files,
+where this run gave 959, so we compare only runs made side by side.
+
+Not run: the default synthesis of the old receiver on seeds 2 to 4, and the
+static placer.
