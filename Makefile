@@ -170,6 +170,13 @@ $(OOC_DIR)/report.json: $(OOC_DIR)/inputs.sha
 ooc: $(OOC_DIR)/report.json
 	$(PYTHON) flow/report.py $(OOC_DIR) $(OOC_TARGETS) | tee $(OOC_DIR)/summary.txt
 
+# Growth of the merge unit out of context over release 1.0, against a tenth of
+# each figure of release 1.0
+.PHONY: growth
+
+growth:
+	$(PYTHON) flow/merge_growth.py --base 84d3a0d --out $(OUT)/growth
+
 # Release: the committed seed and three others side by side, all four reported
 RELEASE_SEEDS = $(SEED) $(OTHER_SEEDS)
 

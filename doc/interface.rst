@@ -35,7 +35,7 @@ Global registers
 Address  Name            Access  Reset    Content
 =======  ==============  ======  =======  ===============================================
 0x0000   ID              R       0x5348   identification
-0x0001   VERSION         R       0x0100   release, major in bits 15:8, minor in 7:0
+0x0001   VERSION         R       0x0200   release, major in bits 15:8, minor in 7:0
 0x0002   STATUS          R       0        bit 0 PLL locked, bits 7:4 channel live,
                                           bits 11:8 channel lost
 0x0003   IRQ_STATUS      R/W1C   0        bits 3:0 frame done per channel, bits 7:4 loss,
@@ -60,7 +60,7 @@ Channel ``n`` (0 to 3) occupies addresses ``0x1000 (n + 1)`` to
 Offset     Name         Access  Reset    Content
 =========  ===========  ======  =======  ==================================================
 0x000      COMMIT       W / R   0        write 1: the shadows take effect at the next frame
-                                         start; read: bit 0 pending, bit 1 table copy busy
+                                         start; read: bit 0 pending, bit 1 bank copy busy
 0x001      KNEE_T0      RW      3072     knee start ``T0``, 12 bits
 0x002      KNEE_SHIFT   RW      9        knee width ``wshift``, 8 to 11
 0x003      DET_T1       RW      768      detector level thresholds, 16 bits
@@ -78,6 +78,7 @@ Offset     Name         Access  Reset    Content
 0x00E      ACTIVE_ROWS  RW      720      ``H``, 10 to 1,014, frame size rule below
 0x00F      FRAME_ROWS   RW      750      ``F``, ``H + 9`` to 1,023
 0x010-020  CURVE_C      RW      note     C nodes 0 to 16, 13-bit two's complement
+0x021      MOTION       RW      0        bit 0: motion check enabled
 0x040      FRAME_COUNT  R       0        frames started since reset, the one in
                                          progress included, bits 15:0
 0x041      ANCHOR_LO    R                ``A_lo``, ``A_mid``, ``A_hi`` of the curve in use
@@ -89,19 +90,42 @@ Offset     Name         Access  Reset    Content
 0x047      SUBST_ROWS   R       0        substituted rows, cumulative
 0x048      LANE_STATUS  R       0x003F   bits 5:0 lanes down, bits 13:8 lanes of the
                                          last lane failure
-0x800-FFF  RESPONSE     W                response table, entry ``i`` at ``0x800 + 2i``
+0x400-7FF  NOISE        W       note     noise table, entry ``i`` at ``0x400 + i``,
+                                         bit 3 ``f``, bits 2:0 ``m``
+0x800-FFF  RESPONSE     W       note     response table, entry ``i`` at ``0x800 + 2i``
                                          (bits 15:0) and ``0x801 + 2i`` (bits 17:16)
 =========  ===========  ======  =======  ==================================================
 
 The reset value of ``CURVE_C`` node ``i`` is ``round(1.25 (128 i - 1024))``. The
-reset contents of the response table are the default table of the model
-(``model/tables/response.hex``).
+reset contents of the response table and the noise table are the default tables
+of the model (``model/tables/response.hex`` and ``model/tables/noise.hex``).
 
-ROW_PERIOD, TICK_WINDOW, ACTIVE_ROWS, FRAME_ROWS and LINE_OFFSET also change only
-at a frame start after a commit.
+ROW_PERIOD, TICK_WINDOW, ACTIVE_ROWS, FRAME_ROWS, LINE_OFFSET and MOTION also
+change only at a frame start after a commit.
 
 A response table entry is written when its upper half (odd address) is written,
-using the lower half written last. The entry goes into the idle bank.
+using the lower half written last. A noise table entry is written by one word,
+whose bits 15:4 are ignored, and it does not disturb a lower response half
+waiting for its upper half. Both tables have two banks. Host entries go into the
+idle banks, the frame start that applies a COMMIT swaps the banks of both tables,
+and the new live banks are then copied into the idle ones, so the next writes
+start from the tables in use. Reads of NOISE and RESPONSE return 0.
+
+The noise table is indexed by the code of the shorter exposure of the blended
+pair, shifted right by two, and gives the threshold of the motion check
+(specification, Merge). Its default contents, derived there with ``K = 4``, are:
+
+=============  ============  =====  ====================
+Entries        Codes         Word   Meaning
+=============  ============  =====  ====================
+0 to 16        0 to 67       0x8    floor, ``m = 0``
+17 to 18       68 to 75      0x2    relative, ``m = 2``
+19 to 23       76 to 95      0x3    relative, ``m = 3``
+24 to 41       96 to 167     0x4    relative, ``m = 4``
+42 to 114      168 to 459    0x5    relative, ``m = 5``
+115 to 406     460 to 1,627  0x6    relative, ``m = 6``
+407 to 1,023   1,628 and up  0x7    relative, ``m = 7``
+=============  ============  =====  ====================
 
 QSPI bit timing
 ---------------
@@ -181,15 +205,21 @@ Two COMMITs before a frame start   The second replaces the first. The frame star
                                    shadows as they were when the second COMMIT was written.
 Shadow write after a COMMIT        Not part of that commit. It waits in the shadow for the next
                                    COMMIT.
-Table write and pixel lookups      The host writes only the idle bank, which no lookup reads.
-                                   Entries become visible to the pixels at the frame start that
-                                   applies the next COMMIT, all together.
-Table write and a pending COMMIT   Refused with ACCESS_ERROR bit ``4 + n``.
+Table write and pixel lookups      The host writes only the idle bank of the response or
+                                   noise table, which no lookup reads. Entries of both tables
+                                   become visible to the pixels at the frame start that
+                                   applies the next COMMIT, all together and with the
+                                   shadows of that commit (MOTION included), so no frame
+                                   mixes old and new entries.
+Table write and a pending COMMIT   A RESPONSE upper half or a NOISE word is refused with
+                                   ACCESS_ERROR bit ``4 + n``. A RESPONSE lower half is only
+                                   held and is never refused.
 Table write and the bank copy      Refused with ACCESS_ERROR bit ``4 + n`` while COMMIT bit 1
-                                   reads 1, and in the two ``sys`` cycles between the frame
-                                   start that applies a commit and the start of the copy.
-                                   The decision is made in ``sys`` when the entry arrives, so
-                                   every entry is either written or reported, never both.
+                                   reads 1 (either table's copy runs), and in the two ``sys``
+                                   cycles between the frame start that applies a commit and
+                                   the start of the copy. The decision is made in ``sys``
+                                   when the entry arrives, so every entry of either table is
+                                   either written or reported, never both.
 Statistics update and a read       All status words (0x040 to 0x047) read in one transaction
                                    come from one snapshot taken in one ``sys`` cycle at the
                                    first status read of that transaction. The error counters
@@ -202,7 +232,8 @@ Statistics update and a read       All status words (0x040 to 0x047) read in one
                                    always takes a new snapshot.
 Access and a channel reset         While RESET_CTRL bit ``n`` holds the channel, and until its
                                    ``sys`` logic is out of reset again, every access to the
-                                   channel is refused with ACCESS_ERROR bit ``n``. Accesses
+                                   channel is refused with ACCESS_ERROR bit ``n`` alone, a
+                                   NOISE or MOTION write included. Accesses
                                    are refused from 121 ns and taken again from 162 ns after
                                    the last SCLK rising edge of the RESET_CTRL word at most,
                                    while the shortest following transaction takes ten SCLK
@@ -211,9 +242,12 @@ Access and a channel reset         While RESET_CTRL bit ``n`` holds the channel,
                                    at the end of a burst never sets an error.
 Work in flight and channel reset   A pending COMMIT is discarded and the channel restarts with
                                    the reset values, while the shadows keep the host's values
-                                   until the next COMMIT. A table entry written before the
-                                   RESET_CTRL word has always reached the idle bank, which the
-                                   reset does not clear, because an entry needs about 100 ns.
+                                   until the next COMMIT, so the motion check is off until
+                                   the host commits again. A table entry written before the
+                                   RESET_CTRL word has always reached the idle bank, because an
+                                   entry needs about 100 ns, but the reset then copies the live
+                                   bank of each table over its idle bank. Entries that were not
+                                   committed are lost, and the tables in use are kept.
 Access and a ``reg`` reset         A transaction whose CS fell more than one ``reg`` period
                                    before the reset ended is ignored up to its CS rise, even if
                                    it continues after the reset. Nothing of a transaction cut
@@ -233,16 +267,18 @@ First cycle after a reset          A transaction whose CS falls in the first ``r
                                    the reset ends (or up to one period before) is carried out
                                    whole, within the limit for channel reads given above. An access that reaches a channel in the first cycle
                                    in which it accepts accesses again is carried out (read,
-                                   shadow write, COMMIT, table entry and status read were each
-                                   tested there). Through the pins this cycle cannot be hit,
+                                   shadow write, COMMIT, response and noise table entries,
+                                   MOTION write and read, and status read were each tested
+                                   there). Through the pins this cycle cannot be hit,
                                    see the channel reset row above. A frame start in the first ``sys`` cycle after
                                    a channel reset applies nothing, and the reset values run.
 An event and its clear             The event wins and the bit stays set, for IRQ_STATUS and
                                    ACCESS_ERROR alike.
 Overlapping crossings              Only possible with SCLK above 12 MHz. A shadow write or
                                    COMMIT that meets its own channel's commit handshake is
-                                   refused with ACCESS_ERROR bit ``n``, and a table entry that
-                                   meets the previous entry is refused with bit ``4 + n``.
+                                   refused with ACCESS_ERROR bit ``n`` (MOTION included), and a
+                                   table entry of either table that meets the previous entry
+                                   is refused with bit ``4 + n``.
 ACTIVE_ROWS or FRAME_ROWS and the  A write whose value breaks the frame size rule against the
 other register                     other register's shadow is refused with ACCESS_ERROR bit
                                    ``8 + n``. The shadow keeps its value, and the rest of a
@@ -273,13 +309,15 @@ These details complete the register tables.
   nearest of the two limits. LINE_OFFSET holds 10 bits and a value above 600
   is stored as 600. The register reads back the stored value.
 * CURVE_C registers read back their 13 bits with bits 15:13 as 0.
+* MOTION reads back bit 0 of its shadow. The motion check of the channel runs
+  from the frame start that applies the next COMMIT after MOTION is written.
 * FRAME_COUNT is bits 15:0 of the channel's frame number.
 * ERR_CODE, ERR_FATAL, ERR_CHECK and SUBST_ROWS all saturate at 0xFFFF. They
   add the counts of each finished frame at the start of pass ``H + 1``.
 * IRQ_STATUS bits 3:0 (frame done) are set at that moment, once per frame.
 * COMMIT bit 0 clears 3 to 4 ``reg`` cycles after the frame start that
-  applies the commit. COMMIT bit 1 follows the bank copy 2 to 3 ``reg``
-  cycles late.
+  applies the commit. COMMIT bit 1 follows the bank copies 2 to 3 ``reg``
+  cycles late and stays 1 until both tables are copied.
 * STATUS bits 11:8 show a channel lost when its clock monitor has not
   qualified the sensor clock or its row flywheel has declared the sensor
   lost. The loss and return interrupts follow the rising and falling edges of

@@ -36,7 +36,7 @@ CAPTURES = [
     ("pass ticks and payload", "sys", "pix", r"\.u_tick\.src_hold$", "sync_event.v", 13.4),
     ("register and table writes", "reg", "sys",
      r"\.u_regs\.(table_payload|curve|knee_t0|knee_shift|det_t[123]|dark_t|out_(lo|mid|hi)|leak|line_offset|"
-     r"row_period|tick_window|active_rows|frame_rows)$", "channel_regs.v", 10.1),
+     r"row_period|tick_window|active_rows|frame_rows|motion)$", "channel_regs.v", 10.1),
     ("status snapshots and events", "sys", "reg", r"\.u_regs\.(snap_data|table_result)$", "channel_regs.v", 20.2),
     ("status snapshots and events", "sys", "reg", r"\.u_applied\.src_hold$", "sync_event.v", 20.2),
 ]

@@ -2,7 +2,6 @@
 # --report prints the sites and cells of every region.
 import argparse
 import collections
-import math
 import os
 import re
 import subprocess
@@ -88,13 +87,13 @@ def region_of(channel, unit, cell_type):
     return "channel%d" % channel
 
 
-# The merge unit (alignment rings and merge) of the next image is at most a
-# tenth larger. The growth is a tenth of the larger of the built unit and the
-# statement of work's estimate (2,800 LUTs, 13 RAMs, 3 multipliers, and as many
-# flip-flops as LUTs), rounded up, and all of it lands in the merge's region.
+# The motion check may grow the merge unit (alignment rings and merge) by a
+# tenth of the unit at release 1.0, rounded down, as flow/merge_growth.py
+# measures it out of context: 1,257 LUT4 with carry cells, 1,360 flip-flops,
+# 15 EBRs and 3 multipliers. The report adds that whole budget to every merge
+# unit, all of it in the merge's region.
 MERGE_UNITS = ("u_rings", "u_merge")
-MERGE_GROWTH = 0.1
-MERGE_ESTIMATE = {"TRELLIS_COMB": 2800, "TRELLIS_FF": 2800, "DP16KD": 13, "MULT18X18D": 3}
+MERGE_GROWTH = {"TRELLIS_COMB": 125, "TRELLIS_FF": 136, "DP16KD": 1, "MULT18X18D": 0}
 SITE_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D")
 
 
@@ -336,7 +335,7 @@ if REPORT:
         row = ["channel %d" % channel]
         for cell_type in SITE_TYPES:
             built = merge_cells[(channel, cell_type)]
-            extra = math.ceil(MERGE_GROWTH * max(built, MERGE_ESTIMATE[cell_type]))
+            extra = MERGE_GROWTH[cell_type]
             growth[cell_type][region_of(channel, "u_merge", cell_type)] += extra
             row.append("{:,} + {:,}".format(built, extra))
         growth_rows.append(row)

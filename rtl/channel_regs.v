@@ -69,8 +69,10 @@ module channel_regs #(
     output wire [9:0]   cfg_active_rows,
     output wire [9:0]   cfg_frame_rows,
     output wire [220:0] cfg_curve_c,
+    output wire         cfg_motion,
     output wire         commit_apply,
     output reg          tbl_wr_en,
+    output reg          tbl_wr_noise = 1'b0,
     output reg  [9:0]   tbl_wr_addr = 10'd0,
     output reg  [17:0]  tbl_wr_data = 18'd0,
     output reg          tbl_wr_dropped
@@ -105,10 +107,11 @@ module channel_regs #(
     localparam [9:0]   LINE_OFFSET_RESET = 10'd32;
     localparam [11:0]  ROW_PERIOD_RESET  = 12'd2200;
     localparam [7:0]   TICK_WINDOW_RESET = 8'd32;
+    localparam         MOTION_RESET      = 1'b0;
 
-    localparam integer SET_BITS = 386;
+    localparam integer SET_BITS = 387;
     localparam [SET_BITS-1:0] SET_RESET = {
-        CURVE_RESET, FRAME_ROWS_RESET, ACTIVE_ROWS_RESET, TICK_WINDOW_RESET,
+        MOTION_RESET, CURVE_RESET, FRAME_ROWS_RESET, ACTIVE_ROWS_RESET, TICK_WINDOW_RESET,
         ROW_PERIOD_RESET, LINE_OFFSET_RESET, LEAK_RESET, OUT_HI_RESET, OUT_MID_RESET,
         OUT_LO_RESET, DARK_T_RESET, DET_T3_RESET, DET_T2_RESET, DET_T1_RESET,
         KNEE_SHIFT_RESET, KNEE_T0_RESET
@@ -132,16 +135,17 @@ module channel_regs #(
     reg  [9:0]   active_rows;
     reg  [9:0]   frame_rows;
     reg  [220:0] curve;
+    reg          motion;
 
     wire [SET_BITS-1:0] shadow_set = {
-        curve, frame_rows, active_rows, tick_window, row_period, line_offset, leak,
+        motion, curve, frame_rows, active_rows, tick_window, row_period, line_offset, leak,
         out_hi, out_mid, out_lo, dark_t, det_t3, det_t2, det_t1, knee_shift, knee_t0
     };
 
     // Handshake sources, no reset
     reg        commit_req    = 1'b0;
     reg        table_req     = 1'b0;
-    reg [27:0] table_payload = 28'd0;
+    reg [28:0] table_payload = 29'd0;
     reg        snap_req      = 1'b0;
 
     // Sys side returns, no reset
@@ -193,8 +197,10 @@ module channel_regs #(
     wire is_param  = bus_addr[11:4] == 8'h00 && bus_addr[3:0] != 4'h0;
     wire is_curve  = (bus_addr[11:4] == 8'h01) || (bus_addr == 12'h020);
     wire is_status = bus_addr[11:3] == 9'h008;
+    wire is_motion = bus_addr == 12'h021;
     wire is_lanes  = bus_addr == 12'h048;
-    wire is_table  = bus_addr[11];
+    wire is_noise  = bus_addr[11:10] == 2'b01;
+    wire is_response = bus_addr[11];
 
     reg        linked;
     reg        pending;
@@ -220,8 +226,12 @@ module channel_regs #(
     wire set_write = bus_wr & linked & ~commit_busy;
     wire commit_go = set_write & is_commit & bus_wdata[0];
     wire shadow_go = set_write & (is_param | is_curve) & ~size_bad;
-    wire table_hi  = bus_wr & linked & is_table & bus_addr[0];
-    wire table_go  = table_hi & ~pending & ~busy_s & ~table_busy & ~table_wait;
+    wire motion_go = set_write & is_motion;
+
+    // A table entry is complete with the upper half of a RESPONSE entry or
+    // with a NOISE word, and both kinds share one handshake
+    wire table_end = bus_wr & linked & ((is_response & bus_addr[0]) | is_noise);
+    wire table_go  = table_end & ~pending & ~busy_s & ~table_busy & ~table_wait;
     wire snap_go   = bus_rd & linked & is_status & ~snap_valid & ~read_wait;
 
     always @(posedge reg_clk) begin
@@ -229,7 +239,8 @@ module channel_regs #(
             commit_req <= ~commit_req;
         if (table_go) begin
             table_req     <= ~table_req;
-            table_payload <= {bus_addr[10:1], bus_wdata[1:0], table_low};
+            table_payload <= is_noise ? {1'b1, bus_addr[9:0], 14'd0, bus_wdata[3:0]} :
+                                        {1'b0, bus_addr[10:1], bus_wdata[1:0], table_low};
         end
         if (snap_go)
             snap_req <= ~snap_req;
@@ -292,7 +303,7 @@ module channel_regs #(
         if (!reg_rst_n) begin
             {frame_rows, active_rows, tick_window, row_period, line_offset, leak,
              out_hi, out_mid, out_lo, dark_t, det_t3, det_t2, det_t1, knee_shift,
-             knee_t0} <= SET_RESET[SET_BITS-222:0];
+             knee_t0} <= SET_RESET[SET_BITS-223:0];
         end else if (shadow_go) begin
             case (index)
                 5'h01: knee_t0     <= value[11:0];
@@ -313,6 +324,14 @@ module channel_regs #(
                 default: ;
             endcase
         end
+    end
+
+    // MOTION stays out of the read-back copy, where its index would be KNEE_T0's
+    always @(posedge reg_clk or negedge reg_rst_n) begin
+        if (!reg_rst_n)
+            motion <= MOTION_RESET;
+        else if (motion_go)
+            motion <= bus_wdata[0];
     end
 
     genvar i;
@@ -388,6 +407,7 @@ module channel_regs #(
     wire [15:0] lane_status = sclk_up ? {2'd0, lanes_failed_s, 2'd0, lanes_down_s} : 16'h003F;
 
     wire [15:0] read_value = is_commit               ? {14'd0, busy_s, pending} :
+                             is_motion              ? {15'd0, motion} :
                              is_lanes               ? lane_status :
                              (is_param || is_curve) ? readback[index] : 16'd0;
 
@@ -432,11 +452,11 @@ module channel_regs #(
             // Writes. A shadow write can meet a commit handshake only when
             // SCLK runs above 12 MHz, and is then refused like a reset.
             if (bus_wr) begin
-                if (!linked || (commit_busy && (is_commit || is_param || is_curve)))
+                if (!linked || (commit_busy && (is_commit || is_param || is_curve || is_motion)))
                     bus_wr_refused <= 1'b1;
-                if (linked && is_table && !bus_addr[0])
+                if (linked && is_response && !bus_addr[0])
                     table_low <= bus_wdata;
-                if (table_hi && !table_go)
+                if (table_end && !table_go)
                     tbl_refused <= 1'b1;
             end
 
@@ -524,9 +544,9 @@ module channel_regs #(
     assign commit_apply  = frame_start & pend;
     assign apply_tag_src = staged_tag;
 
-    assign {cfg_curve_c, cfg_frame_rows, cfg_active_rows, cfg_tick_window, cfg_row_period,
-            cfg_line_offset, cfg_leak, cfg_out_hi, cfg_out_mid, cfg_out_lo, cfg_dark_t,
-            cfg_det_t3, cfg_det_t2, cfg_det_t1, cfg_knee_shift, cfg_knee_t0} = active;
+    assign {cfg_motion, cfg_curve_c, cfg_frame_rows, cfg_active_rows, cfg_tick_window,
+            cfg_row_period, cfg_line_offset, cfg_leak, cfg_out_hi, cfg_out_mid, cfg_out_lo,
+            cfg_dark_t, cfg_det_t3, cfg_det_t2, cfg_det_t1, cfg_knee_shift, cfg_knee_t0} = active;
 
     // Bit 16 is a sticky overflow that the read folds into 0xFFFF
     function [16:0] accumulate;
@@ -557,6 +577,7 @@ module channel_regs #(
 
         if (table_seen) begin
             table_result <= table_refuse;
+            tbl_wr_noise <= table_payload[28];
             tbl_wr_addr  <= table_payload[27:18];
             tbl_wr_data  <= table_payload[17:0];
         end

@@ -116,8 +116,10 @@ module hdr_channel #(
     wire [9:0]   cfg_active_rows;
     wire [9:0]   cfg_frame_rows;
     wire [220:0] cfg_curve_c;
+    wire         cfg_motion;
     wire         commit_apply;
     wire         tbl_wr_en;
+    wire         tbl_wr_noise;
     wire [9:0]   tbl_wr_addr;
     wire [17:0]  tbl_wr_data;
     wire         tbl_busy;
@@ -192,7 +194,8 @@ module hdr_channel #(
     wire        merge_wr_dropped;
 
     merge #(
-        .RESPONSE_INIT ({TABLE_DIR, "response.hex"})
+        .RESPONSE_INIT ({TABLE_DIR, "response.hex"}),
+        .NOISE_INIT    ({TABLE_DIR, "noise.hex"})
     ) u_merge (
         .sys_clk         (sys_clk),
         .sys_rst_n       (sys_rst_n),
@@ -207,8 +210,10 @@ module hdr_channel #(
         .cfg_knee_t0     (cfg_knee_t0),
         .cfg_knee_shift  (cfg_knee_shift),
         .cfg_active_rows (cfg_active_rows),
+        .cfg_motion      (cfg_motion),
         .commit_apply    (commit_apply),
         .tbl_wr_en       (tbl_wr_en),
+        .tbl_wr_noise    (tbl_wr_noise),
         .tbl_wr_addr     (tbl_wr_addr),
         .tbl_wr_data     (tbl_wr_data),
         .tbl_busy        (tbl_busy),
@@ -464,8 +469,10 @@ module hdr_channel #(
         .cfg_active_rows (cfg_active_rows),
         .cfg_frame_rows  (cfg_frame_rows),
         .cfg_curve_c     (cfg_curve_c),
+        .cfg_motion      (cfg_motion),
         .commit_apply    (commit_apply),
         .tbl_wr_en       (tbl_wr_en),
+        .tbl_wr_noise    (tbl_wr_noise),
         .tbl_wr_addr     (tbl_wr_addr),
         .tbl_wr_data     (tbl_wr_data),
         .tbl_wr_dropped  (regs_wr_dropped)

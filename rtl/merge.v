@@ -1,10 +1,13 @@
-// Exposure merge: response lookup, ratio scaling, knee blend, radiance code
+// Exposure merge: response lookup, ratio scaling, knee blend, motion check,
+// radiance code
 //
 // Every pass reads ring word j of the L and M slot t mod 5 and of the S ring
 // every third cycle from the cycle after pass_start, and unpacks the three
 // pixels of each word into one pixel a cycle. Each pixel goes through three
 // response lookups, two ratio multiplies and the blend multiply, and leaves as
-// a radiance code on the rad stream LATENCY cycles after pass_start.
+// a radiance code on the rad stream LATENCY cycles after pass_start. With the
+// motion check on, a pixel whose blend pair differs by more than the noise
+// table allows takes the radiance of its shortest unsaturated exposure instead.
 //
 // We substitute from the first word that the S writer has not reached, from
 // the end of a short L or M line, or from pixel 0 when the flywheel marks the
@@ -17,6 +20,7 @@
 
 module merge #(
     parameter RESPONSE_INIT = "model/tables/response.hex",
+    parameter NOISE_INIT = "model/tables/noise.hex",
     parameter SUB_LATENCY = 5
 ) (
     input  wire        sys_clk,
@@ -38,8 +42,10 @@ module merge #(
     input  wire [3:0]  cfg_knee_shift,
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire [9:0]  cfg_active_rows,
+    input  wire        cfg_motion,
     input  wire        commit_apply,
     input  wire        tbl_wr_en,
+    input  wire        tbl_wr_noise,
     input  wire [9:0]  tbl_wr_addr,
     input  wire [17:0] tbl_wr_data,
     output wire        tbl_busy,
@@ -132,6 +138,7 @@ module merge #(
     reg [11:0] knee_t0 = 12'd0;
     reg [1:0]  knee_shift = 2'd0;
     reg [12:0] knee_end = 13'd0;
+    reg        motion = 1'b0;
 
     // Only knee shifts 8 to 11 are defined, so the low two bits carry the
     // whole shift.
@@ -139,6 +146,7 @@ module merge #(
         knee_t0    <= cfg_knee_t0;
         knee_shift <= cfg_knee_shift[1:0];
         knee_end   <= {1'b0, knee_t0} + (13'd256 << knee_shift);
+        motion     <= cfg_motion;
     end
 
     // ring read sequencer
@@ -203,23 +211,13 @@ module merge #(
         end
     end
 
-    // Unpack. The ring words go straight into registers because the ring
-    // data comes from EBR outputs with a long clock-to-output delay.
-    reg [35:0] word_l = 36'd0;
-    reg [35:0] word_m = 36'd0;
-    reg [35:0] word_s = 36'd0;
-    reg        word_missing = 1'b0;
+    // Unpack. The rings hold each word for the three cycles of its pixels, so
+    // the field select reads their outputs and only the pixel is registered.
     reg [2:0]  field = 3'd0;
-
-    always @(posedge sys_clk) begin
-        if (load) begin
-            word_l       <= ring_l_data;
-            word_m       <= ring_m_data;
-            word_s       <= ring_s_data;
-            word_missing <= row_missing;
-        end
-        field <= load ? 3'b001 : {field[1:0], field[2]};
-    end
+    reg [11:0] x_l = 12'd0;
+    reg [11:0] x_m = 12'd0;
+    reg [11:0] x_s = 12'd0;
+    reg        word_missing = 1'b0;
 
     function [11:0] unpack;
         input [2:0] select;
@@ -230,9 +228,14 @@ module merge #(
         end
     endfunction
 
-    wire [11:0] x_l = unpack(field, word_l);
-    wire [11:0] x_m = unpack(field, word_m);
-    wire [11:0] x_s = unpack(field, word_s);
+    always @(posedge sys_clk) begin
+        field <= issue_late ? 3'b001 : {field[1:0], field[2]};
+        x_l   <= unpack(field, ring_l_data);
+        x_m   <= unpack(field, ring_m_data);
+        x_s   <= unpack(field, ring_s_data);
+        if (load)
+            word_missing <= row_missing;
+    end
 
     // column burst at the unpack stage
     reg [UNPACK-1:0] start_delay = {UNPACK{1'b0}};
@@ -259,22 +262,31 @@ module merge #(
 
     wire x_first = start_delay[UNPACK-1];
 
-    // response lookup
+    // response and noise lookup
     wire [17:0] entry_l;
     wire [17:0] entry_m;
     wire [17:0] entry_s;
+    wire [3:0]  entry_n;
+    wire        low0 = {1'b0, x_l} < knee_end;
+    reg  [9:0]  noise_index = 10'd0;
 
-    merge_table #(.INIT(RESPONSE_INIT)) u_table (
+    always @(posedge sys_clk)
+        noise_index <= low0 ? x_m[11:2] : x_s[11:2];
+
+    merge_table #(.INIT(RESPONSE_INIT), .NOISE_INIT(NOISE_INIT)) u_table (
         .clk          (sys_clk),
         .rst_n        (sys_rst_n),
         .l_index      (x_l[11:2]),
         .m_index      (x_m[11:2]),
         .s_index      (x_s[11:2]),
+        .n_index      (noise_index),
         .l_entry      (entry_l),
         .m_entry      (entry_m),
         .s_entry      (entry_s),
+        .n_entry      (entry_n),
         .commit_apply (commit_apply),
         .wr_en        (tbl_wr_en),
+        .wr_noise     (tbl_wr_noise),
         .wr_addr      (tbl_wr_addr),
         .wr_data      (tbl_wr_data),
         .busy         (tbl_busy),
@@ -304,30 +316,58 @@ module merge #(
         frac_l2 <= frac_l1;
         frac_m2 <= frac_m1;
         frac_s2 <= frac_s1;
-        exp_l3  <= {1'b0, entry_l[17:3]} + slope_step(entry_l[2:0], frac_l2);
+        // E_q,L + 2, so R_L needs no rounding adder of its own
+        exp_l3  <= {1'b0, entry_l[17:3]} + (slope_step(entry_l[2:0], frac_l2) + 16'd2);
     end
 
-    // knee weight
+    // Knee weight. A weight of 256 or more shows as a one above bit 7 of the
+    // shifted difference, so the top clamp needs no comparator.
     reg signed [12:0] diff_l1 = 13'sd0, diff_m1 = 13'sd0;
     reg               low1 = 1'b0;
-    reg signed [12:0] weight2 = 13'sd0;
-    reg               low2 = 1'b0;
-    reg [8:0]         alpha3 = 9'd0;
-    reg               low3 = 1'b0;
+    reg [8:0]         alpha2 = 9'd0, alpha3 = 9'd0, alpha4 = 9'd0, alpha5 = 9'd0;
+    reg               low2 = 1'b0, low3 = 1'b0;
+
+    wire [12:0] weight1 = low1 ? diff_l1 : diff_m1;
+    wire [11:0] scaled1 = weight1[11:0] >> knee_shift;
 
     always @(posedge sys_clk) begin
         diff_l1 <= $signed({1'b0, x_l}) - $signed({1'b0, knee_t0});
         diff_m1 <= $signed({1'b0, x_m}) - $signed({1'b0, knee_t0});
-        low1    <= {1'b0, x_l} < knee_end;
-        weight2 <= (low1 ? diff_l1 : diff_m1) >>> knee_shift;
-        low2    <= low1;
-        if (weight2[12])
-            alpha3 <= 9'd0;
-        else if (weight2 > 13'sd256)
-            alpha3 <= 9'd256;
+        low1    <= low0;
+        if (weight1[12])
+            alpha2 <= 9'd0;
+        else if (scaled1[11:8] != 4'd0)
+            alpha2 <= 9'd256;
         else
-            alpha3 <= weight2[8:0];
-        low3 <= low2;
+            alpha2 <= {1'b0, scaled1[7:0]};
+        low2   <= low1;
+        alpha3 <= alpha2;
+        low3   <= low2;
+    end
+
+    // Fallback exposure: the first of S, M and L below full scale, else S.
+    // The select is {take M, take L}.
+    wire       full_l0 = x_l[11:1] == 11'h7FF;
+    wire       full_m0 = x_m[11:1] == 11'h7FF;
+    wire       full_s0 = x_s[11:1] == 11'h7FF;
+    reg  [1:0] fall1 = 2'd0, fall2 = 2'd0, fall3 = 2'd0, fall4 = 2'd0, fall5 = 2'd0;
+
+    always @(posedge sys_clk) begin
+        fall1 <= {full_s0 && !full_m0, full_s0 && full_m0 && !full_l0};
+        fall2 <= fall1;
+        fall3 <= fall2;
+        fall4 <= fall3;
+        fall5 <= fall4;
+    end
+
+    // noise entry {floor, shift} from stage 2
+    reg [3:0] noise3 = 4'd0, noise4 = 4'd0, noise5 = 4'd0, noise6 = 4'd0;
+
+    always @(posedge sys_clk) begin
+        noise3 <= entry_n;
+        noise4 <= noise3;
+        noise5 <= noise4;
+        noise6 <= noise5;
     end
 
     // ratio scaling
@@ -356,18 +396,16 @@ module merge #(
     reg [13:0] rad_l4 = 14'd0;
     reg [21:0] rad_l5 = 22'd0, rad_m5 = 22'd0, rad_s5 = 22'd0;
     reg        low4 = 1'b0, low5 = 1'b0;
-    reg [8:0]  alpha4 = 9'd0, alpha5 = 9'd0;
 
     // rounding bits
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused_full4 = ^{full_m4[35:28], full_s4[35:28]};
+    wire unused_full4 = ^{full_m4[35:28], full_s4[35:28], exp_l3[1:0]};
     wire [27:0] round_m4 = prod_m4 + 28'd32;
     wire [27:0] round_s4 = prod_s4 + 28'd32;
-    wire [15:0] round_l3 = exp_l3 + 16'd2;
     /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge sys_clk) begin
-        rad_l4  <= round_l3[15:2];
+        rad_l4  <= exp_l3[15:2];
         rad_l5  <= {8'd0, rad_l4};
         rad_m5  <= round_m4[27:6];
         rad_s5  <= round_s4[27:6];
@@ -377,71 +415,111 @@ module merge #(
         alpha5  <= alpha4;
     end
 
-    // pair and common shift
-    reg [21:0] rad_a6 = 22'd0, rad_b6 = 22'd0;
-    reg [2:0]  shift6 = 3'd0;
-    reg [8:0]  alpha6 = 9'd0;
+    // Pair and common shift. The blend multiplier takes alpha << s, so the
+    // product comes out already scaled by 2^s.
+    reg  [21:0] rad_a6 = 22'd0, rad_b6 = 22'd0, fall_rad6 = 22'd0;
+    reg  [2:0]  shift6 = 3'd0;
+    reg  [13:0] weight6 = 14'd0;
+    reg         full6 = 1'b0;
+    reg  [7:0]  floor6 = 8'd0;
+    reg  [2:0]  shift5;
+    wire [4:0]  top5 = low5 ? (rad_l5[21:17] | rad_m5[21:17]) : (rad_m5[21:17] | rad_s5[21:17]);
 
-    wire [4:0] top5 = low5 ? (rad_l5[21:17] | rad_m5[21:17]) : (rad_m5[21:17] | rad_s5[21:17]);
-
-    always @(posedge sys_clk) begin
-        rad_a6 <= low5 ? rad_l5 : rad_m5;
-        rad_b6 <= low5 ? rad_m5 : rad_s5;
+    always @(*) begin
         casez (top5)
-            5'b1????: shift6 <= 3'd5;
-            5'b01???: shift6 <= 3'd4;
-            5'b001??: shift6 <= 3'd3;
-            5'b0001?: shift6 <= 3'd2;
-            5'b00001: shift6 <= 3'd1;
-            default:  shift6 <= 3'd0;
+            5'b1????: shift5 = 3'd5;
+            5'b01???: shift5 = 3'd4;
+            5'b001??: shift5 = 3'd3;
+            5'b0001?: shift5 = 3'd2;
+            5'b00001: shift5 = 3'd1;
+            default:  shift5 = 3'd0;
         endcase
-        alpha6 <= alpha5;
     end
 
-    // blend
-    // The multiplier holds d and alpha in its operand registers (stage 7) and
-    // d * alpha in its output register (stage 8).
-    reg [21:0]        rad_a7 = 22'd0, rad_b7 = 22'd0;
-    reg [2:0]         shift7 = 3'd0;
-    reg               full7 = 1'b0;
-    reg [21:0]        rad_a8 = 22'd0, rad_b8 = 22'd0;
-    reg [2:0]         shift8 = 3'd0;
-    reg               full8 = 1'b0;
-    reg [21:0]        rad9 = 22'd0;
+    always @(posedge sys_clk) begin
+        rad_a6    <= low5 ? rad_l5 : rad_m5;
+        rad_b6    <= low5 ? rad_m5 : rad_s5;
+        fall_rad6 <= fall5[1] ? rad_m5 : fall5[0] ? rad_l5 : rad_s5;
+        shift6    <= shift5;
+        weight6   <= {5'd0, alpha5} << shift5;
+        full6     <= alpha5[8];
+        floor6    <= low5 ? ratio_m[11:4] : ratio_s[11:4];
+    end
+
+    // Blend. The multiplier holds d and alpha << s in its operand registers
+    // (stage 7) and their product in its output register (stage 8). With
+    // alpha = 256 the sum is R_b above bit s and R_a below it, so only the low
+    // five bits of R_b travel on.
+    reg  [21:0] rad_a7 = 22'd0, rad_a8 = 22'd0;
+    reg  [4:0]  low_b7 = 5'd0, low_b8 = 5'd0;
+    reg  [4:0]  mask7 = 5'd0, mask8 = 5'd0;
+    reg         full7 = 1'b0, full8 = 1'b0;
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire [21:0] scaled_a6 = rad_a6 >> shift6;
     wire [21:0] scaled_b6 = rad_b6 >> shift6;
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire signed [17:0] diff6 = $signed({1'b0, scaled_b6[16:0]}) - $signed({1'b0, scaled_a6[16:0]});
-    /* verilator lint_off UNUSEDSIGNAL */
     wire signed [35:0] prod8;
     /* verilator lint_on UNUSEDSIGNAL */
+    wire signed [17:0] diff6 = $signed({1'b0, scaled_b6[16:0]}) - $signed({1'b0, scaled_a6[16:0]});
 
     dsp_mult u_blend (
         .clk     (sys_clk),
         .a       (diff6),
-        .b       ({9'd0, alpha6}),
+        .b       ({4'd0, weight6}),
         .product (prod8)
     );
 
-    wire signed [17:0] step8 = prod8[25:8];
-    wire signed [21:0] offset8 = $signed({{4{step8[17]}}, step8}) <<< shift8;
-    wire [21:0] mixed8 = rad_a8 + offset8;
+    wire [21:0] mixed8 = rad_a8 + (prod8[29:8] & ~{17'd0, mask8});
+    wire [4:0]  keep8 = full8 ? mask8 : 5'd0;
 
     always @(posedge sys_clk) begin
         rad_a7 <= rad_a6;
-        rad_b7 <= rad_b6;
-        shift7 <= shift6;
-        full7  <= alpha6[8];
+        low_b7 <= rad_b6[4:0];
+        mask7  <= ~(5'b11111 << shift6);
+        full7  <= full6;
 
         rad_a8 <= rad_a7;
-        rad_b8 <= rad_b7;
-        shift8 <= shift7;
+        low_b8 <= low_b7;
+        mask8  <= mask7;
         full8  <= full7;
-
-        rad9 <= full8 ? rad_b8 : mixed8;
     end
+
+    // Motion check. The threshold is T = (8 B) >> m, and |d| > T is one sum:
+    // for d >= 0 it is d - T - 1 >= 0, for d < 0 it is d + T < 0. A threshold
+    // of 2^17 or more can never be passed. The floor select follows the base
+    // register because in front of it synthesis built the R_b shifter twice.
+    reg signed [17:0] diff7 = 18'sd0;
+    reg        [16:0] base7 = 17'd0;
+    reg               floor7 = 1'b0;
+    reg        [7:0]  floor_base7 = 8'd0;
+    reg        [2:0]  noise_shift7 = 3'd0;
+    reg        [21:0] fall_rad7 = 22'd0, fall_rad8 = 22'd0;
+    reg               disagree8 = 1'b0;
+
+    wire       [16:0] threshold_base7 = floor7 ? {9'd0, floor_base7} : base7;
+    wire       [19:0] threshold7 = {threshold_base7, 3'd0} >> noise_shift7;
+    wire       [18:0] bound7 = diff7[17] ? {2'b00, threshold7[16:0]} : {2'b11, ~threshold7[16:0]};
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire       [18:0] sum7 = {diff7[17], diff7} + bound7;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge sys_clk) begin
+        diff7        <= diff6;
+        base7        <= scaled_b6[16:0];
+        floor7       <= noise6[3];
+        floor_base7  <= floor6;
+        noise_shift7 <= noise6[2:0];
+        fall_rad7    <= fall_rad6;
+
+        disagree8 <= motion && threshold7[19:17] == 3'd0 && (diff7[17] ^ !sum7[18]);
+        fall_rad8 <= fall_rad7;
+    end
+
+    // blend or fallback
+    reg [21:0] rad9 = 22'd0;
+
+    always @(posedge sys_clk)
+        rad9 <= disagree8 ? fall_rad8 : {mixed8[21:5], (keep8 & low_b8) | (~keep8 & mixed8[4:0])};
 
     // radiance code
     reg [21:0] rad10 = 22'd0;

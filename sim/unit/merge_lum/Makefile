@@ -4,7 +4,7 @@ ROOT      := $(abspath ../../..)
 BUILD     := $(ROOT)/build/merge_lum
 OOC       := $(BUILD)/ooc
 TABLES    := $(ROOT)/model/tables
-MERGE_RTL := $(addprefix $(ROOT)/rtl/,merge.v merge_table.v merge_table_ram.v dsp_mult.v)
+MERGE_RTL := $(addprefix $(ROOT)/rtl/,merge.v merge_table.v merge_table_ram.v noise_table_ram.v dsp_mult.v)
 LUM_RTL   := $(addprefix $(ROOT)/rtl/,lum_log.v lum_log_ram.v)
 
 LINT  := verilator --lint-only -Wall -Wno-PROCASSINIT
@@ -30,7 +30,7 @@ plant:
 
 $(OOC)/merge.json: $(MERGE_RTL)
 	mkdir -p $(OOC)
-	yosys -q -l $(OOC)/merge_yosys.log -p 'read_verilog -defer -sv $(MERGE_RTL); chparam -set RESPONSE_INIT "$(TABLES)/response.hex" merge; synth_ecp5 -top merge -json $@; tee -q -o $(OOC)/merge_stat.txt stat'
+	yosys -q -l $(OOC)/merge_yosys.log -p 'read_verilog -defer -sv $(MERGE_RTL); chparam -set RESPONSE_INIT "$(TABLES)/response.hex" -set NOISE_INIT "$(TABLES)/noise.hex" merge; synth_ecp5 -top merge -json $@; tee -q -o $(OOC)/merge_stat.txt stat'
 
 $(OOC)/lum_log.json: $(LUM_RTL)
 	mkdir -p $(OOC)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Plant known faults in copies of the RTL and check that the unit testbenches catch each."""
 
+import argparse
 import shutil
 import subprocess
 import sys
@@ -47,11 +48,35 @@ FAULTS = [
      "row_log       <= row != 10'd0 && row <= cfg_active_rows;",
      "row_log       <= row <= cfg_active_rows;", "lum"),
     ("busy_length", "merge_table.v",
-     "else if (w_copy && w_addr == 10'd1023)",
-     "else if (w_copy && w_addr == 10'd1000)", "short"),
+     "if (w_addr == 10'd1023)",
+     "if (w_addr == 10'd1000)", "short"),
     ("copy_source", "merge_table.v",
-     "wire [17:0] copy_word = live ? spare_q[1] : spare_q[0];",
-     "wire [17:0] copy_word = live ? spare_q[0] : spare_q[1];", "short"),
+     "wire [17:0] copy_word = live ? spare_data[1] : spare_data[0];",
+     "wire [17:0] copy_word = live ? spare_data[0] : spare_data[1];", "short"),
+    ("check_enable", "merge.v",
+     "disagree8 <= motion && threshold7[19:17] == 3'd0",
+     "disagree8 <= threshold7[19:17] == 3'd0", "short"),
+    ("fallback_order", "merge.v",
+     "fall1 <= {full_s0 && !full_m0, full_s0 && full_m0 && !full_l0};",
+     "fall1 <= {full_s0 && !full_m0 && full_l0, full_s0 && !full_l0};", "short"),
+    ("threshold_shift", "merge.v",
+     "wire       [19:0] threshold7 = {threshold_base7, 3'd0} >> noise_shift7;",
+     "wire       [19:0] threshold7 = {threshold_base7, 3'd0} >> (noise_shift7 + 3'd1);", "short"),
+    ("floor_base", "merge.v",
+     "floor7 ? {9'd0, floor_base7} : base7;",
+     "base7;", "short"),
+    ("negative_difference", "merge.v",
+     "(diff7[17] ^ !sum7[18])",
+     "(!sum7[18])", "short"),
+    ("threshold_reach", "merge.v",
+     "threshold7[19:17] == 3'd0",
+     "threshold7[19:18] == 2'd0", "short"),
+    ("noise_copy_bank", "merge_table.v",
+     "wire noise_bank = (busy && !copy_write) ? live : !live;",
+     "wire noise_bank = !live;", "short"),
+    ("noise_write_bits", "merge_table.v",
+     "noise_w_data <= busy ? noise_copy : wr_data[3:0];",
+     "noise_w_data <= busy ? noise_copy : wr_data[4:1];", "short"),
 ]
 
 
@@ -65,7 +90,7 @@ def plant(fault):
     if text.count(original) != 1:
         return name, "not applied", f"'{original}' is not unique in {filename}"
     (rtl / filename).write_text(text.replace(original, planted))
-    result = subprocess.run([sys.executable, str(HERE / "run.py"), test, "--rtl", str(rtl),
+    result = subprocess.run([sys.executable, str(HERE / "run.py"), test, "--rtl", str(rtl), "--jobs", "1",
                              "--work", str(WORK / name / "sim")], capture_output=True, text=True)
     lines = (result.stdout + result.stderr).strip().splitlines()
     summary = lines[-1] if lines else "no output"
@@ -73,7 +98,10 @@ def plant(fault):
 
 
 def main():
-    with ThreadPoolExecutor(max_workers=4) as pool:
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--jobs", type=int, default=4, help="faults run side by side")
+    args = parser.parse_args()
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(plant, FAULTS))
     missed = 0
     for name, outcome, summary in results:

@@ -36,11 +36,13 @@ module tb_merge_lum;
     integer p_reset_len [0:MAX_PASSES-1];
     integer p_line [0:MAX_PASSES-1];
     integer p_limit [0:MAX_PASSES-1];
+    integer p_motion [0:MAX_PASSES-1];
 
     integer w_pass [0:MAX_WRITES-1];
     integer w_offset [0:MAX_WRITES-1];
     integer w_addr [0:MAX_WRITES-1];
     integer w_data [0:MAX_WRITES-1];
+    integer w_noise [0:MAX_WRITES-1];
 
     reg [35:0] l_words [0:MAX_WORDS-1];
     reg [35:0] m_words [0:MAX_WORDS-1];
@@ -64,12 +66,13 @@ module tb_merge_lum;
         passes = 0;
         lines = 0;
         while (!$feof(fd)) begin
-            code = $fscanf(fd, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d %d\n",
+            code = $fscanf(fd, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d\n",
                            p_frame_start[passes], p_t[passes], p_live[passes], p_rho_m[passes],
                            p_rho_s[passes], p_t0[passes], p_shift[passes], p_rows[passes],
                            p_subst[passes], p_stall_word[passes], p_stall_len[passes],
-                           p_commit[passes], p_reset_at[passes], p_reset_len[passes], p_limit[passes]);
-            if (code == 15) begin
+                           p_commit[passes], p_reset_at[passes], p_reset_len[passes], p_limit[passes],
+                           p_motion[passes]);
+            if (code == 16) begin
                 p_line[passes] = (p_t[passes] < p_rows[passes]) ? lines : -1;
                 if (p_t[passes] < p_rows[passes])
                     lines = lines + 1;
@@ -85,9 +88,9 @@ module tb_merge_lum;
         fd = $fopen({dir, "/writes.txt"}, "r");
         if (fd != 0) begin
             while (!$feof(fd)) begin
-                code = $fscanf(fd, "%d %d %d %d\n", w_pass[writes], w_offset[writes],
-                               w_addr[writes], w_data[writes]);
-                if (code == 4)
+                code = $fscanf(fd, "%d %d %d %d %d\n", w_pass[writes], w_offset[writes],
+                               w_addr[writes], w_data[writes], w_noise[writes]);
+                if (code == 5)
                     writes = writes + 1;
                 else if (code > 0) begin
                     $display("ERROR: writes.txt line %0d has %0d fields", writes + 1, code);
@@ -119,8 +122,10 @@ module tb_merge_lum;
     reg  [11:0] cfg_knee_t0 = 12'd3072;
     reg  [3:0]  cfg_knee_shift = 4'd9;
     reg  [9:0]  cfg_active_rows = 10'd16;
+    reg         cfg_motion = 1'b0;
     reg         commit_apply = 1'b0;
     reg         tbl_wr_en = 1'b0;
+    reg         tbl_wr_noise = 1'b0;
     reg  [9:0]  tbl_wr_addr = 10'd0;
     reg  [17:0] tbl_wr_data = 18'd0;
     wire        tbl_busy;
@@ -149,7 +154,8 @@ module tb_merge_lum;
     wire [11:0] log_val, ctr_code;
 
     merge #(
-        .RESPONSE_INIT (`RESPONSE_HEX)
+        .RESPONSE_INIT (`RESPONSE_HEX),
+        .NOISE_INIT    (`NOISE_HEX)
     ) u_merge (
         .sys_clk         (clk),
         .sys_rst_n       (rst_n),
@@ -164,8 +170,10 @@ module tb_merge_lum;
         .cfg_knee_t0     (cfg_knee_t0),
         .cfg_knee_shift  (cfg_knee_shift),
         .cfg_active_rows (cfg_active_rows),
+        .cfg_motion      (cfg_motion),
         .commit_apply    (commit_apply),
         .tbl_wr_en       (tbl_wr_en),
+        .tbl_wr_noise    (tbl_wr_noise),
         .tbl_wr_addr     (tbl_wr_addr),
         .tbl_wr_data     (tbl_wr_data),
         .tbl_busy        (tbl_busy),
@@ -249,6 +257,7 @@ module tb_merge_lum;
                 cfg_knee_t0     <= p_t0[next_pass][11:0];
                 cfg_knee_shift  <= p_shift[next_pass][3:0];
                 cfg_active_rows <= p_rows[next_pass][9:0];
+                cfg_motion      <= p_motion[next_pass] != 0;
                 commit_apply    <= p_commit[next_pass] != 0;
             end
             next_pass <= next_pass + 1;
@@ -269,9 +278,10 @@ module tb_merge_lum;
         if (next_write < writes) begin
             if ((w_offset[next_write] >= 0 && cycle == pass_cycle(w_pass[next_write]) + w_offset[next_write]) ||
                 (w_offset[next_write] < 0 && reset_left == 1 && current == w_pass[next_write])) begin
-                tbl_wr_en   <= 1'b1;
-                tbl_wr_addr <= w_addr[next_write][9:0];
-                tbl_wr_data <= w_data[next_write][17:0];
+                tbl_wr_en    <= 1'b1;
+                tbl_wr_noise <= w_noise[next_write] != 0;
+                tbl_wr_addr  <= w_addr[next_write][9:0];
+                tbl_wr_data  <= w_data[next_write][17:0];
                 next_write  <= next_write + 1;
             end
         end
@@ -324,7 +334,8 @@ module tb_merge_lum;
         end
     end
 
-    // the rings answer two cycles after the read, like exposure_rings
+    // the rings answer two cycles after the read and hold the word until the
+    // next read, like exposure_rings
     reg  [35:0] read_l = 36'd0;
     reg  [35:0] read_m = 36'd0;
     reg  [35:0] read_s = 36'd0;
@@ -347,10 +358,6 @@ module tb_merge_lum;
             ring_l_data <= read_l;
             ring_m_data <= read_m;
             ring_s_data <= read_s;
-        end else begin
-            ring_l_data <= 36'hxxxxxxxxx;
-            ring_m_data <= 36'hxxxxxxxxx;
-            ring_s_data <= 36'hxxxxxxxxx;
         end
     end
 

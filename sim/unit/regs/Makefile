@@ -13,9 +13,11 @@ IVERILOG   := iverilog -g2012 -Wall -Wno-timescale -I $(HERE)
 
 CHANNEL_CHECKS := reset_values rw_all commit_frame commit_boundary table_idle table_pending \
                   table_busy table_race snapshot reset_refuse first_cycle read_latency \
-                  frame_size lane_status
+                  frame_size lane_status motion noise_write noise_refuse motion_noise_reset \
+                  motion_noise_first
 REGS_CHECKS    := qspi_map qspi_burst qspi_timing qspi_commit qspi_table qspi_irq chan_reset \
-                  chan_reset_edge pix_reset reg_reset reg_reset_edge qspi_bus qspi_refuse qspi_lanes
+                  chan_reset_edge pix_reset reg_reset reg_reset_edge qspi_bus qspi_refuse qspi_lanes \
+                  qspi_motion qspi_noise
 MONITOR_CHECKS := power_up stop return_fast return_slow off_2_fast off_2_slow off_1_25 pause reg_reset \
                   sclk_reset
 RESET_CHECKS   := order sync_release each_alone short_request async_assert

@@ -35,12 +35,12 @@ FAULTS = [
      [("channel_regs.v", "            if (commit_seen)\n                pend <= 1'b1;\n            else if (frame_start)\n                pend <= 1'b0;",
        "            if (frame_start)\n                pend <= 1'b0;\n            else if (commit_seen)\n                pend <= 1'b1;")]),
     ("table_low_half", "tb_channel_regs", "table_idle",
-     [("channel_regs.v", "{bus_addr[10:1], bus_wdata[1:0], table_low}", "{bus_addr[10:1], bus_wdata[1:0], bus_wdata}")]),
+     [("channel_regs.v", "bus_addr[10:1], bus_wdata[1:0], table_low}", "bus_addr[10:1], bus_wdata[1:0], bus_wdata}")]),
     ("table_while_pending", "tb_channel_regs", "table_pending",
-     [("channel_regs.v", "table_hi & ~pending & ~busy_s", "table_hi & ~busy_s"),
+     [("channel_regs.v", "table_end & ~pending & ~busy_s", "table_end & ~busy_s"),
       ("channel_regs.v", "wire table_refuse = pend | tbl_busy", "wire table_refuse = tbl_busy")]),
     ("table_while_busy", "tb_channel_regs", "table_busy",
-     [("channel_regs.v", "table_hi & ~pending & ~busy_s", "table_hi & ~pending"),
+     [("channel_regs.v", "table_end & ~pending & ~busy_s", "table_end & ~pending"),
       ("channel_regs.v", "wire table_refuse = pend | tbl_busy", "wire table_refuse = pend")]),
     ("table_double_report", "tb_channel_regs", "table_race",
      [("channel_regs.v", "tbl_refused <= table_result;", "tbl_refused <= 1'b1;")]),
@@ -59,8 +59,36 @@ FAULTS = [
      [("channel_regs.v", "? {2'd0, lanes_failed_s, 2'd0, lanes_down_s} :", "? {2'd0, lanes_down_s, 2'd0, lanes_failed_s} :")]),
     ("snapshot_never_answers", "tb_channel_regs", "read_latency",
      [("channel_regs.v", "end else if (!snap_busy) begin", "end else if (!snap_busy && bus_rd_ack) begin")]),
+    ("motion_in_readback_copy", "tb_channel_regs", "motion",
+     [("channel_regs.v", "wire        copy_write = init_done ? shadow_go : 1'b1;",
+       "wire        copy_write = init_done ? shadow_go | motion_go : 1'b1;")]),
+    ("motion_from_shadow", "tb_channel_regs", "motion",
+     [("channel_regs.v", "    assign {cfg_motion, cfg_curve_c,",
+       "    assign cfg_motion = motion;\n    wire unused_motion;\n    assign {unused_motion, cfg_curve_c,")]),
+    ("motion_meets_handshake", "tb_channel_regs", "motion",
+     [("channel_regs.v", "(is_commit || is_param || is_curve || is_motion)", "(is_commit || is_param || is_curve)")]),
+    ("noise_flag_lost", "tb_channel_regs", "noise_write",
+     [("channel_regs.v", "{1'b1, bus_addr[9:0], 14'd0, bus_wdata[3:0]}", "{1'b0, bus_addr[9:0], 14'd0, bus_wdata[3:0]}")]),
+    ("noise_unguarded", "tb_channel_regs", "noise_refuse",
+     [("channel_regs.v", "wire table_go  = table_end & ~pending & ~busy_s",
+       "wire table_go  = table_end & (is_noise | ~pending & ~busy_s)"),
+      ("channel_regs.v", "tbl_wr_en      <= table_seen & ~table_refuse;",
+       "tbl_wr_en      <= table_seen & (table_payload[28] | ~table_refuse);")]),
+    ("noise_reset_unreported", "tb_channel_regs", "motion_noise_reset",
+     [("channel_regs.v", "if (!linked || (commit_busy", "if ((!linked && !is_noise) || (commit_busy")]),
+    ("table_link_late", "tb_channel_regs", "motion_noise_first",
+     [("channel_regs.v", "    wire table_end = bus_wr & linked &",
+       "    reg linked_late = 1'b0;\n    always @(posedge reg_clk) linked_late <= linked;\n"
+       "    wire table_end = bus_wr & linked_late &")]),
     ("wrong_id", "tb_regs", "qspi_map",
      [("reg_port.v", "ID        = 16'h5348", "ID        = 16'h5349")]),
+    ("previous_version", "tb_regs", "qspi_map",
+     [("reg_port.v", "VERSION   = 16'h0200", "VERSION   = 16'h0100")]),
+    ("motion_alias_at_pins", "tb_regs", "qspi_motion",
+     [("channel_regs.v", "wire        copy_write = init_done ? shadow_go : 1'b1;",
+       "wire        copy_write = init_done ? shadow_go | motion_go : 1'b1;")]),
+    ("noise_half_decoded", "tb_regs", "qspi_noise",
+     [("channel_regs.v", "wire is_noise  = bus_addr[11:10] == 2'b01;", "wire is_noise  = bus_addr[11:9] == 3'b010;")]),
     ("no_read_increment", "tb_regs", "qspi_burst",
      [("reg_port.v", "fetch_addr   <= addr + 16'd1;", "fetch_addr   <= addr;")]),
     ("late_edge_detect", "tb_regs", "qspi_timing",
@@ -194,10 +222,11 @@ def main():
     parser.add_argument("--root", required=True)
     parser.add_argument("--build", required=True)
     parser.add_argument("--only", default=None)
+    parser.add_argument("--jobs", type=int, default=8)
     arguments = parser.parse_args()
     faults = [f for f in FAULTS if arguments.only is None or f[0] == arguments.only]
     results = []
-    with concurrent.futures.ThreadPoolExecutor(max_workers=8) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         jobs = [pool.submit(plant, fault, arguments.root, arguments.build) for fault in faults]
         if arguments.only is None:
             jobs.append(pool.submit(plant_lint, arguments.root, arguments.build))

@@ -49,8 +49,10 @@ module regs_harness (
     input  wire [3:0]    tbl_busy,
 
     output wire [1543:0] cfg_set,
+    output wire [3:0]    cfg_motion,
     output wire [3:0]    commit_apply,
     output wire [3:0]    tbl_wr_en,
+    output wire [3:0]    tbl_wr_noise,
     output wire [39:0]   tbl_wr_addr,
     output wire [71:0]   tbl_wr_data,
     output wire [3:0]    tbl_wr_dropped
@@ -188,8 +190,10 @@ module regs_harness (
                 .cfg_active_rows (cfg_set[386*n + 145 +: 10]),
                 .cfg_frame_rows  (cfg_set[386*n + 155 +: 10]),
                 .cfg_curve_c     (cfg_set[386*n + 165 +: 221]),
+                .cfg_motion      (cfg_motion[n]),
                 .commit_apply    (commit_apply[n]),
                 .tbl_wr_en       (tbl_wr_en[n]),
+                .tbl_wr_noise    (tbl_wr_noise[n]),
                 .tbl_wr_addr     (tbl_wr_addr[10*n +: 10]),
                 .tbl_wr_data     (tbl_wr_data[18*n +: 18]),
                 .tbl_wr_dropped  (tbl_wr_dropped[n])

@@ -110,8 +110,10 @@ module tb_channel_regs;
     wire [9:0]   cfg_active_rows;
     wire [9:0]   cfg_frame_rows;
     wire [220:0] cfg_curve_c;
+    wire         cfg_motion;
     wire         commit_apply;
     wire         tbl_wr_en;
+    wire         tbl_wr_noise;
     wire [9:0]   tbl_wr_addr;
     wire [17:0]  tbl_wr_data;
     wire         tbl_wr_dropped;
@@ -171,15 +173,17 @@ module tb_channel_regs;
         .cfg_active_rows (cfg_active_rows),
         .cfg_frame_rows  (cfg_frame_rows),
         .cfg_curve_c     (cfg_curve_c),
+        .cfg_motion      (cfg_motion),
         .commit_apply    (commit_apply),
         .tbl_wr_en       (tbl_wr_en),
+        .tbl_wr_noise    (tbl_wr_noise),
         .tbl_wr_addr     (tbl_wr_addr),
         .tbl_wr_data     (tbl_wr_data),
         .tbl_wr_dropped  (tbl_wr_dropped)
     );
 
-    wire [385:0] cfg_set = {
-        cfg_curve_c, cfg_frame_rows, cfg_active_rows, cfg_tick_window, cfg_row_period,
+    wire [386:0] cfg_set = {
+        cfg_motion, cfg_curve_c, cfg_frame_rows, cfg_active_rows, cfg_tick_window, cfg_row_period,
         cfg_line_offset, cfg_leak, cfg_out_hi, cfg_out_mid, cfg_out_lo, cfg_dark_t,
         cfg_det_t3, cfg_det_t2, cfg_det_t1, cfg_knee_shift, cfg_knee_t0
     };
@@ -295,12 +299,15 @@ module tb_channel_regs;
     end
 
     integer tbl_writes = 0;
-    reg [27:0] tbl_log [0:4095];
+    integer noise_writes = 0;
+    reg [28:0] tbl_log [0:4095];
 
     always @(posedge sys_clk) begin
         if (tbl_wr_en) begin
-            tbl_log[tbl_writes] = {tbl_wr_addr, tbl_wr_data};
+            tbl_log[tbl_writes] = {tbl_wr_noise, tbl_wr_addr, tbl_wr_data};
             tbl_writes = tbl_writes + 1;
+            if (tbl_wr_noise)
+                noise_writes = noise_writes + 1;
         end
     end
 
@@ -316,8 +323,8 @@ module tb_channel_regs;
     real    commit_time [0:255];
     integer commit_set [0:255];
     integer commits_made = 0;
-    reg [385:0] set_expected [0:255];
-    reg [385:0] cfg_last;
+    reg [386:0] set_expected [0:255];
+    reg [386:0] cfg_last;
     reg         frame_start_d = 1'b0;
     reg         apply_d = 1'b0;
     real    frame_time;
@@ -326,7 +333,7 @@ module tb_channel_regs;
     integer k;
     integer found;
 
-    initial cfg_last = 386'd0;
+    initial cfg_last = 387'd0;
 
     always @(posedge sys_clk) begin
         #2;
@@ -398,7 +405,7 @@ module tb_channel_regs;
         integer j;
         begin
             bus_write(12'h00F, 16'd1023);
-            for (j = 0; j < 32; j = j + 1)
+            for (j = 0; j < SHADOWS; j = j + 1)
                 bus_write(shadow_offset(j), set_value(set_index, j));
         end
     endtask
@@ -540,7 +547,7 @@ module tb_channel_regs;
 
         // Reset values
         bus_open = 1'b1;
-        for (j = 0; j < 32; j = j + 1) begin
+        for (j = 0; j < SHADOWS; j = j + 1) begin
             bus_read(shadow_offset(j), data);
             check(data === reset_value(j) && !last_refused, "reset_values", "shadow reset value");
         end
@@ -560,7 +567,7 @@ module tb_channel_regs;
         shadow_f = 750;
         bus_open = 1'b1;
         for (n = 0; n < 6; n = n + 1) begin
-            for (j = 0; j < 32; j = j + 1) begin
+            for (j = 0; j < SHADOWS; j = j + 1) begin
                 data = n == 0 ? 16'hFFFF : n == 1 ? 16'h0000 : $random(seed);
                 if (n % 2 == 1 && (j == 13 || j == 14))
                     data = data % 1100;
@@ -583,7 +590,7 @@ module tb_channel_regs;
         check(data === 16'd0, "rw_all", "unmapped offset reads 0");
         bus_write(12'h041, 16'h1234);
         bus_read(12'h7FF, data);
-        check(data === 16'd0, "rw_all", "unmapped offset reads 0");
+        check(data === 16'd0, "rw_all", "NOISE reads 0");
         bus_read(12'h801, data);
         check(data === 16'd0, "rw_all", "RESPONSE reads 0");
         bus_open = 1'b0;
@@ -596,7 +603,7 @@ module tb_channel_regs;
         busy_length = 0;
         bus_open = 1'b1;
         bus_write(12'h00F, 16'd1023);
-        for (j = 0; j < 32; j = j + 1)
+        for (j = 0; j < SHADOWS; j = j + 1)
             bus_write(shadow_offset(j), reset_value(j));
         frame_gen_on = 1;
         for (n = 1; n < 61; n = n + 1) begin
@@ -722,6 +729,77 @@ module tb_channel_regs;
         bus_open = 1'b0;
         repeat (3) @(posedge reg_clk);
 
+        // MOTION: bit 0 in its own flop, applied like every shadow
+        bus_open = 1'b1;
+        expect_value = 16'h0ABC;
+        bus_write(12'h001, expect_value);
+        bus_write(12'h021, 16'hFFFE);
+        check(!last_refused, "motion", "write taken");
+        bus_read(12'h021, data);
+        check(data === 16'h0000 && !last_refused, "motion", "bits 15:1 ignored");
+        bus_write(12'h000, 16'h0001);
+        repeat (10) @(posedge reg_clk);
+        sys_pulse_frame;
+        repeat (10) @(posedge reg_clk);
+        check(cfg_motion === 1'b0, "motion", "0 committed");
+
+        bus_write(12'h021, 16'h0001);
+        bus_read(12'h021, data);
+        check(data === 16'h0001, "motion", "reads back 1");
+        bus_read(12'h001, data);
+        check(data === expect_value, "motion", "KNEE_T0 unchanged by MOTION writes");
+        sys_pulse_frame;
+        repeat (10) @(posedge reg_clk);
+        check(cfg_motion === 1'b0, "motion", "no effect without a commit");
+        bus_write(12'h000, 16'h0001);
+        repeat (10) @(posedge reg_clk);
+        check(cfg_motion === 1'b0 && dut.pend, "motion", "off while the commit is pending");
+        @(posedge sys_clk);
+        #1;
+        frame_start = 1'b1;
+        #1;
+        check(cfg_motion === 1'b0 && commit_apply === 1'b1, "motion", "off up to the frame start");
+        @(posedge sys_clk);
+        #1;
+        frame_start = 1'b0;
+        check(cfg_motion === 1'b1, "motion", "on from the frame start that applies the commit");
+        bus_write(12'h021, 16'h0000);
+        sys_pulse_frame;
+        repeat (10) @(posedge reg_clk);
+        check(cfg_motion === 1'b1, "motion", "a later write waits for its own commit");
+
+        // A MOTION write that meets the commit handshake is refused
+        @(posedge reg_clk);
+        #1;
+        bus_wr    = 1'b1;
+        bus_addr  = 12'h000;
+        bus_wdata = 16'h0001;
+        @(posedge reg_clk);
+        #1;
+        bus_addr  = 12'h021;
+        bus_wdata = 16'h0001;
+        @(posedge reg_clk);
+        #1;
+        bus_wr = 1'b0;
+        check(bus_wr_refused === 1'b1, "motion", "refused during the commit handshake");
+        repeat (10) @(posedge reg_clk);
+        bus_read(12'h021, data);
+        check(data === 16'h0000, "motion", "refused write left the shadow");
+        sys_pulse_frame;
+        repeat (10) @(posedge reg_clk);
+        check(cfg_motion === 1'b0, "motion", "commit carried the shadow before the refused write");
+
+        // Leave the check on, so that the later commits and the channel
+        // reset carry MOTION = 1
+        bus_write(12'h021, 16'h0001);
+        bus_write(12'h000, 16'h0001);
+        repeat (10) @(posedge reg_clk);
+        sys_pulse_frame;
+        repeat (10) @(posedge reg_clk);
+        check(cfg_motion === 1'b1, "motion", "on again");
+        bus_open = 1'b0;
+        repeat (3) @(posedge reg_clk);
+
         // LANE_STATUS: each flag in its bit, three reg edges after it changes
         bus_open = 1'b1;
         repeat (4) @(posedge reg_clk);
@@ -828,6 +906,99 @@ module tb_channel_regs;
         bus_open = 1'b0;
         repeat (3) @(posedge reg_clk);
 
+        // NOISE entries: one word each, bits 3:0, on the table bus with
+        // tbl_wr_noise set
+        busy_length = 300;
+        bus_open = 1'b1;
+        writes_before = tbl_writes;
+        refusals_before = tbl_refusals;
+        n = wr_refusals;
+        bus_write(12'h400, 16'hFFF5);
+        bus_write(12'h400 + 12'd517, 16'h000A);
+        bus_write(12'h7FF, 16'h1233);
+        repeat (10) @(posedge reg_clk);
+        check(tbl_writes == writes_before + 3, "noise_write", "three entries written");
+        check(tbl_log[writes_before] === {1'b1, 10'd0, 18'h5} &&
+              tbl_log[writes_before + 1] === {1'b1, 10'd517, 18'hA} &&
+              tbl_log[writes_before + 2] === {1'b1, 10'd1023, 18'h3},
+              "noise_write", "entry index, bits 3:0 and tbl_wr_noise");
+        check(tbl_refusals == refusals_before && wr_refusals == n, "noise_write", "no refusal when idle");
+
+        // A NOISE word between the halves of a RESPONSE entry
+        bus_write(12'h800 + 2 * 11, 16'h2468);
+        bus_write(12'h400 + 12'd11, 16'h0007);
+        bus_write(12'h801 + 2 * 11, 16'h0001);
+        repeat (10) @(posedge reg_clk);
+        check(tbl_log[tbl_writes - 2] === {1'b1, 10'd11, 18'h7} &&
+              tbl_log[tbl_writes - 1] === {1'b0, 10'd11, 2'd1, 16'h2468},
+              "noise_write", "RESPONSE entry keeps its lower half and tbl_wr_noise 0");
+        bus_read(12'h400, data);
+        check(data === 16'd0 && !last_refused, "noise_write", "NOISE reads 0");
+        bus_read(12'h5A5, data);
+        check(data === 16'd0 && !last_refused, "noise_write", "NOISE reads 0");
+
+        // Refused while a commit is pending and while the bank copy runs
+        bus_write(12'h000, 16'h0001);
+        writes_before = tbl_writes;
+        refusals_before = tbl_refusals;
+        n = wr_refusals;
+        bus_write(12'h400 + 12'd3, 16'h0003);
+        repeat (10) @(posedge reg_clk);
+        check(tbl_writes == writes_before && tbl_refusals == refusals_before + 1 && wr_refusals == n,
+              "noise_refuse", "refused as a table write while a commit is pending");
+        sys_pulse_frame;
+        repeat (20) @(posedge reg_clk);
+        check(tbl_busy, "noise_refuse", "bank copy in progress");
+        bus_read(12'h000, data);
+        check(data[1] === 1'b1, "noise_refuse", "COMMIT bit 1 set during the copy");
+        writes_before = tbl_writes;
+        refusals_before = tbl_refusals;
+        bus_write(12'h400 + 12'd3, 16'h0003);
+        repeat (10) @(posedge reg_clk);
+        check(tbl_writes == writes_before && tbl_refusals == refusals_before + 1 && wr_refusals == n,
+              "noise_refuse", "refused as a table write while the bank copy runs");
+        repeat (200) @(posedge reg_clk);
+        check(!tbl_busy, "noise_refuse", "copy finished");
+        writes_before = tbl_writes;
+        bus_write(12'h400 + 12'd3, 16'h0003);
+        repeat (10) @(posedge reg_clk);
+        check(tbl_writes == writes_before + 1 && tbl_log[writes_before] === {1'b1, 10'd3, 18'h3},
+              "noise_refuse", "taken again after the copy");
+
+        // NOISE and RESPONSE entries racing commits and copies
+        writes_before = tbl_writes;
+        refusals_before = tbl_refusals;
+        j = noise_writes;
+        n = 0;
+        for (i = 0; i < 200; i = i + 1) begin
+            if (($random(seed) & 3) == 0) begin
+                host_commit(60);
+                fork
+                    begin
+                        repeat ($random(seed) & 63) @(posedge reg_clk);
+                        sys_pulse_frame;
+                    end
+                join_none
+            end
+            busy_length = 20 + ($random(seed) & 63);
+            bus_write(12'h400 + (i * 5 & 1023), i);
+            n = n + 1;
+            if (i % 4 == 3) begin
+                bus_write(12'h800 + 2 * i, i);
+                bus_write(12'h801 + 2 * i, 16'h0002);
+                n = n + 1;
+            end
+        end
+        repeat (400) @(posedge reg_clk);
+        written = tbl_writes - writes_before;
+        refused = tbl_refusals - refusals_before;
+        check(written + refused == n, "noise_refuse", "every entry written or refused, never both");
+        check(noise_writes - j > 50 && written - (noise_writes - j) > 10 && refused > 10,
+              "noise_refuse", "both kinds written, and refusals seen");
+        $display("noise race: %0d entries, %0d landed (%0d NOISE), %0d refused", n, written, noise_writes - j, refused);
+        bus_open = 1'b0;
+        repeat (3) @(posedge reg_clk);
+
         // Status snapshot: coherent within a transaction, fresh in the next
         busy_length = 0;
         bus_write(12'h00E, 16'd10);
@@ -886,6 +1057,7 @@ module tb_channel_regs;
 
         // Channel reset in mid-traffic
         bus_open = 1'b1;
+        check(cfg_motion === 1'b1, "motion_noise_reset", "check on before the reset");
         bus_write(12'h003, 16'h5555);
         host_commit(61);
         bus_read(12'h000, data);
@@ -917,10 +1089,21 @@ module tb_channel_regs;
         writes_before = tbl_writes;
         bus_write(12'h801, 16'h0001);
         check(last_refused, "reset_refuse", "table write refused");
+        refusals_before = tbl_refusals;
+        bus_write(12'h400 + 12'd9, 16'h0005);
+        check(last_refused, "motion_noise_reset", "NOISE write refused");
+        bus_write(12'h021, 16'h0000);
+        check(last_refused, "motion_noise_reset", "MOTION write refused");
+        bus_read(12'h021, data);
+        check(last_refused && data === 16'd0, "motion_noise_reset", "MOTION read refused");
+        bus_read(12'h400 + 12'd9, data);
+        check(last_refused && data === 16'd0, "motion_noise_reset", "NOISE read refused");
         host_commit(61);
         check(last_refused, "reset_refuse", "commit refused");
         repeat (20) @(posedge reg_clk);
         check(tbl_writes == writes_before, "reset_refuse", "nothing reached the table");
+        check(tbl_refusals == refusals_before, "motion_noise_reset", "refused for the reset, not as a table write");
+        check(cfg_motion === 1'b0, "motion_noise_reset", "check off in the reset set");
         sys_pulse_frame;
         check(!commit_apply && cfg_set === set_of_resets(0), "reset_refuse", "no commit applied in reset");
 
@@ -948,6 +1131,7 @@ module tb_channel_regs;
         sys_pulse_frame;
         repeat (10) @(posedge reg_clk);
         check(cfg_det_t1 == 16'h5555, "first_cycle", "that commit applies at the next frame start");
+        check(cfg_motion === 1'b1, "motion_noise_reset", "MOTION kept in its shadow through the reset");
 
         reset_ctrl[0] = 1'b1;
         repeat (10) @(posedge reg_clk);
@@ -958,6 +1142,30 @@ module tb_channel_regs;
         check(tbl_writes == writes_before + 1 && tbl_log[writes_before][27:16] === {10'd3, 2'd3},
               "first_cycle", "table write in the first linked cycle is taken");
         check(tbl_refusals == refusals_before, "first_cycle", "and not reported refused");
+
+        reset_ctrl[0] = 1'b1;
+        repeat (10) @(posedge reg_clk);
+        writes_before = tbl_writes;
+        refusals_before = tbl_refusals;
+        first_cycle_access(1'b1, 12'h400 + 12'd77, 16'h000C);
+        repeat (10) @(posedge reg_clk);
+        check(tbl_writes == writes_before + 1 && tbl_log[writes_before] === {1'b1, 10'd77, 18'hC},
+              "motion_noise_first", "NOISE write in the first linked cycle is taken");
+        check(tbl_refusals == refusals_before, "motion_noise_first", "and not reported refused");
+
+        reset_ctrl[0] = 1'b1;
+        repeat (10) @(posedge reg_clk);
+        first_cycle_access(1'b1, 12'h021, 16'h0000);
+        check(!bus_wr_refused, "motion_noise_first", "MOTION write in the first linked cycle is taken");
+        bus_read(12'h021, data);
+        check(data === 16'h0000 && !last_refused, "motion_noise_first", "and lands in the shadow");
+        bus_write(12'h021, 16'h0001);
+
+        reset_ctrl[0] = 1'b1;
+        repeat (10) @(posedge reg_clk);
+        first_cycle_access(1'b0, 12'h021, 16'h0000);
+        check(bus_rd_ack && !bus_rd_refused && bus_rdata === 16'h0001,
+              "motion_noise_first", "MOTION read in the first linked cycle");
 
         reset_ctrl[0] = 1'b1;
         repeat (10) @(posedge reg_clk);

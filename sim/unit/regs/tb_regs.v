@@ -80,8 +80,10 @@ module tb_regs;
     reg  [3:0]    tbl_busy    = 4'd0;
 
     wire [1543:0] cfg_set;
+    wire [3:0]    cfg_motion;
     wire [3:0]    commit_apply;
     wire [3:0]    tbl_wr_en;
+    wire [3:0]    tbl_wr_noise;
     wire [39:0]   tbl_wr_addr;
     wire [71:0]   tbl_wr_data;
     wire [3:0]    tbl_wr_dropped;
@@ -135,8 +137,10 @@ module tb_regs;
         .anchor_hi       ({12'd3300, 12'd3200, 12'd3100, 12'd3000}),
         .tbl_busy        (tbl_busy),
         .cfg_set         (cfg_set),
+        .cfg_motion      (cfg_motion),
         .commit_apply    (commit_apply),
         .tbl_wr_en       (tbl_wr_en),
+        .tbl_wr_noise    (tbl_wr_noise),
         .tbl_wr_addr     (tbl_wr_addr),
         .tbl_wr_data     (tbl_wr_data),
         .tbl_wr_dropped  (tbl_wr_dropped)
@@ -169,7 +173,7 @@ module tb_regs;
     integer pass_cycles = 40;
     integer frame_passes = 30;
     integer tbl_writes [0:3];
-    reg [27:0] tbl_last [0:3];
+    reg [28:0] tbl_last [0:3];
 
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_model
@@ -221,7 +225,7 @@ module tb_regs;
             always @(posedge sys_clk) begin
                 if (tbl_wr_en[g]) begin
                     tbl_writes[g] = tbl_writes[g] + 1;
-                    tbl_last[g] = {tbl_wr_addr[10*g +: 10], tbl_wr_data[18*g +: 18]};
+                    tbl_last[g] = {tbl_wr_noise[g], tbl_wr_addr[10*g +: 10], tbl_wr_data[18*g +: 18]};
                     if (tbl_busy[g])
                         check(0, "qspi_table", "table write while busy");
                 end
@@ -496,7 +500,7 @@ module tb_regs;
 
         // Register map through the pins: reset values
         expect_global(16'h0000, 16'h5348, "qspi_map");
-        expect_global(16'h0001, 16'h0100, "qspi_map");
+        expect_global(16'h0001, 16'h0200, "qspi_map");
         qspi_read(16'h0002, data);
         check(data[0] === 1'b1 && data[11:8] === 4'hF && data[7:4] === 4'hF,
               "qspi_map", "STATUS: PLL locked, all channels live, sensors not yet qualified");
@@ -534,7 +538,7 @@ module tb_regs;
         end
         qspi_write(16'h0004, 16'h0000);
         qspi_write(16'h0001, 16'h1234);
-        expect_global(16'h0001, 16'h0100, "qspi_map");
+        expect_global(16'h0001, 16'h0200, "qspi_map");
         scratch_value = value;
         refused_mask = 4'd0;
         for (ch = 0; ch < 4; ch = ch + 1) begin
@@ -576,7 +580,7 @@ module tb_regs;
         for (j = 0; j < 32; j = j + 1)
             check(rbuf[j + 1] === set_value(7, j), "qspi_burst", "burst write then burst read");
         qspi_read_n(16'h0000, 10);
-        check(rbuf[0] === 16'h5348 && rbuf[1] === 16'h0100 && rbuf[8] === 16'd0 && rbuf[9] === 16'd0,
+        check(rbuf[0] === 16'h5348 && rbuf[1] === 16'h0200 && rbuf[8] === 16'd0 && rbuf[9] === 16'd0,
               "qspi_burst", "burst over the global registers");
         qspi_read_n(channel_base(0) + 16'hFFE, 4);
         check(rbuf[0] === 16'd0 && rbuf[1] === 16'd0 && rbuf[2] === 16'd0 && rbuf[3] === set_value(7, 0),
@@ -606,7 +610,7 @@ module tb_regs;
             for (j = 0; j < 12; j = j + 1)
                 check(rbuf[j] === expect_shadow[32 * (i & 3) + j], "qspi_timing", "burst data at 12 MHz");
             qspi_read_n(16'h0000, 2);
-            check(rbuf[0] === 16'h5348 && rbuf[1] === 16'h0100, "qspi_timing", "ID at 12 MHz");
+            check(rbuf[0] === 16'h5348 && rbuf[1] === 16'h0200, "qspi_timing", "ID at 12 MHz");
             qspi_read_n(channel_base(i & 3) + 16'h040, 8);
             check(rbuf[1] === 12'd1000 + 100 * (i & 3), "qspi_timing", "status snapshot at 12 MHz");
             wbuf[0] = 16'h1000 + i;
@@ -622,7 +626,7 @@ module tb_regs;
         t_high = 500.0;
         t_low  = 500.0;
         qspi_read_n(16'h0000, 2);
-        check(rbuf[0] === 16'h5348 && rbuf[1] === 16'h0100, "qspi_timing", "ID at 1 MHz");
+        check(rbuf[0] === 16'h5348 && rbuf[1] === 16'h0200, "qspi_timing", "ID at 1 MHz");
         t_high = 1000.0 / 24.0;
         t_low  = 1000.0 / 24.0;
         t_csh  = 100.0;
@@ -651,6 +655,71 @@ module tb_regs;
         qspi_write(16'h0007, 16'hFFFF);
         qspi_write(16'h0003, 16'hFFFF);
         expect_global(16'h0007, 16'h0000, "qspi_table");
+
+        // MOTION through the pins, channel 1 alone
+        wait (tbl_busy == 4'd0);
+        qspi_read(channel_base(1) + 16'h021, data);
+        check(data === 16'd0, "qspi_motion", "MOTION resets to 0");
+        qspi_write(channel_base(1) + 16'h021, 16'hFFFF);
+        qspi_read(channel_base(1) + 16'h021, data);
+        check(data === 16'd1, "qspi_motion", "MOTION reads back bit 0");
+        qspi_read(channel_base(1) + 16'h001, data);
+        check(data === expect_shadow[32], "qspi_motion", "KNEE_T0 unchanged");
+        check(cfg_motion === 4'b0000, "qspi_motion", "no effect before a commit");
+        qspi_write(channel_base(1), 16'h0001);
+        #30000;
+        check(cfg_motion === 4'b0010, "qspi_motion", "on in channel 1 after its commit");
+        expect_global(16'h0007, 16'h0000, "qspi_motion");
+
+        // NOISE through the pins: written, then refused while the commit is
+        // pending and while the bank copy runs
+        n = tbl_writes[1];
+        qspi_write(channel_base(1) + 16'h400 + 16'd700, 16'hBEE9);
+        #500;
+        check(tbl_writes[1] == n + 1 && tbl_last[1] === {1'b1, 10'd700, 18'h9}, "qspi_noise", "entry written");
+        qspi_read(channel_base(1) + 16'h400 + 16'd700, data);
+        check(data === 16'd0, "qspi_noise", "NOISE reads 0");
+        expect_global(16'h0007, 16'h0000, "qspi_noise");
+        qspi_write(channel_base(1), 16'h0001);
+        qspi_write(channel_base(1) + 16'h400, 16'h0003);
+        expect_global(16'h0007, 16'h0020, "qspi_noise");
+        qspi_read(16'h0003, data);
+        check(data[13] === 1'b1 && data[12] === 1'b0, "qspi_noise", "refusal while pending raises IRQ bit 13");
+        qspi_write(16'h0007, 16'hFFFF);
+        qspi_write(16'h0003, 16'hFFFF);
+        wait (tbl_busy[1]);
+        qspi_read(channel_base(1), data);
+        check(data[1] === 1'b1, "qspi_noise", "COMMIT bit 1 during the copy");
+        qspi_write(channel_base(1) + 16'h400, 16'h0003);
+        check(tbl_busy[1] === 1'b1, "qspi_noise", "write met the copy");
+        expect_global(16'h0007, 16'h0020, "qspi_noise");
+        qspi_write(16'h0007, 16'hFFFF);
+        qspi_write(16'h0003, 16'hFFFF);
+        wait (!tbl_busy[1]);
+        #200;
+        check(tbl_writes[1] == n + 1, "qspi_noise", "refused entries never reached the table");
+
+        // NOISE and MOTION while the channel is held in reset
+        qspi_write(16'h0005, 16'h0002);
+        #300;
+        qspi_write(channel_base(1) + 16'h400 + 16'd5, 16'h0001);
+        expect_global(16'h0007, 16'h0002, "qspi_noise");
+        qspi_write(16'h0007, 16'hFFFF);
+        qspi_write(channel_base(1) + 16'h021, 16'h0000);
+        expect_global(16'h0007, 16'h0002, "qspi_motion");
+        check(cfg_motion === 4'b0000, "qspi_motion", "channel reset turns the check off");
+        qspi_write(16'h0007, 16'hFFFF);
+        qspi_write(16'h0005, 16'h0000);
+        #400;
+        qspi_read(channel_base(1) + 16'h021, data);
+        check(data === 16'd1, "qspi_motion", "shadow kept, refused write dropped");
+        check(tbl_writes[1] == n + 1, "qspi_noise", "nothing reached the table in reset");
+        qspi_write(channel_base(1) + 16'h021, 16'h0000);
+        qspi_write(channel_base(1), 16'h0001);
+        #30000;
+        check(cfg_motion === 4'b0000, "qspi_motion", "off again after its commit");
+        qspi_write(16'h0003, 16'hFFFF);
+        expect_global(16'h0007, 16'h0000, "qspi_noise");
 
         // Frame size rule through the pins
         qspi_write(channel_base(2) + 16'h00F, 16'd1023);

@@ -1,4 +1,6 @@
-// Shadow register model: offsets 0x001 to 0x020 as j = 0 to 31
+// Shadow register model: offsets 0x001 to 0x021 as j = 0 to 32, where
+// j = 32 is MOTION
+localparam integer SHADOWS = 33;
 
 function [11:0] shadow_offset;
     input integer j;
@@ -35,6 +37,7 @@ function [15:0] reset_value;
             12: reset_value = 32;
             13: reset_value = 720;
             14: reset_value = 750;
+            32: reset_value = 0;
             default: reset_value = curve_node_reset(j - 15);
         endcase
     end
@@ -53,6 +56,7 @@ function [15:0] stored;
             10: stored = data[9:0] > 600 ? 600 : data[9:0];
             12: stored = data & 16'h00FF;
             13, 14: stored = data & 16'h03FF;
+            32: stored = data & 16'h0001;
             default: stored = data & 16'h1FFF;
         endcase
     end
@@ -95,14 +99,14 @@ function [15:0] set_value;
     end
 endfunction
 
-function [385:0] pack_set;
+function [386:0] pack_set;
     input integer k;
     input integer use_reset;
     integer j;
     reg [15:0] v;
     begin
-        pack_set = 386'd0;
-        for (j = 0; j < 32; j = j + 1) begin
+        pack_set = 387'd0;
+        for (j = 0; j < SHADOWS; j = j + 1) begin
             v = use_reset ? reset_value(j) : set_value(k, j);
             case (j)
                 0:  pack_set[11:0]    = v[11:0];
@@ -120,20 +124,21 @@ function [385:0] pack_set;
                 12: pack_set[144:137] = v[7:0];
                 13: pack_set[154:145] = v[9:0];
                 14: pack_set[164:155] = v[9:0];
+                32: pack_set[386]     = v[0];
                 default: pack_set[165 + 13 * (j - 15) +: 13] = v[12:0];
             endcase
         end
     end
 endfunction
 
-function [385:0] set_of;
+function [386:0] set_of;
     input integer k;
     begin
         set_of = pack_set(k, 0);
     end
 endfunction
 
-function [385:0] set_of_resets;
+function [386:0] set_of_resets;
     input integer unused;
     begin
         set_of_resets = pack_set(0, 1);

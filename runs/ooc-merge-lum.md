@@ -96,3 +96,52 @@ These are out-of-context runs, so the top-level ports are not timed and the
 floorplan of the full image (merge multipliers in DSP row 34, next to the other
 channels) is not applied. The merge multiplier path is the one to watch there.
 Hold is not reported by nextpnr for ECP5 and was not checked.
+
+## Release 2.0: merge with the motion check
+
+The merge with the motion check and its noise table was synthesized on its own
+as above (`make ooc` in `sim/unit/merge_lum`, with `noise_table_ram.v` and the
+`NOISE_INIT` parameter added) and placed and routed out of context with the
+same command, HeAP and static placers on seeds 1 to 4, two runs at a time with
+one core each. lum_log has not changed and was not run again.
+
+| Unit  | Placer | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|-------|--------|--------|--------|--------|--------|
+| merge | heap   | 161.03 | 167.48 | 158.65 | 159.16 |
+| merge | static | 159.16 | 162.42 | 161.92 | 152.49 |
+
+All eight runs pass at 132 MHz, the lowest with 13% margin (static, seed 4).
+nextpnr counts 1,252 TRELLIS_COMB, 866 TRELLIS_FF, 5 DP16KD and 3 MULT18X18D,
+against 1,127, 1,060, 4 and 3 above. The fifth EBR is the noise table. The
+flip-flops fell because the pixel registers replace the ring word registers,
+the response banks are selected ahead of their registers and `R_b` travels on
+as its low five bits (run record *Growth of the merge unit with the motion
+check*).
+
+The worst path of every run is still in the blend, from the common shift
+through the shifted radiance and the 18-bit difference into the blend
+multiplier's operand register (static, seed 4):
+
+```
+clk-to-q  0.40  0.40 Source shift6_TRELLIS_FF_Q.Q
+routing   0.81  4.48 Net scaled_b6[15]
+logic     0.29  5.18 Source u_blend.a_CCU2C_S1$CCU2_COMB1.F
+routing   1.34  6.52 Net diff6[17]
+setup     0.04  6.56 Source u_blend.u_mult.A17
+```
+
+That is the worst path of five runs. On HeAP seeds 1 and 4 it is the table
+copy, from the live bank's EBR output through the copy select into the write
+data register (6.21 ns on seed 1, 4.10 ns of it the EBR's clock-to-output). On
+static seed 1 it is the check itself, from the threshold base register through
+three levels of the threshold shift and the 19-bit compare sum into the
+fallback flag:
+
+```
+clk-to-q  0.40  0.40 Source base7_TRELLIS_FF_Q_6.Q
+...       (three LUT levels to 4.04 ns, then the carry chain)
+setup     0.00  6.28 Source disagree8_TRELLIS_FF_Q.DI
+```
+
+Not checked: the check's paths with the floorplan of the full image, and hold,
+which nextpnr does not report for ECP5.
