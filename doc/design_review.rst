@@ -8,6 +8,8 @@ that covers it. A covering test that does not exist yet is marked *open*.
 
 Rows R1 to R11 come from the first review of the plan, rows S1 to S5 from a
 second review, and rows P1 to P11 were found while the specification and the top level were built.
+Rows M1 to M7 come from the review of the motion check of release 2.0, and rows P12
+to P15 are faults of release 1.0 that were found after it and fixed in release 2.0.
 
 ====  ========================================  ========  ===========================================  ============================================
 ID    Failing case                              Severity  Fix                                          Covered by
@@ -138,6 +140,59 @@ P11   Two silent lanes out of six on a running  serious   A lane without a pream
       ever aligning.                                      one lane stop the group and start it again.  row) and ci_b silent_lanes: every line after
                                                           LANE_STATUS shows both (Lane failure).       the loss black, LANE_STATUS read through
                                                                                                        QSPI
+P12   A second loss while the black frames      serious   The loss is counted at the stop, and the     Top-level run ci_j (a stop inside a black
+      of an earlier loss ran was not counted              packet and the frame starts received         frame, a stop counted late before, a stale
+      when it started and ended inside a black            before it are cleared, so the live frame     packet, and a clock stop after a lane
+      frame, was counted late otherwise, and              needs frame starts and a packet received     loss), which failed on the release 1.0
+      left the packet received before it, so              after the new alignment (Sensor loss and     flywheel; model test test_second_loss
+      the next live frame could use ratios                return).
+      from before the second stop.
+P13   A lane that dropped out for less than a   moderate  No lane word outside 1 to 4,094 is a         Top-level run ci_dropout (0x000 and 0xFFF
+      line missed only once, so the line was              pixel. A line keeps its pixels only up to    in L, M and S lines, single word times,
+      complete and the merge used zeros for               the first word time that has one, and the    through the end code and check word, and in
+      that lane's pixels.                                 S ring count stops there, so the row is      blanking lines), which failed on the
+                                                          substituted from that word time (Line        release 1.0 receiver; receiver unit test
+                                                          ends).                                       test_lane_dropouts; model test test_dropout
+P14   The same sources gave different           moderate  SYNTHESIS_FIX_PLACEHOLDER                    SYNTHESIS_COVER_PLACEHOLDER
+      netlists: Yosys crashed in opt_clean or
+      dropped one channel's Retinex stage and
+      output buffer.
+P15   The reset values of ACTIVE_ROWS and       minor     ``flow/reset_values.py`` elaborates the      CI check "frame size reset values", seen to
+      FRAME_ROWS built into the core were not             core at its defaults and at every size the   fail on H = 9, F = H + 8, F = 1,024 and a
+      checked against the frame size rule, so             testbench builds, and fails on a value that  bad default in a copy of the RTL
+      a build could start with a frame that               breaks the rule or is truncated on its way
+      the registers would refuse.                         down the hierarchy.
+M1    The relative threshold was zero where     serious   Entries for codes 0 to 67 are floor          Model tests test_motion (x_b from 60 to 66,
+      the shorter exposure read at or below               entries, whose base is one LSB of the        R_a zero and not); merge unit bench (floor
+      black, so still dark pixels of the (L,              shorter exposure, so the threshold never     codes 60 to 66); static fallback figure
+      M) pair fell back to S (13% to 48% of               falls to zero, in the fixed and the          2.8e-5 against 1e-4 (run record *Motion
+      them) and 2.3e-3 of a frame left the                floating-point version (Motion check).       check in the model*); top-level run ci_k
+      tolerance.                                                                                       static_noise
+M2    Falling back to S was wrong where S was   serious   The fallback takes the first of S, M and L   Scene motion_headlight_full (32 pixels a
+      saturated and L or M was not, as when a             whose code is below full scale, so it        frame with M and S saturated and L not, all
+      headlight reaches a dark pixel after L              reaches all three radiances.                 keep R_L); model tests test_motion; merge
+      is read (11.3 stops high).                                                                       unit bench; top-level run ci_k headlight
+M3    The floating-point version with exact     serious   The threshold rule, table included, is       Tolerance run with the check on over every
+      noise at both codes chose the other                 part of the method. The floating-point       full-size scene, moving ones included:
+      branch for 8e-4 of the pixels, 6.4e-4               version applies the same table at the same   worst 0.0084 / 0.057 / 1.7e-4 against
+      beyond a quarter stop against 5e-4.                 codes to exact radiances, and the            0.015 / 0.08 / 5e-4, no pixel choosing
+                                                          specification bounds the rest at 1.1e-5      differently (run record *Motion check in
+                                                          on still scenes (Motion check).              the model*); test_motion_figures
+M4    The check as first described did not      serious   A gate-level estimate came before the RTL,   ``make growth`` (``flow/merge_growth.py``)
+      fit a tenth of the merge unit: about                and logic saved elsewhere in the unit pays   on release 1.0 and 2.0: +109 LUT4 with
+      140 LUT4 before the fixes of M1 and M2              for the check (run record *Growth of the     carry, -60 FF, +1 EBR, 0 multipliers
+      against about 126.                                  merge unit for the motion check*).           against 125, 136, 1 and 0
+M5    The released specification reserved       moderate  The budget is a tenth of the unit as built   Specification, Room for the motion check;
+      280 LUT4, 2 EBR and 1 multiplier per                at release 1.0, rounded down: 125 LUT4       the growth figures of
+      channel, more than a tenth.                         with carry, 136 FF, 1 EBR, no multiplier.    ``flow/floorplan.py``; ``make growth``
+M6    The noise formula did not match the       minor     sigma_E^2 = sigma_read^2 + max(E, 0) / g,    Noise table generator
+      sensor model: 37.5 codes against 26.5 at            with ``E`` from the response, as the scene   (``tables.noise_words``), checked by
+      code 4,000, and a negative variance at              generator adds its noise (Motion check).     ``python3 -m spume.tables --check`` and the
+      code 57.                                                                                         generator tests of test_motion
+M7    Per-channel growth in the full netlist    minor     The growth is measured out of context on     ``flow/merge_growth.py``, which runs each
+      is not a stable measure: the four                   the unit alone, with the same script and     synthesis twice and fails if the counts
+      identical merge units differ by 40                  settings at release 1.0 and 2.0.             differ
+      LUT4.
 ====  ========================================  ========  ===========================================  ============================================
 
 The 445.5 Mb/s input budget closes on the data-sheet setup and hold figures only

@@ -109,11 +109,13 @@ whose bits 15:4 are ignored, and it does not disturb a lower response half
 waiting for its upper half. Both tables have two banks. Host entries go into the
 idle banks, the frame start that applies a COMMIT swaps the banks of both tables,
 and the new live banks are then copied into the idle ones, so the next writes
-start from the tables in use. Reads of NOISE and RESPONSE return 0.
+start from the tables in use. The copy of both tables takes 3,072 ``sys``
+cycles (31 us), and COMMIT bit 1 reads 1 while it runs. Reads of NOISE and
+RESPONSE return 0.
 
 The noise table is indexed by the code of the shorter exposure of the blended
 pair, shifted right by two, and gives the threshold of the motion check
-(specification, Merge). Its default contents, derived there with ``K = 4``, are:
+(specification, Motion check). Its default contents, derived there with ``K = 4``, are:
 
 =============  ============  =====  ====================
 Entries        Codes         Word   Meaning

@@ -537,8 +537,8 @@ takes a shift and no multiplier. A relative entry (``f = 0``) scales the shorter
 exposure's own radiance. A floor entry (``f = 1``) uses ``rho_b >> 4``, one LSB
 of the shorter exposure in L-exposure LSB (truncated), because a code at or below
 black gives ``R_b = 0`` and a relative threshold of zero. Note that the floor
-base is not shifted by ``s``. This matters only when ``s > 0`` while
-``x_b <= 67``, which needs ``R_a >= 2^17`` against ``R_b <= 768``, and then
+base is not shifted by ``s``. With the default table this matters only when
+``s > 0`` while ``x_b <= 67``, which needs ``R_a >= 2^17`` against ``R_b <= 768``, and then
 ``|d| >= 2^16 - 384`` is far above the largest floor threshold (``8 * 255``), so
 the check fires either way.
 

@@ -141,7 +141,20 @@ def read_table_rows():
     return list(csv.DictReader(lines))
 
 
-def candidate_lines(path, operator):
+def changed_lines(path, commit):
+    """Line numbers of a file that differ from its version at a commit, added ones included."""
+    result = subprocess.run(["git", "diff", "--no-color", "-U0", commit, "--", path], cwd=ROOT,
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        raise SystemExit(f"faults: git diff {commit} -- {path}: {result.stderr.strip()}")
+    lines = set()
+    for match in re.finditer(r"^@@ -\S+ \+(\d+)(?:,(\d+))? @@", result.stdout, re.M):
+        first, count = int(match.group(1)), int(match.group(2) or 1)
+        lines.update(range(first, first + count))
+    return lines
+
+
+def candidate_lines(path, operator, only=None):
     text = (ROOT / path).read_text().splitlines()
     found = []
     in_block_comment = False
@@ -153,7 +166,7 @@ def candidate_lines(path, operator):
             if "*/" in stripped:
                 in_block_comment = False
             continue
-        if not stripped or stripped.startswith(("//", "#", "`")):
+        if not stripped or stripped.startswith(("//", "#", "`")) or (only is not None and number not in only):
             continue
         if re.match(r"(module|endmodule|input|output|inout|wire|reg|parameter|localparam|"
                     r"genvar|integer|initial|\$)", stripped):
@@ -164,7 +177,7 @@ def candidate_lines(path, operator):
     return found
 
 
-def draw(count, seed, groups):
+def draw(count, seed, groups, since=None, match=None):
     rows = read_table_rows()
     used = {(row["file"], row["line"]) for row in rows}
     rng = random.Random(seed)
@@ -172,22 +185,37 @@ def draw(count, seed, groups):
     for group in groups:
         pattern, kind, wanted = group["files"], group["kind"], group["count"]
         files = sorted(str(p.relative_to(ROOT)) for p in ROOT.glob(pattern))
+        only = {path: changed_lines(path, since) for path in files} if since else {}
+        if match:
+            for path in files:
+                found = {number for number, line in enumerate((ROOT / path).read_text().splitlines(), start=1)
+                         if re.search(match, line)}
+                only[path] = only[path] & found if path in only else found
+        if since or match:
+            files = [path for path in files if only[path]]
+        if wanted and not files:
+            raise SystemExit(f"faults: no line of {pattern} to draw from")
         added = 0
         tries = 0
         while added < wanted * count and tries < 1000:
             tries += 1
             path = rng.choice(files)
             name = rng.choice(sorted(OPERATORS[kind]))
-            lines = candidate_lines(path, OPERATORS[kind][name])
+            lines = candidate_lines(path, OPERATORS[kind][name], only.get(path))
             if not lines:
                 continue
             number, line, mutated = rng.choice(lines)
             if (path, str(number)) in used:
                 continue
             used.add((path, str(number)))
+            note = f"drawn with seed {seed}" if since or match else ""
+            if since:
+                note += f" from the lines changed since {since[:7]}"
+            if match:
+                note += f" that match {match}"
             rows.append({"id": str(next_id), "file": path, "line": str(number),
                          "operator": name, "original": line, "mutated": mutated,
-                         "note": ""})
+                         "note": note})
             next_id += 1
             added += 1
     write_table(rows)
@@ -276,15 +304,18 @@ def main():
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("--rtl", type=int, default=2)
     draw_parser.add_argument("--constraints", type=int, default=1)
+    draw_parser.add_argument("--files", default="rtl/*.v", help="RTL files to draw from")
+    draw_parser.add_argument("--since", help="draw only lines added or changed since this commit")
+    draw_parser.add_argument("--match", help="draw only lines that match this regular expression")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--only", nargs="*")
     run_parser.add_argument("--timeout", type=int, default=1200)
     args = parser.parse_args()
     if args.command == "draw":
-        groups = [{"files": "rtl/*.v", "kind": "rtl", "count": args.rtl},
+        groups = [{"files": args.files, "kind": "rtl", "count": args.rtl},
                   {"files": "constraints/*.lpf", "kind": "constraints",
                    "count": args.constraints}]
-        rows = draw(1, args.seed, groups)
+        rows = draw(1, args.seed, groups, args.since, args.match)
         for row in rows:
             print(row["id"], row["file"], row["line"], row["operator"])
         return 0

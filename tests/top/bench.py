@@ -165,10 +165,15 @@ class Model:
         self.lines, clock_loss, end_time = self.channel.decode(words, pauses, drift)
         self.records, self.inserted, self.losses = self.channel.sequence(self.lines, clock_loss, end_time)
 
-    def render(self, frame_params=None, substitute=None):
+    def render(self, frame_params=None, substitute=None, max_frames=None):
         self.channel.frame_params = frame_params
         self.channel.substitute_from = dict(substitute or {})
-        return self.channel.render(self.lines, self.records, self.inserted, self.losses)
+        return self.channel.render(self.lines, self.records, self.inserted, self.losses, max_frames)
+
+
+def noise_table(spec):
+    """A noise table from the generator's parameters, such as {"k": 1}; {} is the default table."""
+    return np.asarray(tables.noise_words(**spec), np.int64)
 
 
 def initial_anchors():

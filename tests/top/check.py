@@ -11,6 +11,7 @@ from pathlib import Path
 import numpy as np
 
 import bench
+import release_frames
 from bench import PIX_PS, SLOT_PS, SYS_PS, WORD_PS, link, tables
 
 MATCH_SLOTS = 0.5
@@ -490,6 +491,8 @@ class Checker:
             substitute = {}
             frames, metadata = model.render(frame_params, substitute)
             frames, metadata = self.search_substitution(n, sensor, model, frame_params, frames, metadata, t0)
+            if tag == "A":
+                self.check_visible(n, sensor, model, t0, frames)
             for frame, meta in zip(frames, metadata):
                 start = stream_time_ps(t0, model, meta["start_time"]) + 5 * SLOT_PS + offset_ps
                 sys_start = stream_time_ps(t0, model, meta["start_time"])
@@ -518,19 +521,25 @@ class Checker:
                 high = middle
         return low
 
-    def frame_params(self, sensor, model, t0):
+    def frame_params(self, sensor, model, t0, leave_out=None):
+        """Parameters of every model frame from the commits of the run; `leave_out` names a
+        change to skip, for the check that each change shows."""
+        quiet = leave_out is not None
         changes = []
-        for change in sensor.get("param_changes", []):
+        for index, change in enumerate(sensor.get("param_changes", [])):
             write = self.write_time(change["addr"], change["value"], change.get("after", 0))
             if write is None:
-                self.fail(f"commit write 0x{change['addr']:04x} for a parameter change is missing")
+                if not quiet:
+                    self.fail(f"commit write 0x{change['addr']:04x} for a parameter change is missing")
                 continue
             # A channel reset returns the active configuration to its reset values.
-            if model.cut and write < stream_time_ps(t0, model, 0):
+            if model.cut and write < stream_time_ps(t0, model, 0) or index == leave_out:
                 continue
             params = dict(change["params"])
             if "response" in params and params["response"] == "linear":
                 params["response"] = tables.linear_response_words()
+            if isinstance(params.get("noise"), dict):
+                params["noise"] = bench.noise_table(params["noise"])
             changes.append((write, params))
         if not changes:
             return None
@@ -538,10 +547,11 @@ class Checker:
         schedule = []
         for at, params in sorted(changes, key=lambda c: c[0]):
             first = next((i for i, s in enumerate(starts) if s > at + RESET_MARGIN_PS), len(starts))
-            if any(abs(s - at) < RESET_MARGIN_PS for s in starts):
+            if any(abs(s - at) < RESET_MARGIN_PS for s in starts) and not quiet:
                 self.fail(f"a commit at {at:.0f} ps falls too close to a frame start to judge")
             schedule.append((first, params))
-            self.note(f"port parameters from model frame {first}: {sorted(params)}")
+            if not quiet:
+                self.note(f"port parameters from model frame {first}: {sorted(params)}")
 
         def for_frame(number):
             merged = {}
@@ -550,6 +560,67 @@ class Checker:
                     merged.update(params)
             return merged
         return for_frame
+
+    def check_visible(self, n, sensor, model, t0, frames):
+        """Each parameter change that the plan marks must alter the image of the model frames it
+        names, or a core that ignored it would pass."""
+        for index, change in enumerate(sensor.get("param_changes", [])):
+            if not change.get("visible"):
+                continue
+            without, _ = model.render(self.frame_params(sensor, model, t0, leave_out=index),
+                                      max_frames=max(change["visible"]) + 1)
+            counts = []
+            for number in change["visible"]:
+                if number >= min(len(frames), len(without)):
+                    self.fail(f"port {n}: the model has no frame {number} to show {sorted(change['params'])}")
+                    continue
+                count = int(np.count_nonzero(frames[number][:self.height] != without[number][:self.height]))
+                counts.append(f"{count} pixels of frame {number}" if not counts else f"{count} of frame {number}")
+                if count == 0:
+                    self.fail(f"port {n}: the change of {sorted(change['params'])} leaves model frame {number} as "
+                              f"it was, so the run cannot show that it was applied")
+            self.note(f"port {n}: the change of {sorted(change['params'])} alters {', '.join(counts)}")
+
+    def check_headlight(self, n, sensor):
+        """The scene must hold pixels where the check fires while S is saturated and L or M is
+        not, and where S would give another radiance, so that the select must reach past S.
+        They are counted on the case's codes with the default tables."""
+        case_dir = Path(sensor["case_dir"])
+        codes = np.load(case_dir / "codes.npy").astype(np.int64)
+        ratios = json.loads((case_dir / "stream.json").read_text())["ratios"]
+        params = bench.fixed.default_params()
+        full = bench.fixed.FULL_SCALE
+        counts = {"M": 0, "L": 0}
+        for frame, (long, middle, short) in enumerate(codes):
+            rho_m, rho_s = ratios[frame]
+            merged, _, disagree = bench.fixed.merge_check(long, middle, short, rho_m, rho_s, params["response"],
+                                                          params["knee_t0"], params["knee_shift"], params["noise"], 1)
+            radiance_s = (bench.fixed.resp_lookup(short, params["response"]) * rho_s + 32) >> 6
+            past = disagree & (short >= full) & ((long < full) | (middle < full)) & (merged != radiance_s)
+            counts["M"] += int(np.count_nonzero(past & (middle < full)))
+            counts["L"] += int(np.count_nonzero(past & (middle >= full)))
+        if not sum(counts.values()):
+            self.fail(f"port {n}: no pixel of the case falls back past a saturated S exposure")
+        self.note(f"port {n}: {counts['M']} pixels of the case fall back to M and {counts['L']} to L past a "
+                  f"saturated S exposure")
+
+    def check_release(self, n, sensor, captured):
+        """A sensor with the motion check off must give the frames of release 1.0, taken from
+        digests of the release model's output and not from the model of this tree."""
+        path = self.cfg.get("release_frames", str(release_frames.DIGESTS))
+        try:
+            entry = release_frames.read_digests(path).get((self.cfg["name"], n))
+        except release_frames.DigestError as error:
+            self.fail(f"port {n}: release 1.0 frames: {error}")
+            return
+        if entry is None:
+            self.fail(f"port {n}: {path} has no release 1.0 frames of run {self.cfg['name']} port {n}")
+            return
+        failures, equal = release_frames.compare(entry, captured, sensor, self.summary["t0"][n], self._powerup[n],
+                                                 self.height)
+        for text in failures:
+            self.fail(f"port {n}: {text}")
+        self.note(f"port {n}: {equal} of {len(entry['frames'])} frames equal to the release 1.0 frames")
 
     def write_time(self, addr, value, after=0):
         for write in self.writes:
@@ -694,6 +765,10 @@ class Checker:
         for item in expected:
             if item.required and item.label not in used:
                 self.fail(f"port {n}: model frame {item.label} ({item.kind}) is missing from the capture")
+        if sensor.get("release_frames"):
+            self.check_release(n, sensor, captured[len(leading):])
+        if sensor.get("headlight"):
+            self.check_headlight(n, sensor)
         self.check_counters(n, sensor, expected)
         self.check_cut_lines(n, sensor, captured)
         self.check_silent_lanes(n, sensor, captured)

@@ -25,30 +25,41 @@ DELAY_LIMIT_ROWS = 8
 DELAY_SPREAD_PIX = 6.0
 RATE_PPM = 1.0
 
+# Every sensor runs with the motion check on, committed before its first frame.
+MOTION_ON = {"motion": 1}
+
 LONG = [
     {
         "name": "long_clean",
         "table": True,
         "sensors": [
-            {"name": "static", "case": CASES / "long_static.json", "drift": 300},
-            {"name": "motion", "case": CASES / "long_motion.json", "drift": -300},
-            {"name": "angles", "case": CASES / "long_angles.json", "drift": 1000},
-            {"name": "gradient", "case": CASES / "long_gradient.json", "drift": -1000},
+            {"name": "motion", "case": CASES / "long_motion.json", "drift": 300, "registers": MOTION_ON},
+            {"name": "traffic", "case": CASES / "long_traffic.json", "drift": -300, "registers": MOTION_ON},
+            {"name": "motion_b", "seed": 31, "case": CASES / "long_motion.json", "drift": 1000,
+             "registers": MOTION_ON},
+            {"name": "traffic_b", "seed": 37, "case": CASES / "long_traffic.json", "drift": -1000,
+             "registers": MOTION_ON},
         ],
     },
     {
         "name": "long_events",
         "table": True,
         "sensors": [
-            {"name": "stop", "case": CASES / "long_stop.json", "drift": 300},
-            {"name": "channel_reset", "case": CASES / "long_motion.json", "drift": -300,
-             "events": [{"kind": "channel_reset", "frame": 40, "slot": 300, "hold_us": 1000}]},
-            {"name": "table_commit", "case": CASES / "long_angles.json", "drift": 1000,
-             "events": [{"kind": "table", "frame": 80}]},
-            {"name": "gradient", "case": CASES / "long_gradient.json", "drift": -1000},
+            {"name": "stop", "case": CASES / "long_stop.json", "drift": 300, "registers": MOTION_ON},
+            # The reset returns the active set to its reset values, so the host commits the
+            # check again two frames later.
+            {"name": "channel_reset", "case": CASES / "long_motion.json", "drift": -300, "registers": MOTION_ON,
+             "events": [{"kind": "channel_reset", "frame": 40, "slot": 300, "hold_us": 1000,
+                         "commit": {"frames": 2, "registers": {"knee_t0": 3072, "motion": 1}}}]},
+            {"name": "noise_commit", "seed": 41, "case": CASES / "long_traffic.json", "drift": 1000,
+             "registers": MOTION_ON, "events": [{"kind": "noise", "frame": 80, "k": 1}]},
+            {"name": "table_commit", "case": CASES / "long_gradient.json", "drift": -1000, "registers": MOTION_ON,
+             "events": [{"kind": "table", "frame": 100}]},
         ],
     },
 ]
+# frames from an event's own frame to the last one it changes
+EVENT_FRAMES = {"noise": 7, "table": 4, "channel_reset": 3}
 
 
 # table sequence mid-run
@@ -88,6 +99,7 @@ def shortened(run, frames):
         path = Path(spec["case"]).resolve()
         case = scene.load_case(path)
         scale = lambda frame: int(frame) * frames // case["frames"]
+        place = lambda event: max(0, min(scale(event["frame"]), frames - EVENT_FRAMES.get(event["kind"], 1)))
         derived = {"include": str(path), "frames": frames}
         pauses = case["timing"].get("pauses", [])
         if pauses:
@@ -96,7 +108,7 @@ def shortened(run, frames):
         text = json.dumps(derived) + "\n"
         if not target.exists() or target.read_text() != text:
             target.write_text(text)
-        events = [dict(e, frame=scale(e["frame"])) if "frame" in e else dict(e) for e in spec.get("events", [])]
+        events = [dict(e, frame=place(e)) if "frame" in e else dict(e) for e in spec.get("events", [])]
         result["sensors"].append(dict(spec, case=target, events=events))
     return result
 

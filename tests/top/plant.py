@@ -41,6 +41,12 @@ RTL_FAULTS = [
     # A row tag that wraps after 121 instead of 120 only shows in full-size frames.
     ("tag_wrap", "row_flywheel.v", "next_tag     <= (row_tag == 7'd120) ? 7'd1 : row_tag + 7'd1;",
      "next_tag     <= (row_tag == 7'd121) ? 7'd1 : row_tag + 7'd1;", r"model frame A\d \(sensor\)", "ci_wrap"),
+    # MOTION writes are dropped, so the check never runs.
+    ("motion_register", "channel_regs.v", "motion <= bus_wdata[0];", "motion <= 1'b0;",
+     r"port 0: model frame A\d \(sensor\): \d+ pixels differ", "ci_k"),
+    # The fallback always takes S, also where S is saturated and L or M is not.
+    ("fallback_past_s", "merge.v", "fall_rad6 <= fall5[1] ? rad_m5 : fall5[0] ? rad_l5 : rad_s5;",
+     "fall_rad6 <= rad_s5;", r"port 1: model frame A\d \(sensor\): \d+ pixels differ", "ci_k"),
 ]
 
 
@@ -162,6 +168,53 @@ def no_reset_window(run):
     (run / "summary.txt").write_text("\n".join(lines) + "\n")
 
 
+def release_digests(run, change):
+    """Point the run at a copy of the release 1.0 frames, changed by `change`."""
+    description = json.loads((run / "run.json").read_text())
+    copy = run / "release_frames.txt"
+    copy.write_text(change(Path(description["release_frames"]).read_text()))
+    description["release_frames"] = str(copy)
+    (run / "run.json").write_text(json.dumps(description))
+
+
+def release_stream(run):
+    release_digests(run, lambda text: re.sub(r"(sensor ci_a 0 .* stream )([0-9a-f])", lambda m: m.group(1) + (
+        "0" if m.group(2) != "0" else "1"), text))
+
+
+def release_frame_missing(run):
+    release_digests(run, lambda text: re.sub(r"(frame ci_a 3 \d+ start )(\S+)", lambda m: m.group(1) + str(
+        float(m.group(2)) + 2 * bench.link.SLOT_WORDS), text, count=1))
+
+
+def noise_changes(run, change):
+    """Apply `change` to the parameter changes of the noise channel (port 2) of run ci_k."""
+    description = json.loads((run / "run.json").read_text())
+    description["sensors"][2]["param_changes"] = change(description["sensors"][2]["param_changes"])
+    (run / "run.json").write_text(json.dumps(description))
+
+
+def noise_default(run):
+    noise_changes(run, lambda changes: [dict(c, params={"noise": {}}) if "noise" in c["params"] else c
+                                        for c in changes])
+
+
+def noise_other(run):
+    noise_changes(run, lambda changes: [dict(c, params={"noise": {"k": 2}}) if "noise" in c["params"] else c
+                                        for c in changes])
+
+
+def motion_kept(run):
+    noise_changes(run, lambda changes: [c for c in changes if c["params"] != {"motion": 0}])
+
+
+def headlight_case(run):
+    """Port 1 checked as if it ran the moving scene, which never saturates S."""
+    description = json.loads((run / "run.json").read_text())
+    description["sensors"][1]["case_dir"] = description["sensors"][0]["case_dir"]
+    (run / "run.json").write_text(json.dumps(description))
+
+
 def model_crash(run):
     description = json.loads((run / "run.json").read_text())
     description["sensors"][2]["case_dir"] = str(run / "no_such_case")
@@ -181,6 +234,17 @@ CAPTURE_FAULTS = [
     ("shifted_frame", shift_frame, "matches no model frame"),
     ("powerup_pixel", powerup_pixel, "pixels are not black"),
     ("paused_row", paused_row, "matches no substitution column"),
+    ("release_pixel", flip_pixel, r"port 0: release 1.0 frame \d+ \(sensor\): image differs"),
+    ("release_stream", release_stream, "differs from the one the release 1.0 frames were made from"),
+    ("release_frame", release_frame_missing, r"port 3: release 1.0 frame \d+ \(\w+\) is not captured whole"),
+]
+
+# Faults that need run ci_k, with the noise table and MOTION commits on port 2
+MOTION_FAULTS = [
+    ("noise_invisible", noise_default, r"port 2: the change of \['noise'\] leaves model frame \d+ as it was"),
+    ("noise_table", noise_other, r"port 2: model frame A[2-6] \(sensor\): \d+ pixels differ"),
+    ("motion_off", motion_kept, r"port 2: model frame A5 \(sensor\): \d+ pixels differ"),
+    ("headlight_case", headlight_case, "port 1: no pixel of the case falls back past a saturated S exposure"),
 ]
 
 # Faults that need the run with the resets
@@ -378,6 +442,8 @@ def main(argv=None):
                         "(default: run ci_a as a core matching the model would give it)")
     parser.add_argument("--reset-base", type=Path, default=bench.BUILD / "runs" / "rtl" / "ci_c",
                         help="a finished, passing run with the channel reset")
+    parser.add_argument("--motion-base", type=Path, default=bench.BUILD / "runs" / "rtl" / "ci_k",
+                        help="a finished, passing run ci_k")
     parser.add_argument("--host-base", type=Path, default=bench.BUILD / "runs" / "rtl" / "ci_a",
                         help="a finished run whose harness is run again with a late host operation")
     parser.add_argument("--run", default="ci_a", help="CI run used for RTL and tool plants")
@@ -392,6 +458,7 @@ def main(argv=None):
     base = args.base or model_base(args.run)
     outcomes = capture_plants(base, CAPTURE_FAULTS)
     outcomes += capture_plants(args.reset_base, RESET_FAULTS)
+    outcomes += capture_plants(args.motion_base, MOTION_FAULTS)
     outcomes += tool_plants(args.run)
     outcomes += host_plant(args.host_base)
     if not args.skip_rtl:

@@ -13,6 +13,7 @@ from pathlib import Path
 import numpy as np
 
 import bench
+import release_frames
 from bench import (PIX_PS, QSPI_HALF_PS, SLOT_PS, WORD_PS, BenchError, channel_address, link, scene, tables)
 from suites import SUITES
 
@@ -182,13 +183,15 @@ def plan(run, out, seed):
     description = {"name": run["name"], "height": height, "frame_rows": run["frame_rows"], "seed": seed,
                    "table": bool(run.get("table")), "probe": getattr(bench.build, "probe", False),
                    "sensors": [], "expect": host.expect}
+    if any(spec.get("release_frames") for spec in run["sensors"]):
+        description["release_frames"] = str(release_frames.DIGESTS)
 
     # identification, scratch and status
     t = 5e6
     host.read(t, bench.REG_ID, "id")
     host.value("id", 0x5348)
     host.read(t, bench.REG_VERSION, "version")
-    host.value("version", 0x0100)
+    host.value("version", tables.GLOBAL_REGISTERS["version"][1])
     host.write(t, bench.REG_SCRATCH, 0xA5C3)
     host.read(t, bench.REG_SCRATCH, "scratch")
     host.value("scratch", 0xA5C3)
@@ -204,6 +207,9 @@ def plan(run, out, seed):
         host.value(f"active_rows{n}", height)
         host.read(t, channel_address(n, "frame_rows"), f"frame_rows{n}")
         host.value(f"frame_rows{n}", run["frame_rows"])
+        if "motion" in bench.OFFSETS:
+            host.read(t, channel_address(n, "motion"), f"motion{n}")
+            host.value(f"motion{n}", tables.default_registers()["motion"])
 
     # shadows, committed before the first sensor frame
     t = 20e6
@@ -215,7 +221,7 @@ def plan(run, out, seed):
             host.write(t, tables.channel_base(n) + offset, *words)
         host.write(t, channel_address(n, "commit"), 1)
         sensor.param_changes.append({"addr": channel_address(n, "commit"), "value": 1, "after": 0,
-                                     "params": sensor.registers})
+                                     "params": sensor.registers, "visible": sensor.spec.get("visible")})
         host.read(t, channel_address(n, "commit"), f"commit_pending{n}")
         host.value(f"commit_pending{n}", 1, mask=1)
         host.read(t, channel_address(n, "line_offset"), f"line_offset{n}")
@@ -227,6 +233,8 @@ def plan(run, out, seed):
                 channel_reset(host, sensor, event)
             elif event["kind"] == "table":
                 table_commit(host, sensor)
+            elif event["kind"] == "noise":
+                noise_commit(host, sensor, event, run["frame_rows"])
             elif event["kind"] == "lane_status":
                 lane_status(host, sensor, event)
             elif event["kind"] == "frame_size":
@@ -255,7 +263,8 @@ def plan(run, out, seed):
             "name": sensor.name, "case": str(sensor.spec["case"]), "case_dir": str(sensor.case_dir),
             "drift": sensor.drift, "registers": sensor.registers, "offset": sensor.offset,
             "param_changes": sensor.param_changes, "covers": sensor.spec.get("covers", ""),
-            "lanes": sensor.lanes, "t0_request": sensor.t0, "never_aligns": bool(sensor.spec.get("never_aligns"))})
+            "lanes": sensor.lanes, "t0_request": sensor.t0, "never_aligns": bool(sensor.spec.get("never_aligns")),
+            "release_frames": bool(sensor.spec.get("release_frames")), "headlight": bool(sensor.spec.get("headlight"))})
 
     lines = [f"out {out}", f"end_ps {end:.1f}", f"lock_ps {LOCK_PS:.1f}", f"release_ps {RELEASE_PS:.1f}",
              f"active_rows {height}", f"frame_rows {run['frame_rows']}", f"qspi_half_ps {QSPI_HALF_PS:.1f}"]
@@ -300,6 +309,16 @@ def channel_reset(host, sensor, event):
         {"rule": "not_equal", "label": f"rst{n}_write_back", "value": 0x0ABC},
     ]
 
+    # The shadows outlive the reset, so a commit some frames later applies them again.
+    again = event.get("commit")
+    if again:
+        at = sensor.frame_ps(event["frame"] + again["frames"], sensor.meta["frame_rows"] / 2)
+        for offset, words in register_words(again["registers"]):
+            host.write(at, tables.channel_base(n) + offset, *words)
+        host.write(at, channel_address(n, "commit"), 1)
+        sensor.param_changes.append({"addr": channel_address(n, "commit"), "value": 1, "after": at - 1e6,
+                                     "params": dict(again["registers"])})
+
 
 def table_commit(host, sensor):
     """A new response table written across a frame start and committed with a knee change;
@@ -336,6 +355,64 @@ def table_commit(host, sensor):
 
     # A second commit swaps in the copied bank, which must hold the new table whole.
     host.write(sensor.frame_ps(3, 8), channel_address(n, "commit"), 1)
+
+
+def noise_commit(host, sensor, event, frame_rows):
+    """A new noise table written across a frame start and committed, with writes refused while
+    the commit is pending and during the bank copy. A second commit swaps in the copied bank,
+    and two more switch the check off and on again. Every change must alter the model's frames,
+    or the run could not show that it was applied."""
+    n = sensor.index
+    first = int(event.get("frame", 0))
+    middle = frame_rows / 2
+    noise = channel_address(n, "noise")
+    commit = channel_address(n, "commit")
+    motion = channel_address(n, "motion")
+    table = {"k": event["k"]}
+    words = [int(word) for word in bench.noise_table(table)]
+    if words == [int(word) for word in bench.noise_table({})]:
+        raise BenchError(f"{sensor.name}: the noise table of the event is the default one")
+    burst = "write 0x0000 " + " ".join(["0x0000"] * len(words))
+    host.write(sensor.frame_ps(first + 1) - Host.duration(burst) / 2, noise, *words)
+
+    at = sensor.frame_ps(first + 1, middle)
+    host.write(at, commit, 1)
+    host.read(at, commit, f"noise_pending{n}")
+    host.value(f"noise_pending{n}", 1, mask=1)
+    sensor.param_changes.append({"addr": commit, "value": 1, "after": at - 1e6, "params": {"noise": table},
+                                 "visible": [first + 2, first + 4]})
+
+    pending = sensor.frame_ps(first + 1, middle + 2)
+    host.write(pending, noise + 17, 0x0007)
+    host.read(pending, bench.REG_ACCESS_ERROR, f"noise_refused_pending{n}")
+    host.value(f"noise_refused_pending{n}", 1 << (4 + n), mask=1 << (4 + n))
+    host.read(pending, bench.REG_IRQ_STATUS, f"noise_refused_irq{n}")
+    host.value(f"noise_refused_irq{n}", 1 << (12 + n), mask=1 << (12 + n))
+    host.write(pending, bench.REG_ACCESS_ERROR, 0xFF)
+    host.write(pending, bench.REG_IRQ_STATUS, 1 << (12 + n))
+
+    # The copies of both tables start at the frame start and run 1,024 sys cycles.
+    copy = sensor.frame_ps(first + 2) + 1e6
+    host.read(copy, commit, f"noise_copy_busy{n}")
+    host.value(f"noise_copy_busy{n}", 2, mask=3)
+    host.write(copy, noise + 900, 0x000F)
+    host.read(copy, bench.REG_ACCESS_ERROR, f"noise_refused_copy{n}")
+    host.value(f"noise_refused_copy{n}", 1 << (4 + n), mask=1 << (4 + n))
+    host.write(copy, bench.REG_ACCESS_ERROR, 0xFF)
+    host.write(copy, bench.REG_IRQ_STATUS, 1 << (12 + n))
+
+    # A plain commit swaps in the copied bank, which must hold the new table whole.
+    host.write(sensor.frame_ps(first + 3, middle), commit, 1)
+
+    # check off for one frame, then on again
+    for frame, value in ((first + 4, 0), (first + 5, 1)):
+        at = sensor.frame_ps(frame, middle)
+        host.write(at, motion, value)
+        host.read(at, motion, f"motion{n}_frame{frame}")
+        host.value(f"motion{n}_frame{frame}", value)
+        host.write(at, commit, 1)
+        sensor.param_changes.append({"addr": commit, "value": 1, "after": at - 1e6, "params": {"motion": value},
+                                     "visible": [frame + 1]})
 
 
 def lane_status(host, sensor, event):

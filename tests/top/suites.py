@@ -18,10 +18,13 @@ CI = [
     {
         "name": "ci_a",
         "sensors": [
-            {"name": "ratios", "case": CASES / "short_ratios.json", "drift": 300, "covers": "R8"},
-            {"name": "miscorrect", "seed": 13, "case": CASES / "short_miscorrect.json", "drift": -1000, "covers": "R2"},
+            {"name": "ratios", "case": CASES / "short_ratios.json", "drift": 300, "covers": "R8",
+             "release_frames": True},
+            {"name": "miscorrect", "seed": 13, "case": CASES / "short_miscorrect.json", "drift": -1000, "covers": "R2",
+             "release_frames": True},
             {"name": "pause", "seed": 17, "case": CASES / "short_pause.json", "covers": "R5"},
-            {"name": "start_lost", "seed": 19, "case": CASES / "short_start_lost.json", "drift": -300, "covers": "S1"},
+            {"name": "start_lost", "seed": 19, "case": CASES / "short_start_lost.json", "drift": -300, "covers": "S1",
+             "release_frames": True},
         ],
     },
     {
@@ -132,12 +135,57 @@ CI += [
         ],
     },
     {
+        "name": "ci_j",
+        "sensors": [
+            {"name": "second_uncounted", "case": CASES / "top_second_loss_uncounted.json", "drift": 600, "covers": "P12"},
+            {"name": "second_late", "case": CASES / "top_second_loss_late.json", "drift": -800, "covers": "P12"},
+            {"name": "second_stale", "case": CASES / "top_second_loss_stale.json", "drift": 400, "covers": "P12"},
+            {"name": "second_lanes", "case": CASES / "top_second_loss_lanes.json", "drift": -400, "covers": "P12"},
+        ],
+    },
+    {
         "name": "ci_wrap",
         "sensors": [
             {"name": "tag_wrap", "case": CASES / "full_tag_wrap.json", "drift": 300, "covers": "P4"},
             {"name": "gradient", "case": CASES / "gradient_120db.json", "drift": -1000},
             {"name": "motion", "case": CASES / "motion_full.json", "drift": 1000},
             {"name": "angles", "case": CASES / "angles_full.json", "drift": -300},
+        ],
+    },
+]
+
+# Motion check: moving, headlight and static scenes with the check on, and the moving scene
+# with the check off against the release 1.0 frames. The static channel gets a new noise
+# table and has the check switched off and on again by commits.
+MOTION_ON = {"motion": 1}
+
+CI += [
+    {
+        "name": "ci_k",
+        "sensors": [
+            {"name": "moving", "case": CASES / "top_motion_moving.json", "drift": 1200, "registers": MOTION_ON,
+             "visible": [0, 4], "covers": "motion"},
+            {"name": "headlight", "case": CASES / "top_motion_headlight.json", "drift": -800,
+             "registers": MOTION_ON, "visible": [0, 4], "headlight": True, "covers": "M2"},
+            {"name": "static_noise", "case": CASES / "top_motion_static.json", "drift": 300, "registers": MOTION_ON,
+             "covers": "M1",
+             "events": [{"kind": "noise", "k": 1}]},
+            {"name": "moving_off", "seed": 89, "case": CASES / "top_motion_moving.json", "drift": -1500,
+             "covers": "release 1.0", "release_frames": True},
+        ],
+    },
+]
+
+# Lanes that drop out for less than a line: 0x000 in L and M lines and in S lines, 0xFFF in all
+# three, and dropouts through the end preamble, end code and check word or in blanking lines.
+CI += [
+    {
+        "name": "ci_dropout",
+        "sensors": [
+            {"name": "dropout_lm", "case": CASES / "short_dropout_lm.json", "drift": 700, "covers": "P13"},
+            {"name": "dropout_s", "case": CASES / "short_dropout_s.json", "drift": -800, "covers": "P13 R5"},
+            {"name": "dropout_high", "case": CASES / "short_dropout_high.json", "drift": 1100, "covers": "P13"},
+            {"name": "dropout_edges", "case": CASES / "short_dropout_edges.json", "drift": -400, "covers": "P13"},
         ],
     },
 ]

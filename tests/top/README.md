@@ -15,22 +15,43 @@ against the model.
 python3 tests/top/run.py --suite ci          # short frames and one full-size run, about five minutes
 python3 tests/top/run.py --suite full        # 1280 x 720, F = 750, three frames a sensor
 python3 tests/top/long.py                    # two full-length runs, 121 frames a sensor (make long)
+python3 tests/top/long.py --frames 8         # the same plan cut to eight frames, as a trial
 python3 tests/top/plant.py                   # every check must fail on its own planted fault
+python3 tests/top/release_frames.py --check  # the release 1.0 frames are what the release model gives
 ```
 
-`long.py` runs the four drifting sensors of the full suite over 121 frames each,
-once clean and once with a clock stop, a channel reset and a table commit in
-mid-run. It checks every frame against the model like `check.py`, and adds the
+`long.py` runs four drifting sensors (+300, -300, +1,000 and -1,000 ppm) over
+121 frames each at 1280 x 720 and F = 750, all with the motion check on. The
+first run has moving scenes only (`long_motion` and `long_traffic`, whose
+headlights pass every 20 frames in each direction). The second has a clock stop
+in a moving scene, a channel reset after which the host commits the check
+again, a noise table commit and a response table commit, each on its own
+sensor. It checks every frame against the model like `check.py`, and adds the
 frame numbering, the rate over the whole run and the delay on every line. It
-takes about 1 h 45 min with the two runs side by side (run record
-*Full-length runs of four drifting sensors*).
+took about 1 h 45 min at release 1.0 with the two runs side by side (run record
+*Full-length runs of four drifting sensors*). `--frames N` cuts every case to N
+frames and moves the events in proportion, keeping each event's frames inside
+the run.
 
-The planted faults go into three kinds of copies: a capture of run ci_a that
+A sensor marked `release_frames` in `suites.py` runs with the motion check off
+(MOTION keeps its reset value) and its port is compared, besides the model,
+with the output frames of release 1.0 in `release_1.0_frames.txt`. That file
+holds digests of every output frame of those sensors as the model of the
+release commit gives them. `release_frames.py` unpacks that model with
+`git archive` into the build folder and renders the cases with the release
+scene generator in a process of its own, so the comparison does not rest on the
+model of the current tree. The digest of each stream is kept as well, and a
+stream that the current generator renders differently fails the run instead of
+being compared.
+
+The planted faults go into four kinds of copies: a capture of run ci_a that
 `model_capture.py` makes from the model (so that a passing base exists whatever
 the state of the RTL), a finished run with the resets for the faults in register
-outcomes, and copies of the RTL in `build/top_tb/plants/rtl/` for the timing
-checks of the harness. A fault counts as caught only when it adds a failure line
-that the unplanted run does not show.
+outcomes, a finished run ci_k for the noise table, MOTION and headlight checks,
+and copies of the RTL in `build/top_tb/plants/rtl/` for the timing checks of
+the harness, a dropped MOTION write and a fallback that never passes S. A fault
+counts as caught only when it adds a failure line that the unplanted run does
+not show.
 
 `--only ci_b` picks runs, `--rtl DIR --tag NAME` simulates another copy of the
 core (the planted faults use this), `--threads N` builds a threaded model and
@@ -77,6 +98,9 @@ last frame. The runs add these events:
 | ci_h | 0 to 2 | LANE_STATUS read while one, two and six lanes are silent and after they return |
 | ci_h | 3 | LANE_STATUS read twice with lane 4 dead from power-up |
 | ci_i | 1 | LANE_STATUS read 5 us into a clock stop inside an S line |
+| ci_k | 0 to 2 | MOTION written 1 and committed before the first frame (moving, headlight and static scenes); every run reads MOTION of each channel as 0 at the start |
+| ci_k | 2 | noise table for K = 1 written as one burst across a frame start and committed; NOISE writes while the commit is pending and during the bank copy, each refused; COMMIT read as 0b10 during the copy; a plain commit that swaps in the copied bank; MOTION written 0 and committed, then 1 and committed, each read back |
+| ci_k | 3 | the moving scene with the check off, against the release 1.0 frames |
 
 ## Checks
 
@@ -88,6 +112,9 @@ last frame. The runs add these events:
 | harness | S ring assertion on every cycle of every channel: a ring word that the merge reads before the receiver wrote it for the current S line must come out of the merge substituted (or black in a frame that is not live) |
 | harness | a sensor that never aligns gives no live line |
 | checker | every pixel and status word of every frame equal to the model, the first mismatches by frame, row and column |
+| checker | every frame of a `release_frames` sensor equal to the release 1.0 frame at its time, image and status line, with frame number and loss count shifted by the power-up frames; the stream equal to the one those frames were made from |
+| checker | every parameter change that the plan marks visible (MOTION on before the first frame, the noise table, MOTION off and on again) alters the model's image in the frames it names, so that a core that ignored it could not pass |
+| checker | the headlight case holds pixels where the check fires while S is saturated and L or M is not, and S would give another radiance (counted on the case's codes) |
 | checker | every model frame present, no frame the model does not have, capture files complete and parsed |
 | checker | register reads, reset refusals, the outcome of the first access after a reset, table-write refusals, frame-size refusals, LANE_STATUS, cumulative counters against the model |
 | checker | the probe is bound into all four channels and its assertion saw reads |
@@ -113,6 +140,10 @@ is most of a dark row. With the merge's overtake check removed, ci_c passes the
 pixel comparison and fails on the assertion.
 
 ## Limits
+
+The motion check's decision is seen only through the pixels. Where the
+fallback radiance equals the blend, as where M is saturated and the blend
+already gives S, a wrong decision cannot show at the port.
 
 The output buffer is not observed directly, because the core exposes no public
 signals. The comparison of every pixel at offset 600 is the check that its
