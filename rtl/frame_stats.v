@@ -50,7 +50,8 @@ module frame_stats (
                      S_DIVIDE = 4'd11,
                      S_NODE   = 4'd12,
                      S_MUL    = 4'd13,
-                     S_CLAMP  = 4'd14;
+                     S_CLAMP  = 4'd14,
+                     S_CMP    = 4'd15;
 
     reg [3:0] state = S_CLEAR;
     reg [5:0] count = 6'd0;
@@ -126,6 +127,10 @@ module frame_stats (
     wire [18:0] samples = {half_rows, 9'd0} + {2'b00, half_rows, 7'd0};
     wire [18:0] target = (found == 2'd0) ? target_lo : (found == 2'd1) ? target_mid : target_hi;
     wire        reached = found != 2'd3 && total >= target;
+
+    // The comparison gets a state of its own, because its carry chain in
+    // front of the scan control was the longest sys_clk path of the device.
+    reg         reached_q = 1'b0;
 
     // Percentile state, Q5.7 times 16. The three levels and their bins rotate
     // through the update, so it always works on level_lo and bin_lo.
@@ -279,12 +284,18 @@ module frame_stats (
                     write       <= 1'b1;
                     write_bin   <= count;
                     write_count <= 19'd0;
-                    state       <= S_FIND;
+                    state       <= S_CMP;
+                end
+
+                S_CMP: begin
+                    reached_q <= reached;
+                    state     <= S_FIND;
                 end
 
                 S_FIND: begin
-                    if (reached) begin
+                    if (reached_q) begin
                         found <= found + 2'd1;
+                        state <= S_CMP;
                         case (found)
                             2'd0:    bin_lo <= count;
                             2'd1:    bin_mid <= count;
