@@ -54,25 +54,26 @@ pinplan-check:
 # Synthesis
 SYNTH_DIR = $(OUT)/synth
 
-$(SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp,"top=$(TOP)" "flags=$(SYNTH_FLAGS)" "yosys=$(YOSYS_VERSION)",$(SOURCES) flow/netlist_check.py)
+# Yosys 0.69 runs opt_clean on a thread pool, and on this design the threaded
+# pass sometimes crashes (a failed assertion or a corrupted heap in a worker
+# thread) or deletes live logic, such as one channel's Retinex stage and output
+# buffer. With one thread every run gives the same netlist in about the same
+# time (run record on synthesis determinism). The census of every channel
+# still guards the netlist, and a failed check stops the build.
+SYNTH_THREADS := 1
 
-# This Yosys sometimes crashes in opt_clean or drops one channel's Retinex
-# stage and output buffer from the same input, so every netlist must show
-# four equal channels, and a bad attempt is run again up to twice.
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,"top=$(TOP)" "flags=$(SYNTH_FLAGS)" "threads=$(SYNTH_THREADS)" "yosys=$(YOSYS_VERSION)",$(SOURCES) flow/netlist_check.py)
+
 $(SYNTH_DIR)/spume.json: $(SYNTH_DIR)/inputs.sha
-	for attempt in 1 2 3; do \
-	    rm -f $@.tmp; \
-	    yosys -q -l $(SYNTH_DIR)/synth.log \
-	        -p "read_verilog -sv $(SOURCES)" \
-	        -p "synth_ecp5 $(SYNTH_FLAGS) -top $(TOP) -json $@.tmp" \
-	        -p "tee -q -o $(SYNTH_DIR)/utilization.txt stat" \
-	    && $(PYTHON) flow/netlist_check.py --top $(TOP) $@.tmp | tee $(SYNTH_DIR)/netlist_check.txt \
-	    && break; \
-	    test ! -f $(SYNTH_DIR)/synth.log || cp -f $(SYNTH_DIR)/synth.log $(SYNTH_DIR)/synth.attempt$$attempt.log; \
-	    echo "synth: attempt $$attempt failed, log kept as $(SYNTH_DIR)/synth.attempt$$attempt.log"; \
-	    test $$attempt -lt 3 || exit 1; \
-	done
+	rm -f $@.tmp
+	YOSYS_MAX_THREADS=$(SYNTH_THREADS) yosys -q -l $(SYNTH_DIR)/synth.log \
+	    -p "read_verilog -sv $(SOURCES)" \
+	    -p "synth_ecp5 $(SYNTH_FLAGS) -top $(TOP) -json $@.tmp" \
+	    -p "tee -q -o $(SYNTH_DIR)/utilization.txt stat"
+	$(PYTHON) flow/netlist_check.py --top $(TOP) --table $@.tmp > $(SYNTH_DIR)/netlist_check.txt \
+	    || { cat $(SYNTH_DIR)/netlist_check.txt; exit 1; }
+	tail -n 1 $(SYNTH_DIR)/netlist_check.txt
 	mv -f $@.tmp $@
 
 synth: $(SYNTH_DIR)/spume.json
@@ -155,7 +156,7 @@ $(OOC_DIR)/inputs.sha: FORCE
 	    "nextpnr=$(NEXTPNR_VERSION)",$(SOURCES) flow/ooc_clocks.py)
 
 $(OOC_DIR)/report.json: $(OOC_DIR)/inputs.sha
-	yosys -q -l $(OOC_DIR)/synth.log \
+	YOSYS_MAX_THREADS=$(SYNTH_THREADS) yosys -q -l $(OOC_DIR)/synth.log \
 	    -p "read_verilog -sv $(SOURCES)" \
 	    -p "synth_ecp5 $(SYNTH_FLAGS) -top $(UNIT) -json $(OOC_DIR)/unit.json" \
 	    -p "tee -q -o $(OOC_DIR)/utilization.txt stat"

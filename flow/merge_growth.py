@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import re
 import subprocess
 import sys
@@ -70,8 +71,10 @@ def synthesize(tree, top, out, attempt):
     script = [f"read_verilog -sv {' '.join(str(path) for path in files)}", f"synth_ecp5 -top {top}",
               f"tee -q -o {stat} stat -json"]
     try:
+        # One thread, as in the full build: the threaded opt_clean of this Yosys races.
         result = subprocess.run(["yosys", "-q", "-l", str(out / f"{top}_yosys{attempt}.log"), "-p", "; ".join(script)],
-                                cwd=tree, capture_output=True, text=True, timeout=1800)
+                                cwd=tree, capture_output=True, text=True, timeout=1800,
+                                env=dict(os.environ, YOSYS_MAX_THREADS="1"))
     except subprocess.TimeoutExpired:
         raise GrowthError(f"yosys on {top} ran past 30 minutes")
     if result.returncode != 0:

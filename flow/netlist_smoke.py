@@ -14,8 +14,10 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "tests" / "top"))
 sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(ROOT / "flow"))
 
 import bench  # noqa: E402
+import netlist_check  # noqa: E402
 import run as top_run  # noqa: E402
 
 
@@ -40,7 +42,7 @@ def synthesize(rtl, out, height, frame_rows):
     netlist = out / "spume_core_netlist.v"
     version = subprocess.run(["yosys", "-V"], capture_output=True, text=True).stdout.strip()
     stamp = out / "netlist.sha"
-    digest = sha256(sources, f"{version} {height} {frame_rows}")
+    digest = sha256(sources, f"{version} {height} {frame_rows} threads 1")
     if netlist.exists() and stamp.exists() and stamp.read_text() == digest:
         return netlist
     out.mkdir(parents=True, exist_ok=True)
@@ -50,13 +52,16 @@ def synthesize(rtl, out, height, frame_rows):
         "synth_ecp5 -top spume_core",
         f"tee -q -o {out / 'utilization.txt'} stat",
         f"write_verilog -noattr {netlist}.tmp",
+        f"write_json {netlist.with_suffix('.json')}.tmp",
     ]
-    # The tables are read relative to the checkout, as in the flow.
+    # The tables are read relative to the checkout, as in the flow. One thread,
+    # because the threaded opt_clean of this Yosys can crash or delete logic.
     result = subprocess.run(["yosys", "-q", "-l", str(out / "synth.log"), "-p", "; ".join(script)],
-                            cwd=ROOT, capture_output=True, text=True)
+                            cwd=ROOT, capture_output=True, text=True, env=dict(os.environ, YOSYS_MAX_THREADS="1"))
     if result.returncode != 0:
         raise bench.BenchError(f"synthesis failed, see {out / 'synth.log'}")
     Path(f"{netlist}.tmp").replace(netlist)
+    Path(f"{netlist.with_suffix('.json')}.tmp").replace(netlist.with_suffix(".json"))
     stamp.write_text(digest)
     return netlist
 
@@ -84,9 +89,17 @@ def channel_blocks(netlist):
 
 
 def check_channels(netlist, stamp=None):
-    """The four channels are the same RTL, so their block RAM and multiplier counts must agree.
-    We have seen synth_ecp5 drop the Retinex stage and output buffer of one channel in some
-    runs of the same input, so a netlist that fails here is never kept as up to date."""
+    """The four channels are the same RTL, so their cell counts must agree. We have seen
+    synth_ecp5 drop the Retinex stage and output buffer of one channel in some runs of the
+    same input, so a netlist that fails here is never kept as up to date. A netlist given
+    without its JSON twin is checked on its block RAMs and multipliers alone."""
+    twin = netlist.with_suffix(".json")
+    if twin.exists() and twin.stat().st_mtime >= netlist.stat().st_mtime:
+        findings = netlist_check.check(netlist_check.census(netlist_check.load_top(twin, "spume_core")))
+        if findings:
+            if stamp is not None and stamp.exists():
+                stamp.unlink()
+            raise bench.BenchError("the channels of the netlist differ: " + "; ".join(findings))
     counts = channel_blocks(netlist)
     if len({tuple(sorted(c.items())) for c in counts.values()}) != 1 or not counts[0]["DP16KD"]:
         if stamp is not None and stamp.exists():
