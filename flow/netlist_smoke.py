@@ -375,7 +375,7 @@ def main():
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "release" / "netlist")
     parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="RTL folder to synthesize")
     parser.add_argument("--netlist", type=Path, help="simulate this netlist instead of synthesizing one")
-    parser.add_argument("--only", nargs="*", default=["ci_a", "ci_c", "ci_f"], help="runs of the CI suite")
+    parser.add_argument("--only", nargs="*", default=["ci_a", "ci_c", "ci_f", "ci_k"], help="runs of the CI suite")
     parser.add_argument("--jobs", type=int, default=os.cpu_count() or 4, help="compile jobs of the netlist build")
     parser.add_argument("--timeout", type=float, default=7200.0, help="seconds per simulation")
     args = parser.parse_args()
