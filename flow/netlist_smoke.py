@@ -115,7 +115,9 @@ def check_channels(netlist, stamp=None):
 # synthesis produces. Any other setting stops the simulation at time zero. The
 # block RAM follows the yosys mapping of the 18 Kbit array: 1,024 words of 18
 # bits (two 9-bit bytes), INITVAL_nn holding words 16 nn to 16 nn + 15 in
-# 20-bit slots, and a 36-bit port taking its low half on the A pins.
+# 20-bit slots, and a 36-bit port taking its low half on the A pins. Ports of
+# 1, 2 and 4 bits see only the 16 data bits of a word, bits 0 to 7 and 9 to 16,
+# so the 4-bit entry at address a is bits {0, 4, 9, 13}[a mod 4] of word a / 4.
 def primitive_models():
     initvals = "\n".join(f"    parameter [319:0] INITVAL_{n:02X} = 320'h0;" for n in range(64))
     rows = "\n".join(f"            {n}: row = INITVAL_{n:02X};" for n in range(64))
@@ -170,8 +172,10 @@ module DP16KD (
     initial begin
         if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG" || CSDECODE_A != "0b000" || CSDECODE_B != "0b000"
                 || CLKAMUX != "CLKA" || CLKBMUX != "CLKB"
-                || !(DATA_WIDTH_A == 9 || DATA_WIDTH_A == 18 || DATA_WIDTH_A == 36)
-                || !(DATA_WIDTH_B == 9 || DATA_WIDTH_B == 18 || DATA_WIDTH_B == 36))
+                || !(DATA_WIDTH_A == 1 || DATA_WIDTH_A == 2 || DATA_WIDTH_A == 4 || DATA_WIDTH_A == 9
+                     || DATA_WIDTH_A == 18 || DATA_WIDTH_A == 36)
+                || !(DATA_WIDTH_B == 1 || DATA_WIDTH_B == 2 || DATA_WIDTH_B == 4 || DATA_WIDTH_B == 9
+                     || DATA_WIDTH_B == 18 || DATA_WIDTH_B == 36))
             $fatal(1, "DP16KD model: unsupported settings in %m");
         for (word = 0; word < 1024; word = word + 1) begin
             slice = row(word / 16);
@@ -201,10 +205,29 @@ module DP16KD (
         input [127:0] mode;
         output [35:0] result;
         output keep;
-        integer count, first, i;
+        integer count, first, i, bit_index;
         reg [35:0] old;
         reg [3:0] enables;
         begin
+            if (width < 9) begin
+                old = 36'd0;
+                for (i = 0; i < width; i = i + 1) begin
+                    bit_index = (address >> (width == 4 ? 2 : width == 2 ? 1 : 0)) * width + i;
+                    old[i] = bytes[2 * (bit_index / 16) + (bit_index % 16) / 8][bit_index % 8];
+                end
+                result = old;
+                keep = 1'b0;
+                if (write) begin
+                    for (i = 0; i < width; i = i + 1) begin
+                        bit_index = (address >> (width == 4 ? 2 : width == 2 ? 1 : 0)) * width + i;
+                        bytes[2 * (bit_index / 16) + (bit_index % 16) / 8][bit_index % 8] = data[i];
+                    end
+                    if (mode == "WRITETHROUGH")
+                        result = {{32'd0, data[3:0]}} & ((36'd1 << width) - 36'd1);
+                    else if (mode == "NORMAL")
+                        keep = 1'b1;
+                end
+            end else begin
             count = width == 36 ? 4 : width == 18 ? 2 : 1;
             first = width == 36 ? {{address[13:5], 2'b00}} : width == 18 ? {{address[13:4], 1'b0}} : address[13:3];
             enables = width == 36 ? address[3:0] : width == 18 ? {{2'b00, address[1:0]}} : 4'b0001;
@@ -222,6 +245,7 @@ module DP16KD (
                         result[9 * i +: 9] = bytes[first + i];
                 else if (mode == "NORMAL")
                     keep = 1'b1;
+            end
             end
         end
     endtask
