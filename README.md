@@ -41,13 +41,13 @@ make ci
 ```
 
 `.ci/run` installs what the checks use and calls it. It runs, side by side, the
-lint of the whole design, the table and pin-plan checks, the I/O budgets, the
-model tests, every unit testbench, the top-level testbench (nine short-frame
-runs, 1280 wide with 16 active rows, and one full-size run), a four-state run in
-Icarus, synthesis of the whole design with a pack onto the device, and the
-planted-fault table. It prints one line per check and a closing line
-`ci: N passed, N failed`. The tools Yosys, nextpnr-ecp5, ecppack, Verilator and
-Icarus Verilog come with the machine image; `.ci/run` fails when one is
+lint of the whole design, the table, pin-plan and frame-size reset checks, the
+I/O budgets, the model tests, every unit testbench, the top-level testbench
+(twelve short-frame runs, 1280 wide with 16 active rows, and one full-size run),
+a four-state run in Icarus, synthesis of the whole design with a pack onto the
+device, and the planted-fault table. It prints one line per check and a closing
+line `ci: N passed, N failed`. The tools Yosys, nextpnr-ecp5, ecppack, Verilator
+and Icarus Verilog come with the machine image; `.ci/run` fails when one is
 missing.
 
 Full-size runs are outside CI:
@@ -57,35 +57,44 @@ make release          # place and route of seeds 1 to 4 side by side, all report
 make bit cdc-bounds   # bitstream and crossing bounds of the committed seed
 make release-checks   # line coverage, netlist smoke test, crossing bounds
 make long             # full-length runs: four drifting sensors, 121 frames each
+make growth           # growth of the merge unit over release 1.0, against its budget
+make freeze-check     # pins, clocks, PLL settings and floorplan regions against release 1.0
 ```
 
 ## Status
 
-This is release 1.0; the VERSION register reads 0x0100. The release RTL is that
-of commit 31ed2b3. Later commits change documents, run records and test
-scripts, not `rtl/`, the constraints or the place-and-route flow. Every figure
-below names the run that made it, and each run record says which tree it was
-built from.
+This is release 2.0; the VERSION register reads 0x0200. It adds the motion
+check to the merge (specification, Motion check) and fixes four faults of
+release 1.0 (review rows P12 to P15), on the pins, clocks, PLL settings and
+floorplan regions of release 1.0. The release RTL and model are those of commit
+9eb6d58; later commits change the flow's netlist smoke test, documents and run
+records. Every figure below names the run that made it, and each run record says
+which tree it was built from.
 
 | Target | State | Evidence |
 |---|---|---|
-| Bit-exact RTL against the model on generated scenes | met on all ten CI runs of the top-level testbench (40 sensor cases with drift from 100 to 5,000 ppm, link faults, cut lines, silent and dead lanes, pauses, stops and returns, resets, table writes) and on both full-length runs | CI at 31ed2b3; *Full-length runs of four drifting sensors* |
-| Model within the fixed tolerance of the floating-point method | met on every full-size scene: worst mean 0.0084 stop, 99.9th percentile 0.057 stop, 1.7e-4 beyond a quarter stop; the pixel arithmetic has not changed since that run | *Fixed point against the floating-point method* |
-| 60 frames per second from four drifting sensors, no row lost, the same delay in rows on every frame | met in the full-length runs on the release RTL: 121 frames per sensor at +300, -300, +1,000 and -1,000 ppm, 60.018, 59.982, 60.060 and 59.940 frames/s over the whole run, every frame bit-exact, no row lost, delay 5.048 to 5.051 rows on every line of every frame; a second run with a stop, a channel reset and a table commit also passed | *Full-length runs of four drifting sensors* (clean clone of 92bf877, release RTL) |
-| Delay of at most eight rows | met: five row slots by construction, 5.048 to 5.051 rows measured on every line of the full-length runs | specification (Output stream), full-length runs |
-| A stopped sensor disturbs no other channel and resumes within two frames | met: full-length run with a 40 ms stop (first live frame 0.531 frames after the return); the model's sweep of the return time over a whole frame puts the latest first live line 1,485.94 slots after the return, against 1,500 | *Full-length runs of four drifting sensors*; *Return phase sweep* |
-| Every clock met on the whole device, hold included, on the committed seed and at least one other | met on all four seeds from a clean clone, all routed: `sys_clk` 112.70 (seed 1), 123.53, 121.77 and 121.82 MHz against 99, every other clock with wider margin | *Release 1.0: place and route of four seeds from a clean clone* |
-| Bitstream packs | met on seed 1 of the release run | same record |
-| Every clock crossing listed, synchronized and within its routed-delay bound | met on seed 1 of the release run (`make cdc-bounds`, 0 failures) | same record; specification (Clock crossings) |
+| Bit-exact RTL against the model on generated scenes | met on all thirteen CI runs of the top-level testbench (52 sensor cases with drift from 100 to 5,000 ppm, link faults, cut lines, lane dropouts, silent and dead lanes, pauses, stops and returns, second losses, resets, table writes, moving scenes with the check on) and on both full-length runs | CI at 4f6872c and RELEASE_CI; LONG_REF |
+| With the check off, the output of release 1.0 | met: the check-off port of ci_k and three ports of ci_a equal digests of release 1.0's own output frames (16 frames), and the model with the check off equals the release 1.0 model on all 48 cases | `tests/top/release_frames.py`; *Motion check in the model* |
+| Model within the fixed tolerance of the floating-point method, moving scenes included, with the check on | met on every full-size scene: worst mean 0.0084 stop, 99.9th percentile 0.057 stop, 1.7e-4 beyond a quarter stop (limits 0.015, 0.08, 5e-4); no pixel where the two versions choose differently | *Motion check in the model* |
+| The check's own figures | met: at most 1e-4 of a still frame falls back (worst 2.8e-5), at least 75% of the ghost pixels removed on moving frames (worst 82.3%), at the default K = 4 | *Motion check in the model*; specification (Figures of the check) |
+| Growth of the merge unit by at most a tenth of release 1.0 | met: +109 LUT4 with carry, -60 FF, +1 EBR, no multiplier, against 125, 136, 1 and 0 (`make growth`, out of context, same script for both releases) | *Growth of the merge unit for the motion check* |
+| 60 frames per second from four drifting sensors, no row lost, the same delay in rows on every frame | LONG_STATE | LONG_REF |
+| Delay of at most eight rows | met: five row slots by construction, unchanged by the check (no added merge stage); LONG_DELAY | specification (Output stream, Motion check); full-length runs |
+| A stopped sensor disturbs no other channel and resumes within two frames | LONG_STOP; the model's sweep of the return time over a whole frame puts the latest first live line 1,485.94 slots after the return, against 1,500 | LONG_REF; *Return phase sweep* |
+| Pins, clocks, PLL settings and floorplan regions of release 1.0 | met: `make freeze-check` finds the 210 pin and clock lines of the LPF, the 20 PLL settings and the 16 regions with every unit's region equal to those of 31ed2b3 | *Release 2.0: place and route of four seeds from a clean clone* |
+| Every clock met on the whole device, hold included, on the committed seed and at least one other | met on all four seeds from a clean clone of d6248fd, all routed: `sys_clk` 119.98 (seed 1), 112.68, 128.92 and 123.02 MHz against 99 (release 1.0: 112.70, 123.53, 121.77, 121.82), every other clock with wider margin | *Release 2.0: place and route of four seeds from a clean clone* |
+| Bitstream packs | met on seed 1 of the release run | *Release 2.0: place and route of four seeds from a clean clone* |
+| Every clock crossing listed, synchronized and within its routed-delay bound | met on seed 1 of the release run (`make cdc-bounds`, 0 failures, largest 4.52 ns) | *Release 2.0: place and route of four seeds from a clean clone*; specification (Clock crossings) |
 | Every port has its pin and I/O standard | met: 97 signals on 125 balls, checked by `flow/pinplan.py --check` in CI | specification (Pins and banks); interface document (Pins) |
-| Every unit a third above its clock out of context | met for every unit; the receiver, flywheel and merge were run again after the line-end and lane rules | `runs/ooc-*.md` |
+| Every unit a third above its clock out of context | met for every unit; the merge with the check at 152.5 to 167.5 MHz, the receiver with the dropout rule at 162.95 to 180.64 MHz (target 148), the register block at 108.9 to 112.7 MHz on `reg_clk` (target 66) | `runs/ooc-*.md` |
 | Sensor and output timing budgets close | met, with 21 of 39 figures marked as assumptions | *spume-hdr I/O timing budgets*; `flow/io_budget.py` |
-| Testbench covers 90% of the RTL's lines | met: 98.4% (3,012 of 3,060 lines) over the ten CI runs, at b9e78a2 | *Release checks* |
-| Smoke test on the synthesized netlist | met on runs ci_a, ci_c and ci_f (resets, table write, clock stops) | *Release checks* |
-| No unknown control output after reset | met in a four-state Icarus run of 60 us (CI at 31ed2b3) | `sim/four_state/` |
-| Planted faults caught by CI | 4 of 4 | `tests/faults/table.csv` |
-| CI from a fresh clone with an empty HOME | all 15 checks pass: 8 min 36 s at 31ed2b3, 8 min 6 s at 48f85d6 | `.ci/run` |
-| Resources against the estimate of about 47,700 LUTs, 132 RAMs and 116 multipliers | 45,554 LUT4 (carry halves included), 152 DP16KD and 124 MULT18X18D on seed 1 of the release run; see known issue 2 | release run record |
+| Testbench covers 90% of the RTL's lines, the check's lines counted | met: 98.5% (3,068 of 3,116 lines) over the thirteen CI runs, at 75d1ee7; `merge.v` 314 of 316 lines, `merge_table.v` and `noise_table_ram.v` every line | *Release checks* |
+| Smoke test on the synthesized netlist | met on runs ci_a, ci_c, ci_f and ci_k (resets, table write, clock stops, moving scenes with the check on and a noise table commit), at bba9a50 | *Release checks* |
+| No unknown control output after reset | met in a four-state Icarus run of 60 us (CI at 4f6872c) | `sim/four_state/` |
+| Synthesis gives the same netlist every time | met: five syntheses of one tree gave one netlist with Yosys on one thread; the netlist check compares every cell type of every unit per channel | *Synthesis determinism* |
+| Planted faults caught by CI | 10 of 10, and 3 drawn faults listed as equivalent (proved unchanged by Yosys) | `tests/faults/table.csv`; CI at 4f6872c |
+| CI from a fresh clone with an empty HOME | all 16 checks pass: 8 min 51 s at 4f6872c; RELEASE_CI_TIME | `.ci/run` |
+| Resources against the estimate of about 47,700 LUTs, 132 RAMs and 116 multipliers | 45,671 LUT4 (carry halves included), 51,717 FF, 156 DP16KD and 124 MULT18X18D on seed 1 of the release run (release 1.0: 45,554, 51,885, 152, 124); see known issue 2 | *Release 2.0: place and route of four seeds from a clean clone* |
 
 ## Known issues
 
@@ -93,89 +102,116 @@ This is the one list of what is unmet, open or weak. Each item says why.
 
 Targets and checks
 1. Three units exceed their per-unit LUT estimate of the statement of work, out
-   of context: the receiver (970 LUT4 and 118 carry cells against 700, after the
-   line-end and lane rules), the register port with clocks, resets and monitors
-   (2,992 against 2,500, measured before LANE_STATUS and the frame-size rule
-   added about 40 LUT4 to each channel's register block) and the statistics unit
-   (1,062 against 700). The whole design stays below the total of 47,700.
-2. The design uses 152 EBRs against the estimate of 132 (the plan derives 148)
-   and 124 multipliers against 116 (the plan derives 124, with the two Retinex
-   curve multipliers of each channel).
-3. Yosys 0.69 is not deterministic on this design: runs on the same input have
-   crashed in opt_clean or dropped one channel's Retinex stage and output buffer
-   (record *Full-length runs of four drifting sensors*). The synthesis step now
-   checks that the four channels have equal EBR and multiplier counts and runs
-   again, up to three attempts; the netlist smoke test checks the same. The
-   tool fault itself is not fixed.
-4. The DSP control fix (`flow/dsp_controls.py`) drops duplicate connections into
+   of context: the receiver (970 LUT4 and 118 carry cells against 700 at release
+   1.0, with about 10 more flip-flops for the dropout rule), the register port
+   with clocks, resets and monitors (2,992 against 2,500 at release 1.0) and the
+   statistics unit (1,062 against 700). The whole design stays below the total
+   of 47,700.
+2. The design uses 156 EBRs against the estimate of 132 (the plan derives 148,
+   and the motion check adds one noise table per channel) and 124 multipliers
+   against 116 (the plan derives 124, with the two Retinex curve multipliers of
+   each channel).
+3. The merge unit grew by 109 of the 125 LUT4 with carry that its budget allows.
+   Synthesis moves the count by up to about 20 LUT4 on small RTL changes, so
+   every change to the merge must run `make growth` again.
+4. Yosys 0.69 races in its threaded `opt_clean` and then crashes or drops live
+   logic. The flow avoids it by running Yosys on one thread, and the netlist
+   check compares every cell type of every unit per channel, but the tool fault
+   itself stays. The check lets a lost stage pass if it has fewer than 25
+   flip-flops or 3% of its unit, and in the register block fewer than 100
+   flip-flops and 300 LUT4 (record *Synthesis determinism*).
+5. The DSP control fix (`flow/dsp_controls.py`) drops duplicate connections into
    shared DSP control inputs. That the bitstream is unchanged by it rests on
    nextpnr's device database and a comparison of the textual configurations; no
    bitstream was loaded onto a device.
-5. The full-length runs judge the rate only on ports without a stop or reset,
-   ran one stop, one channel reset and one table commit each once, and ran no
-   cut line, silent lane, pix reset or reg reset at full length; those are
-   checked on short frames in CI.
-6. The netlist smoke test runs without the channel probe, so the ring assertion
-   and the cut-line check do not run on the netlist, and runs ci_b, ci_d, ci_e,
-   ci_g, ci_h, ci_i and ci_wrap were not simulated on it.
-7. The sensor lanes of both sensors of a side share one bank (6 on the left, 3 on
+6. LONG_ISSUE
+7. The netlist smoke test runs without the channel probe, so the ring assertion
+   and the cut-line check do not run on the netlist, and only runs ci_a, ci_c,
+   ci_f and ci_k were simulated on it.
+8. The sensor lanes of both sensors of a side share one bank (6 on the left, 3 on
    the right) instead of one bank per sensor as planned, because nextpnr gives
-   the first edge clock of every bank the same CLKDIVF. Pins freeze at this
-   release, so the board must accept this departure from the plan.
+   the first edge clock of every bank the same CLKDIVF. Pins are frozen, so the
+   board must accept this departure from the plan.
 
 Design weaknesses
-8. The row flywheel departs from the specification on a second loss while the
-   black frames of the first still run: such a loss is counted only if the clock
-   is still lost when the black frame ends, it is counted then rather than at
-   the stop, and a packet or frame start received before it is not cleared, so
-   the next live frame could use ratios from before the second stop. CI run
-   ci_i covers a second stop that lasts past the black frame, where RTL, model
-   and specification agree. A stop that starts and ends inside a black frame was
-   simulated outside CI and is not counted; the late count and the stale packet
-   were worked out from the code and not simulated. The RTL was left as it is
-   for this release.
-9. A row tag miscorrected identically on four lanes (three bit errors on each)
-   can put another row's L or M line into a ring slot without a flag.
-10. A complete S line with a long run of words that are not good (six pixels of
+9. Under the motion check a dark pixel that falls back reads S, which is 0 or at
+   least 256 L-exposure LSB there. That is the rule of the statement of work, but
+   it is visibly noisy. About 15% of the ghost pixels of the moving scenes stay,
+   mostly at the edges of moving objects where S differs from M but the check
+   compares L with M. The default table assumes a ratio of 16 within each pair.
+   The ghost figure rests on two moving scenes of three frames each and a ghost
+   definition with a three-sigma bound that misses faint trails on dark road.
+10. A lane dropout is substituted from the first pixel of the word time that
+    carries the first dropped pixel, so up to five pixels that arrived in that
+    word time are substituted with it. A dropout of 0x000 in place of pixels of
+    4,094 leaves the check word unchanged, so that lane counts no miss (the line
+    is still cut). A 0x000 dropout can form a preamble pattern at another bit
+    offset, and two such in a row make the lane align again; the model cannot
+    show this and the scene generator refuses such cases, so it is untested.
+11. For a complete L or M line whose lane group stops between its end code and
+    its check word, the model keeps the line's pixels while the RTL, which gets
+    no end event, keeps none. No case lands there.
+12. A row tag miscorrected identically on four lanes (three bit errors on each)
+    can put another row's L or M line into a ring slot without a flag.
+13. A complete S line with a long run of words that are not good (six pixels of
     exactly 0x040 on all lanes, repeated) is overtaken and substituted, when the
     run is longer than about 4.8 + 1.25 (g + 1) words after good word g
     (specification, Line ends). Drift moves the threshold by up to a word, while
     the model uses the nominal one. The full-size scenes have runs of one word
     at most.
-11. A lane that drops out for less than a line misses only once, so there is no
-    lane failure, and a complete L or M line is merged with zeros in that lane's
-    pixels. A lane with bit errors but intact preambles that misses twice in a
-    row restarts the lane group (one line lost) and does not lose the sensor.
-12. An L or M line cut by a stop of the lane group is substituted from pixel 0,
+14. A lane with bit errors but intact preambles that misses twice in a row
+    restarts the lane group (one line lost) and does not lose the sensor.
+15. An L or M line cut by a stop of the lane group is substituted from pixel 0,
     even if part of it arrived. A preamble within about eight words after a stop
     can be missed by the restart, which the model does not reproduce.
-13. A LANE_STATUS read that meets a change of several lanes can show some old and
+16. A LANE_STATUS read that meets a change of several lanes can show some old and
     some new bits, because each bit crosses on its own.
-14. The reset values of ACTIVE_ROWS and FRAME_ROWS built into the core are not
-    checked against the frame-size rule; only register writes are.
+17. The model qualifies a returning clock after 100 us, the RTL's clock monitor
+    after 122 to 125 us. A second stop inside that gap is counted by the model and
+    not by the RTL; no case lands there. A lane failure after the receiver has
+    aligned again during black frames was not simulated.
 
 Verification gaps
-15. The model starts from word-aligned lane words, so bit alignment and lane
+18. The model starts from word-aligned lane words, so bit alignment and lane
     deskew are checked only by the receiver's unit testbench.
-16. The column at which a paused S line is overtaken cannot be predicted from
+19. The column at which a paused S line is overtaken cannot be predicted from
     the words; the top-level checker searches 30 columns either side of an
-    estimate and fails if no column matches exactly. Cut lines do not need this.
-17. The assertion that the output buffer's writer never passes its reader runs
+    estimate and fails if no column matches exactly. Cut lines and dropouts do
+    not need this.
+20. The assertion that the output buffer's writer never passes its reader runs
     in the port's unit testbench; at top level the case with the largest line
     offset is covered by comparing every pixel.
-18. The first cycle after a channel reset cannot be reached through QSPI, so it
-    is tested at the channel bus in the register unit testbench only.
-19. The return sweep ran in the model only, with the sensor phase below 749
+21. The first cycle after a channel reset cannot be reached through QSPI, so it
+    is tested at the channel bus in the register unit testbench only. A noise
+    table write in the two cycles between the frame start that applies a commit
+    and the start of the copy is reached only by the random loops of that
+    testbench.
+22. The return sweep ran in the model only, with the sensor phase below 749
     slots, and with drift only at the latest phase. With the sensor clock 1%
     slow the latest first line is 1,493.57 slots, past the derivation's
     q + 1,480 (counted in nominal slots) but inside two frames.
-20. A silence of one or two lanes shorter than three slots is not in any case.
+23. A silence of one or two lanes shorter than three slots is not in any case.
     For frames in which the receiver stops, some counts of the model tests'
     expectations are worked out by hand rather than from the words.
-21. In a case where a clock loss stops an S line, the model substitutes that row
+24. In a case where a clock loss stops an S line, the model substitutes that row
     from column 0, while the specification gives the overtake at the S ring
     count. No output pixel depends on it, because the row's output line comes
     after the loss and is black.
-22. Of the 39 figures in the I/O budgets, 21 are assumptions, because the
+25. The check's decision is visible only through pixels, so a wrong decision
+    where the fallback equals the blend cannot be seen by any testbench. The
+    model does not return the threshold, so the model tests check it only
+    through their own reference.
+26. Run ci_f fails at some seeds (4, 23 and 30) with "capture frame 8 has no
+    line", on release 1.0 as on 2.0, because a frame starts just as the
+    simulation ends; the checker does not allow for it. CI runs ci_f at seed 6,
+    where it passes, and the seed of a run follows its place in the suite.
+27. The summary of the default noise table in the interface document is typed
+    from `model/tables/noise.hex` and not checked against it. Uncommitted table
+    entries are lost at a channel reset, because the reset starts the bank copy;
+    the interface document says so, but no test covers it.
+28. Three of the nine planted faults drawn for the check were equivalent (the
+    off-by-one operator on a bit range that is cut back), and rows 5 to 13 name
+    lines of `rtl/merge.v` at e3c67fe, so an edit of that file can move them.
+29. Of the 39 figures in the I/O budgets, 21 are assumptions, because the
     stored material did not contain the family data sheet's switching tables
     (spume-hdr I/O timing budgets, section "Open items").

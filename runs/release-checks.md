@@ -34,6 +34,31 @@ one channel's Retinex stage and output buffer, or crash, on the same input. The
 netlist of this run had four equal channels, which the script checks before it
 builds anything.
 
+## Release 2.0
+
+The checks ran again on the release 2.0 RTL, which is the RTL of commit 9eb6d58,
+from a clean clone with an empty build folder (`chk20`, at 75d1ee7, which adds
+only ci_k to the smoke test's runs). The crossing check ran on the release run
+itself (record *Release 2.0: place and route of four seeds from a clean clone*).
+
+| Check | Command | Result |
+|---|---|---|
+| line coverage | `make coverage` at 75d1ee7 | PASS: 3,068 of 3,116 lines, 98.5%, over the thirteen CI runs, in 370 s; `merge.v` 314 of 316 lines, `merge_table.v`, `noise_table_ram.v` and `row_flywheel.v` every line, `channel_regs.v` 237 of 262 |
+| netlist smoke test | `make netlist-smoke` at bba9a50 | PASS: ci_a, ci_c, ci_f and ci_k on the synthesized `spume_core` (39 DP16KD and 31 MULT18X18D per channel, every cell type checked per unit), 1,028 s with the netlist of the first attempt |
+| crossing bounds | `make cdc-bounds` on seed 1 of the release run (clean clone of d6248fd) | PASS, 0 failures; largest routed delay 4.52 ns (sys_clk to reg_clk) |
+| four-state run | `sh sim/four_state/run.sh` in CI | PASS (CI at 4f6872c and later) |
+
+The first netlist smoke run at 75d1ee7 failed at time zero in all four runs:
+the block RAM model of `flow/netlist_smoke.py` stopped on the 4-bit ports of the
+noise table (`DP16KD model: unsupported settings`). Commit bba9a50 adds 1, 2 and
+4-bit ports to the model, which address the 16 data bits of a word and skip bits
+8 and 17. We read all 2,048 entries of a channel's noise table through the model
+with the table's INITVAL from the netlist and got both banks of
+`model/tables/noise.hex`. The second run reused the synthesized netlist (the RTL
+had not changed) and passed. ci_k runs moving, headlight and static scenes with
+the motion check on and writes and commits a noise table, so the check and its
+table ran on the netlist. The netlist build still has no channel probe.
+
 ## Line coverage
 
 `flow/coverage.py` builds the top-level testbench's harness with
