@@ -153,10 +153,13 @@ P13   A lane that dropped out for less than a   moderate  No lane word outside 1
       that lane's pixels.                                 S ring count stops there, so the row is      blanking lines), which failed on the
                                                           substituted from that word time (Line        release 1.0 receiver; receiver unit test
                                                           ends).                                       test_lane_dropouts; model test test_dropout
-P14   The same sources gave different           moderate  SYNTHESIS_FIX_PLACEHOLDER                    SYNTHESIS_COVER_PLACEHOLDER
-      netlists: Yosys crashed in opt_clean or
-      dropped one channel's Retinex stage and
-      output buffer.
+P14   The same sources gave different           moderate  Yosys runs on one thread. The fault was a    Record *Synthesis determinism*: 4 of 8
+      netlists: Yosys crashed in opt_clean or             race in its threaded opt_clean, not the      threaded runs of one input failed, 18 of 18
+      dropped one channel's Retinex stage and             design, and the netlist check compares       single-threaded runs gave one netlist, and
+      output buffer.                                      every cell type of every unit per channel.   five syntheses of ``make synth`` gave one
+                                                                                                       netlist; the check fails on a synthesized
+                                                                                                       channel without its detectors (equal RAM and
+                                                                                                       multiplier counts)
 P15   The reset values of ACTIVE_ROWS and       minor     ``flow/reset_values.py`` elaborates the      CI check "frame size reset values", seen to
       FRAME_ROWS built into the core were not             core at its defaults and at every size the   fail on H = 9, F = H + 8, F = 1,024 and a
       checked against the frame size rule, so             testbench builds, and fails on a value that  bad default in a copy of the RTL

@@ -80,3 +80,22 @@ reset block 20 LUT4. The largest items in a channel are the status snapshot read
 Not checked in these runs: hold time (this nextpnr run reports none), I/O timing of the
 QSPI pins (no pins out of context), and the crossing bounds as an automatic check rather
 than a reading of the log. The integrated core will place this logic differently.
+
+## Release 2.0: MOTION and NOISE
+
+The register block gained the MOTION shadow (one flop per channel, carried in the committed
+set), a 29th payload bit that marks NOISE entries, the NOISE decode and a read-back term for
+MOTION. We ran the same flow on the release 1.0 RTL and on the new RTL (the working tree
+before commit e3c67fe, with the register logic of that commit) with the tools of
+today, because the yosys in use maps the 1.0 RTL to 2,044 LUT4 and 326 CCU2C, not to the
+2,216 and 223 of the table above.
+
+| RTL | LUT4 | CCU2C | TRELLIS_FF | TRELLIS_COMB | reg_clk (66), seeds 1-4 | sys_clk (132), seeds 1-4 |
+|---|---|---|---|---|---|---|
+| release 1.0 | 2,044 | 326 | 6,591 | 3,082 | 123.8, 118.7, 117.3, 127.2 | 203.8, 180.3, 168.6, 177.8 |
+| release 2.0 | 2,066 | 326 | 6,611 | 3,104 | 109.7, 109.9, 112.7, 108.9 | 216.1, 221.9, 197.4, 199.8 |
+
+The worst `reg` path on every seed of 2.0 is the path described above, from the channel
+bus write data through the frame size rule into the clock enable of a shadow (OUT_HI or
+OUT_MID of channel 0), so the new logic is not on it. Largest crossing delays of 2.0:
+4.46 ns reg to sys, 4.48 ns sys to reg (seed 3).
