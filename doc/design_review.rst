@@ -184,7 +184,7 @@ M3    The floating-point version with exact     serious   The threshold rule, ta
 M4    The check as first described did not      serious   A gate-level estimate came before the RTL,   ``make growth`` (``flow/merge_growth.py``)
       fit a tenth of the merge unit: about                and logic saved elsewhere in the unit pays   on release 1.0 and 2.0: +109 LUT4 with
       140 LUT4 before the fixes of M1 and M2              for the check (run record *Growth of the     carry, -60 FF, +1 EBR, 0 multipliers
-      against about 126.                                  merge unit for the motion check*).           against 125, 136, 1 and 0
+      against about 126.                                  merge unit with the motion check*).          against 125, 136, 1 and 0
 M5    The released specification reserved       moderate  The budget is a tenth of the unit as built   Specification, Room for the motion check;
       280 LUT4, 2 EBR and 1 multiplier per                at release 1.0, rounded down: 125 LUT4       the growth figures of
       channel, more than a tenth.                         with carry, 136 FF, 1 EBR, no multiplier.    ``flow/floorplan.py``; ``make growth``

@@ -77,7 +77,7 @@ which tree it was built from.
 | With the check off, the output of release 1.0 | met: the check-off port of ci_k and three ports of ci_a equal digests of release 1.0's own output frames (16 frames), and the model with the check off equals the release 1.0 model on all 48 cases | `tests/top/release_frames.py`; *Motion check in the model* |
 | Model within the fixed tolerance of the floating-point method, moving scenes included, with the check on | met on every full-size scene: worst mean 0.0084 stop, 99.9th percentile 0.057 stop, 1.7e-4 beyond a quarter stop (limits 0.015, 0.08, 5e-4); no pixel where the two versions choose differently | *Motion check in the model* |
 | The check's own figures | met: at most 1e-4 of a still frame falls back (worst 2.8e-5), at least 75% of the ghost pixels removed on moving frames (worst 82.3%), at the default K = 4 | *Motion check in the model*; specification (Figures of the check) |
-| Growth of the merge unit by at most a tenth of release 1.0 | met: +109 LUT4 with carry, -60 FF, +1 EBR, no multiplier, against 125, 136, 1 and 0 (`make growth`, out of context, same script for both releases) | *Growth of the merge unit for the motion check* |
+| Growth of the merge unit by at most a tenth of release 1.0 | met: +109 LUT4 with carry, -60 FF, +1 EBR, no multiplier, against 125, 136, 1 and 0 (`make growth`, out of context, same script for both releases) | *Growth of the merge unit with the motion check* |
 | 60 frames per second from four drifting sensors, no row lost, the same delay in rows on every frame | open for release 2.0: the full-length runs with moving scenes and the check on were running at this commit; release 1.0 met it (121 frames per sensor, 60.018, 59.982, 60.060 and 59.940 frames/s, delay 5.048 to 5.051 rows, no row lost) | *Full-length runs of four drifting sensors* |
 | Delay of at most eight rows | met: five row slots by construction, unchanged by the check (no added merge stage); 5.048 to 5.051 rows measured on every line of the release 1.0 full-length runs | specification (Output stream, Motion check); full-length runs |
 | A stopped sensor disturbs no other channel and resumes within two frames | met at release 1.0 in a full-length run with a 40 ms stop; the release 2.0 run was running at this commit; the model's sweep of the return time over a whole frame puts the latest first live line 1,485.94 slots after the return, against 1,500 | *Full-length runs of four drifting sensors*; *Return phase sweep* |
