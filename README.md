@@ -73,7 +73,7 @@ which tree it was built from.
 
 | Target | State | Evidence |
 |---|---|---|
-| Bit-exact RTL against the model on generated scenes | met on all thirteen CI runs of the top-level testbench (52 sensor cases with drift from 100 to 5,000 ppm, link faults, cut lines, lane dropouts, silent and dead lanes, pauses, stops and returns, second losses, resets, table writes, moving scenes with the check on) | CI at 4f6872c |
+| Bit-exact RTL against the model on generated scenes | met on all thirteen CI runs of the top-level testbench (52 sensor cases with drift from 100 to 5,000 ppm, link faults, cut lines, lane dropouts, silent and dead lanes, pauses, stops and returns, second losses, resets, table writes, moving scenes with the check on) | CI at 4f6872c and 61e6397 |
 | With the check off, the output of release 1.0 | met: the check-off port of ci_k and three ports of ci_a equal digests of release 1.0's own output frames (16 frames), and the model with the check off equals the release 1.0 model on all 48 cases | `tests/top/release_frames.py`; *Motion check in the model* |
 | Model within the fixed tolerance of the floating-point method, moving scenes included, with the check on | met on every full-size scene: worst mean 0.0084 stop, 99.9th percentile 0.057 stop, 1.7e-4 beyond a quarter stop (limits 0.015, 0.08, 5e-4); no pixel where the two versions choose differently | *Motion check in the model* |
 | The check's own figures | met: at most 1e-4 of a still frame falls back (worst 2.8e-5), at least 75% of the ghost pixels removed on moving frames (worst 82.3%), at the default K = 4 | *Motion check in the model*; specification (Figures of the check) |
@@ -93,7 +93,7 @@ which tree it was built from.
 | No unknown control output after reset | met in a four-state Icarus run of 60 us (CI at 4f6872c) | `sim/four_state/` |
 | Synthesis gives the same netlist every time | met: five syntheses of one tree gave one netlist with Yosys on one thread; the netlist check compares every cell type of every unit per channel | *Synthesis determinism* |
 | Planted faults caught by CI | 10 of 10, and 3 drawn faults listed as equivalent (proved unchanged by Yosys) | `tests/faults/table.csv`; CI at 4f6872c |
-| CI from a fresh clone with an empty HOME | all 16 checks pass: 8 min 51 s at 4f6872c | `.ci/run` |
+| CI from a fresh clone with an empty HOME | all 16 checks pass: 8 min 51 s at 4f6872c (`make ci`), 8 min 21 s at 61e6397 (`.ci/run`, apt and pip included) | `.ci/run` |
 | Resources against the estimate of about 47,700 LUTs, 132 RAMs and 116 multipliers | 45,671 LUT4 (carry halves included), 51,717 FF, 156 DP16KD and 124 MULT18X18D on seed 1 of the release run (release 1.0: 45,554, 51,885, 152, 124); see known issue 2 | *Release 2.0: place and route of four seeds from a clean clone* |
 
 ## Known issues
