@@ -73,14 +73,14 @@ which tree it was built from.
 
 | Target | State | Evidence |
 |---|---|---|
-| Bit-exact RTL against the model on generated scenes | met on all thirteen CI runs of the top-level testbench (52 sensor cases with drift from 100 to 5,000 ppm, link faults, cut lines, lane dropouts, silent and dead lanes, pauses, stops and returns, second losses, resets, table writes, moving scenes with the check on) | CI at 4f6872c and 61e6397 |
+| Bit-exact RTL against the model on generated scenes | met on all thirteen CI runs of the top-level testbench (52 sensor cases with drift from 100 to 5,000 ppm, link faults, cut lines, lane dropouts, silent and dead lanes, pauses, stops and returns, second losses, resets, table writes, moving scenes with the check on) and on both full-length runs | CI at 4f6872c and 61e6397; *Full-length runs of four drifting sensors* |
 | With the check off, the output of release 1.0 | met: the check-off port of ci_k and three ports of ci_a equal digests of release 1.0's own output frames (16 frames), and the model with the check off equals the release 1.0 model on all 48 cases | `tests/top/release_frames.py`; *Motion check in the model* |
 | Model within the fixed tolerance of the floating-point method, moving scenes included, with the check on | met on every full-size scene: worst mean 0.0084 stop, 99.9th percentile 0.057 stop, 1.7e-4 beyond a quarter stop (limits 0.015, 0.08, 5e-4); no pixel where the two versions choose differently | *Motion check in the model* |
 | The check's own figures | met: at most 1e-4 of a still frame falls back (worst 2.8e-5), at least 75% of the ghost pixels removed on moving frames (worst 82.3%), at the default K = 4 | *Motion check in the model*; specification (Figures of the check) |
 | Growth of the merge unit by at most a tenth of release 1.0 | met: +109 LUT4 with carry, -60 FF, +1 EBR, no multiplier, against 125, 136, 1 and 0 (`make growth`, out of context, same script for both releases) | *Growth of the merge unit with the motion check* |
-| 60 frames per second from four drifting sensors, no row lost, the same delay in rows on every frame | open for release 2.0: the full-length runs with moving scenes and the check on were running at this commit; release 1.0 met it (121 frames per sensor, 60.018, 59.982, 60.060 and 59.940 frames/s, delay 5.048 to 5.051 rows, no row lost) | *Full-length runs of four drifting sensors* |
-| Delay of at most eight rows | met: five row slots by construction, unchanged by the check (no added merge stage); 5.048 to 5.051 rows measured on every line of the release 1.0 full-length runs | specification (Output stream, Motion check); full-length runs |
-| A stopped sensor disturbs no other channel and resumes within two frames | met at release 1.0 in a full-length run with a 40 ms stop; the release 2.0 run was running at this commit; the model's sweep of the return time over a whole frame puts the latest first live line 1,485.94 slots after the return, against 1,500 | *Full-length runs of four drifting sensors*; *Return phase sweep* |
+| 60 frames per second from four drifting sensors, no row lost, the same delay in rows on every frame | met in the full-length runs on the release 2.0 RTL with moving scenes and the check on every sensor: 121 frames per sensor at +300, -300, +1,000 and -1,000 ppm, 60.018, 59.982, 60.060 and 59.940 frames/s over the whole run, every frame bit-exact, no row lost, delay 5.048 to 5.051 rows on every line of every frame; a second run with a stop, a channel reset, a noise table commit and a response table commit on four different sensors also passed | *Full-length runs of four drifting sensors* (clean clone of 9eb6d58) |
+| Delay of at most eight rows | met: five row slots by construction, unchanged by the check (no added merge stage); 5.048 to 5.051 rows measured on every line of the release 2.0 full-length runs | specification (Output stream, Motion check); full-length runs |
+| A stopped sensor disturbs no other channel and resumes within two frames | met: full-length run with a 40 ms stop (first live frame 0.531 frames after the return), the other three channels bit-exact throughout; the model's sweep of the return time over a whole frame puts the latest first live line 1,485.94 slots after the return, against 1,500 | *Full-length runs of four drifting sensors*; *Return phase sweep* |
 | Pins, clocks, PLL settings and floorplan regions of release 1.0 | met: `make freeze-check` finds the 210 pin and clock lines of the LPF, the 20 PLL settings and the 16 regions with every unit's region equal to those of 31ed2b3 | *Release 2.0: place and route of four seeds from a clean clone* |
 | Every clock met on the whole device, hold included, on the committed seed and at least one other | met on all four seeds from a clean clone of d6248fd, all routed: `sys_clk` 119.98 (seed 1), 112.68, 128.92 and 123.02 MHz against 99 (release 1.0: 112.70, 123.53, 121.77, 121.82), every other clock with wider margin | *Release 2.0: place and route of four seeds from a clean clone* |
 | Bitstream packs | met on seed 1 of the release run | *Release 2.0: place and route of four seeds from a clean clone* |
@@ -124,7 +124,11 @@ Targets and checks
    shared DSP control inputs. That the bitstream is unchanged by it rests on
    nextpnr's device database and a comparison of the textual configurations; no
    bitstream was loaded onto a device.
-6. The full-length runs of release 2.0 had not finished at this commit.
+6. The full-length runs judge the rate only on ports without a stop or reset,
+   ran one stop, one channel reset, one noise table commit and one response
+   table commit each once, and ran no second loss, cut line, lane dropout, silent
+   lane, pix reset or reg reset at full length; those are checked on short
+   frames in CI.
 7. The netlist smoke test runs without the channel probe, so the ring assertion
    and the cut-line check do not run on the netlist, and only runs ci_a, ci_c,
    ci_f and ci_k were simulated on it.

@@ -19,6 +19,67 @@ writes while held, accesses at once after the release, writes refused while the
 commit is pending and during the bank copy), moved to the middle of the run. The
 moving objects of `long_motion` cross the picture over the whole run.
 
+## Release 2.0
+
+Both runs were made on the release 2.0 RTL from a clean clone of commit 9eb6d58,
+the last commit that changes `rtl/`, `model/` or `tests/`. Every sensor has the
+motion check on (MOTION = 1 from the first frame) and moving scenes: `long_motion`
+and `long_traffic`, a night road with two headlights above S's full scale, a
+lit truck and a car crossing in both directions (`tests/cases/long_traffic.json`).
+The channel probe was bound in, so the S ring assertion ran on every cycle.
+
+| Run | Port 0 | Port 1 | Port 2 | Port 3 |
+|---|---|---|---|---|
+| long_clean | `long_motion`, +300 ppm | `long_traffic`, -300 ppm | `long_motion` (another seed), +1,000 ppm | `long_traffic` (another seed), -1,000 ppm |
+| long_events | `long_stop` (moving traffic), +300 ppm, sensor clock stopped for 40 ms in the L line of row 360 of sensor frame 60 | `long_motion`, -300 ppm, RESET_CTRL reset of channel 1 held for 1 ms from slot 300 of frame 40, MOTION committed again two frames later | `long_traffic`, +1,000 ppm, a noise table of K = 1 written across the start of frame 80 and committed, MOTION toggled by commits after it | `long_gradient`, -1,000 ppm, response table written and committed from frame 100 |
+
+```
+git clone <repository> long20 && cd long20 && mkdir build
+make long             # python3 tests/top/long.py --jobs 4
+```
+
+The command took 6,806 s (1 h 53 min) from the empty build folder: case
+generation 3 to 7 minutes a case, the harness build 817 s, planning 233 s and
+253 s, simulation 4,681 s and 4,734 s side by side, and checking 282 s and
+538 s. The machine ran the release place and route, the release checks and CI
+at the same time.
+
+```
+run long_clean ... verdict PASS
+run long_events ... verdict PASS
+long runs: PASS (2 of 2 runs) in 6804 s
+```
+
+| Run, port | Frames sent | Live frames, all compared | Sensor rate (frames/s) | Port rate over the live frames (frames/s) | Delay (rows), lowest and highest line | Rows lost |
+|---|---|---|---|---|---|---|
+| long_clean 0 | 122 | 121 | 60.01800 | 60.01800 | 5.04880 .. 5.04971 | 0 |
+| long_clean 1 | 122 | 121 | 59.98200 | 59.98200 | 5.04918 .. 5.05009 | 0 |
+| long_clean 2 | 122 | 121 | 60.06000 | 60.06000 | 5.04843 .. 5.04931 | 0 |
+| long_clean 3 | 122 | 121 | 59.94000 | 59.94000 | 5.04876 .. 5.04966 | 0 |
+| long_events 0, stop | 124 | 120 | 60.01800 | 58.35049 (59.82151 over all frames) | 5.04839 .. 5.04930 | 0 |
+| long_events 1, reset | 122 | 120 | 59.98200 | 59.48215 (59.98200 over all frames) | 5.04878 .. 5.04968 | 0 |
+| long_events 2, noise table | 122 | 121 | 60.06000 | 60.06000 | 5.04964 .. 5.05054 | 0 |
+| long_events 3, response table | 122 | 121 | 59.94000 | 59.94000 | 5.04876 .. 5.04966 | 0 |
+
+Every frame of every port matched the model bit for bit, with 0 substituted rows,
+0 inserted ticks and 0 lines missing, and every live frame had at least 721
+lines. The stopped sensor's first live frame came 0.531 frames after its clock
+returned, as at release 1.0. The new noise table changed about 673,000 pixels of
+frame 82 against the model with the old table, and turning MOTION off and on
+again changed about 680,000 pixels of frames 85 and 86, so the commits were
+seen in the pictures. After the channel reset the first read was served and the
+first write taken. The probe checked 302.8 million S ring reads (150.2 million
+in long_clean, 152.6 million in long_events) and never fired.
+
+The rates, delays and frame counts are those of release 1.0 to the last digit,
+because the check adds no merge stage and the row timing does not depend on
+pixel values. The port rate over the live frames of ports 0 and 1 of long_events
+is lower only because the stop and the reset leave frames black.
+
+Not run at full length: a second loss during black frames, a lane dropout, a cut
+line, a silent lane and resets of the `pix` and `reg` domains, which the CI runs
+check on short frames.
+
 ## Release RTL
 
 Both runs were made again on the release RTL, from a clean clone of commit
