@@ -87,7 +87,7 @@ which tree it was built from.
 | Bitstream packs | met on seed 1 of the release run | *Release 2.0: place and route of four seeds from a clean clone* |
 | Every clock crossing listed, synchronized and within its routed-delay bound | met on seed 1 of the release run (`make cdc-bounds`, 0 failures, largest 4.52 ns) | *Release 2.0: place and route of four seeds from a clean clone*; specification (Clock crossings) |
 | Every port has its pin and I/O standard | met: 97 signals on 125 balls, checked by `flow/pinplan.py --check` in CI | specification (Pins and banks); interface document (Pins) |
-| Every unit a third above its clock out of context | met for every unit; the merge with the check at 152.5 to 167.5 MHz, the receiver with the dropout rule at 162.95 to 180.64 MHz (target 148), the register block at 108.9 to 112.7 MHz on `reg_clk` (target 66); the statistics unit was not run again after its compare got a state of its own, which only shortens its worst path | `runs/ooc-*.md` |
+| Every unit a third above its clock out of context | met for every unit; the merge with the check at 152.5 to 167.5 MHz, the receiver with the dropout rule at 162.95 to 180.64 MHz (target 148), the register block at 108.9 to 112.7 MHz on `reg_clk` (target 66); the statistics unit with its compare in a state of its own at 172.71 and 179.18 MHz (two seeds) | `runs/ooc-*.md` |
 | Sensor and output timing budgets close | met, with 21 of 39 figures marked as assumptions | *spume-hdr I/O timing budgets*; `flow/io_budget.py` |
 | Testbench covers 90% of the RTL's lines, the check's lines counted | met: 98.5% (3,068 of 3,116 lines) over the thirteen CI runs, at 75d1ee7; `merge.v` 314 of 316 lines, `merge_table.v` and `noise_table_ram.v` every line | *Release checks* |
 | Smoke test on the synthesized netlist | met on runs ci_a, ci_c, ci_f and ci_k (resets, table write, clock stops, moving scenes with the check on and a noise table commit), at bba9a50 | *Release checks* |

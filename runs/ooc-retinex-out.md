@@ -116,3 +116,22 @@ division and the clamp, costs about 80 cells, and the clamp about 55. A sequence
 with one shared adder and its operands in LUT RAM would be smaller but was not tried.
 Timing was checked out of context only, so routing against the other units of a
 channel quadrant is not covered here.
+
+## Release 2.0: the percentile compare in a state of its own
+
+Commit 9eb6d58 moved the statistics unit's compare `total >= target` into a
+state of its own, because it was the worst `sys_clk` path of three seeds of the
+pre-release place and route (record *Release 2.0: place and route of four
+seeds from a clean clone*). The unit ran again out of context at the working
+tree of c31cc8a (RTL of 9eb6d58), HeAP placer, seeds 1 and 2 only:
+
+```
+make ooc UNIT=frame_stats FREQ=132 SEED={1,2} PLACER=heap OUT=build/stats_ooc/heap-{1,2}
+```
+
+| Unit | Placer | Seed 1 | Seed 2 | Before, seeds 1 and 2 |
+|---|---|---|---|---|
+| frame_stats, sys | heap | 172.71 | 179.18 | 164.34, 162.15 |
+
+Both met 132 MHz with no hold violation. Seeds 3 and 4 and the static placer
+were not run again.
