@@ -94,7 +94,7 @@ which tree it was built from.
 | No unknown control output after reset | met in a four-state Icarus run of 60 us (CI at 4f6872c) | `sim/four_state/` |
 | Synthesis gives the same netlist every time | met: five syntheses of one tree gave one netlist with Yosys on one thread; the netlist check compares every cell type of every unit per channel | *Synthesis determinism* |
 | Planted faults caught by CI | 10 of 10, and 3 drawn faults listed as equivalent (proved unchanged by Yosys) | `tests/faults/table.csv`; CI at 4f6872c |
-| CI from a fresh clone with an empty HOME | all 16 checks pass: 8 min 51 s at 4f6872c (`make ci`), 8 min 21 s at 61e6397 (`.ci/run`, apt and pip included) | `.ci/run` |
+| CI from a fresh clone with an empty HOME | all 16 checks pass: 8 min 51 s at 4f6872c (`make ci`), 8 min 21 s at 61e6397 and 8 min 8 s at 635351c (`.ci/run`, apt and pip included) | `.ci/run` |
 | Resources against the estimate of about 47,700 LUTs, 132 RAMs and 116 multipliers | 45,671 LUT4 (carry halves included), 51,717 FF, 156 DP16KD and 124 MULT18X18D on seed 1 of the release run (release 1.0: 45,554, 51,885, 152, 124); see known issue 2 | *Release 2.0: place and route of four seeds from a clean clone* |
 
 ## Known issues
