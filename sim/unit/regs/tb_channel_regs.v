@@ -258,7 +258,7 @@ module tb_channel_regs;
         end
     endtask
 
-    // Sys stimulus helpers
+    // Sys stimulus
     task sys_pulse_frame;
         begin
             @(posedge sys_clk);
