@@ -194,12 +194,30 @@ lane's bit offset and word phase (a word is three ``sclk`` cycles). A lane that
 sees the pattern at a different position on two consecutive preambles
 re-aligns. A lane is aligned after two matches at the same position.
 
+The pattern can also appear away from a preamble when a lane drops out to
+``0x000`` after a word whose low ``s`` bits are ones and a word whose top
+``12 - s`` bits are ones and low ``s`` bits zeros (``s`` from 1 to 11), and the
+word after the dropout starts with ``12 - s`` zeros. For example, with ``s = 6``
+the words ``0x83F 0xFC0 0x000 0x020`` carry the pattern six bits off the word
+boundary. One such match is a miss of the lane's alignment and changes nothing
+else. A second one before the next preamble at the lane's own position moves the
+lane's alignment there, and the lane writes no more words into its FIFO. The
+real preambles then bring it back: the first one after the move is a miss, the
+second moves the alignment back to the word boundary, and the third matches
+there and is written with its mark. Meanwhile the lane's FIFO runs empty, so the group
+stops a few word times after the second false match (see Lane failure), and it
+starts again at the first preamble marked on all six lanes from that third real
+preamble on. The line that was open at the stop ends there. Its pixels are cut
+at the dropout anyway, so the exact word of the stop does not show.
+
 Lane deskew. Each lane writes its words into an 8-word FIFO from its first
 aligned preamble onwards. The six lanes run as one group, which pops one word
 from every FIFO each word time (three ``sclk`` cycles). The group starts when all
 six lanes have seen the same preamble and no lane is down (see Lane failure), so
 up to 6 words of lane-to-lane skew are removed. Skew is re-measured at every
-preamble, and a change is counted as an alignment error and re-aligns.
+preamble, and a change is counted as an alignment error and re-aligns. While the
+group is stopped, each lane drops the words at its FIFO head up to its next
+preamble mark and waits there.
 
 Line events. Each line that begins with a start code raises two events, unless
 the group stops inside it (see Lane failure). The start event comes at the row
@@ -208,8 +226,10 @@ and the ring slot. The end event comes at the check word, or where the line ends
 early, and carries the line's error counts, its check result, its pixel count
 and, for a blanking line, its ratio packet. The group raises an event two word
 times after it pops the word that decides it, so two events are always at least
-two word times (six ``sclk`` cycles) apart. Each payload is held until the next
-event and crosses to ``sys`` with a toggle synchronizer.
+two word times (six ``sclk`` cycles) apart. A line that is open when the group
+stops gets its end event at the stop (see Lane failure), held back where needed
+so that it too comes at least six cycles after the previous event. Each payload is
+held until the next event and crosses to ``sys`` with a toggle synchronizer.
 
 Rings. Active L and M lines are written into 5-line rings at slot
 ``row mod 5``, where ``row`` comes from the voted row tag. The S line goes into a
@@ -218,8 +238,9 @@ ring slot keeps its old row tag, so the merge sees a tag mismatch. Three pixels
 form one 36-bit ring word (pixel ``3j`` in bits 11:0, ``3j+1`` in 23:12, ``3j+2``
 in 35:24), so a line is 427 words. The flywheel keeps the pixel count of each L
 and M line beside the row tag of its slot. It is 0 from the line's start event
-until its end event brings the count, so a line whose end event never comes (the
-group stopped inside it) has none of its pixels used.
+until its end event brings the count. Every line that the group opens gets an end
+event, except where the sensor clock itself stops inside it, and then the sensor
+is lost and the rows that could use the line are sent black.
 
 Line ends
 ~~~~~~~~~
@@ -248,7 +269,9 @@ Active word ``k`` of a line (0 to 213, line word ``5 + k``) is *good* when all
 six of its lane words are pixel words (``0x001 .. 0xFFE``) and not all six are
 ``0x040``. Let ``n`` be 214 for a complete line and otherwise ``g + 1``, where
 ``g`` is the last good active word popped before the line ended (``n = 0`` when
-there was none). For example, an L line whose words stop after line word 119,
+there was none). A line ends at its check word, at a preamble that ends it early,
+or where the group stops (see Lane failure). A line that the group stops after
+the step of its end code counts as complete here. For example, an L line whose words stop after line word 119,
 with idle words from there on, has good words 0 to 114, so ``n = 115``.
 
 A lane word of ``0x000`` or ``0xFFF`` among the active words of an active line
@@ -262,7 +285,10 @@ a complete M line carries ``0x000`` in active words 40 and 41 only, ``k_d = 40``
 and the line keeps 240 pixels. The first dropped pixel is 243, and pixels 240 to
 242 of the same word time are substituted with it. The dropped lane fails its
 check word, which is one lane miss (see Lane failure), except where it sent
-``0x000`` in place of pixels of 4,094, which is 0 mod 2047. A word time of six
+``0x000`` in place of pixels of 4,094, which is 0 mod 2047. Then the lane's check
+word is unchanged, so the lane misses nothing and the line counts no check
+failure, while its pixel count still ends at ``6 k_d`` and the row is substituted
+from there. A word time of six
 ``0x040`` pixels is not a dropout and never shortens a complete line. Blanking
 lines are not affected, and a dropout in their ratio packet is voted out like a
 bit error.
@@ -274,23 +300,44 @@ code. While that line is written, its target becomes ``min(2 (k + 1), 427)``
 ring words when the group votes good active word ``k``, and 427 when the end
 code completes the line, but never more than ``2 k_d``. The count steps towards
 its target by one word a ``sclk`` cycle, so only one Gray bit changes at a time,
-and it never gets ahead of the words written or of the last good word. The merge
-therefore overtakes a cut S line exactly at its first missing pixel, and an S
-line with a dropout at pixel ``6 k_d`` at the latest. The target of word ``k``
-moves in the ``sclk`` cycle that writes the second ring word of ``k``.
+and it never gets ahead of the words written or of the last good word. The
+target of word ``k`` moves in the ``sclk`` cycle that writes the second ring word
+of ``k``.
 
-The count waits at the last good word, so a complete S line with a long run of
-words that are not good (six pixels of exactly ``0x040``, repeated) can be
-overtaken too, and the row is then substituted from the start of the run. This
-is a known weakness. The merge reads a ring word every 30.3 ns and the group
-writes two every 26.9 ns, so a run of ``m`` such words after good word ``g``
-(``g = -1`` for a run from word 0) is overtaken when ``m > 4.8 + 1.25 (g + 1)``,
-with the end code counting as word 217. That threshold holds at nominal clocks,
-and the sensor's drift and the phase of the two clocks move it by up to a word.
-A run from word 0 is therefore overtaken from 5 words (30 pixels) on, and a
-complete line whose last good word is word 93 or lower is overtaken before its
-end code. A silent lane makes every word it carries not good, so an S line
-whose lane falls silent before its active words is substituted from pixel 0.
+Count hold. Where the merge's read address meets the count, the outcome must not
+depend on the drift and phase of the two clocks, so the receiver decides it in
+its own clock and holds the count before the merge can get there. Counting
+``sclk`` cycles ``c`` from the cycle of the S line's start event (``c = 0``), the
+good step of active word ``k`` comes in cycle ``3 (k + 1)`` and that of the end
+code in cycle 654. The receiver keeps a bound on the merge's read address in
+ring words,
+
+``v(c) = floor((10 c - 170) / 33)``
+
+which gains a ring word every 3.3 cycles. The merge reads a ring word every three
+``sys`` cycles, which is 3.375 ``sclk`` cycles at the nominal clocks and 3.34 with
+the sensor 1% slow, and it reads ring word ``j`` later than ``v`` reaches
+``j + 2`` by a margin measured in the run record *Receiver out of context and the
+S count hold*. In the first cycle ``c >= 1`` in which ``v(c) + 2`` reaches the
+target ``t`` while ``t`` is below 427, the count is held at ``t``. No later good
+word or end code raises it until the next S line starts, and a step in the cycle
+of the hold does not apply. The merge then overtakes the line exactly at ring
+word ``t`` and substitutes the row from pixel ``3 t`` (six pixels a good word). A
+count that reaches 427 is never held.
+
+A cut S line is therefore substituted exactly at its first missing pixel, and an
+S line with a dropout from pixel ``6 k_d`` at the latest. A complete S line with a
+run of ``m`` words that are not good (six pixels of exactly ``0x040``, repeated)
+after good word ``g`` is held at ``2 (g + 1)`` when the next good word's step
+finds ``v + 2`` at the target, that is when ``30 (g + m + 2) >= 170 + 66 g``, or
+``m >= 2.47 + 1.2 (g + 1)``, with ``g = -1`` for a run from word 0 and the end
+code counting as word 217. A run from word 0 is held from 3 words (18 pixels) on,
+a run after good word 50 from 64 words on, and a complete line whose last good
+word is word 96 or lower is held before its end code. The rule does not depend on
+drift, and the row is then substituted from the start of the run. This remains a
+weakness of the format, because such runs are legal pixel data. A silent lane
+makes every word it carries not good, so an S line whose lane falls silent before
+its active words is substituted from pixel 0.
 
 Lane failure
 ~~~~~~~~~~~~
@@ -302,8 +349,10 @@ a preamble marked on that lane, so that it runs in the group's deskewed time.
 A lane that falls silent on a running link is therefore down 1,024 cycles after
 the group popped its last preamble: the last pop of the group is that of word
 ``w + 341``, where ``w`` is the last word of that preamble. The group does not run
-while any lane is down. It stops at once, its FIFOs are flushed, and no line
-events reach the flywheel. After a reset of the ``sclk`` domain every lane is
+while any lane is down. It stops at once, and no line events reach the flywheel
+until it starts again. The FIFOs keep their words, unless the group found one of
+them empty at a pop, which means that the lanes have lost step, and then all six
+are flushed. After a reset of the ``sclk`` domain every lane is
 down until it sees its first preamble.
 
 Lane miss. On a framed line, a lane misses the line when its own start code word
@@ -317,9 +366,16 @@ event, while one found at the check word still raises the line's end event. The
 group then stops as for a down lane.
 
 After any stop the miss history and the error counts of the open line are
-cleared, and the open line gets no end event. The group starts again like after
-power-up, at the first preamble marked on all six lanes that reaches the FIFOs
-after the stop. For a failure at a row tag that is normally the line's own end
+cleared. The open line ends at the stop, and its end event carries the pixel
+count of the words popped up to the stop (``min(n, k_d)`` from Line ends, with
+``n = 214`` when the step of its end code came at or before the stop), no error
+counts and no ratio packet. A framed line counts once as a check failure, like a
+cut line. So an L or M line that a stop cuts keeps the part that arrived, and a
+complete line whose group stops between its end code and its check word keeps
+every pixel. The group starts again like after power-up, at the first preamble
+marked on all six lanes whose last word comes after the last word popped before
+the stop. Because the FIFOs keep their words, a preamble that follows the stop
+within a few words is taken as well, whatever the lanes' skew. For a failure at a row tag that is normally the line's own end
 preamble, and for one at a check word the next line's start preamble. An end
 code that follows the preamble the group starts on opens no line, and its code
 errors are not counted. A lane that stays silent is down by then, so the group
@@ -385,8 +441,8 @@ The check word is tested on every framed line, and a line counts once. Only
 active L and M lines with a usable start code and row tag are written into the
 rings. Ring tags and pixel counts are cleared at reset and when the sensor is
 lost. They are kept when the receiver's group stops and starts again, because a
-line that the stop cut short has pixel count 0. Error counts travel with the end
-event, so those of a line without an end event are dropped.
+line that the stop cut short carries its own pixel count. Error counts travel
+with the end event, and the end event of a stopped line carries none.
 
 Numbers and the pixel path
 --------------------------
@@ -1111,8 +1167,16 @@ merged, and black frames follow with the status line flagged. While the sensor
 is lost the flywheel makes its own ticks at the nominal period ``T``, in frames
 of ``F`` slots, so the port keeps its line and frame timing.
 
-The clock returns when it has stayed inside the 1% window for 100 us. The
-``sclk`` domain is then released and the receiver aligns on the next preamble.
+The clock returns when the clock monitor has seen six windows of 2,304 ``sclk``
+cycles in a row inside the 1% window. The first window starts at the first rise
+of the monitor's divider after the return, so the ``sclk`` domain is released
+13,825 to 13,840 ``sclk`` cycles after the first edge of the returning clock, plus
+its reset synchronizer. That is 124.1 us at the nominal clock, and in stream
+words the receiver takes nothing before word 4,609 after the return and
+everything from word 4,616 on. The model takes the words from 4,612 on, so a case
+keeps its start preambles at least 20 words away from that place. A second stop
+that begins before the release belongs to the first loss. After the release the
+receiver aligns on the next preamble.
 No new black frame starts after that. A frame can go live only if its L, M and S
 frame starts and a valid ratio packet were all received after the receiver
 aligned, so the ring never mixes lines or ratios from before the loss. The live
@@ -1125,7 +1189,14 @@ cut short.
 
 When a sensor is lost in the middle of a frame, every row whose output line
 starts at or after the loss is black, and the frame is flagged and counts as not
-live, so it leaves the curve state untouched. A loss after pass ``H + 4``, when
+live, so it leaves the curve state untouched. A clock stop inside an S line
+leaves its ring count where it was, and the merge overtakes the line there. The
+count holds the good words (and any hold) up to line word ``w - 12``, where ``w``
+is the line word at which the clock stopped, because the words of the last 12
+word times are still in the lanes' pipelines and FIFOs when the clock stops and
+the ``sclk`` reset drops them. The row is substituted from that pixel. Its output
+line comes after the loss and is black, so only the merge's substitution column
+shows it. A loss after pass ``H + 4``, when
 the status line has already been written, leaves the frame as it is.
 
 A loss while the black frames of an earlier loss still run is a loss event of
@@ -1159,7 +1230,7 @@ black frame in progress, the next one comes 750 slots later, which is less than
 later than the alignment. So the first live frame starts within ``q + 1,475``
 slots of the clock's return and its first line leaves 5 slots later. Two frames
 are 1,500 slots, so ``q`` must stay under 20 slots (0.44 ms). The clock monitor
-qualifies a clock in 122 to 125 us and alignment takes two lines (15 us), so
+qualifies a clock in about 124.1 us and alignment takes two lines (15 us), so
 ``q`` is at most 6.3 slots and the first live line comes within 1,486.3 slots,
 13.7 slots inside two frames. The slots here are nominal, so a slow sensor adds
 its own drift. The model's sweep of the return time over a whole frame measured 1,485.9 slots
