@@ -35,7 +35,7 @@ Global registers
 Address  Name            Access  Reset    Content
 =======  ==============  ======  =======  ===============================================
 0x0000   ID              R       0x5348   identification
-0x0001   VERSION         R       0x0200   release, major in bits 15:8, minor in 7:0
+0x0001   VERSION         R       0x0201   release, major in bits 15:8, minor in 7:0
 0x0002   STATUS          R       0        bit 0 PLL locked, bits 7:4 channel live,
                                           bits 11:8 channel lost
 0x0003   IRQ_STATUS      R/W1C   0        bits 3:0 frame done per channel, bits 7:4 loss,

@@ -41,7 +41,7 @@ module reg_port (
     localparam [7:0]  CMD_WRITE = 8'h38;
     localparam [7:0]  CMD_READ  = 8'hEB;
     localparam [15:0] ID        = 16'h5348;
-    localparam [15:0] VERSION   = 16'h0200;
+    localparam [15:0] VERSION   = 16'h0201;
 
     localparam [2:0] S_WAIT  = 3'd0;
     localparam [2:0] S_CMD   = 3'd1;

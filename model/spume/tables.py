@@ -259,7 +259,7 @@ def default_registers():
 
 GLOBAL_REGISTERS = {
     "id": (0x0000, 0x5348),
-    "version": (0x0001, 0x0200),
+    "version": (0x0001, 0x0201),
     "status": (0x0002, 0),
     "irq_status": (0x0003, 0),
     "irq_enable": (0x0004, 0),
