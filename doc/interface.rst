@@ -355,9 +355,11 @@ Frequency window            144 periods of the divided clock must span 1014 to 1
 Frequency change            lost within two windows (41.4 us) of leaving the window
 Pause shorter than 2 us     the window it falls in is discarded without a loss, but a
                             second pause in the next window is a loss
-Return                      qualified after six good windows in a row (124 us), so at
-                            least 103 us of good clock even when the first window began
-                            before the clock came back; measured 122 to 125 us
+Return                      qualified after six good windows in a row (13,824 sensor
+                            clock cycles, 124.1 us at the nominal clock), so at least
+                            103 us of good clock even when the first window began
+                            before the clock came back; measured 122 to 125 us over
+                            the 1% window
 ==========================  ===========================================================
 
 The sensor clock domain is held in reset while the clock is not qualified.
@@ -508,3 +510,25 @@ These values rest on assumed device figures (duty cycle 45 to 55%, 0.35 ns of
 PLL jitter, 0.48 ns of skew between the pins of a port). Their derivation, and
 the margins for an assumed host and board, are in *spume-hdr I/O timing
 budgets* (Output ports).
+
+Changes in release 2.1
+----------------------
+
+Release 2.1 adds, removes and moves no pin, port, register or register field,
+and the QSPI protocol, the access outcomes and the port timing are those of
+release 2.0. VERSION reads 0x0201. What the ports send changes only where the
+receiver's rules for link faults changed (specification, Receiver and Lane
+failure):
+
+===========================================  ============================================
+Event on a sensor link                       What the output port shows in release 2.1
+===========================================  ============================================
+receiver group stops inside an L or M line   the row is substituted from the first pixel
+                                             that did not arrive instead of from pixel 0,
+                                             and the line counts in status word 7
+group stops between an end code and its      the line's pixels are used, the row is not
+check word                                   substituted, and the line counts in word 7
+complete S line with a long run of words     substituted from the start of the run by a
+that are not good                            rule that no longer depends on drift
+preamble within a few words of a stop        taken, so the line it starts is not lost
+===========================================  ============================================

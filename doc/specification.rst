@@ -1016,7 +1016,8 @@ no passes, so its events count in the next frame sent. For example, when a
 sensor returns and one sensor frame is skipped, the code errors of that frame
 after the pass ``H`` of the last black frame show in the status line of the
 first live frame. The first frame after a reset counts from the reset. A line
-counts when its check word arrives. Substituted rows are counted over the
+counts when its end event arrives, at its check word, at a preamble that ends it
+early or at a stop of the receiver's group. Substituted rows are counted over the
 passes that ran in this frame, and only in frames that are merged, because a
 frame sent black from its start has nothing to substitute.
 
