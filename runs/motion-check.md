@@ -118,3 +118,118 @@ the still figure on the default ratios only. The noise table assumes a ratio of
 16 within each pair, and only `motion_full`'s other ratios (224 and 3,800, 288
 and 4,095) test it away from 16. The long cases, the channel model on the
 full-size streams with the check on and everything in RTL were not run here.
+
+## Ghost figure on eight-frame scenes
+
+The two moving scenes above have three frames each, and most of their ghost
+pixels come from one bus moving left. We judged the same two figures, with
+unchanged limits and the default table, on seven new full-size scenes of eight
+frames (`tests/cases/ghost_*.json`). Velocities are in pixels per row slot, and
+0.02 and 0.15 of the width per frame are 0.034 and 0.256 of them.
+
+Each scene has a still copy for the still figure. It is the same case with
+every velocity at zero and every group placed where the moving case has it when
+the middle row of that frame is read, with the noise of the moving frame. So
+the copy holds the same lamps, vehicle and background, and differs from the
+moving frame only where something moves. The still copies are judged at frames
+0, 2, 4 and 6 to keep the run short. `motion_full` and `motion_headlight_full`
+got still copies of their frames 0 and 2 as well, and their moving figures stay
+with `test_check_figures`.
+
+```
+export PYTHONPATH=model OMP_NUM_THREADS=1
+python3 -m pytest -p no:cacheprovider tests/model/test_motion_figures.py -k "ghost or expected" -rA --durations=0
+```
+
+The tree was 219e691 with the files of this section added. The run gave
+`77 passed, 13 deselected, 13 xfailed in 229.13s` on one core while the machine
+ran at a load of about 14 on 15 cores (170 s for the 56 moving frames, 58 s for
+the 34 still frames). The same selection with pytest-xdist and `-n 3` took 94 s.
+Each frame is its own test, so `-n` spreads them. `test_check_figures`, which
+no longer lists the `ghost_` scenes, passed on the six scenes above
+(`6 passed, 97 deselected in 19.86s`, cases already built).
+
+| Scene | Motion | Width per frame | Still fallback, worst | Ghosts, off | Ghosts, on | Removed, worst | Result |
+|---|---|---|---|---|---|---|---|
+| ghost_left_fast | lit bus, left at 0.256 | 0.150 | 2.2e-5 | 2,681 to 5,801 | 98 to 295 | 93.1% | pass |
+| ghost_right_slow | car with headlights, right at 0.034 | 0.020 | 4.0e-5 | 14 to 24 | 3 to 8 | 50.0% | miss on 5 of 8 frames |
+| ghost_up | tail lights, up at 0.1 (ratios 224, 3,800) | 0.059 | 3.7e-5 | 158 to 191 | 2 to 21 | 88.2% | pass |
+| ghost_down | headlights, down at 0.06 | 0.035 | 7.6e-6 | 22 to 34 | 0 to 4 | 81.8% | pass |
+| ghost_diagonal | lit sign, (0.15, 0.1) right and down (ratios 288, 4,095) | 0.106 | 4.1e-5 | 12,174 to 13,530 | 511 to 692 | 94.7% | pass |
+| ghost_dark_vehicle | unlit car of 0.6 to 1.5 LSB on road of 4, right at 0.1 | 0.059 | 0 | 0 | 0 | none | miss on 8 of 8 frames |
+| ghost_tunnel_mouth | headlights out of the dark wall into the opening (0.07, -0.035), and from the opening into the tunnel (0.05, 0.035) | 0.046, 0.036 | 1.1e-6 | 40 to 633 | 3 to 45 | 86.6% | pass |
+| motion_full | still copy only | | 2.1e-5 | | | | pass |
+| motion_headlight_full | still copy only | | 2.5e-5 | | | | pass |
+
+No pixel of any frame chose a different branch in the two versions. The check
+fired on up to 3.7% of a moving frame (`ghost_tunnel_mouth`, where M saturates
+in the opening and the fallback equals the blend) and fell back on up to 2.7%
+(`ghost_diagonal`, whose sign L smears over 54 pixels). With the check on the
+still copies have 0 to 9 ghost pixels a frame. With it off they have none,
+except one pixel in each of frames 0 and 4 of the `ghost_tunnel_mouth` copy. That
+pixel lies in the part of the opening at 60,000 L-exposure LSB, where M is near
+full scale and the blend is `R_S`, and S reads about 16% low (4 sigma). So an S
+outlier alone can be a ghost pixel where S carries 4% noise. It counts in the
+moving frames of that scene too, with the check off and on alike.
+
+### ghost_right_slow
+
+| Frame | 0 | 1 | 2 | 3 | 4 | 5 | 6 | 7 |
+|---|---|---|---|---|---|---|---|---|
+| Ghosts, off | 14 | 22 | 14 | 22 | 14 | 23 | 14 | 24 |
+| Ghosts, on | 7 | 8 | 3 | 4 | 5 | 5 | 4 | 8 |
+| Made by the check | 6 | 8 | 2 | 4 | 3 | 3 | 3 | 5 |
+| Removed | 50.0% | 63.6% | 78.6% | 81.8% | 64.3% | 78.3% | 71.4% | 66.7% |
+
+At 0.034 pixels per slot the car moves 10 pixels while L is exposed, and only
+pixels at the edges of its two headlights differ by more than three sigma of S. The check
+removes all but 0 to 3 of those ghost pixels. It also falls back on a few pixels
+of the sky gradient (2,000 to 40,000 L-exposure LSB), where S reads codes 68 to
+172 and an S outlier passes the threshold, and the outlier is itself more than
+three sigma from the reference. These are not motion, because the still copy
+has them too (9, 7, 5 and 2 at frames 0, 2, 4 and 6). `static_full` shows the
+same kind (2 to 6 per frame, above). With 14 ghost pixels in a frame, 75% needs
+at most three such pixels, so the figure cannot be met on a scene whose moving
+content makes so few ghosts. The scene stays as written and the five frames
+are expected misses in the test.
+
+### ghost_dark_vehicle
+
+L smears the car over 30 pixels, but in the dark the pair (L, M) takes L with
+`alpha = 0`, and the error is a few L-exposure LSB. The reference is S, whose
+noise at black is 1.5 S LSB, about 384 L-exposure LSB at `rho_S = 4,095`, so a
+ghost pixel needs an error above about 1,150 L-exposure LSB. The scene has no
+ghost pixel with the check off or on, and the removed share is not defined.
+The check never fell back on this scene (moving or still), so it does not make
+the car worse, but the figure cannot judge a dark vehicle on a dark road. All
+eight frames are expected misses.
+
+### First version of ghost_diagonal
+
+The first `ghost_diagonal` had a textured rectangle in its moving group. The
+generator draws a texture in the pixels of the region that it paints for the
+group, and that region depends on the exposure time, so L, M and S saw different
+textures on the same sign. We took the texture out of the scene before the run
+above (its first version removed at least 90.6% on each of its eight frames). A
+textured element in a moving group does not move with the group, and no case
+should use one until the generator draws textures in the element's own
+coordinates.
+
+### Checks seen to fail
+
+With `("ghost_right_slow", "moving", 0)` dropped from `EXPECTED_MISSES` that
+test failed (`the check removes 0.500 of 14 ghost pixels, limit 0.75`), and with
+`("ghost_left_fast", "moving", 3)` added it failed as `XPASS(strict)`. Through the
+same helper, a table built at K = 1 made 0.115 of the still copy of
+`ghost_down` frame 0 fall back, and an all-zero table removed 38.1% of the 5,785
+ghost pixels of `ghost_left_fast` frame 3, and both were caught.
+
+### Not run
+
+The tolerance against the floating-point version, the channel model and the
+RTL were not run on the `ghost_` scenes, and the still copies at odd frames are
+not judged. An earlier run of the same scenes (with the first `ghost_diagonal`)
+took every still frame, and the worst was 4.9e-5 (`ghost_right_slow` frame 1).
+The helper renders each frame with the generator's own `Scene` and `expose`.
+For `ghost_up` frames 0 and 5 its codes and radiance equal those that
+`python3 -m spume.scene` writes.
