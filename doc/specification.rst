@@ -729,30 +729,46 @@ under motion, so its radiance is what a moving pixel should show. The quarter
 stop is the coarse bound of the tolerance. The second condition keeps out errors
 within that exposure's own noise, which the fallback cannot avoid (a dark road
 pixel that falls back to S reads 0 or 256). Without motion the release 1.0 merge
-has no ghost pixel by this definition on any frame of the still scenes, so the
-count isolates motion. The check's share of removed ghost pixels is
+has no ghost pixel by this definition on the frames of the still scenes, except
+where S alone reads more than three sigma off, which is rare (one pixel in two of
+the 36 still frames judged), so the count isolates motion. The check's share of removed ghost pixels is
 ``1 - G_on / G_off``, with ``G_off`` and ``G_on`` the ghost pixels of the same
 codes with the check off (release 1.0) and on, so that pixels that the check
 itself turns into ghosts count against it.
 
-The figures are fixed at the default table on every frame of every full-size
-scene, with these measured values (run record *Motion check in the model*):
+The figures are fixed at the default table, with these measured values (run
+records *Motion check in the model* and *Ghost figure on eight-frame scenes*):
 
 ============================================  ===============  ==================
 Figure                                        Limit            Worst measured
 ============================================  ===============  ==================
-pixels that fall back, each still frame       at most 10^-4    2.8 x 10^-5
-ghost pixels removed, each moving frame       at least 75%     82.3%
+pixels that fall back, each still frame       at most 10^-4    4.1 x 10^-5
+ghost pixels removed, each moving frame       at least 75%     81.8%, two scenes
+                                                               listed as misses
 mean of ``e`` with the check on               see below        0.0084 stop
 99.9th percentile of ``e`` with the check on  see below        0.057 stop
 fraction with ``e`` > 1/4 stop, check on      see below        1.7 x 10^-4
 ============================================  ===============  ==================
 
 The last three rows are held to the unchanged limits of Tolerance against the
-floating-point method, with ``e`` as defined there.
+floating-point method, with ``e`` as defined there. They were measured on the
+full-size scenes of the tolerance run and not on the seven eight-frame scenes.
 
-The moving scenes are ``motion_full`` and ``motion_headlight_full``. The second
-adds a headlight of 3 x 10^6 L-exposure LSB that crosses the darkest road rows at
+The figures are judged on nine moving scenes, each frame against the limits
+above: ``motion_full`` and ``motion_headlight_full`` (three frames) and seven
+scenes of eight frames that move left fast (0.15 of the width a frame), right
+slowly (0.02), up, down and diagonally, a dark vehicle on a dark road and
+headlights at a tunnel mouth (run record *Ghost figure on eight-frame scenes*).
+Two of them miss. On ``ghost_right_slow`` the slow car makes only 14 to 24 ghost
+pixels a frame and the check removes all but 0 to 3 of them, but S outliers in the
+sky fall back on as many pixels of the still copy as of the moving frame, so the
+removed share is 50.0% to 81.8% and five frames miss 75%. On
+``ghost_dark_vehicle`` the definition finds no ghost pixel at all, because three
+sigma of S at black is about 1,150 L-exposure LSB, so the figure cannot judge a
+dark vehicle on a dark road. The other seven scenes meet both figures on every
+frame judged, and the worst removed share among them is 81.8% (``ghost_down``).
+
+The second of the two short scenes adds a headlight of 3 x 10^6 L-exposure LSB that crosses the darkest road rows at
 two pixels per row slot. Its leading edge reaches pixels after L is read, so in
 32 pixels of every frame M and S are saturated while L is not, 24 of them on the
 dark road (about 50 L-exposure LSB). The check fires on all 32 and keeps
