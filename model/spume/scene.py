@@ -651,22 +651,109 @@ def _preamble_bits(lane_words):
 def _fault_lane_dropout(words, starts, order, fault, rng):
     """Lanes carry `level` (0 for 0x000, 1 for 0xFFF) from line word first_word for `words` word
     times, inside one line. The receiver aligns on the bit stream, which the model does not see,
-    so a dropout that would put a preamble pattern at any bit offset of a lane is refused."""
+    so a dropout that would put a preamble pattern at any bit offset of a lane is refused.
+
+    With "over": 4094 the dropped words first become 4,094 and the lane's check word is taken
+    from them, so a 0x000 dropout leaves the check word right, because 4,094 is 0 mod 2047."""
     first, count = int(fault["first_word"]), int(fault.get("words", 1))
     if not link.WORD_ACTIVE <= first or count < 1 or first + count > link.LINE_WORDS:
         raise CaseError("a lane dropout starts in the active words and ends inside its line")
     level = 0xFFF if int(fault.get("level", 0)) else 0
+    over = fault.get("over")
+    if over is not None:
+        if int(over) != 4094 or level != 0:
+            raise CaseError("a dropout can only hide pixels of 4,094, and only as 0x000")
+        if first + count > link.WORD_END_PREAMBLE:
+            raise CaseError("a dropout over pixels of 4,094 must end inside the active words")
+    lanes = _lanes(fault, [0])
+    records = []
+    for number in _fault_lines(fault, order):
+        start = int(starts[number])
+        begin = start + first
+        window = slice(max(begin - 3, 0), min(begin + count + 3, words.shape[0]))
+        for lane in lanes:
+            before = _preamble_bits(words[window, lane])
+            if over is not None:
+                words[begin:begin + count, lane] = int(over)
+                active = words[start + link.WORD_ACTIVE:start + link.WORD_END_PREAMBLE, lane]
+                words[start + link.WORD_CHECK, lane] = link.check_word(active)
+            words[begin:begin + count, lane] = level
+            if not _preamble_bits(words[window, lane]) <= before:
+                raise CaseError(f"the dropout at word time {begin} makes a preamble pattern on lane {lane}")
+        record = {"time": begin, "end": begin + count, "lanes": lanes, "level": level, "line": number}
+        if over is not None:
+            record["over"] = int(over)
+        records.append(record)
+    return records
+
+
+def _fault_lane_words(words, starts, order, fault, rng):
+    """Write the given words on the lanes from line word first_word on, into the next line if they
+    run that far. Nothing is refused, so any preamble pattern that results is intended."""
+    first = int(fault["first_word"])
+    values = [int(value) for value in fault["values"]]
+    if not 0 <= first < link.LINE_WORDS:
+        raise CaseError("first_word of lane words is a line word, 0 .. 274")
+    if not values or min(values) < 0 or max(values) > 0xFFF:
+        raise CaseError("lane words are 12-bit values, at least one")
     lanes = _lanes(fault, [0])
     records = []
     for number in _fault_lines(fault, order):
         begin = int(starts[number]) + first
-        window = slice(max(begin - 3, 0), min(begin + count + 3, words.shape[0]))
+        end = begin + len(values)
+        if end > words.shape[0]:
+            raise CaseError(f"the lane words at word time {begin} run past the end of the stream")
         for lane in lanes:
-            before = _preamble_bits(words[window, lane])
-            words[begin:begin + count, lane] = level
-            if not _preamble_bits(words[window, lane]) <= before:
-                raise CaseError(f"the dropout at word time {begin} makes a preamble pattern on lane {lane}")
-        records.append({"time": begin, "end": begin + count, "lanes": lanes, "level": level, "line": number})
+            words[begin:end, lane] = values
+        records.append({"time": begin, "end": end, "lanes": lanes, "values": values, "line": number})
+    return records
+
+
+def _fault_idle_run(words, starts, order, fault, rng):
+    """Every lane carries 0x040 in active words first_word .. first_word + words - 1. The sensor
+    sends these as pixels, so the check words are taken from the new words and still pass."""
+    first, count = int(fault["first_word"]), int(fault["words"])
+    if first < 0 or count < 1 or first + count > link.ACTIVE_WORDS:
+        raise CaseError("an idle run lies inside the active words 0 .. 213")
+    records = []
+    for number in _fault_lines(fault, order):
+        start = int(starts[number])
+        begin = start + link.WORD_ACTIVE + first
+        words[begin:begin + count] = link.IDLE
+        active = words[start + link.WORD_ACTIVE:start + link.WORD_END_PREAMBLE].astype(np.int64)
+        words[start + link.WORD_CHECK] = link.check_value(active.sum(axis=0))
+        records.append({"time": begin, "end": begin + count, "lanes": list(range(link.LANES)),
+                        "level": link.IDLE, "line": number})
+    return records
+
+
+def _fault_false_preamble(words, starts, order, fault, rng):
+    """One lane carries 12 ones and 24 zeros that straddle its word boundaries: word A (active
+    word first_word) ends in `shift` ones, B is 12 - shift ones then zeros, C is 0x000 and D
+    starts with 12 - shift zeros. A and D keep their other bits, and D is at least 1. The check
+    word is left as the sensor sent it."""
+    first, shift, lane = int(fault["first_word"]), int(fault["shift"]), int(fault["lane"])
+    if not 1 <= shift <= 11:
+        raise CaseError("the shift of a false preamble is 1 .. 11 bits")
+    if not 0 <= first <= link.ACTIVE_WORDS - 4:
+        raise CaseError("a false preamble needs active words first_word .. first_word + 3")
+    if not 0 <= lane < link.LANES:
+        raise CaseError(f"no lane {lane}")
+    low = (1 << shift) - 1
+    records = []
+    for number in _fault_lines(fault, order):
+        begin = int(starts[number]) + link.WORD_ACTIVE + first
+        original = [int(value) for value in words[begin:begin + 4, lane]]
+        pattern = [original[0] | low, 0xFFF & ~low, 0x000, max(original[3] & low, 1)]
+        window = slice(begin - 4, begin + 8)
+        before = _preamble_bits(words[window, lane])
+        words[begin:begin + 4, lane] = pattern
+        added = _preamble_bits(words[window, lane]) - before
+        if added != {4 * 12 + 12 - shift}:
+            raise CaseError(f"the false preamble at word time {begin} on lane {lane} makes the patterns "
+                            f"{sorted(added)} of its window, not one off its word boundaries")
+        records.append({"time": begin, "end": begin + 4, "lanes": [lane], "values": pattern,
+                        "original": original, "offset": 12 - shift, "line": number})
     return records
 
 
@@ -692,6 +779,9 @@ FAULTS = {
     "silent_lanes": _fault_silent_lanes,
     "lane_dropout": _fault_lane_dropout,
     "frame_start_lost": _fault_frame_start_lost,
+    "lane_words": _fault_lane_words,
+    "idle_run": _fault_idle_run,
+    "false_preamble": _fault_false_preamble,
 }
 
 

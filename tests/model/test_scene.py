@@ -273,3 +273,161 @@ def test_bad_cases_are_refused(tmp_path, change):
     path.write_text(json.dumps(dict(base, **change)))
     with pytest.raises(scene.CaseError):
         scene.load_case(path)
+
+
+# link event faults
+@pytest.fixture(scope="module")
+def link_stream():
+    """Render the short_clean stream once; apply() damages a copy with the faults given."""
+    case = scene.load_case(CASES / "short_clean.json")
+    case["frames"] = 2
+    codes, _ = scene.render(case)
+    order = scene.schedule(case)
+    clean, starts = scene.render_lines(case, codes, order)
+
+    def apply(*faults):
+        words = clean.copy()
+        applied = scene.inject(dict(case, faults=list(faults)), words, starts, order)
+        return words.astype(np.int64), [a["changes"] for a in applied]
+
+    def line(frame, row, exposure):
+        return int(starts[scene._line_number(order, frame, row, exposure)])
+
+    apply.clean, apply.line = clean.astype(np.int64), line
+    return apply
+
+
+def lane_bits(words):
+    return "".join(f"{int(word):012b}" for word in words)
+
+
+def test_lane_words_run_into_the_next_line(link_stream):
+    values = [4095, 0, 0, 0x123, 0x7FF]
+    words, (changes,) = link_stream({"kind": "lane_words", "frame": 1, "row": 3, "exposure": "M",
+                                     "lanes": [0, 1], "first_word": 272, "values": values})
+    begin = link_stream.line(1, 3, "M") + 272
+    assert link_stream.line(1, 1, "S") == begin + 3
+    assert changes == [{"time": begin, "end": begin + 5, "lanes": [0, 1], "values": values,
+                        "line": changes[0]["line"]}]
+    np.testing.assert_array_equal(words[begin:begin + 5, :2], np.array([values, values]).T)
+    touched = np.zeros(words.shape, bool)
+    touched[begin:begin + 5, :2] = True
+    assert (words[~touched] == link_stream.clean[~touched]).all()
+
+    words, _ = link_stream({"kind": "lane_words", "frame": 1, "row": 3, "exposure": "M", "lanes": "all",
+                            "first_word": 222, "values": [4095, 0, 0]})
+    assert (words[begin - 50:begin - 47] == [[4095] * 6, [0] * 6, [0] * 6]).all()
+
+
+def test_idle_run_keeps_the_check_words(link_stream):
+    words, (changes,) = link_stream({"kind": "idle_run", "frame": 1, "row": 6, "exposure": "S",
+                                     "first_word": 151, "words": 9})
+    start = link_stream.line(1, 6, "S")
+    assert (changes[0]["time"], changes[0]["end"]) == (start + 5 + 151, start + 5 + 160)
+    assert (words[start + 156:start + 165] == 0x040).all()
+    assert (link_stream.clean[start + 156:start + 165] != 0x040).any(axis=1).all()
+    active = words[start + link.WORD_ACTIVE:start + link.WORD_END_PREAMBLE]
+    assert (words[start + link.WORD_CHECK] == [rules.check(total) for total in active.sum(axis=0)]).all()
+    assert (words[start + link.WORD_CHECK] != link_stream.clean[start + link.WORD_CHECK]).any()
+    touched = np.zeros(words.shape, bool)
+    touched[start + 156:start + 165] = True
+    touched[start + link.WORD_CHECK] = True
+    assert (words[~touched] == link_stream.clean[~touched]).all()
+
+
+@pytest.mark.parametrize("first, shift", [(0, 1), (40, 6), (90, 4), (150, 11), (210, 7)])
+def test_false_preamble_straddles_the_word_boundary(link_stream, first, shift):
+    words, (changes,) = link_stream({"kind": "false_preamble", "frame": 1, "row": 9, "exposure": "L",
+                                     "lane": 2, "first_word": first, "shift": shift})
+    at = link_stream.line(1, 9, "L") + 5 + first
+    clean = link_stream.clean
+    a, b, c, d = (int(value) for value in words[at:at + 4, 2])
+    low = (1 << shift) - 1
+    assert a & low == low and a & ~low == int(clean[at, 2]) & ~low
+    assert b == 0xFFF ^ low and c == 0
+    assert 1 <= d <= low and (d == int(clean[at + 3, 2]) & low or (d == 1 and int(clean[at + 3, 2]) & low == 0))
+
+    # one new pattern in the lane, 12 - shift bits into word A
+    span = slice(at - 30, at + 30)
+    new = set(scene._preamble_bits(words[span, 2])) - set(scene._preamble_bits(clean[span, 2]))
+    assert new == {30 * 12 + 12 - shift}
+    bits = lane_bits(words[span, 2])
+    assert bits[30 * 12 + 12 - shift:][:36] == "1" * 12 + "0" * 24
+    touched = np.zeros(words.shape, bool)
+    touched[at:at + 4, 2] = True
+    assert (words[~touched] == clean[~touched]).all()
+    assert changes[0]["offset"] == 12 - shift and changes[0]["lanes"] == [2]
+
+
+def test_false_preamble_refusals(link_stream):
+    fault = {"kind": "false_preamble", "frame": 1, "row": 9, "exposure": "L", "lane": 2, "first_word": 40,
+             "shift": 6}
+    for change in ({"shift": 0}, {"shift": 12}, {"first_word": 211}, {"first_word": -1}, {"lane": 6}):
+        with pytest.raises(scene.CaseError):
+            link_stream(dict(fault, **change))
+
+    # the same pattern twice adds nothing new, which is refused
+    with pytest.raises(scene.CaseError, match="false preamble"):
+        link_stream(fault, fault)
+
+
+def test_dropout_over_4094_passes_the_check_word(link_stream):
+    dropout = {"kind": "lane_dropout", "frame": 1, "row": 5, "exposure": "M", "lanes": [3], "first_word": 45,
+               "words": 2}
+    start = link_stream.line(1, 5, "M")
+    for over in (None, 4094):
+        fault = dict(dropout) if over is None else dict(dropout, over=over)
+        words, (changes,) = link_stream(fault)
+        assert (words[start + 45:start + 47, 3] == 0).all()
+        active = words[start + link.WORD_ACTIVE:start + link.WORD_END_PREAMBLE]
+        checks = [rules.check(total) for total in active.sum(axis=0)]
+        passes = words[start + link.WORD_CHECK] == checks
+        if over is None:
+            assert passes.tolist() == [True, True, True, False, True, True]
+            continue
+        assert passes.all() and changes[0]["over"] == 4094
+
+        # the lane's check word is that of the line with 4,094 in the dropped words
+        sent = link_stream.clean[start + link.WORD_ACTIVE:start + link.WORD_END_PREAMBLE, 3].copy()
+        sent[40:42] = 4094
+        assert words[start + link.WORD_CHECK, 3] == rules.check(int(sent.sum()))
+        assert words[start + link.WORD_CHECK, 3] != link_stream.clean[start + link.WORD_CHECK, 3]
+        touched = np.zeros(words.shape, bool)
+        touched[start + 45:start + 47, 3] = touched[start + link.WORD_CHECK, 3] = True
+        assert (words[~touched] == link_stream.clean[~touched]).all()
+
+    for change in ({"over": 4000}, {"over": 4094, "level": 1}, {"over": 4094, "first_word": 217, "words": 3}):
+        with pytest.raises(scene.CaseError):
+            link_stream(dict(dropout, **change))
+
+
+LINK_CASES = [name for name in case_names("link_") if scene.load_case(CASES / f"{name}.json")["faults"]]
+
+
+@pytest.mark.parametrize("name", LINK_CASES)
+def test_link_cases_change_only_their_words(generated, name):
+    case = generated(name)
+    words = case.words.astype(np.int64)
+    reference = clean_words(case).astype(np.int64)
+    touched = np.zeros(words.shape, bool)
+    lines = case.lines
+    for applied in case.meta["faults"]:
+        kind = applied["fault"]["kind"]
+        for change in applied["changes"]:
+            lanes = change.get("lanes", [change.get("lane")])
+            span = slice(change["time"], change.get("end", change["time"] + 1))
+            if kind in ("lane_words", "false_preamble"):
+                assert (words[span][:, lanes] == np.array(change["values"])[:, None]).all(), change
+            elif kind in ("idle_run", "lane_dropout"):
+                assert (words[span][:, lanes] == change["level"]).all(), change
+            touched[span, lanes] = True
+
+            # The check word of a line whose active words changed is taken again only where
+            # the sensor sent the new words.
+            if kind == "idle_run" or change.get("over"):
+                start = int(lines[change["line"], 0])
+                touched[start + link.WORD_CHECK, lanes] = True
+                active = words[start + link.WORD_ACTIVE:start + link.WORD_END_PREAMBLE]
+                assert (words[start + link.WORD_CHECK] == [rules.check(t) for t in active.sum(axis=0)]).all()
+    assert touched.any()
+    assert (words[~touched] == reference[~touched]).all()

@@ -1,0 +1,43 @@
+"""Top-level runs of the link events: stops, restarts, S count holds, false preambles."""
+
+from bench import ROOT
+
+CASES = ROOT / "tests" / "cases"
+
+LINK = [
+    {
+        "name": "link_a",
+        "seed": 41,
+        "sensors": [
+            {"name": "stop_end", "case": CASES / "link_stop_end.json", "drift": 800, "covers": "E1"},
+            {"name": "hold_fast", "case": CASES / "link_hold.json", "drift": 5000, "covers": "E2"},
+            {"name": "hold_slow", "seed": 211, "case": CASES / "link_hold.json", "drift": -5000, "covers": "E2"},
+            {"name": "restart", "case": CASES / "link_restart.json", "drift": -1500, "covers": "E3"},
+        ],
+    },
+    {
+        "name": "link_b",
+        "seed": 42,
+        "sensors": [
+            {"name": "second_stop", "case": CASES / "link_second_stop.json", "drift": 2000, "covers": "E4"},
+            {"name": "fail_black", "case": CASES / "link_fail_black.json", "drift": -2000, "covers": "E4",
+             "events": [
+                 {"kind": "lane_status", "label": "aligned", "line": [1, 13, "L"], "down": 0},
+                 {"kind": "lane_status", "label": "failed", "line": [2, 2, "L"], "down": 0, "failed": [0x08]},
+             ]},
+            {"name": "stop_s", "case": CASES / "link_stop_s.json", "drift": 1200, "covers": "E5"},
+            {"name": "false_lm", "case": CASES / "link_false_lm.json", "drift": -800, "covers": "E6"},
+        ],
+    },
+    {
+        "name": "link_c",
+        "seed": 43,
+        "sensors": [
+            {"name": "false_s", "case": CASES / "link_false_s.json", "drift": 3000, "covers": "E6"},
+            {"name": "dropout_4094", "case": CASES / "link_dropout_4094.json", "drift": -3000, "covers": "E7"},
+            {"name": "stop_end_slow", "seed": 223, "case": CASES / "link_stop_end.json", "drift": -4000,
+             "covers": "E1"},
+            {"name": "restart_fast", "seed": 227, "case": CASES / "link_restart.json", "drift": 4000, "covers": "E3"},
+        ],
+    },
+]
