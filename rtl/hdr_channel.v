@@ -52,6 +52,9 @@ module hdr_channel #(
     wire [8:0]  ring_wr_word;
     wire [35:0] ring_wr_data;
     wire [8:0]  s_wr_gray;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        s_count_held;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [5:0]  rx_lanes_down;
     wire [5:0]  rx_lanes_failed;
 
@@ -67,6 +70,7 @@ module hdr_channel #(
         .ring_wr_word     (ring_wr_word),
         .ring_wr_data     (ring_wr_data),
         .s_wr_gray        (s_wr_gray),
+        .s_count_held     (s_count_held),
         .lanes_down       (rx_lanes_down),
         .lanes_failed     (rx_lanes_failed)
     );

@@ -9,7 +9,8 @@
 // word, or a preamble that ends it early, raises the end event with the line's
 // error counts, pixel count and, for a blanking line, its ratio packet. Active
 // lines go into the rings three pixels to a word. A lane that is down or that
-// misses two lines in a row stops the group until all six lanes align again.
+// misses two lines in a row stops the group until all six lanes align again,
+// and a line still open at the stop gets its end event there.
 module sensor_rx (
     input  wire        sclk,
     input  wire        sclk_rst_n,
@@ -24,6 +25,7 @@ module sensor_rx (
     output reg  [8:0]  ring_wr_word,
     output reg  [35:0] ring_wr_data,
     output reg  [8:0]  s_wr_gray,
+    output reg         s_count_held,
 
     output wire [5:0]  lanes_down,
     output reg  [5:0]  lanes_failed
@@ -120,14 +122,27 @@ module sensor_rx (
                                    (pop_all && mark_count != 3'd0 && mark_count < 3'd4) ||
                                    (position == POSITION_LOST) || any_down || failure_stop);
 
-    assign flush = group_error;
+    // Only a pop that finds a FIFO empty flushes them, because the lanes are
+    // then out of step. After any other stop the FIFOs keep their words, so the
+    // restart can take a preamble that was already queued at the stop.
+    assign flush = pop_all && !heads_full;
+
+    // The units read the heads from phase 0 on, so the group may start for
+    // the pop of this phase only while the heads have been ready since phase 0,
+    // and otherwise for the next pop. A restart then pops its preamble where a
+    // running group would have, which a lane six words ahead needs to avoid
+    // overflowing its FIFO.
+    reg ready_before = 1'b0;
+
+    always @(posedge sclk)
+        ready_before <= all_ready;
 
     always @(posedge sclk) begin
         if (!sclk_rst_n)
             running <= 1'b0;
         else if (group_error)
             running <= 1'b0;
-        else if (!running && all_ready && at_pop && !any_down)
+        else if (!running && all_ready && !any_down && (phase != 2'd1 || ready_before))
             running <= 1'b1;
     end
 
@@ -553,6 +568,17 @@ module sensor_rx (
     wire [4:0] corrected_sat = corrected_sum[5] ? 5'd31 : corrected_sum[4:0];
     wire [4:0] detected_sat  = detected_sum[5] ? 5'd31 : detected_sum[4:0];
 
+    // A line that the group stop left open gets its end event two word times
+    // after the stop, which keeps it six cycles clear of the last event. By
+    // then the error counts are cleared, and a restarted group cannot have
+    // decided anything yet.
+    reg       stopped = 1'b0;
+    reg [4:0] stop_wait = 5'd0;
+    wire      stop_end = stop_wait[4];
+
+    always @(posedge sclk)
+        stopped <= group_error;
+
     // packet of the current line
     reg line_packet = 1'b0;
     reg packet_range = 1'b0;
@@ -600,6 +626,7 @@ module sensor_rx (
     reg  [7:0] good_count = 8'd0;
     reg  [7:0] s_good = 8'd0;
     reg  [8:0] s_count = 9'd0;
+    wire       s_opens = opens && line_code_ok && line_exposure == EXPOSURE_S;
     wire       s_writing = write_line && ring_wr_exposure == EXPOSURE_S;
     wire       good_step = step && voted_active && check_armed && line_sav && vote_good;
     wire       completes = step && voted_code && end_place && check_armed && line_framed && code_ok &&
@@ -614,6 +641,36 @@ module sensor_rx (
     wire       drop_step = step && voted_active && check_armed && line_sav && write_line &&
                            !vote_pixels && !dropped;
     wire [7:0] good_next = dropped ? drop_word : voted_code ? ACTIVE_WORDS : voted_index + 8'd1;
+
+    // Virtual reader of the S ring, v = floor((10 c - 10 READER_OFFSET) / 33)
+    // ring words at cycle c after the S start event, which stays ahead of the
+    // merge's read address for any sensor clock within 1%. Once v + 2 reaches
+    // a target below 427, the count holds there until the next S line, so the
+    // merge overtakes at exactly that word whatever the clocks do. We keep
+    // (v + 2) / 2 to compare with s_good, and stop it at 240. The start value
+    // is taken 100 steps up, because Verilog division rounds towards zero.
+    localparam integer READER_OFFSET = 17;
+    localparam integer READER_FIRST  = 5 * (1 - READER_OFFSET) + 33 + 33 * 100;
+    localparam integer READER_WHOLE  = READER_FIRST / 33 - 100;
+    localparam integer READER_PART   = READER_FIRST % 33;
+    localparam [8:0]   READER_START  = READER_WHOLE[8:0];
+    localparam [5:0]   PHASE_START   = READER_PART[5:0];
+
+    reg  [8:0] reader = 9'd0;
+    reg  [5:0] reader_phase = 6'd0;
+    wire       reader_top = !reader[8] && (&reader[7:4]);
+    wire       s_frozen = s_count_held ||
+                          (!reader[8] && reader[7:0] >= s_good && s_good != ACTIVE_WORDS);
+
+    always @(posedge sclk) begin
+        if (s_opens) begin
+            reader       <= READER_START;
+            reader_phase <= PHASE_START;
+        end else if (!reader_top) begin
+            reader       <= (reader_phase >= 6'd28) ? reader + 9'd1 : reader;
+            reader_phase <= (reader_phase >= 6'd28) ? reader_phase - 6'd28 : reader_phase + 6'd5;
+        end
+    end
 
     // The merge reads the slot of an active S line for most of the next
     // line. A correct L line after it never has that slot, so one that does
@@ -641,12 +698,14 @@ module sensor_rx (
             fresh         <= 1'b1;
             s_count       <= 9'd0;
             s_good        <= 8'd0;
+            s_count_held  <= 1'b0;
+            stop_wait     <= 5'd0;
             line_framed   <= 1'b0;
             miss_before   <= 6'd0;
             lanes_failed  <= 6'd0;
             failure_stop  <= 1'b0;
         end else begin
-            line_event   <= opens || finish || cut_early;
+            line_event   <= opens || finish || cut_early || stop_end;
             failure_stop <= start_fail || check_fail;
 
             // start and end codes
@@ -694,15 +753,16 @@ module sensor_rx (
             if (completes)
                 line_complete <= 1'b1;
 
-            // End event at the check word, or early at a preamble. Only
-            // framed lines count check failures, and a cut one always does.
-            if (finish || cut_early) begin
+            // End event at the check word, early at a preamble, or after a
+            // stop. Only framed lines count check failures, and a cut or
+            // stopped one always does.
+            if (finish || cut_early || stop_end) begin
                 check_armed     <= 1'b0;
                 expect_eav      <= 1'b0;
                 corrected_count <= 5'd0;
                 detected_count  <= 5'd0;
-                line_info <= {good_count, packet_s, packet_m, packet_tag, line_packet,
-                              line_framed && (cut_early || vote_bad_check || !line_complete),
+                line_info <= {good_count, packet_s, packet_m, packet_tag, line_packet && !stop_end,
+                              line_framed && (stop_end || cut_early || vote_bad_check || !line_complete),
                               detected_sat, corrected_sat, 1'b1};
             end else begin
                 corrected_count <= corrected_sat;
@@ -738,18 +798,25 @@ module sensor_rx (
                 endcase
             end
 
-            // S ring count, restarting with every S line
-            if (s_writing && (good_step || completes))
+            // S ring count, restarting with every S line. A step in the
+            // cycle of the hold is dropped.
+            if (s_writing && (good_step || completes) && !s_frozen)
                 s_good <= good_next;
-            if (opens && line_code_ok && line_exposure == EXPOSURE_S) begin
-                s_count <= 9'd0;
-                s_good  <= 8'd0;
-            end else if (s_count < {s_good, 1'b0} && s_count != S_RING_WORDS) begin
-                s_count <= s_count + 9'd1;
+            if (s_opens) begin
+                s_count      <= 9'd0;
+                s_good       <= 8'd0;
+                s_count_held <= 1'b0;
+            end else begin
+                s_count_held <= s_frozen;
+                if (s_count < {s_good, 1'b0} && s_count != S_RING_WORDS)
+                    s_count <= s_count + 9'd1;
             end
 
-            // A stopped group drops the open line with its counts and forgets
-            // the misses.
+            // line left open by a stop
+            stop_wait <= {stop_wait[3:0], stopped && check_armed};
+
+            // A stopped group clears the counts of the open line and forgets
+            // the misses. line_framed stays for the end event of that line.
             if (!running) begin
                 fresh        <= 1'b1;
                 check_armed  <= 1'b0;
@@ -757,7 +824,6 @@ module sensor_rx (
                 line_sav     <= 1'b0;
                 expect_eav   <= 1'b0;
                 write_line   <= 1'b0;
-                line_framed  <= 1'b0;
                 miss_before  <= 6'd0;
                 corrected_count <= 5'd0;
                 detected_count  <= 5'd0;

@@ -223,3 +223,117 @@ where this run gave 959, so we compare only runs made side by side.
 
 Not run: the default synthesis of the old receiver on seeds 2 to 4, and the
 static placer.
+
+## Receiver out of context and the S count hold
+
+Release 2.1 changes four things in `sensor_rx` (*spume-hdr specification*,
+"Receiver", "Line ends" and "Lane failure"). A line that is open when the group
+stops gets its end event two word times after the stop, with the good count of
+the words popped, the check failure of a framed line, no error counts and no
+packet. The FIFOs are flushed only when a pop finds one of them empty. The group
+may now start for the pop of the current word time when its heads have been
+ready since phase 0, so that a restart pops its preamble where a running group
+would have. The first version waited for the next pop as at power-up, and a lane
+six words ahead then overflowed its 8-word FIFO before the restart, which the
+unit case `test_restart_on_the_next_preamble[failure-1-6]` showed. Finally, the S
+ring count holds once the virtual reader reaches its target, and `s_count_held`
+shows the hold. The new state is 23 flip-flops: the reader (9 bits and a 6-bit
+phase), the held flag, the stop flag and its 5-cycle delay, and the flag of
+heads ready in the cycle before.
+
+We ran both versions side by side with Yosys 0.69 and nextpnr 0.11.1, the new
+one on the working tree of commit 219e691 with the change and the old one on the
+receiver files of that commit:
+
+```
+make ooc UNIT=sensor_rx FREQ=148.5 SEED=<n> SYNTH_FLAGS=<flags> OUT=<folder> \
+    [RTL="<sensor_rx.v sensor_rx_lane.v sensor_rx_decode.v of 219e691>"]
+```
+
+| Synthesis | Version | Fmax MHz, seeds 1 to 4 | LUT4 + CCU2C | PFUMX, L6MUX21 | TRELLIS_FF |
+|---|---|---|---|---|---|
+| default | 2.0 | 180.02, 168.58 | 1,123 + 118 | 219, 63 | 1,354 |
+| default | 2.1 | 155.18, 168.35, 162.02, 179.40 | 1,043 + 130 | 162, 20 | 1,377 |
+| `-nowidelut` | 2.0 | 165.81, 180.64 | 959 + 118 | | 1,354 |
+| `-nowidelut` | 2.1 | 176.80, 169.78 | 996 + 130 | | 1,377 |
+
+Every run met 148.5 MHz, a third above 111.375 MHz, and reported no hold
+violation. The release 2.0 figures equal those of the section above. Without
+wide LUTs the receiver grew by 37 LUT4, 12 carry cells and 23 flip-flops. The
+default synthesis lost 80 LUT4 and 100 wide multiplexers, which is the mapper's
+packing of the same logic. The worst run (seed 1, default synthesis, 4.5%
+margin) is limited by the path that limited release 2.0, from the group's running
+flag through the pop gate and the saturating error count, which the change does
+not touch:
+
+```
+clk-to-q  0.40  0.40 Source running_TRELLIS_FF_Q.Q
+routing   0.99  2.36 Net pop_all (39,7) -> (27,6)
+logic     0.35  4.89 Source detected_sat_LUT4_Z_2_C_CCU2C_S0_S1_CCU2C_S0$CCU2_COMB1.FCO
+setup     0.00  6.44 Source detected_count_TRELLIS_FF_Q_4.DI
+2.25 ns logic, 4.20 ns routing
+```
+
+### Margin of the virtual reader
+
+The merge compares ring word `j` with the S count that it sampled three `sys`
+cycles before the compare (two synchronizer flops and the count register). A
+target raise in `sclk` cycle `c` reaches `s_wr_gray` at the start of cycle
+`c + 3` for an even word and `c + 4` for an odd one, since the count steps one
+word a cycle. For every ring word we took the last cycle at which the rule still
+lets the target rise past `j` (`v(c) + 2` below the largest even target up to
+`j`), and the last cycle at which a raise still reaches the compare, and call
+their difference the margin. We measured it with a temporary probe in a copy of
+`hdr_channel`, which records the `sys` edge count at every `sclk` edge from each
+S start event and at every pass start, on the top-level testbench with
+`top_long_clean.json` and the ci_f cases:
+
+| Drift ppm | S lines | Pass start after S event, sys cycles | Smallest margin (word 0) | Word 1 | Word 426 |
+|---|---|---|---|---|---|
+| -9,500 | 149 | 20, 21 | 7 | 10 | 26 |
+| -7,500 | 149 | 20, 21 | 8 | 10 | 28 |
+| -5,000 | 155 | 20, 21 | 8 | 10 | 32 |
+| -2,000, -500, +500, +2,000 | 124 to 156 | 20, 21 | 8 | 10 | 36 to 42 |
+| 0 (two phases) | 149 each | 21 | 8, 9 | 11 | 40 |
+| +5,000 | 149 | 20, 21 | 8 | 10 | 47 |
+| +7,500 | 155 | 20, 21 | 8 | 10 | 50 |
+| +9,500 | 149 | 20, 21 | 8 | 10 | 53 |
+| +9,800 | 149 | 20, 21 | 8 | 10 | 54 |
+
+All figures are in `sclk` cycles for the offset of 17 cycles, and each cycle of
+offset takes one cycle off every margin. The margin is smallest at word 0, where
+the reader's lead depends on the event crossing and not yet on its slope, so the
+drift moves it by less than a tenth of a cycle between 0.95% and 1%. The
+simulation samples the Gray count at the first `sys` edge after it changes. In
+the device the synchronizer may take it a `sys` cycle later (1.1 `sclk` cycles)
+and the crossing's routed bound is one `sclk` period, so we keep the offset at 17
+cycles (`v(c) = floor((10 c - 170) / 33)`) with at least 7 cycles in simulation,
+rather than the 22 that the simulation alone would allow with 2 cycles left.
+
+The hold itself was checked in the receiver's unit bench with a temporary
+script. Runs of idle words followed the last good words -1, 0, 3, 10, 20, 30, 45
+and 60 of complete S lines, one word short of the rule's threshold and at it,
+at 0 and ±9,500 ppm, and on 48 S lines with random runs. The merge overtook every
+line at the word that the rule gives, and the same script with an offset of 21
+in its rule reported 8 mismatches.
+
+### Clock return
+
+In the ci_f run (drift +2,000, -2,000, +500 and -500 ppm) the `sclk` domain left
+reset 13,844, 13,849, 13,856 and 13,847 `sclk` cycles after the first rising
+edge of the returning clock, which is 4,614.7 to 4,618.7 word times. That is 2 to
+14 cycles later than the specification's latest release (13,840 cycles and the
+two synchronizer flops). The likely cause is that the monitor counts its windows
+on the divider bit as sampled in the register clock and releases the hold from a
+register clock flop, which the range leaves out. The model's boundary at word
+4,612 stays within the 20 words that the cases keep clear.
+
+### Not run or not met
+
+- The sensors at -10,000, +10,000 and -9,800 ppm never went live, with release
+  2.0 as well. The clock monitor accepts a window of 1,014 to 1,034 register
+  cycles against 1,024 at the nominal clock, which a sensor 1% slow (1,034.3) or
+  1% fast (1,013.9) misses, so the margins above stop at -0.95% and +0.98%.
+- The `-nowidelut` synthesis ran on seeds 1 and 2 only, release 2.0 on seeds 1
+  and 2 only, and the static placer not at all.
+- The margin is a simulation figure. The probe is not part of the testbench.
