@@ -217,7 +217,10 @@ six lanes have seen the same preamble and no lane is down (see Lane failure), so
 up to 6 words of lane-to-lane skew are removed. Skew is re-measured at every
 preamble, and a change is counted as an alignment error and re-aligns. While the
 group is stopped, each lane drops the words at its FIFO head up to its next
-preamble mark and waits there.
+preamble mark and waits there. The group starts for the pop of the current word
+time when the six marks have been at the heads since its first cycle, so a
+restart pops its preamble where a running group would have, and a lane six words
+ahead never overflows its FIFO.
 
 Line events. Each line that begins with a start code raises two events, unless
 the group stops inside it (see Lane failure). The start event comes at the row
@@ -1186,12 +1189,14 @@ of ``F`` slots, so the port keeps its line and frame timing.
 
 The clock returns when the clock monitor has seen six windows of 2,304 ``sclk``
 cycles in a row inside the 1% window. The first window starts at the first rise
-of the monitor's divider after the return, so the ``sclk`` domain is released
-13,825 to 13,840 ``sclk`` cycles after the first edge of the returning clock, plus
-its reset synchronizer. That is 124.1 us at the nominal clock, and in stream
-words the receiver takes nothing before word 4,609 after the return and
-everything from word 4,616 on. The model takes the words from 4,612 on, so a case
-keeps its start preambles at least 20 words away from that place. A second stop
+of the monitor's divider after the return, and the monitor samples the divider
+and releases the hold in the ``reg`` clock. The ``sclk`` domain is therefore
+released about 13,840 to 13,860 ``sclk`` cycles after the first edge of the
+returning clock (13,844 to 13,856 measured at four drifts, run record *Receiver
+out of context and the S count hold*). That is 124.3 us at the nominal clock,
+and in stream words the receiver takes the words from about 4,615 to 4,619 on.
+The model takes the words from 4,617 on, so a case keeps its start preambles at
+least 20 words away from that place. A second stop
 that begins before the release belongs to the first loss. After the release the
 receiver aligns on the next preamble.
 No new black frame starts after that. A frame can go live only if its L, M and S
