@@ -23,6 +23,7 @@ struct Options {
     int frame = 14;
     double ppm = 0.0;
     int sys_reset = 20;
+    bool counts = false;
 };
 
 Options parse(int argc, char **argv) {
@@ -38,6 +39,7 @@ Options parse(int argc, char **argv) {
         else if (k == "--frame") o.frame = atoi(v);
         else if (k == "--ppm") o.ppm = atof(v);
         else if (k == "--sys-reset") o.sys_reset = atoi(v);
+        else if (k == "--counts") o.counts = atoi(v) != 0;
         else {
             fprintf(stderr, "unknown option %s\n", argv[i]);
             exit(2);
@@ -121,6 +123,7 @@ int main(int argc, char **argv) {
     int last_lost = -1;
     int last_lanes = -1;
     int last_gray = 0;
+    int last_held = -1;
 
     while (sc < stim.size()) {
         if (t_sclk <= t_sys) {
@@ -151,7 +154,12 @@ int main(int argc, char **argv) {
                 int gray = top->s_wr_gray;
                 if (gray != 0 && __builtin_popcount(gray ^ last_gray) > 1)
                     fprintf(log, "Q %zu gray count %03x after %03x\n", sc, gray, last_gray);
+                // S ring count and its hold, on request
+                int held = top->s_count_held;
+                if (opt.counts && (gray != last_gray || held != last_held))
+                    fprintf(log, "C %zu %03x %d\n", sc, gray, held);
                 last_gray = gray;
+                last_held = held;
                 int lanes = (top->lanes_failed << 6) | top->lanes_down;
                 if (lanes != last_lanes) {
                     fprintf(log, "N %zu %d %d\n", sc, top->lanes_down, top->lanes_failed);

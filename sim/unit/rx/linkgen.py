@@ -6,7 +6,7 @@ from pathlib import Path
 
 import numpy as np
 
-from spume import link
+from spume import channel, link
 
 ROOT = Path(__file__).resolve().parents[3]
 BUILD = Path(os.environ.get("RX_BUILD", ROOT / "build" / "rx2"))
@@ -65,16 +65,26 @@ class Sensor:
             meta["pixels"] = pix
         return words.astype(np.int64), meta
 
-    def build(self, first_slot, slots):
-        """Return (words (n, 6), lines) for `slots` row slots from `first_slot`."""
+    def build(self, first_slot, slots, lengths=None):
+        """Return (words (n, 6), lines) for `slots` row slots from `first_slot`.
+
+        lengths maps (slot, exposure) to a line length other than 275 words: the
+        line is cut there, or idle words are added after it.
+        """
+        lengths = lengths or {}
         blocks = []
         lines = []
+        start = 0
         for slot in range(first_slot, first_slot + slots):
             for exposure in range(3):
                 words, meta = self.line(slot, exposure)
-                meta["word"] = len(lines) * link.LINE_WORDS
-                blocks.append(words)
+                length = lengths.get((slot, exposure), link.LINE_WORDS)
+                if length > len(words):
+                    words = np.concatenate([words, np.full((length - len(words), link.LANES), link.IDLE)])
+                meta["word"] = start
+                blocks.append(words[:length])
                 lines.append(meta)
+                start += length
         return np.concatenate(blocks), lines
 
 
@@ -165,7 +175,7 @@ def ensure_bench():
         raise FileNotFoundError(f"bench binary {BENCH} is missing")
 
 
-def run(stimulus, workdir, name, period=2200, window=32, active=8, frame=14, ppm=0.0):
+def run(stimulus, workdir, name, period=2200, window=32, active=8, frame=14, ppm=0.0, counts=False):
     """Run the bench on a stimulus and return the parsed log."""
     workdir = Path(workdir)
     workdir.mkdir(parents=True, exist_ok=True)
@@ -174,7 +184,8 @@ def run(stimulus, workdir, name, period=2200, window=32, active=8, frame=14, ppm
     stimulus.array().tofile(stim_path)
     subprocess.run([str(BENCH), "--stim", str(stim_path), "--log", str(log_path),
                     "--period", str(period), "--window", str(window),
-                    "--active", str(active), "--frame", str(frame), "--ppm", str(ppm)],
+                    "--active", str(active), "--frame", str(frame), "--ppm", str(ppm),
+                    "--counts", str(int(counts))],
                    check=True, timeout=600)
     return parse(log_path)
 
@@ -191,6 +202,14 @@ def decode_info(value):
                 slot=(value >> 14) & 7, restart=(value >> 17) & 1)
 
 
+def gray_to_binary(gray):
+    value = 0
+    while gray:
+        value ^= gray
+        gray >>= 1
+    return value
+
+
 PASS_FIELDS = ("sy", "sc", "t", "frame_start", "subst", "live", "lost", "rho_m", "rho_s",
                "ratio_tag", "frame_number", "inserted", "corr", "fatal", "check", "loss",
                "no_ratio", "lost_flag", "limit")
@@ -198,7 +217,8 @@ PASS_FIELDS = ("sy", "sc", "t", "frame_start", "subst", "live", "lost", "rho_m",
 
 def parse(path):
     """Parse a bench log; any line the parser does not know fails the run."""
-    log = dict(events=[], ends=[], writes=[], passes=[], reads=[], lost=[], lanes=[], end=None, errors=[])
+    log = dict(events=[], ends=[], writes=[], passes=[], reads=[], lost=[], lanes=[], counts=[], end=None,
+               errors=[])
     with open(path) as handle:
         for line in handle:
             fields = line.split()
@@ -221,6 +241,8 @@ def parse(path):
                 log["lost"].append((int(fields[1]), int(fields[2]), int(fields[3])))
             elif kind == "N":
                 log["lanes"].append((int(fields[1]), int(fields[2]), int(fields[3])))
+            elif kind == "C":
+                log["counts"].append((int(fields[1]), gray_to_binary(int(fields[2], 16)), int(fields[3])))
             elif kind == "Q":
                 log["errors"].append(line.strip())
             elif kind == "END":
@@ -247,13 +269,14 @@ def case_stream(name):
     return link.read_stream(out / "stream.bin")
 
 
-def case_stimulus(words, meta, lead_bits, loss_us=2.0, qualify_us=100.0):
+# The clock monitor releases the sensor clock domain about 4,608 to 4,615 word
+# times after the clock returns. The bench uses the model's single figure.
+def case_stimulus(words, meta, lead_bits, loss_us=2.0, qualify_words=channel.QUALIFY_WORDS):
     """Stimulus of a case stream with its sensor clock pauses.
 
     A pause stops sclk on all lanes at once. From loss_us into the pause the
     clock monitor reports the clock lost and holds the receiver in reset, and
-    it keeps doing so for qualify_us after the clock returns, as the model
-    assumes.
+    it keeps doing so for the first qualify_words words after the clock returns.
     """
     nibbles = serialize(words, lead_bits).astype(np.uint32)
     stimulus = Stimulus()
@@ -272,7 +295,7 @@ def case_stimulus(words, meta, lead_bits, loss_us=2.0, qualify_us=100.0):
         else:
             stimulus.add(np.full(lost_after, CTRL_STOPPED, np.uint32))
             stimulus.add(np.full(stopped - lost_after, CTRL_STOPPED | CTRL_RESET | CTRL_LOST, np.uint32))
-            tail = int(round(qualify_us * SCLK_PER_MICROSECOND))
+            tail = SCLK_PER_WORD * qualify_words
         held = nibbles[cut:cut + tail] | np.uint32(CTRL_RESET | CTRL_LOST)
         stimulus.add(held)
         cuts.append((cut, stopped))

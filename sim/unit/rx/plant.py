@@ -3,7 +3,8 @@
 Each entry names the file, the exact text it replaces, the replacement and the
 test that must fail. The copy lives under build/rx2/plant/ ($RX_BUILD/plant/ when
 that is set); the RTL in the tree is never touched. Exit status 1 when a planted
-bug goes unnoticed or a replacement no longer applies.
+bug goes unnoticed or a replacement no longer applies, unless its row is listed
+in GONE.
 """
 
 import os
@@ -137,7 +138,52 @@ BUGS = [
      "wire cut_early = step && voted_early && check_armed && line_sav;",
      "wire cut_early = 1'b0;",
      "test_model.py::test_case_against_model[cut_lm]"),
+    ("check_word_ignored_beside_stop", "sensor_rx.v",
+     "line_framed && (stop_end || cut_early || vote_bad_check || !line_complete),",
+     "line_framed && (stop_end || cut_early || !line_complete),",
+     "test_rx.py::test_check_word_failure"),
+    ("held_count_ignores_goodness", "sensor_rx.v",
+     "if (s_writing && (good_step || completes) && !s_frozen)",
+     "if (s_writing && (step && voted_active || completes) && !s_frozen)",
+     "test_model.py::test_case_against_model[cut_s]"),
+    ("zero_word_is_a_pixel", "sensor_rx.v",
+     "pixel_word = (word != 12'h000) && (word != 12'hFFF);", "pixel_word = (word != 12'hFFF);",
+     "test_link.py::test_dropout_over_4094[over_4094]"),
+    ("realign_on_one_miss", "sensor_rx_lane.v",
+     "wire realign    = any_match && candidate && !same_place && missed;",
+     "wire realign    = any_match && candidate && !same_place;",
+     "test_link.py::test_false_preamble[single_5]"),
+    ("stopped_line_keeps_packet", "sensor_rx.v",
+     "line_packet && !stop_end,", "line_packet,",
+     "test_link.py::test_line_open_at_a_stop[blanking_line_with_packet]"),
+    ("stopped_line_keeps_counts", "sensor_rx.v",
+     "miss_before  <= 6'd0;\n                corrected_count <= 5'd0;", "miss_before  <= 6'd0;",
+     "test_link.py::test_line_open_at_a_stop[preamble_one_lane]"),
+    ("stop_event_too_soon", "sensor_rx.v",
+     "wire      stop_end = stop_wait[4];", "wire      stop_end = stop_wait[0];",
+     "test_link.py::test_line_open_at_a_stop[stop_at_row_tag]"),
+    ("flush_at_every_stop", "sensor_rx.v",
+     "assign flush = pop_all && !heads_full;", "assign flush = group_error;",
+     "test_link.py::test_restart_on_the_next_preamble[failure-3-3]"),
+    ("restart_on_late_ready", "sensor_rx.v",
+     "else if (!running && all_ready && !any_down && (phase != 2'd1 || ready_before))",
+     "else if (!running && all_ready && at_pop && !any_down)",
+     "test_link.py::test_restart_on_the_next_preamble[failure-1-6]"),
+    ("hold_one_word_late", "sensor_rx.v",
+     "reader[7:0] >= s_good && s_good", "reader[7:0] > s_good && s_good",
+     "test_link.py::test_s_count_hold[0.0]"),
+    ("step_in_hold_cycle", "sensor_rx.v",
+     "if (s_writing && (good_step || completes) && !s_frozen)",
+     "if (s_writing && (good_step || completes))",
+     "test_link.py::test_s_count_hold[0.0]"),
 ]
+
+# Rows whose line the RTL no longer has are reported and not planted. Each has a
+# row for the line that replaced it above.
+GONE = {
+    "check_word_ignored": "the check flag of a stopped line joined that line",
+    "s_count_ignores_goodness": "the count hold joined that line",
+}
 
 
 def plant(name, filename, old, new, test):
@@ -148,6 +194,9 @@ def plant(name, filename, old, new, test):
     shutil.copytree(ROOT / "rtl", rtl)
     path = rtl / filename
     text = path.read_text()
+    if name in GONE and text.count(old) == 0:
+        print(f"{name:30s} line gone: {GONE[name]}")
+        return True
     if text.count(old) != 1:
         print(f"{name}: replacement does not apply to {filename}")
         return False

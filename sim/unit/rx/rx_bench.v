@@ -34,6 +34,7 @@ module rx_bench (
     output wire [5:0]  lanes_down,
     output wire [5:0]  lanes_failed,
     output wire [8:0]  s_wr_gray,
+    output wire        s_count_held,
 
     output wire        pass_start,
     output wire [9:0]  pass_t,
@@ -67,6 +68,7 @@ module rx_bench (
         .ring_wr_word     (ring_wr_word),
         .ring_wr_data     (ring_wr_data),
         .s_wr_gray        (s_wr_gray),
+        .s_count_held     (s_count_held),
         .lanes_down       (lanes_down),
         .lanes_failed     (lanes_failed)
     );

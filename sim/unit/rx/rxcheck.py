@@ -60,9 +60,9 @@ def place_lines(lines, base, lead, shift=None):
 
 
 def simulate(tmp_path, name, stimulus, segments, active=8, frame_rows=14, period=2200,
-             window=32, ppm=0.0):
+             window=32, ppm=0.0, counts=False):
     log = lg.run(stimulus, tmp_path, name, period=period, window=window, active=active,
-                 frame=frame_rows, ppm=ppm)
+                 frame=frame_rows, ppm=ppm, counts=counts)
     assert not log["errors"], log["errors"]
     return Run(log=log, segments=segments, active=active, frame_rows=frame_rows,
                period=period, window=window)
@@ -341,3 +341,113 @@ def compare_reads(run, metadata, paused=False):
                 assert not len(bad), (item["frame_number"], p["t"], key, bad[:4])
             checked += 1
     return checked
+
+
+# S ring count hold
+
+END_CODE_CYCLE = 3 * (link.WORD_EAV - link.WORD_TAG)
+
+
+# The virtual reader starts channel.HOLD_OFFSET sclk cycles after the S start
+# event and gains a ring word every 3.3 cycles, a little faster than the merge
+# for any sensor clock within 1%.
+def virtual_reader(cycle):
+    return (10 * cycle - 10 * channel.HOLD_OFFSET) // 33
+
+
+def good_words(line):
+    """Good active words of a line (275 x 6 lane words) and its first dropout word k_d."""
+    active = np.asarray(line[link.WORD_ACTIVE:link.WORD_END_PREAMBLE], np.int64)
+    pixels = (active >= 0x001) & (active <= 0xFFE)
+    good = pixels.all(axis=1) & ~(active == link.IDLE).all(axis=1)
+    dropped = np.nonzero(~pixels.all(axis=1))[0]
+    return good, int(dropped[0]) if len(dropped) else link.ACTIVE_WORDS
+
+
+def s_steps(line, complete=True, last_pop=None):
+    """(cycle, target) of every raise of an S line's ring target, with cycle 0 at its
+    start event. last_pop is the line word of the group's last pop when it stops
+    inside the line."""
+    good, drop = good_words(line)
+    cap = min(2 * drop, lg.RING_WORDS)
+    steps = []
+    for k in np.nonzero(good)[0]:
+        if last_pop is not None and link.WORD_ACTIVE + k + 2 > last_pop:
+            break
+        steps.append((3 * (int(k) + 1), min(2 * (int(k) + 1), cap)))
+    if complete:
+        steps.append((END_CODE_CYCLE, cap))
+    return steps
+
+
+def s_hold(steps):
+    """Final ring count of an S line and the cycle in which it is held (None when it
+    reaches 427). A step in the cycle of the hold does not count."""
+    target, cycle, pending = 0, 1, list(steps)
+    while target < lg.RING_WORDS:
+        if virtual_reader(cycle) + 2 >= target:
+            return target, cycle
+        while pending and pending[0][0] <= cycle:
+            target = max(target, pending.pop(0)[1])
+        cycle += 1
+    return target, None
+
+
+def run_threshold(good_before):
+    """Shortest run of words that are not good after good word good_before whose count is
+    held before the next good word."""
+    steps = [(3 * (k + 1), 2 * (k + 1)) for k in range(good_before + 1)]
+    for length in range(1, link.ACTIVE_WORDS):
+        following = good_before + length + 1
+        if s_hold(steps + [(3 * (following + 1), 2 * (following + 1))])[0] == 2 * (good_before + 1):
+            return length
+    raise ValueError(good_before)
+
+
+def last_good_held():
+    """Highest last good word of a complete S line, good from word 0, whose count is held
+    before its end code."""
+    for good_before in range(link.ACTIVE_WORDS - 1, -2, -1):
+        steps = [(3 * (k + 1), 2 * (k + 1)) for k in range(good_before + 1)]
+        if s_hold(steps + [(END_CODE_CYCLE, lg.RING_WORDS)])[0] < lg.RING_WORDS:
+            return good_before
+    raise ValueError("no line is held")
+
+
+def s_counts(run):
+    """For every S line with a usable start code: its start event and the S count log
+    from that event up to the next one, as (sclk cycle, count, held), and the cycle of the
+    next one."""
+    starts = [e for e in run.log["events"] if e["exposure"] == link.EXPOSURE_S and e["code_ok"]]
+    entries = run.log["counts"]
+    cycles = np.array([entry[0] for entry in entries])
+    result = []
+    for index, event in enumerate(starts):
+        until = starts[index + 1]["sc"] if index + 1 < len(starts) else run.log["end"][0]
+        first, last = np.searchsorted(cycles, [event["sc"], until])
+        before = entries[first - 1] if first > 0 else (0, 0, 0)
+        result.append((event, [before] + entries[first:last], until))
+    return result
+
+
+def count_trace(entries, start):
+    """Final count, highest count, and the sclk cycle after `start` at which held rose."""
+    final = entries[-1][1]
+    highest = max([final] + [count for cycle, count, _ in entries if cycle >= start + 2])
+    rise = None
+    held = entries[0][2]
+    for cycle, _, value in entries[1:]:
+        if value and not held and cycle > start + 2 and rise is None:
+            rise = cycle - start
+        held = value
+    return final, highest, rise
+
+
+def held_at_start(entries, start):
+    """s_count_held two cycles after the start event."""
+    value = entries[0][2]
+    for cycle, _, held in entries[1:]:
+        if cycle > start + 2:
+            break
+        value = held
+    return value

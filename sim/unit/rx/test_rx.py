@@ -636,12 +636,12 @@ def test_s_ring_count_catches_a_pause(workdir):
     ("join_in_blanking", 48, 2), ("finish_black_frame", 40, 3), ("no_black_frame", 8, 2)])
 def test_clock_loss_and_return(workdir, case, pause_slots, first_live):
     # The sensor clock stops during M(8) of frame 1 and the clock monitor holds
-    # the receiver for 100 us after it returns. The pause moves the sensor's
-    # frames against our black frames: with 48 slots its S(0) meets black
-    # frame 3 at row 23, after the status line, and is taken there; with 40
-    # slots it meets row 15, so that black frame finishes and the next sensor
-    # frame is taken; with 8 slots the receiver is back before black frame 2
-    # would start, so none starts.
+    # the receiver for 4,612 word times after it returns. The pause moves the
+    # sensor's frames against our black frames: with 48 slots its S(0) meets
+    # black frame 3 at row 23, after the status line, and is taken there; with
+    # 40 slots it meets row 15, so that black frame finishes and the next
+    # sensor frame is taken; with 8 slots the receiver is back before black
+    # frame 2 would start, so none starts.
     skew = (0, 1, 3)
     sensor = lg.Sensor(H, F, skew)
     m_slot = slot_of(1, 8, link.EXPOSURE_M, skew)
@@ -882,19 +882,15 @@ def test_two_start_code_misses_are_a_lane_failure(workdir):
     agrees_with_model(run, run.segments[0].words)
 
 
-def wait_threshold(good):
-    """Shortest run of idle words after good word `good` that the merge overtakes, at nominal clocks."""
-    return int(4.8 + 1.25 * (good + 1)) + 1
-
-
 def test_idle_runs_in_complete_s_lines(workdir):
     # Runs of 0x040 on all six lanes in complete S lines of frame 1, two words
-    # short of the overtake and one word past it. The ring count waits at the
-    # last good word, and the merge's first overtaken word must be where the
-    # model puts it: none for the short runs, the start of the run for the long.
+    # short of the hold and one word past it. The ring count is held at the
+    # last good word when the virtual reader comes within two words of it, and
+    # the merge's first overtaken word must be where the model puts it: none
+    # for the short runs, the start of the run for the long.
     runs = {}
     for row, (good, extra) in enumerate((g, e) for g in (-1, 0, 5, 20, 40, 80) for e in (-2, 1)):
-        runs[row] = (good, wait_threshold(good) + extra)
+        runs[row] = (good, rc.run_threshold(good) + extra)
 
     def edit(words, lines):
         for row, (good, length) in runs.items():
@@ -910,10 +906,10 @@ def test_idle_runs_in_complete_s_lines(workdir):
     reads = {r["t"]: r for r in sorted(run.log["reads"], key=lambda r: r["sy"])
              if rc.frames(run)[1][0]["sy"] < r["sy"] < rc.frames(run)[2][0]["sy"]}
     for row, (good, length) in runs.items():
-        expected = 2 * (good + 1) if length >= wait_threshold(good) else -1
+        expected = 2 * (good + 1) if length >= rc.run_threshold(good) else -1
         assert reads[row]["missing"] == expected, (row, good, length, reads[row]["missing"])
     assert metadata[1]["substituted_rows"] == [row for row, (good, length) in runs.items()
-                                               if length >= wait_threshold(good)]
+                                               if length >= rc.run_threshold(good)]
 
 
 # lane dropout shorter than a line
