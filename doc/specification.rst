@@ -213,8 +213,10 @@ at the dropout anyway, so the exact word of the stop does not show.
 Lane deskew. Each lane writes its words into an 8-word FIFO from its first
 aligned preamble onwards. The six lanes run as one group, which pops one word
 from every FIFO each word time (three ``sclk`` cycles). The group starts when all
-six lanes have seen the same preamble and no lane is down (see Lane failure), so
-up to 6 words of lane-to-lane skew are removed. Skew is re-measured at every
+six lanes have seen the same preamble and no lane is down (see Lane failure).
+The receiver's unit testbench removes lane-to-lane skew of up to 60 bits (five
+words) at every bit offset, and up to 71 bits when the earliest lane's bit offset
+is 1, short of the six words that the FIFO depth suggests. Skew is re-measured at every
 preamble, and a change is counted as an alignment error and re-aligns. While the
 group is stopped, each lane drops the words at its FIFO head up to its next
 preamble mark and waits there. The group starts for the pop of the current word
