@@ -19,13 +19,27 @@ EARLY_FIRST = link.WORD_ACTIVE
 EARLY_LAST = link.WORD_END_PREAMBLE + 1
 STEP = 2
 
-# The S ring count waits at the last good word g. The merge overtakes it when the next good word
-# (or the end code, which counts as word 217) is more than WAIT_WORDS + WAIT_SLOPE (g + 1) words
-# later: it reads a ring word every 3 sys cycles, the group writes a word every 3 sclk cycles.
-# This is the threshold at nominal clocks; within a word of it, drift and clock phase decide.
-WAIT_WORDS = 4.8
-WAIT_SLOPE = 1.25
+# S ring count hold. Cycle c counts sclk cycles from the start event of an S line, good active
+# word k steps in cycle 3 (k + 1) and the end code in 3 * END_CODE_STEP. The merge's read address
+# stays at or below v(c) = floor((10 c - 10 HOLD_OFFSET) / 33) ring words for every sensor clock
+# inside the 1% window, and the count is held as soon as v(c) + 2 reaches its target.
+HOLD_OFFSET = 17
+RING_WORDS = 427
 END_CODE_WORD = link.WORD_EAV - link.WORD_ACTIVE
+END_CODE_STEP = END_CODE_WORD + 1
+
+# Stream words at..at + QUALIFY_WORDS - 1 after a clock stop at word `at` are dead. The clock
+# monitor releases the sclk domain about 4,615 to 4,619 word times after the clock returns, and
+# this is the middle of that range.
+QUALIFY_WORDS = 4617
+
+# A clock stop leaves the last words before it in the lanes' pipelines and FIFOs, so the S ring
+# count holds only the words up to line word cut_word - IN_FLIGHT_WORDS.
+IN_FLIGHT_WORDS = 12
+
+
+def read_bound(cycle):
+    return (10 * cycle - 10 * HOLD_OFFSET) // 33
 
 
 def s_overtake(good, last, drop=link.ACTIVE_WORDS):
@@ -33,29 +47,38 @@ def s_overtake(good, last, drop=link.ACTIVE_WORDS):
     has up to word `last` (END_CODE_WORD when the end code completes it) and the first word `drop`
     in which a lane dropped out; WIDTH when none.
 
-    Each good word k raises the ring count to 2 (k + 1) words. After a dropout the next good word,
-    or the end code, raises it to 2 drop words and no further, so the count then stays there, as it
-    does after the last good word of a cut line. The merge overtakes a count of c words that holds
-    until word t when t - c > WAIT_WORDS + WAIT_SLOPE c, counted in word times and in good words.
+    Good word k sets the target to 2 (k + 1) ring words. After a dropout the next good word, or
+    the end code, sets it to 2 drop and no further. The count is held at its target t when a step
+    comes in a cycle c with read_bound(c) + 2 >= t, and at the last target of a line that never
+    reaches RING_WORDS.
     """
     end = min(last, link.ACTIVE_WORDS)
     words = np.nonzero(good[:min(end, drop)])[0]
-    steps = [(int(k), int(k) + 1) for k in words]
-    held = last < END_CODE_WORD or drop < link.ACTIVE_WORDS
+    cycles = [3 * (words + 1)]
+    targets = [np.minimum(2 * (words + 1), RING_WORDS)]
     if drop < link.ACTIVE_WORDS:
         later = np.nonzero(good[drop:end])[0]
         if len(later):
-            steps.append((drop + int(later[0]), drop))
+            cycles.append([3 * (drop + int(later[0]) + 1)])
+            targets.append([2 * drop])
         elif last == END_CODE_WORD:
-            steps.append((END_CODE_WORD, drop))
+            cycles.append([3 * END_CODE_STEP])
+            targets.append([2 * drop])
     elif last == END_CODE_WORD:
-        steps.append((END_CODE_WORD, link.ACTIVE_WORDS))
-    count = 0
-    for word, reached in steps:
-        if word - count > WAIT_WORDS + WAIT_SLOPE * count:
-            return min(6 * count, link.WIDTH)
-        count = reached
-    return min(6 * count, link.WIDTH) if held else link.WIDTH
+        cycles.append([3 * END_CODE_STEP])
+        targets.append([RING_WORDS])
+    cycles = np.concatenate(cycles).astype(np.int64)
+    targets = np.concatenate(targets).astype(np.int64)
+
+    # Each step is tested against the target before it, so a step in the cycle that holds the
+    # count does not apply.
+    before = np.concatenate([[0], targets[:-1]])
+    held = (before < RING_WORDS) & (read_bound(cycles) + 2 >= before)
+    if held.any():
+        return min(3 * int(before[np.argmax(held)]), link.WIDTH)
+    final = int(targets[-1]) if len(targets) else 0
+    return min(3 * final, link.WIDTH) if final < RING_WORDS else link.WIDTH
+
 
 FLAG_LIVE = 1
 FLAG_LOST = 2
@@ -82,6 +105,79 @@ def vote_protected(words):
     status = link.DECODE_STATUS[words]
     value, _ = vote(data, status < 2)
     return value, (status == 1).sum(axis=1), (status == 2).sum(axis=1)
+
+
+def lane_slips(words, pattern, resets=()):
+    """Return (marks, slips): the preambles that each lane marks, as `pattern`, and the pops at which
+    a lane that wrote its words moved its alignment off the word boundary.
+
+    A lane also matches 12 ones and 24 zeros that straddle its word boundaries, which needs a
+    0x000 word in the middle. A match away from the lane's own place misses, and a second one
+    with no hit at its place in between moves the lane there, so that it writes nothing until a
+    second match at the new place. A real preamble then misses, the next moves the lane back,
+    and the third is marked again. A reset of the sclk domain puts every lane back on its own
+    place.
+    """
+    count = words.shape[0]
+    resets = np.sort(np.asarray(resets, np.int64))
+    marks, slips = pattern, []
+    for lane in range(link.LANES):
+        column = words[:, lane]
+        middle = np.nonzero(column[2:count - 1] == 0)[0] + 2
+
+        # B is 12 - s ones then s zeros, A ends in s ones, D starts with 12 - s zeros
+        b = column[middle - 1].astype(np.int64)
+        run = 0x1000 - b
+        shaped = (b >= 0x800) & (b < 0xFFF) & ((run & (run - 1)) == 0)
+        middle, run = middle[shaped], run[shaped]
+        a = column[middle - 2].astype(np.int64)
+        d = column[middle + 1].astype(np.int64)
+        off = ((a & (run - 1)) == run - 1) & (d < run)
+        if not off.any():
+            continue
+        hits = middle[off] + 1
+        shifts = np.log2(run[off]).astype(np.int64)
+        real = np.nonzero(pattern[:, lane])[0] + 2
+
+        # Walk the hits from each false one until the lane is back on its place.
+        place, aligned, pending = 0, True, False
+        index, position = 0, -1
+        while True:
+            settled = place == 0 and aligned and not pending
+            if settled:
+                if index == len(hits):
+                    break
+                position = hits[index] - 1
+            next_real = np.searchsorted(real, position, side="right")
+            real_at = real[next_real] if next_real < len(real) else count
+            false_at = hits[index] if index < len(hits) else count
+            at = min(real_at, false_at)
+            if at >= count:
+                break
+            if np.searchsorted(resets, position, side="right") < np.searchsorted(resets, at, side="right"):
+                place, aligned, pending = 0, True, False
+            if at == false_at:
+                where, index = int(shifts[index]), index + 1
+            else:
+                where = 0
+            position = at
+
+            if where == place:
+                if where:
+                    raise ValueError(f"lane {lane} aligns {where} bits off its word boundary at word {at}")
+                pending, aligned = False, True
+                continue
+            if pending:
+                if aligned:
+                    slips.append(int(at))
+                place, aligned, pending = where, False, False
+            else:
+                pending = True
+            if where == 0:
+                if marks is pattern:
+                    marks = pattern.copy()
+                marks[at - 2, lane] = False
+    return marks, np.unique(np.array(slips, np.int64))
 
 
 @dataclass
@@ -111,6 +207,7 @@ class Lines:
     ended: np.ndarray = None
     cut: np.ndarray = None
     end_word: np.ndarray = None
+    stop_pop: np.ndarray = None
     good_words: np.ndarray = None
     pixel_limit: np.ndarray = None
     failures: list = None
@@ -138,7 +235,7 @@ class Channel:
     """Line-level model of one channel: receiver, flywheel, merge, pixel path and status line."""
 
     def __init__(self, params=None, frame_params=None, substitute_from=None,
-                 qualify_us=100.0, loss_us=2.0):
+                 qualify_words=QUALIFY_WORDS, loss_us=2.0):
         self.params = dict(fixed.default_params())
         self.params.update(params or {})
         self.frame_params = frame_params
@@ -149,7 +246,7 @@ class Channel:
             raise ValueError("frame_rows must be at least active_rows + 6")
         self.period = link.SLOT_WORDS * self.params["row_period"] / NOMINAL_PERIOD
         self.window = link.SLOT_WORDS * self.params["tick_window"] / NOMINAL_PERIOD
-        self.qualify_words = qualify_us * WORDS_PER_MICROSECOND
+        self.qualify_words = int(qualify_words)
         self.loss_words = loss_us * WORDS_PER_MICROSECOND
 
     # parameters of output frame n
@@ -183,7 +280,7 @@ class Channel:
         for at, duration in long_pauses:
             stop = time[at] - duration
             clock_loss.append(stop + self.loss_words)
-            dead |= (time >= time[at]) & (time < time[at] + self.qualify_words)
+            dead[at:at + self.qualify_words] = True
 
         # preambles, lane by lane, and the start preambles on at least four lanes
         last = count - 2
@@ -216,29 +313,33 @@ class Channel:
         lines = self._decode_lines(words, starts, time)
         lines.cut_word = cut_word
         resume = [(at, int(np.argmax(~dead[at:])) + at if (~dead[at:]).any() else count) for at, _ in long_pauses]
-        raised = self._receive(lines, pattern, resume)
+        marks, slips = lane_slips(words, pattern, [at for at, _ in long_pauses])
+        raised = self._receive(lines, pattern, marks, slips, resume)
 
         # Lines without a start event are not seen at all. A line without an end event brings no
         # error counts and no ratio packet, and a line that ends early has no end code. Only
-        # framed lines count check failures, and a cut one always does.
+        # framed lines count check failures, and a cut one always does. A line that the group's
+        # stop ended counts as cut, with no error counts and no packet.
         lines = self._select(lines, raised)
         early = lines.end_word >= 0
+        stopped = lines.stop_pop >= 0
         lines.end_time = np.where(early, time[np.maximum(lines.end_word, 0)], lines.end_time)
+        lines.end_time = np.where(stopped, time[np.minimum(lines.stop_pop + STEP, count)], lines.end_time)
         lines.corrected = np.where(early, lines.corrected - lines.eav_counts[:, 0], lines.corrected)
         lines.detected = np.where(early, lines.detected - lines.eav_counts[:, 1], lines.detected)
         framed = lines.code_ok & (lines.tag >= 1)
         lines.check_fail = framed & ((lines.check_fail & ~early) | lines.cut)
-        silent = ~lines.ended
+        silent = ~lines.ended | stopped
         lines.corrected[silent] = 0
         lines.detected[silent] = 0
-        lines.check_fail[silent] = False
+        lines.check_fail[~lines.ended] = False
         lines.packet[silent, 0] = -1
         return lines, clock_loss, float(time[count])
 
     PER_LINE = ("start", "time", "end_time", "exposure", "v", "f", "code_ok", "tag", "corrected", "detected",
                 "check_fail", "packet", "pixels", "sav_agree", "check_bad", "good_upto", "eav_ok", "eav_counts",
                 "drop_word")
-    RECEIVED = ("cut_word", "ended", "cut", "end_word", "good_words", "pixel_limit")
+    RECEIVED = ("cut_word", "ended", "cut", "end_word", "stop_pop", "good_words", "pixel_limit")
 
     def _decode_lines(self, words, starts, time):
         parts = [self._decode_block(words, starts[i:i + 2048], time) for i in range(0, len(starts), 2048)]
@@ -250,18 +351,19 @@ class Channel:
         chosen = {name: getattr(lines, name)[mask] for name in self.PER_LINE + self.RECEIVED}
         return Lines(**chosen, failures=lines.failures)
 
-    def _receive(self, lines, pattern, resume):
+    def _receive(self, lines, pattern, marks, slips, resume):
         """Follow the receiver's lane group through the lines and return which of them raise a
         start event. Sets, per line, whether it raised an end event, whether it is cut, its good
         word count and the first pixel that the merge may not use, and the list of lane failures.
 
         The group starts at a preamble marked on all six lanes and stops when a lane is down,
-        when one to three lanes show a preamble, at a lane failure and at a clock stop. A line
-        that ends early has its end event at the last word of the preamble that ended it, which
-        end_word keeps (-1 for the others).
+        when one to three lanes show a preamble, when a lane that slipped runs its FIFO empty, at
+        a lane failure and at a clock stop. A line that ends early has its end event at the last
+        word of the preamble that ended it, which end_word keeps (-1 for the others). A line left
+        open by a stop other than a clock stop ends at the group's last pop, which stop_pop keeps.
         """
         count = len(lines.start)
-        marked = pattern.sum(axis=1)
+        marked = marks.sum(axis=1)
         full = np.nonzero(marked == link.LANES)[0] + 2
         framing = np.nonzero(marked >= 4)[0] + 2
         partial = np.nonzero((marked >= 1) & (marked < 4))[0] + 2
@@ -281,6 +383,9 @@ class Channel:
             index = np.searchsorted(partial, begin, side="right")
             if index < len(partial):
                 stops.append(partial[index])
+            index = np.searchsorted(slips, begin, side="right")
+            if index < len(slips):
+                stops.append(slips[index])
             return min(stops)
 
         raised = np.zeros(count, bool)
@@ -288,6 +393,7 @@ class Channel:
         cut = np.zeros(count, bool)
         good_words = np.zeros(count, np.int64)
         end_word = np.full(count, -1, np.int64)
+        stop_pop = np.full(count, -1, np.int64)
         failures = []
         previous = np.zeros(link.LANES, bool)
         none = np.zeros(link.LANES, bool)
@@ -322,8 +428,8 @@ class Channel:
             if not running:
                 continue
 
-            # clock stop inside the line: the existing rules of decode apply
-            if lines.cut_word[i] >= 0:
+            # clock stop inside the line, unless the group stopped first
+            if lines.cut_word[i] >= 0 and stop >= start + lines.cut_word[i]:
                 raised[i] = True
                 continue
 
@@ -351,6 +457,7 @@ class Channel:
                         previous = line_miss
                 else:
                     good_words[i] = good_until(i, stop - STEP)
+                    ended[i], cut[i], stop_pop[i] = True, framed, stop
                 continue
 
             # end code and check word at their places
@@ -358,6 +465,7 @@ class Channel:
             check_step = start + link.WORD_CHECK + STEP
             good_words[i] = link.ACTIVE_WORDS if complete else good_until(i, min(stop - STEP, start + link.WORD_IDLE))
             if check_step > stop:
+                ended[i], cut[i], stop_pop[i] = True, framed, stop
                 continue
             ended[i] = True
             cut[i] = framed and not complete
@@ -380,8 +488,18 @@ class Channel:
         limit = np.where(complete, np.minimum(6 * drop, link.WIDTH), np.where(ended, pixels, 0))
         for i in np.nonzero(raised & (lines.exposure == link.EXPOSURE_S))[0]:
             good = lines.good_upto[i] == np.arange(link.ACTIVE_WORDS)
-            limit[i] = s_overtake(good, END_CODE_WORD if complete[i] else good_words[i], int(drop[i]))
+            if complete[i]:
+                last = END_CODE_WORD
+            elif ended[i] or lines.cut_word[i] < 0:
+                last = good_words[i]
+            else:
+                # Clock stop. The words of the last IN_FLIGHT_WORDS word times never reach the
+                # ring, and the end code never comes.
+                last = min(max(int(lines.cut_word[i]) - IN_FLIGHT_WORDS - link.WORD_ACTIVE + 1, 0),
+                           link.ACTIVE_WORDS)
+            limit[i] = s_overtake(good, last, int(drop[i]))
         lines.ended, lines.cut, lines.end_word, lines.good_words = ended, cut, end_word, good_words
+        lines.stop_pop = stop_pop
         lines.pixel_limit = limit
         lines.failures = failures
         return raised
@@ -556,9 +674,7 @@ class Channel:
                 if row < height:
                     ring_rows = [rings[e][row % 5] for e in (link.EXPOSURE_L, link.EXPOSURE_M)]
                     tags_ok = all(tag == link.row_tag(row) for tag, _ in ring_rows)
-                    # the merge overtakes an S line whose writer a clock stop halted
-                    s_cut = accepted and 0 <= lines.cut_word[line_index] < link.WORD_END_PREAMBLE
-                    record.rows[row] = (not accepted or not tags_ok or s_cut, ring_rows[0][1], ring_rows[1][1],
+                    record.rows[row] = (not accepted or not tags_ok, ring_rows[0][1], ring_rows[1][1],
                                         line_index if accepted else None)
                     # short L, M or S lines: substituted from their first missing pixel
                     if not record.rows[row][0]:
@@ -663,16 +779,18 @@ class Channel:
         return min(columns) if columns else None
 
     # frames
-    def run(self, words, meta=None, max_frames=None):
-        """Return (frames, metadata): output frames (H+1, 1280) uint16 and one dict each."""
+    def run(self, words, meta=None, max_frames=None, decisions=False):
+        """Return (frames, metadata): output frames (H+1, 1280) uint16 and one dict each. With
+        decisions, each dict also has the motion check's fallbacks ("fired") and the pixels where
+        they come from the row's own lines ("fired_valid"), both (H, 1280) bool."""
         meta = meta or {}
         pauses = [(p["at"], p["word_times"]) for p in meta.get("pauses", [])]
         drift = meta.get("drift_ppm", meta.get("timing", {}).get("drift_ppm", 0.0))
         lines, clock_loss, end_time = self.decode(words, pauses, drift)
         records, inserted_times, loss_times = self.sequence(lines, clock_loss, end_time)
-        return self.render(lines, records, inserted_times, loss_times, max_frames)
+        return self.render(lines, records, inserted_times, loss_times, max_frames, decisions)
 
-    def render(self, lines, records, inserted_times, loss_times, max_frames=None):
+    def render(self, lines, records, inserted_times, loss_times, max_frames=None, decisions=False):
         height = self.height
         records = sorted(records, key=lambda r: r.start)
         line_end = lines.end_time
@@ -712,8 +830,13 @@ class Channel:
             if not record.merged:
                 substituted = []
 
+            first_missing = {r: 0 if record.rows[r][0] else self._first_missing(record, number, r)
+                             for r in substituted}
             out = np.zeros((height, link.WIDTH), np.int64)
             L = None
+            if decisions:
+                fired = np.zeros((height, link.WIDTH), bool)
+                fired_valid = np.zeros((height, link.WIDTH), bool)
             if record.merged:
                 _, rho_m, rho_s = record.packet
                 direct = [r for r in merged if not record.rows[r][0]]
@@ -721,14 +844,18 @@ class Channel:
                     xl = lines.pixels[[record.rows[r][1] for r in direct]]
                     xm = lines.pixels[[record.rows[r][2] for r in direct]]
                     xs = lines.pixels[[record.rows[r][3] for r in direct]]
-                    codes[direct] = fixed.merge_pixels(xl, xm, xs, rho_m, rho_s, params["response"],
-                                                       params["knee_t0"], params["knee_shift"],
-                                                       params["noise"], params["motion"])
-                for r in range(height):
-                    column = 0 if r in record.rows and record.rows[r][0] else self._first_missing(record, number, r)
-                    if column is None or r not in record.rows:
-                        continue
+                    merge = (xl, xm, xs, rho_m, rho_s, params["response"], params["knee_t0"], params["knee_shift"],
+                             params["noise"], params["motion"])
+                    if decisions:
+                        radiance, _, fired[direct] = fixed.merge_check(*merge)
+                        codes[direct] = fixed.rad_encode(radiance)
+                        fired_valid[direct] = True
+                    else:
+                        codes[direct] = fixed.merge_pixels(*merge)
+                for r, column in first_missing.items():
                     codes[r, column:] = codes[r - 2, column:] if r >= 2 else 0
+                    if decisions:
+                        fired_valid[r, column:] = False
                 out, L, _ = fixed.process_codes(codes, params, g_nodes)
             if record.black_from is not None:
                 out[max(record.black_from, 0):] = 0
@@ -774,9 +901,11 @@ class Channel:
                 "pass_h_time": float(record.pass_h), "live": bool(record.live), "lost": bool(record.lost),
                 "flags": flags, "packet": list(packet) if packet is not None else None,
                 "substituted_rows": substituted, "black_from_row": record.black_from,
-                "loss_time": record.loss_time,
+                "loss_time": record.loss_time, "first_missing": first_missing,
                 "g_nodes": g_nodes.tolist(), "state": curve_state.tolist(),
             })
+            if decisions:
+                metadata[-1].update(fired=fired, fired_valid=fired_valid)
 
             # curve for the next frame
             if record.live:

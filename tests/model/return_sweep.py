@@ -18,9 +18,10 @@ SLOT = 825
 STREAM_FRAMES = 3
 LEAD_ROWS = 4
 
-# Qualification is the clock monitor's six good windows at the latest measured figure, and
-# alignment takes up to two lines. The model aligns on the first line that starts after its own
-# qualification time, which is up to one line later, so it is given the second line.
+# Qualification is the clock monitor's six good windows at the latest measured figure, counted in
+# sensor words, and alignment takes up to two lines. The model aligns on the first line that
+# starts after its own qualification time, which is up to one line later, so it is given the
+# second line.
 QUALIFY_US = 125.0
 LINE_US = 275 / 37.125
 MODEL_QUALIFY_US = QUALIFY_US + LINE_US
@@ -94,8 +95,8 @@ class Sweep:
         return result
 
     def measure(self, stop, pause):
-        model = self.channel.Channel({"active_rows": HEIGHT, "frame_rows": FRAME_ROWS},
-                                     qualify_us=MODEL_QUALIFY_US)
+        qualify = round(MODEL_QUALIFY_US * self.channel.WORDS_PER_MICROSECOND)
+        model = self.channel.Channel({"active_rows": HEIGHT, "frame_rows": FRAME_ROWS}, qualify_words=qualify)
         lines, loss, end = model.decode(self.words, [(stop, pause)], self.drift)
         records, _, _ = model.sequence(lines, loss, end)
         records = sorted(records, key=lambda record: record.start)

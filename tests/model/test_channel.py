@@ -27,11 +27,10 @@ LIVE, LOST, BLACK, NO_RATIO, CHECK = 1, 2, 4, 8, 16
 #
 # A lane failure or a down lane stops the receiver, and a line without an end event brings no
 # counts. The helpers below cannot tell that from the words, so those frames give the counts.
-# In short_stop_s the column of row 7 is the ring count that the words written before the clock
-# stop allow. Words still in flight at the stop are never written, so the RTL can overtake a few
-# columns earlier. No output pixel shows the difference, because the loss comes before pass 8 and every
-# output line that row 7 feeds is black. LANE_STATUS of the lane cases is read by the top-level
-# testbench only.
+# In short_stop_s the clock stops at line word 120 of S(7), and the S ring count holds the good
+# words up to line word 108, so row 7 is substituted from pixel 624. No output pixel shows the
+# column, because the loss comes before pass 8 and every output line that row 7 feeds is black.
+# LANE_STATUS of the lane cases is read by the top-level testbench only.
 EXPECT = {
     "short_clean": {},
     "short_code_one_lane": {},
@@ -63,7 +62,7 @@ EXPECT = {
     "short_silent_one": {1: {"subst": {2: 0, 3: 0}, "loss": 3, "inserted": 2, "check": 1}},
     "short_silent_two": {1: {"subst": {8: 0, 9: 0, 10: 0}, "loss": 10, "inserted": 2, "check": 1}},
     "short_silent_six": {1: {"subst": {2: 0, 3: 0}, "loss": 3, "inserted": 2}},
-    "short_stop_s": {1: {"subst": {7: 690}, "overtake": {7: 690}, "loss": 8, "inserted": 0}},
+    "short_stop_s": {1: {"subst": {7: 624}, "loss": 8, "inserted": 0}},
     "short_dropout_lm": {1: {"subst": {2: 582, 4: 360, 7: 0, 9: 1278, 12: 480}}, 2: {"subst": {1: 900, 14: 180}}},
     "short_dropout_s": {1: {"subst": {1: 0, 4: 600, 8: 240, 13: 1278}}, 2: {"subst": {0: 420, 6: 1080}}},
     "short_dropout_high": {1: {"subst": {3: 60, 6: 1200, 10: 300}}, 2: {"subst": {5: 360, 11: 30}}},

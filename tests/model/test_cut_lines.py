@@ -93,11 +93,12 @@ def test_unframed_cut_line_is_not_a_check_failure(exposure):
     assert frames[FRAME][stream.height][7] == 0
 
 
-# runs of pixels of exactly 0x040 on all six lanes, first and last active word
+# Runs of pixels of exactly 0x040 on all six lanes, first and last active word. The S ring count
+# is held at 0 by a run from word 0 of three words or more, so the S line keeps a run of two.
 RUNS = {
     "L": [(0, 19), (100, 119), (200, 213)],
     "M": [(0, 19), (100, 119), (200, 213)],
-    "S": [(0, 2), (100, 119), (200, 213)],
+    "S": [(0, 1), (100, 119), (200, 213)],
 }
 
 

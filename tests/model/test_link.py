@@ -147,8 +147,15 @@ def check_preambles(case):
             moved = [change["time"] + change["after_word"] for change in applied["changes"]]
             starts = np.union1d(starts, moved)
     expected = np.union1d(12 * starts, 12 * (starts + link.WORD_END_PREAMBLE))
+
+    # lane words and false preambles write their patterns on purpose
+    written = [(lane, 12 * change["time"] - 35, 12 * change["end"])
+               for applied in case.meta["faults"] if applied["fault"]["kind"] in ("lane_words", "false_preamble")
+               for change in applied["changes"] for lane in change["lanes"]]
     for lane in range(link.LANES):
         found = pattern_offsets(words[:, lane])
+        for _, first, last in (span for span in written if span[0] == lane):
+            found = found[(found < first) | (found >= last)]
         stray = np.setdiff1d(found, expected)
         assert stray.size == 0, f"{case.name} lane {lane}: pattern at bit offsets {stray[:8].tolist()}"
         if not case.case["faults"]:

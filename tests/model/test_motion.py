@@ -414,7 +414,7 @@ def test_committed_noise_table_is_the_default():
 def test_register_map():
     assert tables.CHANNEL_OFFSETS["motion"] == 0x021
     assert tables.CHANNEL_OFFSETS["noise"] == 0x400
-    assert tables.GLOBAL_REGISTERS["version"] == (0x0001, 0x0200)
+    assert tables.GLOBAL_REGISTERS["version"] == (0x0001, 0x0201)
     assert tables.default_registers()["motion"] == 0
 
 
