@@ -80,6 +80,130 @@ Not run at full length: a second loss during black frames, a lane dropout, a cut
 line, a silent lane and resets of the `pix` and `reg` domains, which the CI runs
 check on short frames.
 
+## Link faults and resets
+
+A third run, `long_faults`, puts the link faults and the resets of the CI runs
+into the same two seconds of sensor time. The sensors drift as in the other two
+runs, every sensor has the motion check on, and the scenes are the moving ones.
+
+| Port | Case, drift | Events (sensor frames) |
+|---|---|---|
+| 0 | `long_faults_bits` (`long_motion`), +300 ppm | single and double bit errors in start codes, row tags and end codes, miscorrected row tags of L, M and S lines, pixel bit errors (frames 18 to 28, 105 and 110) |
+| 1 | `long_faults_loss` (`long_traffic`), -300 ppm | clock stopped for 18 ms in row 100 of frame 30, then for 2 ms at row 400 of the same frame, while the black frame that the first loss started is still running, and lane dropouts (frames 48 and 112) |
+| 2 | `long_faults_cuts` (`long_motion`), +1,000 ppm | L, M and S lines truncated and cut early by the next line (frames 17, 26 and 108) |
+| 3 | `long_faults_silent` (`long_traffic`), -1,000 ppm | lane 2 silent for 30 rows of frame 38, long enough to stop the group and lose the sensor, and lane dropouts of 0x000 and 0xFFF (frames 21, 23 and 115) |
+| all | | `pix` reset (RESET_CTRL bit 4) for 25 us from slot 300 of frame 62 of sensor 2, and the reset pin held for 40 us from slot 60 of frame 85 of sensor 0 |
+
+The reset pin restarts the whole core, so after it every port behaves as after
+power-up. The port sends black frames from the release, numbered from 0 with
+one loss, and the first sensor frame goes live by the return rule. The channel
+model does not model that start, so the checker builds a second model of each
+stream (`AfterReset` in `long.py`). It cuts the stream where the sensor clock is
+qualified again, 4,617 sensor words after the release as for a returning clock,
+and puts idle words in front. Their length makes the model declare the sensor
+lost, and start its black frames, at the core's first black frame (0.4 us after
+the release, as at power-up). The frames before the pin are compared with the
+model of the whole stream and the frames after it with this one, and the
+cumulative counters read at the end must match the frames after the reset alone.
+The planner moves the pin by whole slots until no sensor has a frame start,
+fault or clock pause near the reset and each sensor's first frame start after it
+lies clear of the two thresholds of the return rule (pass H + 5 of the black
+frame and its end). The outcome then does not depend on latencies that the
+specification leaves open.
+
+After the release the host reads KNEE_T0 of channel 0, writes it, reads ID,
+SCRATCH, RESET_CTRL, STATUS and MOTION of every channel (all at their reset
+values) and commits the motion check again on every channel. The harness opens
+reset windows only for RESET_CTRL writes, so it counts the frame that the pin
+cuts as bad and fails the run. The long-run checker counts each port's frames
+again and passes only frames whose last line ends within a slot before a pin
+assertion.
+
+Every port has a reset, so the rate is measured over the spans between resets
+and losses, as the frames per second over every run of live frames numbered in a
+row, and must be within 1 ppm of the sensor's rate. A frame is untouched when no
+reset, clock stop, pause or fault falls between the pass H of the frame before it
+and eight slots after its status line, and when it is not one of the black frames
+between a disturbance and the next live frame. Every untouched frame must be live
+and whole, with no substituted row, inserted tick or link error, and every one of
+its 721 lines in the delay measurement. Rows lost counts the rows of untouched
+frames that are missing, substituted or sent black.
+
+### Trial of eight frames
+
+```
+SPUME_TB_BUILD=build/top_tb_long python3 tests/top/long.py --frames 8 --only long_faults --jobs 2
+```
+
+`--frames 8` cuts every case to eight frames and moves faults, pauses and
+resets in proportion. The faults land in frame 1, the two stops in frame 1 of
+sensor 1, the silent lane in frame 2, the `pix` reset in frame 4 and the reset
+pin in frame 5 (at 101.048 ms, released at 101.088 ms). The trial ran on commit
+458880a, which has the release 2.1 receiver, with the model changes for release
+2.1 not yet complete in the working tree. It simulated 0.169 s in 382 s (plan
+17 s, check 47 s) and passed:
+
+| Port | Frames sent (power-up, live, black, cut) | Untouched frames, rows lost | Rate over the spans (frames/s) | Sensor rate | Delay (rows) |
+|---|---|---|---|---|---|
+| 0, bit errors | 9 (1, 5, 2, 2) | 3, 0 | 60.01799 (3 periods) | 60.01800 | 5.04881 .. 5.04971 |
+| 1, second loss | 10 (1, 5, 4, 1) | 4, 0 | 59.98202 (2 periods) | 59.98200 | 5.04918 .. 5.05009 |
+| 2, cut lines | 9 (1, 5, 2, 2) | 3, 0 | 60.06000 (3 periods) | 60.06000 | 5.04843 .. 5.04931 |
+| 3, silent lane | 9 (1, 4, 3, 2) | 2, 0 | 59.93999 (1 period) | 59.94000 | 5.04754 .. 5.04845 |
+
+Every frame matched the model, the ones after the reset pin included. After the
+pin each port sent one black frame. Port 1 went live at the first sensor frame,
+and the other three at the second, because their first frame start came before
+pass H + 5 of the black frame. Sensor 1 was live again 0.998 frames after its
+clock came back from the first stop and 0.478 frames after the second. The
+first read after the pin, of KNEE_T0, had its address complete 542 ns after the
+release and was refused, as the interface gives for a channel read within
+667 ns of the reset. The write after it was taken.
+
+Three trials came before this one. The first failed, because the harness
+counted the frames cut by the pin as bad, which led to the recount above, and
+because the `pix` reset cut the first live frame of sensor 1 after its return,
+which led to moving the stops to frame 30. The second passed, but the planner
+had given the pin change the length of a read, so the first access came 1.29 us
+after the release. The third, with that corrected, failed on ports 1 and 2 on
+an unfinished state of the receiver in the working tree (port 2 never went
+live, port 1 counted thousands of code errors), while ports 0 and 3 passed.
+
+We planted a fault in a copy of the passing second trial for each new check.
+Each one added its own failure line, and the copy without a fault had none:
+
+| Planted fault | Failure line |
+|---|---|
+| substituted-row count 1 in an untouched frame of port 0 | untouched frame 3: 1 substituted rows, 0 inserted ticks, 0 link errors, 721 lines |
+| the last frame of a span on port 2 started 2 us late | frame rate 60.05760 over the spans between resets and losses against the sensor's 60.06000 frames/s (39.98 ppm) |
+| the black frame after the reset pin removed from port 1 | model frame R0 (timer) is missing from the capture |
+| one pixel of the first live frame after the reset pin | model frame R1 (sensor): 1 pixels differ |
+| FRAME_COUNT of channel 1 read as 3 | read frame_count1: 3, the model gives 4 from the reg reset on |
+| first channel read after the reset read as 0x0123 | outcome is neither refused nor served |
+| a frame away from the pin marked bad on port 3 | harness: port 3 frames 11 ok 7 cut 1 bad 2 ... FAIL |
+
+### Full length, not yet run
+
+All three runs cut to eight frames then ran side by side on the same tree with
+`python3 tests/top/long.py --frames 8 --jobs 3` and passed in 654 s, the
+simulations taking 376 s (long_clean), 465 s (long_events) and 416 s
+(long_faults, here at seed 3, with the pin at 100.911 ms). The figures of
+long_faults were those of the table above, apart from the delay of port 3
+(5.04674 .. 5.04764 rows), whose lanes had other skews.
+
+The four cases of 121 frames generate in 192 to 397 s each, and the plan of the
+full run takes 239 s for 2.053 s of simulated time, with the reset pin at
+1,433.845 ms (slot 60 of frame 85 of sensor 0, where it fits every sensor). At
+the 2,460 s of simulation for each simulated second that the trial showed side
+by side, each simulation takes about 5,100 s. `make long` with the three runs
+side by side should then take about 2 h 10 min from an empty build folder
+(cases, harness build and three plans about 40 minutes, checks about 10) and
+needs about 11 GB for the three simulations. The full run has not been made.
+
+No planted fault covers the rule that a second stop may meet the black frame
+already running instead of starting one. The rate over the spans and the
+untouched frames are judged only in this run, so `long_clean` and
+`long_events` keep their checks as they were.
+
 ## Release RTL
 
 Both runs were made again on the release RTL, from a clean clone of commit
