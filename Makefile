@@ -220,3 +220,8 @@ freeze-check:
 # Full-length runs of four drifting sensors, 121 frames each (about 1 h 45 min)
 long:
 	$(PYTHON) tests/top/long.py --jobs 4
+
+# Every CI run of the top-level testbench at its own seed and 23 more, side by side
+.PHONY: seed-regression
+seed-regression:
+	$(PYTHON) flow/seed_regression.py $(if $(JOBS),--jobs $(JOBS))

@@ -100,6 +100,21 @@ SUMMARY_PATTERNS = [
 ]
 
 
+def planned_end(run_dir):
+    """End time of the simulation as planned in harness.cfg. The harness runs to it, and a run
+    that stops earlier fails on its own summary line."""
+    path = Path(run_dir) / "harness.cfg"
+    if not path.exists():
+        raise ParseError("harness.cfg missing")
+    for text in path.read_text().splitlines():
+        if text.startswith("end_ps "):
+            try:
+                return float(text.split()[1])
+            except (IndexError, ValueError):
+                break
+    raise ParseError("harness.cfg has no end_ps line")
+
+
 def parse_summary(run_dir):
     path = Path(run_dir) / "summary.txt"
     if not path.exists():
@@ -193,6 +208,7 @@ class Expected:
     required: bool = True
     may_cut: bool = False
     meta: dict = None
+    whole_due: bool = True
 
 
 def black_frame(number, losses, height):
@@ -345,6 +361,7 @@ class Checker:
         try:
             self.summary = parse_summary(self.run_dir)
             self.writes, self.reads = parse_host(self.run_dir)
+            self.end_ps = planned_end(self.run_dir)
         except ParseError as error:
             self.fail(str(error))
             return self.finish()
@@ -726,30 +743,42 @@ class Checker:
         self._powerup[n] = (len(leading), losses)
 
         expected, models = self.expected_frames(n, sensor) if not never_aligns else ([], [])
+        self.end_of_run(n, sensor, expected)
         used = set()
         compared = mismatched = 0
         beyond = 0
         last_start = max((e.start_ps for e in expected), default=0)
         for frame in captured[len(leading):]:
-            if not frame.line_ps:
+            if frame.line_ps:
+                begin = frame.line_ps[0]
+            elif frame.state == "open":
+                # The harness logs a line when it ends, so a frame whose first line was still
+                # running at the end has no line. Its header holds the time that line began.
+                begin = frame.ps
+            else:
                 self.fail(f"port {n}: capture frame {frame.index} has no line")
                 continue
-            match = [e for e in expected if abs(frame.line_ps[0] - e.start_ps) < MATCH_SLOTS * SLOT_PS]
+            match = [e for e in expected if abs(begin - e.start_ps) < MATCH_SLOTS * SLOT_PS]
             if not match:
-                if frame.line_ps[0] > last_start + MATCH_SLOTS * SLOT_PS:
+                if begin > last_start + MATCH_SLOTS * SLOT_PS:
                     beyond += 1
                     continue
-                self.fail(f"port {n}: capture frame {frame.index} at {frame.line_ps[0] / 1e6:.3f} us matches no model frame")
+                self.fail(f"port {n}: capture frame {frame.index} at {begin / 1e6:.3f} us matches no model frame")
                 continue
             item = match[0]
             used.add(item.label)
             if frame.state == "open":
-                self.fail(f"port {n}: model frame {item.label} still open when the simulation ended")
-                continue
-            complete = frame.state == "ok"
-            if not complete and not item.may_cut:
+                if item.whole_due or item.required and not frame.lines:
+                    self.fail(f"port {n}: model frame {item.label} still open when the simulation ended")
+                    continue
+                if not frame.lines:
+                    continue
+                self.note(f"port {n}: model frame {item.label} runs past the end, its first {len(frame.lines)} "
+                          f"lines compared")
+            elif frame.state != "ok" and not item.may_cut:
                 self.fail(f"port {n}: model frame {item.label} is {frame.state} ({frame.faults}) outside a reset window")
                 continue
+            complete = frame.state == "ok"
             offset_number, offset_losses = self._powerup[n] if item.label.startswith("A") else (0, 0)
             want = adjusted(item.frame, offset_number, offset_losses, height)
             compared += 1
@@ -780,6 +809,23 @@ class Checker:
                            f"{beyond} after the stream; delay {delay.get('delay_pix')} pix "
                            f"({delay.get('slots')} slots), latency {delay.get('latency_pix')} over "
                            f"{delay.get('lines')} lines")
+
+    def end_of_run(self, n, sensor, expected):
+        """A model frame is required when the run lasted until its first line had ended, at the
+        latest start that still matches it, and must be captured whole when its status line had
+        that time too. The end is the planned one and never a time taken from the capture, so a
+        frame deleted from a capture cannot excuse itself."""
+        late = MATCH_SLOTS * SLOT_PS + link.WIDTH * PIX_PS
+        rows = self.height * SLOT_PS / (1 + 1e-6 * float(sensor["drift"]))
+        excused = []
+        for item in expected:
+            if item.start_ps + late > self.end_ps:
+                item.required = False
+                excused.append(item.label)
+            item.whole_due = item.start_ps + rows + late <= self.end_ps
+        if excused:
+            self.note(f"port {n}: model frames {', '.join(excused)} start too late to be sent before the "
+                      f"simulation ends at {self.end_ps / 1e6:.3f} us")
 
     # rules checked on their own, beside the model
     def stream_ps(self, n, meta, drift, index):

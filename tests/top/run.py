@@ -519,7 +519,7 @@ def execute(run, binary, root, seed, timeout):
     elif code not in (0, 1):
         ok = False
         report += f"  FAIL: harness exited with {code}, see {out / 'harness.log'}\n"
-    report += f"  time: simulation {seconds:.0f} s, total {time.time() - started:.0f} s\n"
+    report += f"  seed: {seed}\n  time: simulation {seconds:.0f} s, total {time.time() - started:.0f} s\n"
     return ok, report, seconds
 
 
@@ -538,13 +538,27 @@ def build_cores(runs, rtl, tag, threads, jobs):
     return binaries
 
 
+def run_seeds(runs, offset=0):
+    """The seed of every run: its own plus the offset. A run added to a suite moves no other
+    run's seed this way."""
+    seeds = []
+    for run in runs:
+        seed = run.get("seed")
+        if not isinstance(seed, int) or isinstance(seed, bool):
+            raise BenchError(f"run {run['name']} has no seed of its own")
+        if seed + offset < 0:
+            raise BenchError(f"run {run['name']}: seed {seed} with offset {offset} is negative")
+        seeds.append(seed + offset)
+    return seeds
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--suite", choices=sorted(SUITES), default="ci")
     parser.add_argument("--only", nargs="*", help="run names of the suite to run")
     parser.add_argument("--rtl", type=Path, help="folder with spume_core.v and its modules (default rtl/)")
     parser.add_argument("--tag", default="rtl", help="build and output name, for variants of the core")
-    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--seed", type=int, default=0, help="offset added to the seed of every run")
     parser.add_argument("--threads", type=int, default=1, help="Verilator model threads")
     parser.add_argument("--jobs", type=int, help="parallel simulations and compile jobs (default: one per run)")
     parser.add_argument("--timeout", type=float, default=1500.0, help="seconds per simulation")
@@ -556,6 +570,10 @@ def main(argv=None):
         if unknown:
             parser.error(f"unknown runs: {sorted(unknown)}")
         runs = [r for r in runs if r["name"] in args.only]
+    try:
+        seeds = run_seeds(runs, args.seed)
+    except BenchError as error:
+        parser.error(str(error))
     started = time.time()
     try:
         binaries = build_cores(runs, args.rtl, args.tag, args.threads, args.jobs)
@@ -571,7 +589,7 @@ def main(argv=None):
     # Full-size runs go first, because they take longest.
     order = sorted(range(len(runs)), key=lambda i: -frame_size(runs[i])[0])
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs or len(runs)) as pool:
-        futures = {i: pool.submit(execute, runs[i], binaries[frame_size(runs[i])], root, args.seed + i, args.timeout)
+        futures = {i: pool.submit(execute, runs[i], binaries[frame_size(runs[i])], root, seeds[i], args.timeout)
                    for i in order}
         for i in range(len(runs)):
             results.append(futures[i].result())

@@ -14,9 +14,13 @@ OFFSET_600 = {
     "out_mid": 1088,
 }
 
+# Every run plans its clocks, phases and lane delays from a seed of its own, so a run added to a
+# suite moves no other run. A sensor's "seed" is another thing: it renders that sensor's case
+# with its own noise and texture.
 CI = [
     {
         "name": "ci_a",
+        "seed": 1,
         "sensors": [
             {"name": "ratios", "case": CASES / "short_ratios.json", "drift": 300, "covers": "R8",
              "release_frames": True},
@@ -29,6 +33,7 @@ CI = [
     },
     {
         "name": "ci_b",
+        "seed": 2,
         "sensors": [
             {"name": "offset_600", "seed": 23, "case": CASES / "short_clean.json", "drift": 5000, "registers": OFFSET_600,
              "covers": "R1"},
@@ -39,6 +44,7 @@ CI = [
     },
     {
         "name": "ci_c",
+        "seed": 3,
         "sensors": [
             {"name": "channel_reset", "case": OWN / "top_long_clean.json", "drift": 300, "covers": "R7",
              "events": [{"kind": "channel_reset", "frame": 2, "slot": 6, "hold_us": 30}]},
@@ -52,6 +58,7 @@ CI = [
     },
     {
         "name": "ci_d",
+        "seed": 4,
         "sensors": [
             {"name": "pixel_bits", "case": CASES / "short_pixel_bits.json", "drift": 700, "covers": "P3"},
             {"name": "packet_bits", "seed": 43, "case": CASES / "short_packet_bits.json", "drift": -2000, "covers": "S4 R8"},
@@ -61,6 +68,7 @@ CI = [
     },
     {
         "name": "ci_e",
+        "seed": 5,
         "sensors": [
             {"name": "skew", "case": CASES / "short_skew.json", "drift": 1500, "covers": "skew"},
             {"name": "skew_s", "seed": 59, "case": CASES / "short_skew_s.json", "drift": -1500, "covers": "skew"},
@@ -70,6 +78,7 @@ CI = [
     },
     {
         "name": "ci_f",
+        "seed": 6,
         "sensors": [
             {"name": "stop_150", "case": OWN / "top_stop_150.json", "drift": 2000, "covers": "R3 R9 C2",
              "events": [
@@ -86,6 +95,7 @@ CI = [
 CI += [
     {
         "name": "ci_g",
+        "seed": 7,
         "sensors": [
             {"name": "cut_lm", "case": CASES / "short_cut_lm.json", "drift": 800, "covers": "A1"},
             {"name": "cut_s", "case": CASES / "short_cut_s.json", "drift": -1200, "covers": "A1 R5"},
@@ -100,6 +110,7 @@ CI += [
     },
     {
         "name": "ci_h",
+        "seed": 8,
         "sensors": [
             {"name": "silent_one", "case": CASES / "short_silent_one.json", "drift": 600, "covers": "B1",
              "events": [
@@ -126,6 +137,7 @@ CI += [
     },
     {
         "name": "ci_i",
+        "seed": 9,
         "sensors": [
             {"name": "return_gap", "case": CASES / "top_return_gap.json", "drift": 300, "covers": "counting window"},
             {"name": "stop_s", "case": CASES / "short_stop_s.json", "drift": -700, "covers": "R5 R9",
@@ -136,6 +148,7 @@ CI += [
     },
     {
         "name": "ci_j",
+        "seed": 10,
         "sensors": [
             {"name": "second_uncounted", "case": CASES / "top_second_loss_uncounted.json", "drift": 600, "covers": "P12"},
             {"name": "second_late", "case": CASES / "top_second_loss_late.json", "drift": -800, "covers": "P12"},
@@ -145,6 +158,7 @@ CI += [
     },
     {
         "name": "ci_wrap",
+        "seed": 11,
         "sensors": [
             {"name": "tag_wrap", "case": CASES / "full_tag_wrap.json", "drift": 300, "covers": "P4"},
             {"name": "gradient", "case": CASES / "gradient_120db.json", "drift": -1000},
@@ -162,6 +176,7 @@ MOTION_ON = {"motion": 1}
 CI += [
     {
         "name": "ci_k",
+        "seed": 12,
         "sensors": [
             {"name": "moving", "case": CASES / "top_motion_moving.json", "drift": 1200, "registers": MOTION_ON,
              "visible": [0, 4], "covers": "motion"},
@@ -181,6 +196,7 @@ CI += [
 CI += [
     {
         "name": "ci_dropout",
+        "seed": 13,
         "sensors": [
             {"name": "dropout_lm", "case": CASES / "short_dropout_lm.json", "drift": 700, "covers": "P13"},
             {"name": "dropout_s", "case": CASES / "short_dropout_s.json", "drift": -800, "covers": "P13 R5"},
@@ -193,6 +209,7 @@ CI += [
 FULL = [
     {
         "name": "full",
+        "seed": 1,
         "table": True,
         "sensors": [
             {"name": "static", "case": CASES / "static_full.json", "drift": 300},

@@ -18,6 +18,7 @@ python3 tests/top/long.py                    # two full-length runs, 121 frames 
 python3 tests/top/long.py --frames 8         # the same plan cut to eight frames, as a trial
 python3 tests/top/plant.py                   # every check must fail on its own planted fault
 python3 tests/top/release_frames.py --check  # the release 1.0 frames are what the release model gives
+make seed-regression                         # every CI run at 24 seeds, outside CI
 ```
 
 `long.py` runs four drifting sensors (+300, -300, +1,000 and -1,000 ppm) over
@@ -54,8 +55,9 @@ counts as caught only when it adds a failure line that the unplanted run does
 not show.
 
 `--only ci_b` picks runs, `--rtl DIR --tag NAME` simulates another copy of the
-core (the planted faults use this), `--threads N` builds a threaded model and
-`--jobs N` limits the simulations and compile jobs that run at once. The
+core (the planted faults use this), `--threads N` builds a threaded model,
+`--jobs N` limits the simulations and compile jobs that run at once and
+`--seed N` adds N to the seed of every run (see Seeds). The
 environment variable `SPUME_TB_MODEL` names another copy of the model folder to
 check against, for runs on an older tree. The core is built with
 `ACTIVE_ROWS_RESET` and `FRAME_ROWS_RESET` taken from the cases of each run, one
@@ -102,6 +104,61 @@ last frame. The runs add these events:
 | ci_k | 2 | noise table for K = 1 written as one burst across a frame start and committed; NOISE writes while the commit is pending and during the bank copy, each refused; COMMIT read as 0b10 during the copy; a plain commit that swaps in the copied bank; MOTION written 0 and committed, then 1 and committed, each read back |
 | ci_k | 3 | the moving scene with the check off, against the release 1.0 frames |
 
+## Seeds
+
+Every run in `suites.py` has a seed of its own (the `seed` key of the run).
+From it the plan draws each sensor's place in the first black frame, the phase
+of its clock and the delays of its lanes. A run added to a suite therefore
+moves no other run, and `--only ci_f` runs ci_f at the same seed as the whole
+suite does. `--seed N` is an offset added to every run's own seed (default 0),
+so `--only ci_f --seed 3` plans ci_f with seed 9. A run without a seed is
+refused. The `seed` key of a sensor is something else: it renders that sensor's
+case with noise and texture of its own, and the seed of the run does not change
+it.
+
+The CI runs keep the seeds they had when the seed was the run's place in the
+suite plus one (ci_a 1 to ci_dropout 13, full 1). Runs picked with `--only` were
+then numbered from 1 again, so the planted faults that simulate a single run and
+the netlist smoke test now see other stimulus than before.
+
+## Seed regression
+
+`make seed-regression` (`flow/seed_regression.py`) runs every run of the CI
+suite at its own seed and at the next 23, including the runs of
+`suites_link.py` that the suite does not list yet. It builds the harness once
+per frame size, renders every case before the runs start, because two runs that
+render the same case at once write the same files, and then runs every cell
+side by side, full-size runs first. `--jobs N` sets how many run at once
+(default 8, `make seed-regression JOBS=N`), `--seeds N` the number of seeds a
+run and `--only` picks runs. `--rtl DIR --tag NAME` and `SPUME_TB_MODEL` work
+as for `run.py`, so an older tree's RTL and model can be run. Such a run needs a
+`SPUME_TB_BUILD` of its own, because its scene generator may render the cases
+differently.
+
+The table of verdicts, run by seed, goes to `build/seed_regression/table.md`
+(`build/seed_regression/TAG/` for another tag), and the first failure line of
+every failed cell to `failures.txt` beside it. A cell passes only when
+`run.py` passes it and its `report.txt` starts with the run and ends with a
+PASS verdict, so a missing or unparsed report fails. The script exits with 1
+when any cell fails.
+
+The regression of the thirteen runs ran with `--jobs 3` on an export of commit
+a7cabc5 with the named seeds and the end-of-run rule, and took 45.2 min. Its run
+folders were then checked again with the checker of a7cabc5:
+
+| Checker | Cells | Failed |
+|---------|------:|-------:|
+| with the end-of-run rule | 312 | 0 |
+| of commit a7cabc5 | 312 | 8, all ci_f (seeds 7, 8, 15, 17, 19, 20, 23 and 26) |
+
+Every one of those eight failures is "capture frame 8 has no line" on port 1,
+the case described under End of a run. In a run of one seed each (`--seeds 1
+--jobs 3`), a cell of a short run took 9 to 19 s on one core, of which 6 to 15 s
+was simulation, and the cell of ci_wrap 177 s, 144 s of it simulation (141 to
+173 s over the 24 seeds). The 24 seeds come to about 8,300 core seconds, so
+`--jobs 8` should take about 18 min on eight free cores, with the build on top.
+The machine was shared with other work during these runs.
+
 ## Checks
 
 | Where | Check |
@@ -115,7 +172,7 @@ last frame. The runs add these events:
 | checker | every frame of a `release_frames` sensor equal to the release 1.0 frame at its time, image and status line, with frame number and loss count shifted by the power-up frames; the stream equal to the one those frames were made from |
 | checker | every parameter change that the plan marks visible (MOTION on before the first frame, the noise table, MOTION off and on again) alters the model's image in the frames it names, so that a core that ignored it could not pass |
 | checker | the headlight case holds pixels where the check fires while S is saturated and L or M is not, and S would give another radiance (counted on the case's codes) |
-| checker | every model frame present, no frame the model does not have, capture files complete and parsed |
+| checker | every model frame that the run lasted long enough to send present (see End of a run), no frame the model does not have, capture files complete and parsed |
 | checker | register reads, reset refusals, the outcome of the first access after a reset, table-write refusals, frame-size refusals, LANE_STATUS, cumulative counters against the model |
 | checker | the probe is bound into all four channels and its assertion saw reads |
 | checker | cut lines, from the stream words and the rule alone: each row with a framed line cut short is substituted from the first missing pixel (the smallest pixel count of its three lines) to the end, or not at all when every count is 1,280, and its frame's status line counts at least those rows and the cut lines as check failures |
@@ -138,6 +195,41 @@ writes and cleared at the start of each S line. The pixel comparison alone canno
 see a merge that reads unwritten words where the S exposure has no weight, which
 is most of a dark row. With the merge's overtake check removed, ci_c passes the
 pixel comparison and fails on the assertion.
+
+### End of a run
+
+The plan ends the simulation one slot after the status line of the last model
+frame of the sensor that finishes last. The other sensors' streams end earlier,
+and their flywheels go on sending black frames that the model does not have.
+These frames start after the last model frame and are not compared.
+
+The harness logs a line only when it ends, so a frame whose first line is still
+running at the end has a header and no line. The checker places such a frame by
+the time in its header, which is when its first line began. Any other frame
+without a line fails.
+
+A model frame is required only when the simulation lasted long enough to send
+it. Its first line must have ended before the planned end (`end_ps` of
+`harness.cfg`) even if it began at the latest time that still matches it, that
+is half a slot plus 1,280 pix cycles after the model's start time. The frame
+must be captured whole when its status line, H slots later at the sensor's
+drift, meets the same bound. A frame that meets only the first bound may be
+still open at the end, and then its lines are compared as far as they came.
+Frames that were sent are compared exactly as before. The bound is taken from
+the plan and never from the capture, because the last captured line would move
+with a frame deleted from the capture and could excuse it. Since the plan ends
+every run after the last model frame of each sensor, no model frame of a CI run
+is excused (none in the 312 cells of the seed regression), and the checker notes
+it when one is.
+
+Run ci_f failed at seeds 4, 23 and 30 before this rule with "capture frame 8 has
+no line". In all three, capture frame 8 of port 1 (stop_290, -2,000 ppm) is a
+black frame that the flywheel started after the stream, one frame period after
+model frame A6, which is the last frame the model has and was compared. Its
+first line began 12.6, 1.7 and 17.2 us before the end, and a line takes 17.24
+us. With the rule the frame counts as one after the stream, and all three seeds
+pass. Deleting frame A6 from the seed 4 capture fails with "model frame A6
+(sensor) is missing from the capture".
 
 ## Limits
 
