@@ -11,6 +11,7 @@ from pathlib import Path
 import numpy as np
 
 import bench
+import check_link
 import release_frames
 from bench import PIX_PS, SLOT_PS, SYS_PS, WORD_PS, link, tables
 
@@ -800,6 +801,7 @@ class Checker:
             self.check_headlight(n, sensor)
         self.check_counters(n, sensor, expected)
         self.check_cut_lines(n, sensor, captured)
+        check_link.check_port(self, n, sensor)
         self.check_silent_lanes(n, sensor, captured)
         if self.cfg.get("table"):
             self.frame_table(n, captured)

@@ -1,6 +1,7 @@
 """Top-level testbench runs: four sensors each, one case per sensor."""
 
 from bench import ROOT
+from suites_link import LINK
 
 CASES = ROOT / "tests" / "cases"
 OWN = CASES
@@ -205,6 +206,9 @@ CI += [
         ],
     },
 ]
+
+# runs of the link events
+CI += LINK
 
 FULL = [
     {
