@@ -34,6 +34,7 @@ MOTION_ON = {"motion": 1}
 LONG = [
     {
         "name": "long_clean",
+        "seed": 1,
         "table": True,
         "sensors": [
             {"name": "motion", "case": CASES / "long_motion.json", "drift": 300, "registers": MOTION_ON},
@@ -46,6 +47,7 @@ LONG = [
     },
     {
         "name": "long_events",
+        "seed": 2,
         "table": True,
         "sensors": [
             {"name": "stop", "case": CASES / "long_stop.json", "drift": 300, "registers": MOTION_ON},
@@ -62,6 +64,7 @@ LONG = [
     },
     {
         "name": "long_faults",
+        "seed": 3,
         "table": True,
         "spans": True,
         "sensors": [
@@ -788,7 +791,7 @@ def main(argv=None):
     parser.add_argument("--frames", type=int, help="cut every case to this many frames, for a trial")
     parser.add_argument("--rtl", type=Path, help="folder with spume_core.v and its modules (default rtl/)")
     parser.add_argument("--tag", default="long", help="build and output name")
-    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--seed", type=int, default=0, help="offset added to every run's own seed")
     # A four-thread model ran about three times slower than one thread, because the harness
     # evaluates the model on every clock edge and each evaluation waits for all threads.
     parser.add_argument("--threads", type=int, default=1, help="Verilator model threads per run")
@@ -830,7 +833,7 @@ def main(argv=None):
     # One plan at a time, because each holds the decoded streams of four sensors.
     times = {}
     planned = []
-    for i, run in enumerate(runs):
+    for run in runs:
         out = root / run["name"]
         if args.check_only:
             planned.append(run)
@@ -839,7 +842,7 @@ def main(argv=None):
             shutil.rmtree(out)
         begun = time.time()
         try:
-            end = top.plan(dict(run, pix_reset=run["resets"]) if "resets" in run else run, out, args.seed + i)
+            end = top.plan(dict(run, pix_reset=run["resets"]) if "resets" in run else run, out, run["seed"] + args.seed)
         except BenchError as error:
             print(f"run {run['name']}: FAIL: planning: {error}")
             continue

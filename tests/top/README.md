@@ -14,7 +14,7 @@ against the model.
 ```
 python3 tests/top/run.py --suite ci          # short frames and one full-size run, about five minutes
 python3 tests/top/run.py --suite full        # 1280 x 720, F = 750, three frames a sensor
-python3 tests/top/long.py                    # two full-length runs, 121 frames a sensor (make long)
+python3 tests/top/long.py                    # three full-length runs, 121 frames a sensor (make long)
 python3 tests/top/long.py --frames 8         # the same plan cut to eight frames, as a trial
 python3 tests/top/plant.py                   # every check must fail on its own planted fault
 python3 tests/top/release_frames.py --check  # the release 1.0 frames are what the release model gives
@@ -27,10 +27,16 @@ first run has moving scenes only (`long_motion` and `long_traffic`, whose
 headlights pass every 20 frames in each direction). The second has a clock stop
 in a moving scene, a channel reset after which the host commits the check
 again, a noise table commit and a response table commit, each on its own
-sensor. It checks every frame against the model like `check.py`, and adds the
-frame numbering, the rate over the whole run and the delay on every line. It
-took about 1 h 45 min at release 1.0 with the two runs side by side (run record
-*Full-length runs of four drifting sensors*). `--frames N` cuts every case to N
+sensor. The third, `long_faults`, has link faults on every sensor (bit errors
+with miscorrected row tags, a second loss during black frames, cut L, M and S
+lines, lane dropouts, a silent lane), a pix reset and a hold of the reset pin,
+after which the model restarts every port as at power-up. It checks every frame
+against the model like `check.py`, and adds the frame numbering, the rate over
+the whole run (over the spans of live frames between resets and losses in the
+third run) and the delay on every line. The first two took about 1 h 45 min at
+release 1.0 side by side (run record *Full-length runs of four drifting
+sensors*). Each run has its own seed (1, 2 and 3), and `--seed N` is an offset
+as for `run.py`. `--frames N` cuts every case to N
 frames and moves the events in proportion, keeping each event's frames inside
 the run.
 
