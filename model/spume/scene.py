@@ -5,7 +5,10 @@ import copy
 import hashlib
 import json
 import math
+import os
+import shutil
 import sys
+import tempfile
 from pathlib import Path
 
 import numpy as np
@@ -854,11 +857,19 @@ def generate(case, out):
         "files": {"stream": "stream.bin", "codes": "codes.npy", "radiance": "radiance.npy",
                   "lines": "lines.npy"},
     }
-    # The sidecar goes last, so an interrupted run never looks up to date.
-    np.save(out / "codes.npy", codes[:frames])
-    np.save(out / "radiance.npy", radiance[:frames])
-    np.save(out / "lines.npy", np.column_stack([starts, order]))
-    link.write_stream(out / "stream.bin", words, meta)
+    # Two runs may render the same case at once, so each writes into a folder of its own and
+    # moves the finished files in. The sidecar goes last, so an interrupted run never looks up
+    # to date.
+    scratch = Path(tempfile.mkdtemp(prefix=f".{out.name}.", dir=out.parent))
+    try:
+        np.save(scratch / "codes.npy", codes[:frames])
+        np.save(scratch / "radiance.npy", radiance[:frames])
+        np.save(scratch / "lines.npy", np.column_stack([starts, order]))
+        link.write_stream(scratch / "stream.bin", words, meta)
+        for name in ("codes.npy", "radiance.npy", "lines.npy", "stream.bin", "stream.json"):
+            os.replace(scratch / name, out / name)
+    finally:
+        shutil.rmtree(scratch, ignore_errors=True)
     meta["word_times"] = int(words.shape[0])
     return meta
 
