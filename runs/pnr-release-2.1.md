@@ -78,9 +78,10 @@ before deciding what to do about it. The four worst paths lie within 0.17 ns of
 each other (7.92 to 8.09 ns), in four different places, and three to six
 nanoseconds of each is routing. None of them runs through logic that release 2.1
 changed, which is all in the receiver's `sclk` domain. The seed 3 path starts at
-a configuration register that only a commit changes, and an extra register
-stage on it would move that seed's worst path to the next of these paths, about
-0.1 ns shorter. So we see no single cause to fix, and the release kept the RTL.
+a configuration register that only a commit changes. An extra register stage
+on it can only move that seed's worst path to the next of these paths, which on
+the other seeds are 0.04 to 0.17 ns shorter (not tried). So we see no single
+cause to fix, and the release kept the RTL.
 The receiver's clocks kept their margin: the slowest `sclk` on any seed is
 142.51 MHz (seed 2, sensor 0), against 144.89 at release 2.0.
 
