@@ -19,7 +19,9 @@ CHECKS = [
     ("pin plan", "python3 flow/pinplan.py --check", 120),
     ("pin table", "python3 flow/pin_table.py --check", 120),
     ("I/O budgets", "python3 flow/io_budget.py", 120),
-    ("model tests", "python3 -m pytest -q -p no:cacheprovider tests/model -k 'not test_ghost_figures'", 1500),
+    ("model tests", "python3 -m pytest -q -p no:cacheprovider tests/model -m 'not fullsize'", 1500),
+    ("model tests, full-size scenes", "python3 -m pytest -q -p no:cacheprovider tests/model -m fullsize "
+                                      "-k 'not test_ghost_figures'", 1800),
     ("ghost figures", "python3 -m pytest -q -p no:cacheprovider tests/model/test_motion_figures.py "
                       "-k test_ghost_figures", 1500),
     ("unit detect_filter", "sh sim/unit/detect_filter/run.sh", 1500),

@@ -31,12 +31,10 @@ def pytest_configure(config):
 
 
 def case_names(prefix=""):
-    # The long_ cases are the full-length runs' scenes over 121 frames, which only
-    # the long-run driver renders, and the ghost_ scenes of eight frames are taken
-    # one frame at a time by the ghost figure test.
+    # The long_ cases are the full-length runs' scenes over 121 frames; only the
+    # long-run driver renders them.
     names = sorted(path.stem for path in CASES.glob(f"{prefix}*.json"))
-    own = ("long_", "ghost_")
-    return [name for name in names if prefix.startswith(own) or not name.startswith(own)]
+    return [name for name in names if prefix.startswith("long_") or not name.startswith("long_")]
 
 
 def full_size_cases():
