@@ -1009,6 +1009,13 @@ fraction with ``e`` > 1/4 stop  5 x 10^-4
 There is no limit on the largest error, because a pixel where the two versions
 choose different kernels can differ by about a stop.
 
+Two of the eight-frame scenes added for the figures of the motion check miss
+this tolerance with the check off: ``ghost_dark_vehicle`` (mean 0.0194 stop,
+99.9th percentile 0.113 stop) and ``ghost_tunnel_mouth`` (99.9th percentile
+0.104 stop). Both have large areas a few L-exposure LSB above black, and the
+cause is not yet analysed. The limits stay as they are, and the model tests list
+the two scenes as misses. Every other full-size scene is within them.
+
 Output stream
 -------------
 
