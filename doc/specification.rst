@@ -1014,7 +1014,9 @@ this tolerance with the check off: ``ghost_dark_vehicle`` (mean 0.0194 stop,
 99.9th percentile 0.113 stop) and ``ghost_tunnel_mouth`` (99.9th percentile
 0.104 stop). Both have large areas a few L-exposure LSB above black, and the
 cause is not yet analysed. The limits stay as they are, and the model tests list
-the two scenes as misses. Every other full-size scene is within them.
+the two scenes as misses. With the check off every other full-size scene is
+within them. With the check on the eight-frame scenes have not been run against
+the tolerance.
 
 Output stream
 -------------
