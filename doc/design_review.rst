@@ -10,6 +10,9 @@ Rows R1 to R11 come from the first review of the plan, rows S1 to S5 from a
 second review, and rows P1 to P11 were found while the specification and the top level were built.
 Rows M1 to M7 come from the review of the motion check of release 2.0, and rows P12
 to P15 are faults of release 1.0 that were found after it and fixed in release 2.0.
+Rows E1 to E14 are link events on which the model and the RTL of release 2.0
+decided differently or that no case reached, and gaps of its testbench, closed in
+release 2.1.
 
 ====  ========================================  ========  ===========================================  ============================================
 ID    Failing case                              Severity  Fix                                          Covered by
@@ -196,6 +199,61 @@ M7    Per-channel growth in the full netlist    minor     The growth is measured
       is not a stable measure: the four                   the unit alone, with the same script and     synthesis twice and fails if the counts
       identical merge units differ by 40                  settings at release 1.0 and 2.0.             differ
       LUT4.
+E1    A complete L or M line whose lane group   moderate  A line open at a stop ends there with the    Top-level runs link_a stop_end and link_c
+      stopped between its end code and its                pixel count of the words popped (all 1,280   stop_end_slow; receiver unit test
+      check word: the model kept its pixels,              once its end code was voted), no error       test_line_open_at_a_stop; model tests
+      the RTL kept none.                                  counts, no packet and a check failure (Lane  test_link_events (L1)
+                                                          failure).
+E2    An L or M line cut by a stop of the lane  moderate  The same end event at the stop keeps the     Top-level run link_a stop_end (preambles on
+      group was substituted from pixel 0,                 good words up to the last pop, never past    one to three lanes mid-line, a lane going
+      although most of it had arrived.                    the first dropped word.                      down mid-line); test_line_open_at_a_stop;
+                                                                                                       test_link_events
+E3    The FIFOs were flushed at every stop, so  moderate  The FIFOs are flushed only when a pop finds  Top-level runs link_a restart and link_c
+      a start preamble ending up to seven                 one empty, and a stopped group may start     restart_fast (preamble 3 to 5 words after
+      words after the stop was lost on lanes              for the pop of the current word time, so a   the stop); test_restart_on_the_next_preamble
+      that were that far ahead, while the                 lane six words ahead does not overflow.      (1 to 7 words, skews 0 to 6);
+      model took it.                                                                                   test_link_events (L2)
+E4    The overtake of a complete S line with a  moderate  The receiver holds the S count itself once   Top-level run link_a hold_fast and hold_slow
+      long run of words that are not good                 floor((10 c - 170) / 33) + 2 reaches its     (at the threshold and a word either side,
+      depended on drift and clock phase by up             target, a bound on the merge's read address  +5,000 and -5,000 ppm); test_s_count_hold at
+      to a word, and the model used the                   at every drift inside the window (Line       -1%, 0 and +1%; channel probe assertion that
+      nominal threshold.                                  ends, Count hold).                           every overtake meets a held count;
+                                                                                                       test_link_events (L3); reader margin in
+                                                                                                       record Receiver out of context and the S
+                                                                                                       count hold
+E5    The model qualified a returning clock     moderate  Model and specification count the            Top-level run link_b second_stop (second
+      after 100 us and the RTL after 13,824               qualification in sensor words as the         stop about 110 us after the return);
+      sensor cycles (124 us), so a second stop            monitor does (4,617 words, the middle of     test_link_events (L4)
+      in between was a new loss in the model              the release measured at four drifts), and a
+      only.                                               stop before the release belongs to the
+                                                          first loss.
+E6    A lane failure after the receiver had     minor     None needed; the rules of Lane failure and   Top-level run link_b fail_black (LANE_STATUS
+      aligned again during black frames had               Sensor loss and return apply unchanged.      read after the failure)
+      never been simulated.
+E7    A clock stop inside an S line: the model  minor     The model overtakes at the ring count of     Top-level run link_b stop_s (column 906 from
+      substituted the row from column 0, the              the words up to 12 word times before the     the channel probe against the model,
+      specification from the S ring count.                stop (Sensor loss and return).               check_link); test_link_events (L5)
+E8    A 0x000 dropout can form the preamble     moderate  Specified (Receiver, Word alignment): the    Top-level runs link_b false_lm and link_c
+      pattern at another bit offset; twice in             lane writes nothing until the real           false_s; test_false_preamble (once and
+      a row it moves the lane's alignment. The            preambles bring it back, the group stops     twice); test_link_events (L6)
+      generator refused such cases and the                and restarts at the third real preamble.
+      model could not show them.                          The model follows the lane's alignment near
+                                                          0x000 words.
+E9    A 0x000 dropout in place of pixels of     minor     Specified: no lane miss and no check         Top-level run link_c dropout_4094;
+      4,094 leaves the lane's check word                  failure, and the pixel count still ends at   test_dropout_over_4094; test_link_events
+      unchanged.                                          the dropout.                                 (L7)
+E10   Run ci_f failed at 8 of 24 seeds with a   minor     The checker places a frame with a header     Seed regression (ci_f 24 of 24 at 2.1);
+      capture frame that had no line: the                 and no line by its header time, and          planted fault missing_frame of
+      flywheel's black frame after the stream             requires a model frame only when the         tests/top/plant.py; record Seed regression
+      began its first line within a line time             planned end left time to send it.
+      of the end.
+E11   A run's seed followed its place in the    minor     Every top-level run names its own seed, and  make seed-regression: 384 of 384 cells at
+      suite, so adding a run moved the seeds              make seed-regression runs every run at 24    2.1 (record Seed regression)
+      of the others, and CI ran every run at              seeds side by side.
+      one seed.
+E12   The ghost figure rested on two moving     moderate  Seven more scenes of eight frames; the two   Model test test_ghost_figures (CI check
+      scenes of three frames.                             that miss are listed with their figures and  ghost figures); record Ghost figure on
+                                                          causes.                                      eight-frame scenes
 ====  ========================================  ========  ===========================================  ============================================
 
 The 445.5 Mb/s input budget closes on the data-sheet setup and hold figures only
