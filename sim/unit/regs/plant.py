@@ -83,7 +83,7 @@ FAULTS = [
     ("wrong_id", "tb_regs", "qspi_map",
      [("reg_port.v", "ID        = 16'h5348", "ID        = 16'h5349")]),
     ("previous_version", "tb_regs", "qspi_map",
-     [("reg_port.v", "VERSION   = 16'h0200", "VERSION   = 16'h0100")]),
+     [("reg_port.v", "VERSION   = 16'h0201", "VERSION   = 16'h0100")]),
     ("motion_alias_at_pins", "tb_regs", "qspi_motion",
      [("channel_regs.v", "wire        copy_write = init_done ? shadow_go : 1'b1;",
        "wire        copy_write = init_done ? shadow_go | motion_go : 1'b1;")]),

@@ -11,6 +11,7 @@ module tb_regs;
     localparam real SYS_PERIOD  = 1000.0 / 99.0;
     localparam real PIX_PERIOD  = 1000.0 / 74.25;
     localparam real SCLK_PERIOD = 1000.0 / 111.375;
+    localparam [15:0] VERSION   = 16'h0201;
 
     // ------------------------------------------------------------------
     // Clocks
@@ -500,7 +501,7 @@ module tb_regs;
 
         // Register map through the pins: reset values
         expect_global(16'h0000, 16'h5348, "qspi_map");
-        expect_global(16'h0001, 16'h0200, "qspi_map");
+        expect_global(16'h0001, VERSION, "qspi_map");
         qspi_read(16'h0002, data);
         check(data[0] === 1'b1 && data[11:8] === 4'hF && data[7:4] === 4'hF,
               "qspi_map", "STATUS: PLL locked, all channels live, sensors not yet qualified");
@@ -538,7 +539,7 @@ module tb_regs;
         end
         qspi_write(16'h0004, 16'h0000);
         qspi_write(16'h0001, 16'h1234);
-        expect_global(16'h0001, 16'h0200, "qspi_map");
+        expect_global(16'h0001, VERSION, "qspi_map");
         scratch_value = value;
         refused_mask = 4'd0;
         for (ch = 0; ch < 4; ch = ch + 1) begin
@@ -580,7 +581,7 @@ module tb_regs;
         for (j = 0; j < 32; j = j + 1)
             check(rbuf[j + 1] === set_value(7, j), "qspi_burst", "burst write then burst read");
         qspi_read_n(16'h0000, 10);
-        check(rbuf[0] === 16'h5348 && rbuf[1] === 16'h0200 && rbuf[8] === 16'd0 && rbuf[9] === 16'd0,
+        check(rbuf[0] === 16'h5348 && rbuf[1] === VERSION && rbuf[8] === 16'd0 && rbuf[9] === 16'd0,
               "qspi_burst", "burst over the global registers");
         qspi_read_n(channel_base(0) + 16'hFFE, 4);
         check(rbuf[0] === 16'd0 && rbuf[1] === 16'd0 && rbuf[2] === 16'd0 && rbuf[3] === set_value(7, 0),
@@ -610,7 +611,7 @@ module tb_regs;
             for (j = 0; j < 12; j = j + 1)
                 check(rbuf[j] === expect_shadow[32 * (i & 3) + j], "qspi_timing", "burst data at 12 MHz");
             qspi_read_n(16'h0000, 2);
-            check(rbuf[0] === 16'h5348 && rbuf[1] === 16'h0200, "qspi_timing", "ID at 12 MHz");
+            check(rbuf[0] === 16'h5348 && rbuf[1] === VERSION, "qspi_timing", "ID at 12 MHz");
             qspi_read_n(channel_base(i & 3) + 16'h040, 8);
             check(rbuf[1] === 12'd1000 + 100 * (i & 3), "qspi_timing", "status snapshot at 12 MHz");
             wbuf[0] = 16'h1000 + i;
@@ -626,7 +627,7 @@ module tb_regs;
         t_high = 500.0;
         t_low  = 500.0;
         qspi_read_n(16'h0000, 2);
-        check(rbuf[0] === 16'h5348 && rbuf[1] === 16'h0200, "qspi_timing", "ID at 1 MHz");
+        check(rbuf[0] === 16'h5348 && rbuf[1] === VERSION, "qspi_timing", "ID at 1 MHz");
         t_high = 1000.0 / 24.0;
         t_low  = 1000.0 / 24.0;
         t_csh  = 100.0;
