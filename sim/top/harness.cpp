@@ -522,20 +522,26 @@ struct Host {
     }
 };
 
-// Probe bound into every channel (channel_probe.sv). Builds without it, such as the netlist
-// run, never call these, and the summary says that the probe is absent.
+// Probe bound into every channel (channel_probe.sv). A build without it never calls these,
+// and the summary says that the probe is absent.
 struct Probe {
     bool present = false;
     long passes = 0;
     long reads = 0;
     long unwritten = 0;
     long fired = 0;
+    long decision_rows = 0;
+    long decisions_fired = 0;
+    long overtakes = 0;
+    long excused = 0;
+    long unheld = 0;
 };
 
 // simulation time of the event being evaluated
 double now_ps = 0;
 Probe probes[SENSORS];
 FILE *probe_log = nullptr;
+FILE *merge_log = nullptr;
 int probe_fired_logged = 0;
 
 int probe_channel(const char *scope) {
@@ -570,6 +576,36 @@ extern "C" void probe_fired(const char *scope, int row, int column) {
     }
 }
 
+// Motion check decisions of one merged row: the fired columns as runs of start+length.
+extern "C" void probe_decisions(const char *scope, int row, int live, int first, int fired, const char *runs) {
+    int n = probe_channel(scope);
+    Probe &p = probes[n];
+    p.decision_rows++;
+    p.decisions_fired += fired;
+    if (merge_log)
+        fprintf(merge_log, "decide %d ps %.1f row %d live %d first %d fired %d runs%s\n", n, now_ps, row, live,
+                first, fired, fired ? runs : " -");
+}
+
+// An overtake of an S line passes when the receiver holds the count at the overtaken word.
+// A sensor clock pause during the line excuses it.
+extern "C" void probe_overtake(const char *scope, int row, int word, int count, int held, int paused) {
+    int n = probe_channel(scope);
+    Probe &p = probes[n];
+    p.overtakes++;
+    const char *verdict = "PASS";
+    if (paused) {
+        p.excused++;
+        verdict = "PAUSED";
+    } else if (!held || word != count) {
+        p.unheld++;
+        verdict = "FAIL";
+    }
+    if (merge_log)
+        fprintf(merge_log, "overtake %d ps %.1f row %d word %d count %d held %d paused %d %s\n", n, now_ps, row, word,
+                count, held, paused, verdict);
+}
+
 int main(int argc, char **argv) {
     if (argc < 2) fail("usage: harness CONFIG [+verilator options]");
     Config cfg = read_config(argv[1]);
@@ -593,6 +629,8 @@ int main(int argc, char **argv) {
     }
     probe_log = fopen((cfg.out + "/probe.txt").c_str(), "w");
     if (!probe_log) fail("cannot write probe log");
+    merge_log = fopen((cfg.out + "/probe_merge.txt").c_str(), "w");
+    if (!merge_log) fail("cannot write probe merge log");
     Host host;
     host.half = cfg.qspi_half;
     host.ops = cfg.host;
@@ -831,9 +869,12 @@ int main(int argc, char **argv) {
         }
         fprintf(summary, "probe %d passes %ld reads %ld unwritten %ld fired %ld %s\n", n, p.passes, p.reads,
                 p.unwritten, p.fired, p.fired ? "FAIL" : "PASS");
-        if (p.fired) pass = false;
+        fprintf(merge_log, "end %d rows %ld fired %ld overtakes %ld paused %ld unheld %ld %s\n", n, p.decision_rows,
+                p.decisions_fired, p.overtakes, p.excused, p.unheld, p.unheld ? "FAIL" : "PASS");
+        if (p.fired || p.unheld) pass = false;
     }
     fclose(probe_log);
+    fclose(merge_log);
     fprintf(summary, "host ops %zu of %zu contention %d %s\n", host.next_op - (host.busy ? 1 : 0), host.ops.size(),
             host.contention, (host.contention == 0 && host.next_op == host.ops.size() && !host.busy) ? "PASS" : "FAIL");
     if (host.contention || host.next_op != host.ops.size() || host.busy) pass = false;

@@ -12,6 +12,7 @@ import numpy as np
 
 import bench
 import check_link
+import check_probe
 import release_frames
 from bench import PIX_PS, SLOT_PS, SYS_PS, WORD_PS, link, tables
 
@@ -802,6 +803,7 @@ class Checker:
         self.check_counters(n, sensor, expected)
         self.check_cut_lines(n, sensor, captured)
         check_link.check_port(self, n, sensor)
+        check_probe.check_port(self, n, sensor, expected, models)
         self.check_silent_lanes(n, sensor, captured)
         if self.cfg.get("table"):
             self.frame_table(n, captured)

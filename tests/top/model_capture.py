@@ -7,6 +7,7 @@ import numpy as np
 
 import bench
 import check
+import check_probe
 from bench import PIX_PS, SLOT_PS, WORD_PS, link
 
 FIRST_BLACK_PS = 113.9e6
@@ -19,6 +20,7 @@ def write(run_dir):
     height = cfg["height"]
     summary = ["sim end_ps 0.0 evals 0 pix_cycles 0 finish 0"]
     host = []
+    merge = []
     for n, sensor in enumerate(cfg["sensors"]):
         if sensor.get("param_changes"):
             raise ValueError("a model capture takes no parameter changes")
@@ -26,6 +28,8 @@ def write(run_dir):
         summary.append(f"sensor {n} t0_ps {t0:.3f} period_ps {bench.WORD_PS / 3 / (1 + 1e-6 * sensor['drift']):.6f} "
                        f"c0 1 words 1")
         model = bench.Model(sensor["case_dir"], sensor["drift"])
+        merge += check_probe.model_report(n, model, t0, bench.WORD_PS / 3 / (1 + 1e-6 * sensor["drift"]),
+                                          height)
         frames, metadata = model.render()
 
         # one power-up black frame, then the model's frames one number on
@@ -66,6 +70,7 @@ def write(run_dir):
             raise ValueError(f"a model capture takes no {rule['rule']} rule")
     summary += [f"probe {n} passes 1 reads 1 unwritten 0 fired 0 PASS" for n in range(4)]
     (run_dir / "probe.txt").write_text("")
+    (run_dir / "probe_merge.txt").write_text("\n".join(merge) + "\n")
     summary += ["host ops 0 of 0 contention 0 PASS", "done PASS"]
     (run_dir / "summary.txt").write_text("\n".join(summary) + "\n")
     (run_dir / "host.txt").write_text("\n".join(host) + "\n")

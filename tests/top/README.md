@@ -181,6 +181,7 @@ The machine was shared with other work during these runs.
 | checker | every model frame that the run lasted long enough to send present (see End of a run), no frame the model does not have, capture files complete and parsed |
 | checker | register reads, reset refusals, the outcome of the first access after a reset, table-write refusals, frame-size refusals, LANE_STATUS, cumulative counters against the model |
 | checker | the probe is bound into all four channels and its assertion saw reads |
+| harness, checker | S hold assertion on every overtake of an S line, and every motion decision of a live merged row equal to the model's (see Channel probe) |
 | checker | cut lines, from the stream words and the rule alone: each row with a framed line cut short is substituted from the first missing pixel (the smallest pixel count of its three lines) to the end, or not at all when every count is 1,280, and its frame's status line counts at least those rows and the cut lines as check failures |
 | checker | silent lanes: every image line that starts from three slots after lanes fall silent until five slots after they return is black, and the frame in progress is flagged lost |
 | checker | a sensor that never aligns sends only black frames, numbered from 0, at least as many as its stream has frames |
@@ -237,17 +238,44 @@ us. With the rule the frame counts as one after the stream, and all three seeds
 pass. Deleting frame A6 from the seed 4 capture fails with "model frame A6
 (sensor) is missing from the capture".
 
-## Limits
+## Channel probe
 
-The motion check's decision is seen only through the pixels. Where the
-fallback radiance equals the blend, as where M is saturated and the blend
-already gives S, a wrong decision cannot show at the port.
+The probe (`sim/top/channel_probe.sv`) is bound into every channel. It watches the receiver's
+S ring writes and the merge, makes two assertions that the harness turns into a failed run,
+and writes two reports for the checker.
+
+| Item | Rule |
+|------|------|
+| S ring assertion | a ring word that the merge reads before the receiver wrote it for the current S line must come out of the merge substituted, or black in a frame that is not live (`probe.txt`, `fired` lines) |
+| S hold assertion | when the merge overtakes an S line in a live frame (the S count, not a marked row or a short L or M line, gives the row's first substituted word), `s_count_held` must be set and the count must equal the overtaken word. A row whose sensor clock showed no edge for more than 8 sys cycles after the S line's start event is excused and counted as paused (`probe_merge.txt`, `overtake` lines) |
+| substitution report | first substituted column and substituted count of every merged row (`probe.txt`), for the cut-line check |
+| decision report | the columns of every merged row where the motion check fell back, as runs of start+length (`probe_merge.txt`, `decide` lines). The merge's `disagree8` leads the rad stream by four cycles |
+
+`check_probe.py` compares the decision report with the model's `fired` wherever the model's
+`fired_valid` is set in a live frame that the run must hold, leaving out the columns that the
+probe saw substituted. Where the fallback equals the blend, as where M is saturated and the
+blend already gives S, a wrong decision cannot show at the port, so only this comparison sees
+it. With the decision inverted wherever the fallback equals the blend, ci_k passes the pixel
+comparison and fails here on the three ports with the check on (8,819, 2,054 and 35,848
+differing decisions). With the receiver's hold removed, ci_d, ci_g, ci_h and ci_dropout pass the
+pixel comparison and fail the hold assertion.
+
+The netlist smoke test keeps the probe's nets through synthesis (a `keep` attribute on each net
+before flattening) and binds the same probe to their flattened names, so both assertions, the
+cut-line check and the decision comparison run on the netlist as well. A net that synthesis
+lost stops the test before the build. Keeping the nets adds one flip-flop a channel (rad_subst,
+which has no load) and moves the LUT mapping a little: on the same RTL at H = 16, 51,805
+against 51,801 TRELLIS_FF, 25,212 against 25,174 LUT4, 2,796 against 2,809 PFUMX and 321
+against 323 L6MUX21, with block RAMs, multipliers and carry cells unchanged.
+
+## Limits
 
 The output buffer is not observed directly, because the core exposes no public
 signals. The comparison of every pixel at offset 600 is the check that its
 writer never passes the reader. The host's first access after a reset reaches
 the channel some 60 sys cycles after the release, because a QSPI transaction
-needs six nibbles before its address is known. The reg reset (the reset pin)
-alone in mid-traffic is not run. Builds that replace the harness build, such as
-the netlist smoke test and the coverage run, have no probe, so the S ring
-assertion and the cut-line check do not run there, and the checker says so.
+needs six nibbles before its address is known. The reg reset (the reset pin) in
+mid-traffic runs only in the full-length run `long_faults`. The probe's hold
+assertion reads `s_count_held` one cycle after the overtake, and it does not
+see clock pauses of 8 sys cycles or less, which it would then not excuse. The
+decisions are compared only where the model's `fired_valid` is set.
