@@ -59,6 +59,35 @@ had not changed) and passed. ci_k runs moving, headlight and static scenes with
 the motion check on and writes and commits a noise table, so the check and its
 table ran on the netlist. The netlist build still has no channel probe.
 
+## Release 2.1
+
+The checks ran on the release 2.1 RTL (rtl/ of commit 601c99d, unchanged since)
+from clean clones with empty build folders. The crossing check ran on the
+release run itself (record *Release 2.1: place and route of four seeds from a
+clean clone*).
+
+| Check | Command | Result |
+|---|---|---|
+| line coverage | `make coverage`, clean clone of b59a012 | PASS: 3,092 of 3,137 lines, 98.6%, over the sixteen CI runs, in 412 s; `sensor_rx.v` 454 of 454 lines, `sensor_rx_lane.v`, `row_flywheel.v` and `lum_log.v` every line, `merge.v` 314 of 316 |
+| netlist smoke test, short runs | `flow/netlist_smoke.py --rtl <copy of rtl/> --jobs 3` on the fifteen short CI runs, with the probe bound to the kept nets | PASS: 15 of 15 in 59 min (synthesis 442 s, build 1,122 s, 265 to 491 s a run); the S ring and hold assertions, the cut-line check and the motion decisions ran on the netlist |
+| netlist smoke test, ci_wrap | the same on run ci_wrap (H = 720) | PASS on the netlist of an earlier copy of rtl/ whose `sensor_rx.v` lacked the start at the current pop (the rest equal to the release RTL), in 8,223 s of simulation; on the release RTL's netlist **not run**: the attempt was stopped when the build disk filled, and a new one takes about 2 h 40 min |
+| crossing bounds | `make cdc-bounds` on seed 1 of the release run | PASS, 0 failures over 2,877 paths; largest routed delay 4.78 ns (sys_clk to reg_clk) |
+| four-state run | `sh sim/four_state/run.sh`, clean clone of b59a012 | PASS, 4,455 `pix` cycles with known control outputs, 62.3 us |
+| seed regression | `make seed-regression JOBS=6`, clean clone of 6291f8d | PASS, 384 of 384 cells (record *Seed regression*) |
+
+Coverage below 100% is in the same places as at release 2.0: `channel_regs.v`
+(237 of 262), `clock_monitor.v` (61 of 69, a clock outside the window and an
+interval that never closes), `frame_stats.v` (257 of 261), `reg_port.v` (143
+of 146), `retinex.v` (139 of 141), `detect_filter_ring.v` (116 of 117) and
+`merge.v` (314 of 316).
+
+The netlist smoke test keeps the probe's 21 nets with a `keep` attribute before
+synthesis and binds the probe to their flattened names, so the netlist under
+test differs a little from the shipping netlist: at H = 16 it has 51,805
+flip-flops against 51,801 and 25,212 LUT4 against 25,174, with the same block
+RAMs, multipliers and carry cells. A net that synthesis lost stops the test
+before the build (the release 2.0 netlist lacks 20 of them).
+
 ## Line coverage
 
 `flow/coverage.py` builds the top-level testbench's harness with
