@@ -254,6 +254,16 @@ E11   A run's seed followed its place in the    minor     Every top-level run na
 E12   The ghost figure rested on two moving     moderate  Seven more scenes of eight frames; the two   Model test test_ghost_figures (CI check
       scenes of three frames.                             that miss are listed with their figures and  ghost figures); record Ghost figure on
                                                           causes.                                      eight-frame scenes
+E13   A wrong motion decision where the         moderate  The channel probe reports the columns where  Every top-level run (check_probe); with the
+      fallback equals the blend, as where M is            the check fell back on every merged row,     decision inverted where the fallback equals
+      saturated, could not be seen at the                 and the checker compares them with the       the blend, ci_k passes the pixels and fails
+      port.                                               model's decisions.                           with 8,819, 2,054 and 35,848 differing
+                                                                                                       decisions
+E14   The netlist smoke test ran without the S  moderate  The probe's nets are kept through synthesis  Netlist smoke test: the fifteen short runs
+      ring assertion and the cut-line check,              and the probe is bound to their netlist      pass on the netlist of the release RTL;
+      and on four runs only.                              names, so its assertions, the cut-line       ci_wrap passed only on the netlist of an
+                                                          check and the decisions run on the netlist;  earlier receiver (record Release checks)
+                                                          the test runs every CI run.
 ====  ========================================  ========  ===========================================  ============================================
 
 The 445.5 Mb/s input budget closes on the data-sheet setup and hold figures only
