@@ -42,8 +42,10 @@ make ci
 
 `.ci/run` installs what the checks use and calls it. It runs, side by side, the
 lint of the whole design, the table, pin-plan and frame-size reset checks, the
-I/O budgets, the model tests, every unit testbench, the top-level testbench
-(twelve short-frame runs, 1280 wide with 16 active rows, and one full-size run),
+I/O budgets, the model tests (short cases, full-size scenes and the ghost
+figures as three checks), every unit testbench, the top-level testbench (fifteen
+short-frame runs, 1280 wide with 16 active rows, three of them on link events,
+and one full-size run),
 a four-state run in Icarus, synthesis of the whole design with a pack onto the
 device, and the planted-fault table. It prints one line per check and a closing
 line `ci: N passed, N failed`. The tools Yosys, nextpnr-ecp5, ecppack, Verilator
@@ -56,46 +58,51 @@ Full-size runs are outside CI:
 make release          # place and route of seeds 1 to 4 side by side, all reported
 make bit cdc-bounds   # bitstream and crossing bounds of the committed seed
 make release-checks   # line coverage, netlist smoke test, crossing bounds
-make long             # full-length runs: four drifting sensors, 121 frames each
+make long             # full-length runs: four drifting sensors, 121 frames each, three runs
+make seed-regression  # every top-level run of CI at 24 seeds side by side
 make growth           # growth of the merge unit over release 1.0, against its budget
 make freeze-check     # pins, clocks, PLL settings and floorplan regions against release 1.0
 ```
 
 ## Status
 
-This is release 2.0; the VERSION register reads 0x0200. It adds the motion
-check to the merge (specification, Motion check) and fixes four faults of
-release 1.0 (review rows P12 to P15), on the pins, clocks, PLL settings and
-floorplan regions of release 1.0. The release RTL and model are those of commit
-9eb6d58, and the release flow (one-thread synthesis and the netlist check) that
-of d6248fd. Later commits change the netlist smoke test, documents and run
-records. Every figure below names the run that made it, and each run record says
-which tree it was built from.
+This is release 2.1; the VERSION register reads 0x0201. It gives every link
+event on which the model and the RTL used to decide differently one rule, which
+the specification states and the model, the receiver and the testbenches follow
+(review rows E1 to E9), and it closes the other gaps of rows E10 to E14, on the
+pins, clocks, PLL settings and floorplan regions of release 1.0. The release RTL
+is that of commit 601c99d (receiver, VERSION in 2ea7349) and the release model
+that of f88bd71 with the qualification constant of 4,617 words. The release
+place and route ran on a clean clone of 45fe69c. Later commits change tests,
+documents and run records, and none changes `rtl/`, the constraints or the
+place-and-route steps. Every figure below names the run that made it, and each
+run record says which tree it was built from.
 
 | Target | State | Evidence |
 |---|---|---|
-| Bit-exact RTL against the model on generated scenes | met on all thirteen CI runs of the top-level testbench (52 sensor cases with drift from 100 to 5,000 ppm, link faults, cut lines, lane dropouts, silent and dead lanes, pauses, stops and returns, second losses, resets, table writes, moving scenes with the check on) and on both full-length runs | CI at 4f6872c and 61e6397; *Full-length runs of four drifting sensors* |
-| With the check off, the output of release 1.0 | met: the check-off port of ci_k and three ports of ci_a equal digests of release 1.0's own output frames (16 frames), and the model with the check off equals the release 1.0 model on all 48 cases | `tests/top/release_frames.py`; *Motion check in the model* |
-| Model within the fixed tolerance of the floating-point method, moving scenes included, with the check on | met on every full-size scene: worst mean 0.0084 stop, 99.9th percentile 0.057 stop, 1.7e-4 beyond a quarter stop (limits 0.015, 0.08, 5e-4); no pixel where the two versions choose differently | *Motion check in the model* |
-| The check's own figures | met: at most 1e-4 of a still frame falls back (worst 2.8e-5), at least 75% of the ghost pixels removed on moving frames (worst 82.3%), at the default K = 4 | *Motion check in the model*; specification (Figures of the check) |
-| Growth of the merge unit by at most a tenth of release 1.0 | met: +109 LUT4 with carry, -60 FF, +1 EBR, no multiplier, against 125, 136, 1 and 0 (`make growth`, out of context, same script for both releases) | *Growth of the merge unit with the motion check* |
-| 60 frames per second from four drifting sensors, no row lost, the same delay in rows on every frame | met in the full-length runs on the release 2.0 RTL with moving scenes and the check on every sensor: 121 frames per sensor at +300, -300, +1,000 and -1,000 ppm, 60.018, 59.982, 60.060 and 59.940 frames/s over the whole run, every frame bit-exact, no row lost, delay 5.048 to 5.051 rows on every line of every frame; a second run with a stop, a channel reset, a noise table commit and a response table commit on four different sensors also passed | *Full-length runs of four drifting sensors* (clean clone of 9eb6d58) |
-| Delay of at most eight rows | met: five row slots by construction, unchanged by the check (no added merge stage); 5.048 to 5.051 rows measured on every line of the release 2.0 full-length runs | specification (Output stream, Motion check); full-length runs |
-| A stopped sensor disturbs no other channel and resumes within two frames | met: full-length run with a 40 ms stop (first live frame 0.531 frames after the return), the other three channels bit-exact throughout; the model's sweep of the return time over a whole frame puts the latest first live line 1,485.94 slots after the return, against 1,500 | *Full-length runs of four drifting sensors*; *Return phase sweep* |
-| Pins, clocks, PLL settings and floorplan regions of release 1.0 | met: `make freeze-check` finds the 210 pin and clock lines of the LPF, the 20 PLL settings and the 16 regions with every unit's region equal to those of 31ed2b3 | *Release 2.0: place and route of four seeds from a clean clone* |
-| Every clock met on the whole device, hold included, on the committed seed and at least one other | met on all four seeds from a clean clone of d6248fd, all routed: `sys_clk` 119.98 (seed 1), 112.68, 128.92 and 123.02 MHz against 99 (release 1.0: 112.70, 123.53, 121.77, 121.82), every other clock with wider margin | *Release 2.0: place and route of four seeds from a clean clone* |
-| Bitstream packs | met on seed 1 of the release run | *Release 2.0: place and route of four seeds from a clean clone* |
-| Every clock crossing listed, synchronized and within its routed-delay bound | met on seed 1 of the release run (`make cdc-bounds`, 0 failures, largest 4.52 ns) | *Release 2.0: place and route of four seeds from a clean clone*; specification (Clock crossings) |
+| Bit-exact RTL against the model on generated scenes | met on all sixteen CI runs of the top-level testbench (64 sensor cases with drift from 100 to 5,000 ppm, link faults, cut and stopped lines, S count holds at and beside their threshold, restarts right after a stop, false preambles, lane dropouts, silent and dead lanes, pauses, stops and returns, second losses, resets, table writes, moving scenes with the check on), at 24 seeds each in the seed regression, and on the three full-length runs | clean clone of 6291f8d (16 of 16); *Seed regression* (clean clone of 6291f8d); *Full-length runs of four drifting sensors* |
+| With the check off, the output of release 1.0 | met: the check-off port of ci_k and three ports of ci_a equal digests of release 1.0's own output frames, and `release_frames.py --render` with the 2.1 model gives the committed digests byte for byte | `tests/top/release_frames.py` |
+| Model within the fixed tolerance of the floating-point method | met on every full-size scene of release 2.0 with the check off and on (worst with the check on 0.0084 / 0.057 / 1.7e-4 against 0.015 / 0.08 / 5e-4); **not met** on two of the seven new eight-frame scenes with the check off (known issue 10) | *Motion check in the model*; model tests (test_fixed_float) |
+| The check's own figures | met on seven of nine moving scenes: at most 1e-4 of a still frame falls back (worst 4.1e-5), at least 75% of the ghost pixels removed (worst 81.8%); ghost_right_slow and ghost_dark_vehicle miss, listed with their causes (known issue 9) | *Ghost figure on eight-frame scenes*; specification (Figures of the check) |
+| Growth of the merge unit by at most a tenth of release 1.0 | met and unchanged: +109 LUT4 with carry, -60 FF, +1 EBR, no multiplier, against 125, 136, 1 and 0 (`make growth` on the release clone) | *Release 2.1: place and route of four seeds from a clean clone* |
+| 60 frames per second from four drifting sensors, no row lost, the same delay in rows on every frame | met at release 2.0 (60.018, 59.982, 60.060 and 59.940 frames/s, no row lost); the three runs on the release 2.1 RTL are being made | *Full-length runs of four drifting sensors* |
+| Delay of at most eight rows | met: five row slots by construction; 5.048 to 5.051 rows on every line of the release 2.0 full-length runs | specification (Output stream); full-length runs |
+| A stopped sensor disturbs no other channel and resumes within two frames | met in CI and the full-length runs (release 2.0: first live frame 0.531 frames after a 40 ms stop); the model's sweep of the return time puts the latest first live line 1,485.94 slots after the return, against 1,500 (release 2.0 model, not run again) | *Full-length runs of four drifting sensors*; *Return phase sweep* |
+| Pins, clocks, PLL settings and floorplan regions of release 1.0 | met: `make freeze-check` on the release clone, pins, clocks, PLL settings and the 192 region lines equal to those of 31ed2b3 | *Release 2.1: place and route of four seeds from a clean clone* |
+| Every clock met on the whole device, hold included, on the committed seed and at least one other | met on all four seeds from a clean clone of 45fe69c, all routed: `sys_clk` 126.18 (seed 1), 125.71, 123.67 and 124.22 MHz against 99 (release 2.0: 119.98, 112.68, 128.92, 123.02), every other clock with wider margin; the fall on seed 3 was read and has no single cause | *Release 2.1: place and route of four seeds from a clean clone* |
+| Bitstream packs | met on seed 1 of the release run | *Release 2.1: place and route of four seeds from a clean clone* |
+| Every clock crossing listed, synchronized and within its routed-delay bound | met on seed 1 of the release run (`make cdc-bounds`, 2,877 paths, 0 failures, largest 4.78 ns) | *Release 2.1: place and route of four seeds from a clean clone*; specification (Clock crossings) |
 | Every port has its pin and I/O standard | met: 97 signals on 125 balls, checked by `flow/pinplan.py --check` in CI | specification (Pins and banks); interface document (Pins) |
-| Every unit a third above its clock out of context | met for every unit; the merge with the check at 152.5 to 167.5 MHz, the receiver with the dropout rule at 162.95 to 180.64 MHz (target 148), the register block at 108.9 to 112.7 MHz on `reg_clk` (target 66); the statistics unit with its compare in a state of its own at 172.71 and 179.18 MHz (two seeds) | `runs/ooc-*.md` |
+| Every unit a third above its clock out of context | met for every unit; the receiver with the link rules at 155.18 to 179.40 MHz on four seeds (target 148.5); the merge (unchanged) at 152.5 to 167.5 MHz | *Receiver out of context and the S count hold*; `runs/ooc-*.md` |
 | Sensor and output timing budgets close | met, with 21 of 39 figures marked as assumptions | *spume-hdr I/O timing budgets*; `flow/io_budget.py` |
-| Testbench covers 90% of the RTL's lines, the check's lines counted | met: 98.5% (3,068 of 3,116 lines) over the thirteen CI runs, at 75d1ee7; `merge.v` 314 of 316 lines, `merge_table.v` and `noise_table_ram.v` every line | *Release checks* |
-| Smoke test on the synthesized netlist | met on runs ci_a, ci_c, ci_f and ci_k (resets, table write, clock stops, moving scenes with the check on and a noise table commit), at bba9a50 | *Release checks* |
-| No unknown control output after reset | met in a four-state Icarus run of 60 us (CI at 4f6872c) | `sim/four_state/` |
-| Synthesis gives the same netlist every time | met: five syntheses of one tree gave one netlist with Yosys on one thread; the netlist check compares every cell type of every unit per channel | *Synthesis determinism* |
-| Planted faults caught by CI | 10 of 10, and 3 drawn faults listed as equivalent (proved unchanged by Yosys) | `tests/faults/table.csv`; CI at 4f6872c |
-| CI from a fresh clone with an empty HOME | all 16 checks pass: 8 min 51 s at 4f6872c (`make ci`), 8 min 21 s at 61e6397 and 8 min 8 s at 635351c (`.ci/run`, apt and pip included) | `.ci/run` |
-| Resources against the estimate of about 47,700 LUTs, 132 RAMs and 116 multipliers | 45,671 LUT4 (carry halves included), 51,717 FF, 156 DP16KD and 124 MULT18X18D on seed 1 of the release run (release 1.0: 45,554, 51,885, 152, 124); see known issue 2 | *Release 2.0: place and route of four seeds from a clean clone* |
+| Testbench covers 90% of the RTL's lines | met: 98.6% (3,092 of 3,137 lines) over the sixteen CI runs, at b59a012; `sensor_rx.v` 454 of 454 lines | *Release checks* |
+| Smoke test on the synthesized netlist | met on the fifteen short CI runs on the netlist of the release RTL, with the probe bound to the kept nets (S ring and hold assertions, cut-line check and motion decisions), 15 of 15; ci_wrap passed only on the netlist of an earlier receiver (known issue 7) | *Release checks* |
+| No unknown control output after reset | met in a four-state Icarus run of 62 us (clean clone of b59a012, 4,455 `pix` cycles with known control outputs) | `sim/four_state/` |
+| Every top-level run at 20 or more seeds | met: `make seed-regression`, the sixteen CI runs at 24 seeds each, 384 of 384 cells pass on the release 2.1 RTL and model; on release 2.0, 8 cells of ci_f failed, all on the frame that starts as the simulation ends, which the checker's end-of-run rule now places | *Seed regression* (clean clone of 6291f8d) |
+| Synthesis gives the same netlist every time | met at release 2.0 (five syntheses, one netlist, Yosys on one thread); the netlist check passed in the release run | *Synthesis determinism* |
+| Planted faults caught by CI | 10 of 10, and 3 drawn faults listed as equivalent (proved unchanged by Yosys); the receiver's unit bench adds 12 rows (45 caught, 2 lines gone) | `tests/faults/table.csv`; `sim/unit/rx/plant.py` |
+| CI from a fresh clone with an empty HOME | all 18 checks pass from a fresh clone of f5db8ab with an empty HOME in 13 min 0 s (`.ci/run`, apt and pip included); the fresh clone of 0ea9cb0 before it failed the register testbench alone, which still expected VERSION 0x0200 (fixed in bf5de6d) | `.ci/run` |
+| Resources against the estimate of about 47,700 LUTs, 132 RAMs and 116 multipliers | 45,966 LUT4 (carry halves included), 51,809 FF, 156 DP16KD and 124 MULT18X18D on seed 1 of the release run (release 2.0: 45,671, 51,717, 156, 124); see known issue 2 | *Release 2.1: place and route of four seeds from a clean clone* |
 
 ## Known issues
 
@@ -103,11 +110,11 @@ This is the one list of what is unmet, open or weak. Each item says why.
 
 Targets and checks
 1. Three units exceed their per-unit LUT estimate of the statement of work, out
-   of context: the receiver (970 LUT4 and 118 carry cells against 700 at release
-   1.0, with about 10 more flip-flops for the dropout rule), the register port
-   with clocks, resets and monitors (2,992 against 2,500 at release 1.0) and the
-   statistics unit (1,062 against 700). The whole design stays below the total
-   of 47,700.
+   of context: the receiver (996 LUT4 and 130 carry cells without wide LUTs
+   against 700, after the link rules added 37 LUT4, 12 carry cells and 23
+   flip-flops), the register port with clocks, resets and monitors (2,992
+   against 2,500 at release 1.0) and the statistics unit (1,062 against 700).
+   The whole design stays below the total of 47,700.
 2. The design uses 156 EBRs against the estimate of 132 (the plan derives 148,
    and the motion check adds one noise table per channel) and 124 multipliers
    against 116 (the plan derives 124, with the two Retinex curve multipliers of
@@ -125,98 +132,116 @@ Targets and checks
    shared DSP control inputs. That the bitstream is unchanged by it rests on
    nextpnr's device database and a comparison of the textual configurations; no
    bitstream was loaded onto a device.
-6. The full-length runs judge the rate only on ports without a stop or reset,
-   ran one stop, one channel reset, one noise table commit and one response
-   table commit each once, and ran no second loss, cut line, lane dropout, silent
-   lane, pix reset or reg reset at full length; those are checked on short
-   frames in CI.
-7. The netlist smoke test runs without the channel probe, so the ring assertion
-   and the cut-line check do not run on the netlist, and only runs ci_a, ci_c,
-   ci_f and ci_k were simulated on it.
+6. The full-length runs on the release 2.1 RTL, link faults and resets included, are not yet recorded.
+7. The netlist smoke test ran ci_wrap (full size) only on the netlist of an
+   earlier copy of the receiver, which lacked the group's start at the current
+   pop. The run on the release RTL's netlist was stopped when the build disk
+   filled, and it takes about 2 h 40 min. The netlist under test keeps the
+   probe's 21 nets, so it differs a little from the shipping netlist (51,805
+   against 51,801 flip-flops and 25,212 against 25,174 LUT4 at H = 16).
 8. The sensor lanes of both sensors of a side share one bank (6 on the left, 3 on
    the right) instead of one bank per sensor as planned, because nextpnr gives
    the first edge clock of every bank the same CLKDIVF. Pins are frozen, so the
    board must accept this departure from the plan.
+9. The figures of the motion check miss on two of the nine moving scenes. On
+   ghost_right_slow five of eight frames remove 50.0% to 71.4% of the ghost
+   pixels, because the slow car makes only 14 to 24 of them and S outliers in
+   the sky fall back on as many pixels in the still copy. On ghost_dark_vehicle
+   the ghost definition, whose three-sigma bound of S is about 1,150 L-exposure
+   LSB at black, finds no ghost pixel at all, so the figure cannot judge a dark
+   vehicle on a dark road. The still copies are judged at even frames only.
+10. The fixed-point model misses the tolerance against the floating-point
+    method on ghost_dark_vehicle (mean 0.0194 stop, 99.9th percentile 0.113)
+    and ghost_tunnel_mouth (99.9th percentile 0.104) with the check off. Both
+    have large areas a few LSB above black; the cause is not analysed. With the
+    check on, the seven eight-frame scenes were not run against the tolerance.
+11. The S count hold rests on a bound of the merge's read address with at least
+    7 `sclk` cycles of margin in simulation at -0.95% to +0.98% (record
+    *Receiver out of context and the S count hold*). The bench's sensors at
+    -1.0%, +1.0% and -0.98% never went live, because the clock monitor accepts
+    144 divided periods in 1,014 to 1,034 `reg` cycles, which a sensor 1% off
+    misses (interface document, Sensor clock monitor), so no run covers the
+    hold at exactly 1%.
+12. The seed 3 place and route of release 2.1 lost 5.25 MHz of `sys_clk`
+    against release 2.0 (123.67 MHz). Its worst path (a configuration register
+    through an adder shared by the flywheel and lum_log) was read, and no
+    register stage was tried, because the worst paths of the four seeds lie
+    within 0.17 ns of each other in four different places.
 
 Design weaknesses
-9. Under the motion check a dark pixel that falls back reads S, which is 0 or at
-   least 256 L-exposure LSB there. That is the rule of the statement of work, but
-   it is visibly noisy. About 15% of the ghost pixels of the moving scenes stay,
-   mostly at the edges of moving objects where S differs from M but the check
-   compares L with M. The default table assumes a ratio of 16 within each pair.
-   The ghost figure rests on two moving scenes of three frames each and a ghost
-   definition with a three-sigma bound that misses faint trails on dark road.
-10. A lane dropout is substituted from the first pixel of the word time that
+13. Under the motion check a dark pixel that falls back reads S, which is 0 or
+    at least 256 L-exposure LSB there. That is the rule of the statement of work,
+    but it is visibly noisy. About 15% of the ghost pixels of the moving scenes
+    stay, mostly at the edges of moving objects where S differs from M but the
+    check compares L with M. The default table assumes a ratio of 16 within each
+    pair.
+14. A lane dropout is substituted from the first pixel of the word time that
     carries the first dropped pixel, so up to five pixels that arrived in that
     word time are substituted with it. A dropout of 0x000 in place of pixels of
-    4,094 leaves the check word unchanged, so that lane counts no miss (the line
-    is still cut). A 0x000 dropout can form a preamble pattern at another bit
-    offset, and two such in a row make the lane align again; the model cannot
-    show this and the scene generator refuses such cases, so it is untested.
-11. For a complete L or M line whose lane group stops between its end code and
-    its check word, the model keeps the line's pixels while the RTL, which gets
-    no end event, keeps none. No case lands there.
-12. A row tag miscorrected identically on four lanes (three bit errors on each)
+    4,094 leaves the check word unchanged, so by rule that lane counts no miss
+    and the line no check failure, while the row is still substituted.
+15. A row tag miscorrected identically on four lanes (three bit errors on each)
     can put another row's L or M line into a ring slot without a flag.
-13. A complete S line with a long run of words that are not good (six pixels of
-    exactly 0x040 on all lanes, repeated) is overtaken and substituted, when the
-    run is longer than about 4.8 + 1.25 (g + 1) words after good word g
-    (specification, Line ends). Drift moves the threshold by up to a word, while
-    the model uses the nominal one. The full-size scenes have runs of one word
-    at most.
-14. A lane with bit errors but intact preambles that misses twice in a row
+16. A complete S line with a run of words that are not good (six pixels of
+    exactly 0x040 on all lanes, repeated) is held and substituted from the start
+    of the run when the run has at least 2.47 + 1.2 (g + 1) words after good
+    word g, three words from word 0. The rule no longer depends on drift, but
+    such runs are legal pixel data.
+17. A lane with bit errors but intact preambles that misses twice in a row
     restarts the lane group (one line lost) and does not lose the sensor.
-15. An L or M line cut by a stop of the lane group is substituted from pixel 0,
-    even if part of it arrived. A preamble within about eight words after a stop
-    can be missed by the restart, which the model does not reproduce.
-16. A LANE_STATUS read that meets a change of several lanes can show some old and
+18. A LANE_STATUS read that meets a change of several lanes can show some old and
     some new bits, because each bit crosses on its own.
-17. The model qualifies a returning clock after 100 us, the RTL's clock monitor
-    after 122 to 125 us. A second stop inside that gap is counted by the model and
-    not by the RTL; no case lands there. A lane failure after the receiver has
-    aligned again during black frames was not simulated.
+19. The receiver removes lane-to-lane skew of up to 60 bits at every bit offset
+    (71 at some), short of the six words that its FIFO depth suggests (receiver
+    unit testbench).
+20. A clock stop inside an S line leaves the good words of its last 12 word
+    times before the stop out of the ring count in the model, while the RTL
+    counts those that its lanes had already popped, which depends on their skew.
+    Cases keep a run of words that are not good over those words; ci_i's
+    stop_s row has good words up to the stop, and its substitution column is
+    not compared (the pixels of that row are black anyway).
 
 Verification gaps
-18. The model starts from word-aligned lane words, so bit alignment and lane
-    deskew are checked only by the receiver's unit testbench.
-19. The column at which a paused S line is overtaken cannot be predicted from
+21. The model starts from word-aligned lane words. Bit alignment and lane deskew
+    are checked by the receiver's unit testbench; the model follows a lane's
+    alignment only for false preambles near 0x000 words, and cannot follow a
+    lane that finds a second false preamble at its new place (it stops with an
+    error). The receiver's stop after about 500 words without a preamble is not
+    modelled.
+22. The column at which a paused S line is overtaken cannot be predicted from
     the words; the top-level checker searches 30 columns either side of an
-    estimate and fails if no column matches exactly. Cut lines and dropouts do
-    not need this.
-20. The assertion that the output buffer's writer never passes its reader runs
+    estimate and fails if no column matches exactly. Cut lines, stopped lines,
+    dropouts and held S counts do not need this.
+23. The assertion that the output buffer's writer never passes its reader runs
     in the port's unit testbench; at top level the case with the largest line
     offset is covered by comparing every pixel.
-21. The first cycle after a channel reset cannot be reached through QSPI, so it
+24. The first cycle after a channel reset cannot be reached through QSPI, so it
     is tested at the channel bus in the register unit testbench only. A noise
     table write in the two cycles between the frame start that applies a commit
     and the start of the copy is reached only by the random loops of that
     testbench.
-22. The return sweep ran in the model only, with the sensor phase below 749
-    slots, and with drift only at the latest phase. With the sensor clock 1%
+25. The return sweep ran in the model of release 2.0 only, with the sensor phase
+    below 749 slots, and with drift only at the latest phase; it was not run
+    again with the qualification counted in words. With the sensor clock 1%
     slow the latest first line is 1,493.57 slots, past the derivation's
     q + 1,480 (counted in nominal slots) but inside two frames.
-23. A silence of one or two lanes shorter than three slots is not in any case.
+26. A silence of one or two lanes shorter than three slots is not in any case.
     For frames in which the receiver stops, some counts of the model tests'
     expectations are worked out by hand rather than from the words.
-24. In a case where a clock loss stops an S line, the model substitutes that row
-    from column 0, while the specification gives the overtake at the S ring
-    count. No output pixel depends on it, because the row's output line comes
-    after the loss and is black.
-25. The check's decision is visible only through pixels, so a wrong decision
-    where the fallback equals the blend cannot be seen by any testbench. The
-    model does not return the threshold, so the model tests check it only
-    through their own reference.
-26. Run ci_f fails at some seeds (4, 23 and 30) with "capture frame 8 has no
-    line", on release 1.0 as on 2.0, because a frame starts just as the
-    simulation ends; the checker does not allow for it. CI runs ci_f at seed 6,
-    where it passes, and the seed of a run follows its place in the suite.
-27. The summary of the default noise table in the interface document is typed
+27. The probe's hold assertion reads `s_count_held` one cycle after the
+    overtake and does not see sensor clock pauses of 8 `sys` cycles or less. The
+    motion decisions are compared only where the model marks the pixel as
+    merged from its own row.
+28. The summary of the default noise table in the interface document is typed
     from `model/tables/noise.hex` and not checked against it. Uncommitted table
     entries are lost at a channel reset, because the reset starts the bank copy;
     the interface document says so, but no test covers it.
-28. Three of the nine planted faults drawn for the check were equivalent (the
+29. Three of the nine planted faults drawn for the check were equivalent (the
     off-by-one operator on a bit range that is cut back), and rows 5 to 13 name
     lines of `rtl/merge.v` at e3c67fe, so an edit of that file can move them.
-29. Of the 39 figures in the I/O budgets, 21 are assumptions, because the
+30. Of the 39 figures in the I/O budgets, 21 are assumptions, because the
     stored material did not contain the family data sheet's switching tables
     (spume-hdr I/O timing budgets, section "Open items").
+31. The spacing of at least six cycles between a stopped line's end event and
+    the event before it is visible only in the receiver's unit testbench; the
+    model places that end event two word times after the stop.
