@@ -72,7 +72,7 @@ the specification states and the model, the receiver and the testbenches follow
 (review rows E1 to E9), and it closes the other gaps of rows E10 to E14, on the
 pins, clocks, PLL settings and floorplan regions of release 1.0. The release RTL
 is that of commit 601c99d (receiver, VERSION in 2ea7349) and the release model
-that of f88bd71 with the qualification constant of 4,617 words. The release
+that of 6291f8d (f88bd71 and an atomic write of the scene generator). The release
 place and route ran on a clean clone of 45fe69c. Later commits change tests,
 documents and run records, and none changes `rtl/`, the constraints or the
 place-and-route steps. Every figure below names the run that made it, and each
