@@ -232,8 +232,8 @@ early, and carries the line's error counts, its check result, its pixel count
 and, for a blanking line, its ratio packet. The group raises an event two word
 times after it pops the word that decides it, so two events are always at least
 two word times (six ``sclk`` cycles) apart. A line that is open when the group
-stops gets its end event at the stop (see Lane failure), held back where needed
-so that it too comes at least six cycles after the previous event. Each payload is
+stops gets its end event six cycles after the stop (see Lane failure), which
+keeps it at least six cycles after the previous event as well. Each payload is
 held until the next event and crosses to ``sys`` with a toggle synchronizer.
 
 Rings. Active L and M lines are written into 5-line rings at slot
