@@ -380,13 +380,13 @@ complete line whose group stops between its end code and its check word keeps
 every pixel. The group starts again like after power-up, at the first preamble
 marked on all six lanes whose last word comes after the last word popped before
 the stop. Because the FIFOs keep their words, a preamble that follows the stop
-within a few words is taken as well, whatever the lanes' skew. For a failure at a row tag that is normally the line's own end
-preamble, and for one at a check word the next line's start preamble. An end
-code that follows the preamble the group starts on opens no line, and its code
-errors are not counted. A lane that stays silent is down by then, so the group
-waits until it returns. The
-group also stops, as before, when one to three lanes show a preamble, when a FIFO
-runs empty, and when no preamble has been taken for about 500 words.
+within a few words is taken as well, whatever the lanes' skew. For a failure at
+a row tag that is normally the line's own end preamble, and for one at a check
+word the next line's start preamble. An end code that follows the preamble the
+group starts on opens no line, and its code errors are not counted. A lane that
+stays silent is down by then, so the group waits until it returns. The group also
+stops when one to three lanes show a preamble, when a FIFO runs empty, and when
+no preamble has been taken for about 500 words.
 
 For example, when lanes 1 and 4 fall silent (words of 0) at the start of an L
 line, they miss that line at its start code. The line is still framed by the
