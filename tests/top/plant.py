@@ -44,6 +44,11 @@ RTL_FAULTS = [
     # MOTION writes are dropped, so the check never runs.
     ("motion_register", "channel_regs.v", "motion <= bus_wdata[0];", "motion <= 1'b0;",
      r"port 0: model frame A\d \(sensor\): \d+ pixels differ", "ci_k"),
+    # The receiver never holds the S count, so the merge's overtake is left to the clocks again.
+    # The pixels of these runs stay exact, so only the probe's hold assertion can see it.
+    ("count_never_held", "sensor_rx.v", """    wire       s_frozen = s_count_held ||
+                          (!reader[8] && reader[7:0] >= s_good && s_good != ACTIVE_WORDS);""",
+     "    wire       s_frozen = 1'b0;", "overtakes of an S line not at a held count", "ci_g"),
     # The fallback always takes S, also where S is saturated and L or M is not.
     ("fallback_past_s", "merge.v", "fall_rad6 <= fall5[1] ? rad_m5 : fall5[0] ? rad_l5 : rad_s5;",
      "fall_rad6 <= rad_s5;", r"port 1: model frame A\d \(sensor\): \d+ pixels differ", "ci_k"),
@@ -355,12 +360,15 @@ def rtl_plants(names, run, jobs, source):
         commands.append((name, expected, unplanted[plant_run],
                          [sys.executable, str(HERE / "run.py"), "--suite", "ci", "--only", plant_run, "--rtl",
                           str(folder), "--tag", f"plant_{name}", "--jobs", "2"]))
+    # Each run writes into a file of its own, because a full-size run prints more than a pipe
+    # holds and would block until it was read.
     running = []
     for name, expected, before, command in commands:
         while len(running) >= jobs:
             running = _reap(running, outcomes)
-        running.append((name, expected, before, subprocess.Popen(command, stdout=subprocess.PIPE,
-                                                                  stderr=subprocess.STDOUT, text=True)))
+        log = (PLANTS / "rtl" / f"{name}.log").open("w+")
+        running.append((name, expected, before, subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT,
+                                                                  text=True), log))
     while running:
         running = _reap(running, outcomes)
     return outcomes
@@ -369,11 +377,13 @@ def rtl_plants(names, run, jobs, source):
 def _reap(running, outcomes):
     time.sleep(2)
     still = []
-    for name, expected, unplanted, process in running:
+    for name, expected, unplanted, process, log in running:
         if process.poll() is None:
-            still.append((name, expected, unplanted, process))
+            still.append((name, expected, unplanted, process, log))
             continue
-        report = process.stdout.read()
+        log.seek(0)
+        report = log.read()
+        log.close()
         line = new_failure(report, unplanted, expected)
         outcomes.append((name, process.returncode != 0 and line is not None, line or "expected failure not reported"))
     return still
