@@ -324,8 +324,10 @@ def model_row(model, frames, s_word, row):
 
 
 def parse_passes(checker, n):
-    # check.py may run as __main__, so its parser is taken from the checker's own module.
-    module = sys.modules[type(checker).__module__]
+    # check.py may run as __main__, and the full-length driver subclasses its checker, so the
+    # parser is taken from the first class in the checker's lineage whose module has it.
+    module = next(sys.modules[cls.__module__] for cls in type(checker).__mro__
+                  if hasattr(sys.modules.get(cls.__module__), "parse_probe"))
     try:
         return module.parse_probe(checker.run_dir)[n]
     except module.ParseError as error:
