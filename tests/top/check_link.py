@@ -1,5 +1,6 @@
 """Substitution columns of the link event cases, from the channel probe, the model and the rules."""
 
+import bisect
 import json
 import sys
 from pathlib import Path
@@ -161,8 +162,26 @@ def s_line_word(lines, frame, row):
     return int(match[0, 0]) if len(match) == 1 else None
 
 
+class Passes:
+    """The probe's merged rows of one port, indexed by row, so that a full-length run of 87,000
+    rows per port is searched in log time rather than by a scan of every pass."""
+
+    def __init__(self, passes):
+        self.by_row = {}
+        for p in passes:
+            self.by_row.setdefault(p["row"], []).append(p)
+        for items in self.by_row.values():
+            items.sort(key=lambda p: p["ps"])
+        self.times = {row: [p["ps"] for p in items] for row, items in self.by_row.items()}
+
+
 def find_pass(passes, row, s_ps):
-    found = [p for p in passes if p["row"] == row and s_ps < p["ps"] < s_ps + 1.5 * SLOT_PS]
+    """The one pass of `row` that starts within 1.5 slots after s_ps, or None when there is none
+    or more than one."""
+    items = passes.by_row.get(row, [])
+    times = passes.times.get(row, [])
+    first = bisect.bisect_right(times, s_ps)
+    found = [p for p in items[first:first + 2] if s_ps < p["ps"] < s_ps + 1.5 * SLOT_PS]
     return found[0] if len(found) == 1 else None
 
 
@@ -329,7 +348,7 @@ def parse_passes(checker, n):
     module = next(sys.modules[cls.__module__] for cls in type(checker).__mro__
                   if hasattr(sys.modules.get(cls.__module__), "parse_probe"))
     try:
-        return module.parse_probe(checker.run_dir)[n]
+        return Passes(module.parse_probe(checker.run_dir)[n])
     except module.ParseError as error:
         checker.fail(f"port {n}: {error}")
         return None
