@@ -87,7 +87,7 @@ run record says which tree it was built from.
 | Growth of the merge unit by at most a tenth of release 1.0 | met and unchanged: +109 LUT4 with carry, -60 FF, +1 EBR, no multiplier, against 125, 136, 1 and 0 (`make growth` on the release clone) | *Release 2.1: place and route of four seeds from a clean clone* |
 | 60 frames per second from four drifting sensors, no row lost, the same delay in rows on every frame | met at release 2.0 (60.018, 59.982, 60.060 and 59.940 frames/s, no row lost); the three runs on the release 2.1 RTL are being made | *Full-length runs of four drifting sensors* |
 | Delay of at most eight rows | met: five row slots by construction; 5.048 to 5.051 rows on every line of the release 2.0 full-length runs | specification (Output stream); full-length runs |
-| A stopped sensor disturbs no other channel and resumes within two frames | met in CI and the full-length runs (release 2.0: first live frame 0.531 frames after a 40 ms stop); the model's sweep of the return time puts the latest first live line 1,485.94 slots after the return, against 1,500 (release 2.0 model, not run again) | *Full-length runs of four drifting sensors*; *Return phase sweep* |
+| A stopped sensor disturbs no other channel and resumes within two frames | met in CI and the full-length runs (release 2.0: first live frame 0.531 frames after a 40 ms stop); the model's sweep of the return time puts the latest first live line 1,485.94 slots after the return, against 1,500 (release 2.1 model at 790fc72, the same figure as release 2.0) | *Full-length runs of four drifting sensors*; *Return phase sweep* |
 | Pins, clocks, PLL settings and floorplan regions of release 1.0 | met: `make freeze-check` on the release clone, pins, clocks, PLL settings and the 192 region lines equal to those of 31ed2b3 | *Release 2.1: place and route of four seeds from a clean clone* |
 | Every clock met on the whole device, hold included, on the committed seed and at least one other | met on all four seeds from a clean clone of 45fe69c, all routed: `sys_clk` 126.18 (seed 1), 125.71, 123.67 and 124.22 MHz against 99 (release 2.0: 119.98, 112.68, 128.92, 123.02), every other clock with wider margin; the fall on seed 3 was read and has no single cause | *Release 2.1: place and route of four seeds from a clean clone* |
 | Bitstream packs | met on seed 1 of the release run | *Release 2.1: place and route of four seeds from a clean clone* |
@@ -220,11 +220,13 @@ Verification gaps
     table write in the two cycles between the frame start that applies a commit
     and the start of the copy is reached only by the random loops of that
     testbench.
-25. The return sweep ran in the model of release 2.0 only, with the sensor phase
-    below 749 slots, and with drift only at the latest phase; it was not run
-    again with the qualification counted in words. With the sensor clock 1%
-    slow the latest first line is 1,493.57 slots, past the derivation's
-    q + 1,480 (counted in nominal slots) but inside two frames.
+25. The return sweep runs in the model only, with the sensor phase below 749
+    slots, with drift only at the latest phase, and with its own qualification
+    time (125 us and one line) rather than the model's 4,617 words, which puts
+    its figures up to 0.03 slot late. On the release 2.1 model it gave the
+    figures of release 2.0 again. With the sensor clock 1% slow the latest
+    first line is 1,493.57 slots, past the derivation's q + 1,480 (counted in
+    nominal slots) but inside two frames.
 26. A silence of one or two lanes shorter than three slots is not in any case.
     For frames in which the receiver stops, some counts of the model tests'
     expectations are worked out by hand rather than from the words.

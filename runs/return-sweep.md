@@ -143,6 +143,26 @@ A slow sensor's frames are longer, while the derivation counts nominal slots, so
 at -1 % the first live line passes q + 1,480 by 7.28 slots. It stays within two
 frames. The script checks the drifted runs against the two-frame limit only.
 
+## Release 2.1
+
+The sweep ran again on the release 2.1 model, from the tree of commit 790fc72
+(the model of 6291f8d), with the same command and four processes, in 494 s:
+
+```
+latest: return phase 744.06 slots, sensor phase 730.94, first line 1485.94 slots after the return; q = 6.29, limits 1500 - 0.36 and 1486.29; 494 s
+drift +300 ppm: return phase 744.06, first line 1485.71
+drift -300 ppm: return phase 744.05, first line 1486.17
+drift -10000 ppm: return phase 744.06, first line 1493.57
+drift +10000 ppm: return phase 744.06, first line 1478.46
+```
+
+Every phase of the table above came out the same to the hundredth of a slot.
+The release 2.1 model counts the qualification in sensor words (4,617 word
+times, 124.4 us at the nominal rate), but the sweep still sets it itself, to
+4,916 word times (125 us and one line), so its first lines are up to 0.6 us
+(0.03 slot) later than the model's own figure would give. The link rules of release 2.1 change what happens to faulty lines, and the sweep's
+stream has none, so the same figures are what we expected.
+
 ## The check on a bad input
 
 The check was run once on a copy of the model with the rule that the plan had
@@ -174,8 +194,9 @@ frame past its last slot, like the planted one.
 
 The alignment of the model is not the receiver's. The model aligns on the first
 line that starts after its qualification time, and the second line of q covers
-the receiver's two preamble matches. The model's default qualification time is
-100 us, and the specification's derivation also uses 100 us (q about 5.3 slots),
-while the clock monitor takes 122 to 125 us. The sweep sets the time itself.
+the receiver's two preamble matches. At release 2.0 the model's default
+qualification time was 100 us, while the clock monitor took 122 to 125 us, so
+the sweep set the time itself. Release 2.1 gives the model the monitor's figure
+in sensor words, and the sweep still sets its own, later one.
 
 Drift was tried only at the latest return phase.
