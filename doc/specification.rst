@@ -1010,13 +1010,19 @@ There is no limit on the largest error, because a pixel where the two versions
 choose different kernels can differ by about a stop.
 
 Two of the eight-frame scenes added for the figures of the motion check miss
-this tolerance with the check off: ``ghost_dark_vehicle`` (mean 0.0194 stop,
-99.9th percentile 0.113 stop) and ``ghost_tunnel_mouth`` (99.9th percentile
-0.104 stop). Both have large areas a few L-exposure LSB above black, and the
-cause is not yet analysed. The limits stay as they are, and the model tests list
-the two scenes as misses. With the check off every other full-size scene is
-within them. With the check on the eight-frame scenes have not been run against
-the tolerance.
+this tolerance, with the check off and on alike: ``ghost_dark_vehicle`` (mean
+0.0194 stop, 99.9th percentile 0.113 stop) and ``ghost_tunnel_mouth`` (99.9th
+percentile 0.104 stop). Both miss only with the curve of the reset state, which
+is flat at ``O_lo`` below ``L = 512``, so a dark road leaves at about 8 codes
+and the judged pixels are noise peaks of 16 to 23 codes. Rounding the output to
+a whole code costs ``0.25 / (v ln 2)`` stop at ``v`` codes on average, which
+alone gives 0.0189 of the mean. The 99.9th percentile falls on pixels where the
+two versions choose different kernels, because on the flat part of the curve
+the gain moves by 1.25 times the change of ``L`` (run record *Fixed point
+against the floating-point method*, section "Dark scenes of release 2.1"). The
+limits stay as they are, and the model tests list the two scenes as misses.
+Every other full-size scene is within them, the other five eight-frame scenes
+with the check on too.
 
 Output stream
 -------------

@@ -91,8 +91,9 @@ def check_tolerance(frames, tolerance):
 
 
 # Scenes that miss the tolerance, with the worst figures over their 16 frames (reset curve and
-# after six updates), check off. Both have large areas a few L-exposure LSB above black (dark
-# road, dark tunnel walls); the cause is not yet analysed. They stay listed until they pass.
+# after six updates), check off. Both miss on the flat part of the reset curve, where the judged
+# pixels are noise peaks of 16 to 23 codes: output rounding sets the mean and kernel flips the
+# 99.9th percentile (tests/model/tolerance_dark.py). They stay listed until they pass.
 EXPECTED_MISSES = {
     "ghost_dark_vehicle": "stops.mean 0.0194 > 0.015 and stops.p99_9 0.113 > 0.08",
     "ghost_tunnel_mouth": "stops.p99_9 0.104 > 0.08",

@@ -82,7 +82,7 @@ run record says which tree it was built from.
 |---|---|---|
 | Bit-exact RTL against the model on generated scenes | met on all sixteen CI runs of the top-level testbench (64 sensor cases with drift from 100 to 5,000 ppm, link faults, cut and stopped lines, S count holds at and beside their threshold, restarts right after a stop, false preambles, lane dropouts, silent and dead lanes, pauses, stops and returns, second losses, resets, table writes, moving scenes with the check on), at 24 seeds each in the seed regression, and on the three full-length runs | clean clone of 6291f8d (16 of 16); *Seed regression* (clean clone of 6291f8d); *Full-length runs of four drifting sensors* |
 | With the check off, the output of release 1.0 | met: the check-off port of ci_k and three ports of ci_a equal digests of release 1.0's own output frames, and `release_frames.py --render` with the 2.1 model gives the committed digests byte for byte | `tests/top/release_frames.py` |
-| Model within the fixed tolerance of the floating-point method | met on every full-size scene of release 2.0 with the check off and on (worst with the check on 0.0084 / 0.057 / 1.7e-4 against 0.015 / 0.08 / 5e-4); **not met** on two of the seven new eight-frame scenes with the check off (known issue 10) | *Motion check in the model*; model tests (test_fixed_float) |
+| Model within the fixed tolerance of the floating-point method | met on every full-size scene of release 2.0 with the check off and on (worst with the check on 0.0084 / 0.057 / 1.7e-4 against 0.015 / 0.08 / 5e-4); **not met** on two of the seven new eight-frame scenes, check off and on, on the reset curve only; output rounding and kernel flips on the flat part of that curve, traced (known issue 10) | *Motion check in the model*; model tests (test_fixed_float) |
 | The check's own figures | met on seven of nine moving scenes: at most 1e-4 of a still frame falls back (worst 4.1e-5), at least 75% of the ghost pixels removed (worst 81.8%); ghost_right_slow and ghost_dark_vehicle miss, listed with their causes (known issue 9) | *Ghost figure on eight-frame scenes*; specification (Figures of the check) |
 | Growth of the merge unit by at most a tenth of release 1.0 | met and unchanged: +109 LUT4 with carry, -60 FF, +1 EBR, no multiplier, against 125, 136, 1 and 0 (`make growth` on the release clone) | *Release 2.1: place and route of four seeds from a clean clone* |
 | 60 frames per second from four drifting sensors, no row lost, the same delay in rows on every frame | met at release 2.0 (60.018, 59.982, 60.060 and 59.940 frames/s, no row lost); the three runs on the release 2.1 RTL are being made | *Full-length runs of four drifting sensors* |
@@ -152,9 +152,18 @@ Targets and checks
    vehicle on a dark road. The still copies are judged at even frames only.
 10. The fixed-point model misses the tolerance against the floating-point
     method on ghost_dark_vehicle (mean 0.0194 stop, 99.9th percentile 0.113)
-    and ghost_tunnel_mouth (99.9th percentile 0.104) with the check off. Both
-    have large areas a few LSB above black; the cause is not analysed. With the
-    check on, the seven eight-frame scenes were not run against the tolerance.
+    and ghost_tunnel_mouth (99.9th percentile 0.104), with the motion check off
+    and on alike, and only with the curve of the reset state. That curve is
+    flat at O_lo below L = 512, so a dark road leaves at about 8 codes and the
+    judged pixels are noise peaks of 16 to 23 codes, where rounding the output
+    to a whole code alone costs 0.0189 stop on average. The 99.9th percentile
+    falls on pixels where the two versions choose different kernels, because
+    on the flat part the gain moves by 1.25 times the change in illumination
+    (about 0.11 stop); with the floating-point kernel choice the model would
+    reach 0.049 and 0.047. The other five eight-frame scenes are within the
+    tolerance with the check on (worst 0.0145, 0.050 and 1.4e-5). The check-on
+    figures come from `tests/model/tolerance_dark.py` at 790fc72 and are not a
+    pytest test (record *Fixed point against the floating-point method*).
 11. The S count hold rests on a bound of the merge's read address with at least
     7 `sclk` cycles of margin in simulation at -0.95% to +0.98% (record
     *Receiver out of context and the S count hold*). The bench's sensors at
