@@ -1,6 +1,6 @@
 # Full-length runs of four drifting sensors
 
-These two runs check the stated rates over two seconds of sensor time. Four
+These runs check the stated rates over two seconds of sensor time. Four
 sensors at 1280 x 720 and F = 750 drift at +300, -300, +1,000 and -1,000 ppm and
 each send 121 frames. `tests/top/long.py` drives the top-level testbench (the
 Verilator harness, the planner and the checker in `tests/top/`), compares every
@@ -18,6 +18,108 @@ The channel reset and the table sequence are the ones of CI run ci_c (reads and
 writes while held, accesses at once after the release, writes refused while the
 commit is pending and during the bank copy), moved to the middle of the run. The
 moving objects of `long_motion` cross the picture over the whole run.
+
+## Release 2.1
+
+All three runs, `long_clean`, `long_events` and `long_faults` (section *Link
+faults and resets* below), were made on the release 2.1 RTL from a clean clone
+of commit 790fc72 with an empty build folder. Its `rtl/` is that of the release
+(601c99d, VERSION in 2ea7349) and its model that of 6291f8d. The harness had
+the channel probe bound in, so on every cycle the S ring assertion and the S
+count hold assertion ran, and the checker compared the probe's first
+substituted column of every merged row and the motion check's decision on every
+merged pixel with the model.
+
+```
+git clone <repository> long22 && cd long22
+python3 tests/top/long.py --jobs 12      # make long, with more checkers
+```
+
+The command took 5,686 s (1 h 35 min): case generation 104 to 305 s a case,
+the harness build 326 s, planning 131 to 142 s a run, simulation 3,379 s
+(long_clean), 3,458 s (long_events) and 3,390 s (long_faults) side by side, and
+checking 424, 608 and 538 s. The machine ran the netlist smoke test of ci_wrap,
+the return sweep and a CI run at the same time.
+
+```
+run long_clean ... verdict PASS
+run long_events ... verdict PASS
+run long_faults: simulation 3390 s, harness exit 1
+run long_faults ... verdict PASS
+long runs: PASS (3 of 3 runs) in 5686 s
+```
+
+| Run, port | Frames sent (power-up, live, black, cut) | Live frames compared | Sensor rate (frames/s) | Rate over live frames, or over the spans between resets and losses (frames/s) | Delay (rows), lowest and highest line | Untouched frames, rows lost |
+|---|---|---|---|---|---|---|
+| long_clean 0 | 122 (1, 121, 0, 0) | 121 | 60.01800 | 60.01800 | 5.04880 .. 5.04971 | all, 0 |
+| long_clean 1 | 122 (1, 121, 0, 0) | 121 | 59.98200 | 59.98200 | 5.04918 .. 5.05009 | all, 0 |
+| long_clean 2 | 122 (1, 121, 0, 0) | 121 | 60.06000 | 60.06000 | 5.04843 .. 5.04931 | all, 0 |
+| long_clean 3 | 122 (1, 121, 0, 0) | 121 | 59.94000 | 59.94000 | 5.04754 .. 5.04845 | all, 0 |
+| long_events 0, stop | 124 (1, 120, 3, 0) | 120 | 60.01800 | 58.35049 (59.82151 over all frames) | 5.04839 .. 5.04930 | all but the stop's, 0 |
+| long_events 1, channel reset | 122 (1, 120, 0, 1) | 120 | 59.98200 | 59.48215 (59.98200 over all frames) | 5.04878 .. 5.04968 | all but the reset's, 0 |
+| long_events 2, noise table | 122 (1, 121, 0, 0) | 121 | 60.06000 | 60.06000 | 5.04844 .. 5.04932 | all, 0 |
+| long_events 3, response table | 122 (1, 121, 0, 0) | 121 | 59.94000 | 59.94000 | 5.04754 .. 5.04845 | all, 0 |
+| long_faults 0, bit errors | 122 (1, 118, 1, 2) | 118 | 60.01800 | 60.01800 over 3 spans | 5.04880 .. 5.04971 | 110, 0 |
+| long_faults 1, second loss | 123 (1, 117, 3, 2) | 117 | 59.98200 | 59.98200 over 4 spans | 5.04918 .. 5.05009 | 115, 0 |
+| long_faults 2, cut lines | 122 (1, 118, 1, 2) | 118 | 60.06000 | 60.06000 over 3 spans | 5.04842 .. 5.04932 | 115, 0 |
+| long_faults 3, silent lane | 122 (1, 117, 2, 2) | 117 | 59.94000 | 59.94000 over 4 spans | 5.04674 .. 5.04764 | 114, 0 |
+
+The black frames of long_faults count the one after the reset pin, and the cut
+frames are those of the `pix` reset and the pin. Every frame of every port
+matched the model bit for bit, the frames after the reset pin with the model
+that restarts there. The delays of ports 0 to 2 of long_clean and long_events
+are those of release 2.0 to the last digit. On port 3 of both runs the whole
+range sits 0.0012 row earlier than at release 2.0 with the same spread of
+0.0009 row. The runs' seeds are the same, so the sensor's phase or lane skews
+must have come out differently from the planner or the case generator, which
+changed for release 2.1. We did not trace it further.
+The stopped sensor of long_events was live again 0.531 frames after its clock
+came back. In long_faults sensor 1 was live again 0.998 frames after the first
+stop and 0.478 frames after the second, which fell in the black frame that the
+first had started. The first channel read after the reset pin was refused
+(address complete 542 ns after the release) and the first write taken. After
+the channel reset of long_events the first read was served and the first write
+taken.
+
+In long_faults the touched frames carried 4, 3, 10 and 7 substituted rows and
+1, 0, 0 and 2 inserted ticks on ports 0 to 3, each row at the column that the
+model gives. The probe's first substituted column matched the model's on
+85,739 to 87,120 merged rows per port in every run. Ports 2 and 3 of
+long_faults overtook S lines 4 and 2 times, each at a held count, and the
+checker checked 12 rows of cut lines against the cut-line rule. The probe
+checked 150.2 million S ring reads in long_clean, 152.6 million in long_events
+and 150.9 million in long_faults and never fired, and the checker compared
+107.8 to 111.5 million motion decisions per port, every one equal to the
+model's.
+
+The harness of long_faults exits with 1, because it counts the frame that the
+reset pin cuts as bad on each port (`port 0 frames 124 ok 121 cut 1 bad 1 ...
+FAIL`). The per-port checker counts these frames again and excuses exactly
+the ones whose last line ends within a slot before the pin, as planned for this
+run (`1 frames cut by the reset pin, which the harness counts as bad` on every
+port).
+
+### First attempt
+
+The runs were made first from a clean clone of 6291f8d. The three simulations
+finished (long_clean in 4,853 s and long_events in 4,806 s on a busier
+machine), but the check crashed in `tests/top/check_link.py`, which looked for
+the probe parser in the module of the long-run checker's own class (fixed in
+e1ad8ef). The check started again on the same captures ran for more than 25
+minutes per port, because each merged row scanned every pass of the probe
+(fixed in 790fc72, which indexes the passes by row). The build folder of that
+attempt was lost before the second check finished, so it gave no figures, and
+all three runs were made again as above. The harness of that clone lacked the
+probe's hold assertion and the motion decision compare, which the runs above
+have.
+
+### Not run or not checked at full length
+
+- The runs ran on the RTL, not on the netlist.
+- No sensor at 1% drift, because such a clock does not qualify (README known
+  issues).
+- A clock stop inside an S line with good words in its last 12 word times is
+  not in any case (its substitution column is left open by the rules).
 
 ## Release 2.0
 
@@ -181,7 +283,7 @@ Each one added its own failure line, and the copy without a fault had none:
 | first channel read after the reset read as 0x0123 | outcome is neither refused nor served |
 | a frame away from the pin marked bad on port 3 | harness: port 3 frames 11 ok 7 cut 1 bad 2 ... FAIL |
 
-### Full length, not yet run
+### Estimate before the full-length run
 
 All three runs cut to eight frames then ran side by side on the same tree with
 `python3 tests/top/long.py --frames 8 --jobs 3` and passed in 654 s, the
@@ -197,7 +299,8 @@ the 2,460 s of simulation for each simulated second that the trial showed side
 by side, each simulation takes about 5,100 s. `make long` with the three runs
 side by side should then take about 2 h 10 min from an empty build folder
 (cases, harness build and three plans about 40 minutes, checks about 10) and
-needs about 11 GB for the three simulations. The full run has not been made.
+needs about 11 GB for the three simulations. The full run is in section
+*Release 2.1* above.
 
 No planted fault covers the rule that a second stop may meet the black frame
 already running instead of starting one. The rate over the spans and the
