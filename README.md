@@ -80,14 +80,14 @@ run record says which tree it was built from.
 
 | Target | State | Evidence |
 |---|---|---|
-| Bit-exact RTL against the model on generated scenes | met on all sixteen CI runs of the top-level testbench (64 sensor cases with drift from 100 to 5,000 ppm, link faults, cut and stopped lines, S count holds at and beside their threshold, restarts right after a stop, false preambles, lane dropouts, silent and dead lanes, pauses, stops and returns, second losses, resets, table writes, moving scenes with the check on), at 24 seeds each in the seed regression, and on the three full-length runs | clean clone of 6291f8d (16 of 16); *Seed regression* (clean clone of 6291f8d); *Full-length runs of four drifting sensors* |
+| Bit-exact RTL against the model on generated scenes | met on all sixteen CI runs of the top-level testbench (64 sensor cases with drift from 100 to 5,000 ppm, link faults, cut and stopped lines, S count holds at and beside their threshold, restarts right after a stop, false preambles, lane dropouts, silent and dead lanes, pauses, stops and returns, second losses, resets, table writes, moving scenes with the check on), at 24 seeds each in the seed regression, and on the three full-length runs (every frame of 121 per sensor, the probe's substitution column of every merged row and 107.8 to 111.5 million motion decisions per port equal to the model's) | clean clone of 6291f8d (16 of 16); *Seed regression* (clean clone of 6291f8d); *Full-length runs of four drifting sensors*, section "Release 2.1" (clean clone of 790fc72) |
 | With the check off, the output of release 1.0 | met: the check-off port of ci_k and three ports of ci_a equal digests of release 1.0's own output frames, and `release_frames.py --render` with the 2.1 model gives the committed digests byte for byte | `tests/top/release_frames.py` |
 | Model within the fixed tolerance of the floating-point method | met on every full-size scene of release 2.0 with the check off and on (worst with the check on 0.0084 / 0.057 / 1.7e-4 against 0.015 / 0.08 / 5e-4); **not met** on two of the seven new eight-frame scenes, check off and on, on the reset curve only; output rounding and kernel flips on the flat part of that curve, traced (known issue 10) | *Motion check in the model*; model tests (test_fixed_float) |
 | The check's own figures | met on seven of nine moving scenes: at most 1e-4 of a still frame falls back (worst 4.1e-5), at least 75% of the ghost pixels removed (worst 81.8%); ghost_right_slow and ghost_dark_vehicle miss, listed with their causes (known issue 9) | *Ghost figure on eight-frame scenes*; specification (Figures of the check) |
 | Growth of the merge unit by at most a tenth of release 1.0 | met and unchanged: +109 LUT4 with carry, -60 FF, +1 EBR, no multiplier, against 125, 136, 1 and 0 (`make growth` on the release clone) | *Release 2.1: place and route of four seeds from a clean clone* |
-| 60 frames per second from four drifting sensors, no row lost, the same delay in rows on every frame | met at release 2.0 (60.018, 59.982, 60.060 and 59.940 frames/s, no row lost); the three runs on the release 2.1 RTL are being made | *Full-length runs of four drifting sensors* |
-| Delay of at most eight rows | met: five row slots by construction; 5.048 to 5.051 rows on every line of the release 2.0 full-length runs | specification (Output stream); full-length runs |
-| A stopped sensor disturbs no other channel and resumes within two frames | met in CI and the full-length runs (release 2.0: first live frame 0.531 frames after a 40 ms stop); the model's sweep of the return time puts the latest first live line 1,485.94 slots after the return, against 1,500 (release 2.1 model at 790fc72, the same figure as release 2.0) | *Full-length runs of four drifting sensors*; *Return phase sweep* |
+| 60 frames per second from four drifting sensors, no row lost, the same delay in rows on every frame | met on the release 2.1 RTL in three runs of 121 frames per sensor: 60.01800, 59.98200, 60.06000 and 59.94000 frames/s, each the sensor's own rate, over the live frames of every port without a stop or reset and over the spans between resets and losses of the run with link faults; 0 rows lost, on the untouched frames of that run too (110 to 115 a port) | *Full-length runs of four drifting sensors*, section "Release 2.1" (clean clone of 790fc72) |
+| Delay of at most eight rows | met: five row slots by construction; 5.047 to 5.051 rows on every line of the release 2.1 full-length runs, with a spread of at most 0.0009 row on each port | specification (Output stream); *Full-length runs of four drifting sensors*, section "Release 2.1" |
+| A stopped sensor disturbs no other channel and resumes within two frames | met in CI and the full-length runs of release 2.1: first live frame 0.531 frames after a 40 ms stop, and 0.998 and 0.478 frames after the two stops of a second loss, while the other ports lost no row; the model's sweep of the return time puts the latest first live line 1,485.94 slots after the return, against 1,500 (release 2.1 model at 790fc72, the same figure as release 2.0) | *Full-length runs of four drifting sensors*; *Return phase sweep* |
 | Pins, clocks, PLL settings and floorplan regions of release 1.0 | met: `make freeze-check` on the release clone, pins, clocks, PLL settings and the 192 region lines equal to those of 31ed2b3 | *Release 2.1: place and route of four seeds from a clean clone* |
 | Every clock met on the whole device, hold included, on the committed seed and at least one other | met on all four seeds from a clean clone of 45fe69c, all routed: `sys_clk` 126.18 (seed 1), 125.71, 123.67 and 124.22 MHz against 99 (release 2.0: 119.98, 112.68, 128.92, 123.02), every other clock with wider margin; the fall on seed 3 was read and has no single cause | *Release 2.1: place and route of four seeds from a clean clone* |
 | Bitstream packs | met on seed 1 of the release run | *Release 2.1: place and route of four seeds from a clean clone* |
@@ -101,7 +101,7 @@ run record says which tree it was built from.
 | Every top-level run at 20 or more seeds | met: `make seed-regression`, the sixteen CI runs at 24 seeds each, 384 of 384 cells pass on the release 2.1 RTL and model; on release 2.0, 8 cells of ci_f failed, all on the frame that starts as the simulation ends, which the checker's end-of-run rule now places | *Seed regression* (clean clone of 6291f8d) |
 | Synthesis gives the same netlist every time | met at release 2.0 (five syntheses, one netlist, Yosys on one thread); the netlist check passed in the release run | *Synthesis determinism* |
 | Planted faults caught by CI | 10 of 10, and 3 drawn faults listed as equivalent (proved unchanged by Yosys); every check of the top-level testbench fails on its own planted fault, 37 of 37 with the receiver that never holds its S count (`tests/top/plant.py`, outside CI, at 419bcbd); the receiver's unit bench adds 12 rows (45 caught, 2 lines gone) | `tests/faults/table.csv`; `tests/top/plant.py`; `sim/unit/rx/plant.py` |
-| CI from a fresh clone with an empty HOME | all 18 checks pass from a fresh clone of f5db8ab with an empty HOME in 13 min 0 s (`.ci/run`, apt and pip included); the fresh clone of 0ea9cb0 before it failed the register testbench alone, which still expected VERSION 0x0200 (fixed in bf5de6d) | `.ci/run` |
+| CI from a fresh clone with an empty HOME | all 18 checks pass from a fresh clone of 7fcd426 with an empty HOME in 8 min 7 s (`.ci/run`, apt and pip included), and from f5db8ab in 13 min 0 s; the fresh clone of 0ea9cb0 before it failed the register testbench alone, which still expected VERSION 0x0200 (fixed in bf5de6d) | `.ci/run` |
 | Resources against the estimate of about 47,700 LUTs, 132 RAMs and 116 multipliers | 45,966 LUT4 (carry halves included), 51,809 FF, 156 DP16KD and 124 MULT18X18D on seed 1 of the release run (release 2.0: 45,671, 51,717, 156, 124); see known issue 2 | *Release 2.1: place and route of four seeds from a clean clone* |
 
 ## Known issues
@@ -132,7 +132,10 @@ Targets and checks
    shared DSP control inputs. That the bitstream is unchanged by it rests on
    nextpnr's device database and a comparison of the textual configurations; no
    bitstream was loaded onto a device.
-6. The full-length runs on the release 2.1 RTL, link faults and resets included, are not yet recorded.
+6. The full-length runs ran on the RTL only. The port 3 delays of two of them
+   sit 0.0012 row earlier than at release 2.0 with the same spread, and the
+   cause was not traced. A clock stop inside an S line with good words in its
+   last 12 word times is not in any full-length case.
 7. The netlist smoke test ran ci_wrap (full size) only on the netlist of an
    earlier copy of the receiver, which lacked the group's start at the current
    pop. The run on the release RTL's netlist was stopped when the build disk
