@@ -10,7 +10,7 @@ Rows R1 to R11 come from the first review of the plan, rows S1 to S5 from a
 second review, and rows P1 to P11 were found while the specification and the top level were built.
 Rows M1 to M7 come from the review of the motion check of release 2.0, and rows P12
 to P15 are faults of release 1.0 that were found after it and fixed in release 2.0.
-Rows E1 to E14 are link events on which the model and the RTL of release 2.0
+Rows E1 to E15 are link events on which the model and the RTL of release 2.0
 decided differently or that no case reached, and gaps of its testbench, closed in
 release 2.1.
 
@@ -264,6 +264,11 @@ E14   The netlist smoke test ran without the S  moderate  The probe's nets are k
       and on four runs only.                              names, so its assertions, the cut-line       ci_wrap passed only on the netlist of an
                                                           check and the decisions run on the netlist;  earlier receiver (record Release checks)
                                                           the test runs every CI run.
+E15   No link fault had run at full length:     moderate  None needed in the design; a full-length     Full-length run long_faults (make long,
+      the second loss in black frames, cut                run puts them on four drifting sensors with  record Full-length runs of four drifting
+      lines, dropouts, a silent lane and the              the motion check on, and judges the rate     sensors, section Release 2.1)
+      resets were checked on short frames                 over the spans between resets and losses
+      only.                                               and every untouched frame.
 ====  ========================================  ========  ===========================================  ============================================
 
 The 445.5 Mb/s input budget closes on the data-sheet setup and hold figures only
