@@ -96,7 +96,7 @@ run record says which tree it was built from.
 | Every unit a third above its clock out of context | met for every unit; the receiver with the link rules at 155.18 to 179.40 MHz on four seeds (target 148.5); the merge (unchanged) at 152.5 to 167.5 MHz | *Receiver out of context and the S count hold*; `runs/ooc-*.md` |
 | Sensor and output timing budgets close | met, with 21 of 39 figures marked as assumptions | *spume-hdr I/O timing budgets*; `flow/io_budget.py` |
 | Testbench covers 90% of the RTL's lines | met: 98.6% (3,092 of 3,137 lines) over the sixteen CI runs, at b59a012; `sensor_rx.v` 454 of 454 lines | *Release checks* |
-| Smoke test on the synthesized netlist | met on the fifteen short CI runs on the netlist of the release RTL, with the probe bound to the kept nets (S ring and hold assertions, cut-line check and motion decisions), 15 of 15; ci_wrap passed only on the netlist of an earlier receiver (known issue 7) | *Release checks* |
+| Smoke test on the synthesized netlist | met on all sixteen CI runs on the netlist of the release RTL, with the probe bound to the kept nets (S ring and hold assertions, cut-line check and motion decisions): the fifteen short runs, 15 of 15, and ci_wrap at full size from a clean clone of 790fc72 (7,431 s); see known issue 7 | *Release checks* |
 | No unknown control output after reset | met in a four-state Icarus run of 62 us (clean clone of b59a012, 4,455 `pix` cycles with known control outputs) | `sim/four_state/` |
 | Every top-level run at 20 or more seeds | met: `make seed-regression`, the sixteen CI runs at 24 seeds each, 384 of 384 cells pass on the release 2.1 RTL and model; on release 2.0, 8 cells of ci_f failed, all on the frame that starts as the simulation ends, which the checker's end-of-run rule now places | *Seed regression* (clean clone of 6291f8d) |
 | Synthesis gives the same netlist every time | met at release 2.0 (five syntheses, one netlist, Yosys on one thread); the netlist check passed in the release run | *Synthesis determinism* |
@@ -132,16 +132,14 @@ Targets and checks
    shared DSP control inputs. That the bitstream is unchanged by it rests on
    nextpnr's device database and a comparison of the textual configurations; no
    bitstream was loaded onto a device.
-6. The full-length runs ran on the RTL only. The port 3 delays of two of them
-   sit 0.0012 row earlier than at release 2.0 with the same spread, and the
-   cause was not traced. A clock stop inside an S line with good words in its
-   last 12 word times is not in any full-length case.
-7. The netlist smoke test ran ci_wrap (full size) only on the netlist of an
-   earlier copy of the receiver, which lacked the group's start at the current
-   pop. The run on the release RTL's netlist was stopped when the build disk
-   filled, and it takes about 2 h 40 min. The netlist under test keeps the
-   probe's 21 nets, so it differs a little from the shipping netlist (51,805
-   against 51,801 flip-flops and 25,212 against 25,174 LUT4 at H = 16).
+6. The port 3 delays of two of the full-length runs sit 0.0012 row earlier
+   than at release 2.0 with the same spread, and the cause was not traced. A
+   clock stop inside an S line with good words in its last 12 word times is
+   not in any full-length case.
+7. The netlist under test in the smoke test keeps the probe's 21 nets, so it
+   differs a little from the shipping netlist (51,805 against 51,801
+   flip-flops and 25,212 against 25,174 LUT4 at H = 16). The full-length runs
+   were not run on the netlist.
 8. The sensor lanes of both sensors of a side share one bank (6 on the left, 3 on
    the right) instead of one bank per sensor as planned, because nextpnr gives
    the first edge clock of every bank the same CLKDIVF. Pins are frozen, so the

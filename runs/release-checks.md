@@ -70,7 +70,7 @@ clean clone*).
 |---|---|---|
 | line coverage | `make coverage`, clean clone of b59a012 | PASS: 3,092 of 3,137 lines, 98.6%, over the sixteen CI runs, in 412 s; `sensor_rx.v` 454 of 454 lines, `sensor_rx_lane.v`, `row_flywheel.v` and `lum_log.v` every line, `merge.v` 314 of 316 |
 | netlist smoke test, short runs | `flow/netlist_smoke.py --rtl <copy of rtl/> --jobs 3` on the fifteen short CI runs, with the probe bound to the kept nets | PASS: 15 of 15 in 59 min (synthesis 442 s, build 1,122 s, 265 to 491 s a run); the S ring and hold assertions, the cut-line check and the motion decisions ran on the netlist |
-| netlist smoke test, ci_wrap | the same on run ci_wrap (H = 720) | PASS on the netlist of an earlier copy of rtl/ whose `sensor_rx.v` lacked the start at the current pop (the rest equal to the release RTL), in 8,223 s of simulation; on the release RTL's netlist **not run**: the attempt was stopped when the build disk filled, and a new one takes about 2 h 40 min |
+| netlist smoke test, ci_wrap | `flow/netlist_smoke.py --only ci_wrap --jobs 2 --timeout 20000`, clean clone of 790fc72 (release rtl/) | PASS in 7,431 s (synthesis 399 s, build 827 s, simulation 6,160 s): 10 frames compared on four ports, 0 with mismatches, 7,200 merged rows and 9.2 million motion decisions equal to the model's, 4.9 million S ring reads with the assertion silent. An earlier attempt had passed only on the netlist of a copy of rtl/ whose `sensor_rx.v` lacked the start at the current pop |
 | crossing bounds | `make cdc-bounds` on seed 1 of the release run | PASS, 0 failures over 2,877 paths; largest routed delay 4.78 ns (sys_clk to reg_clk) |
 | four-state run | `sh sim/four_state/run.sh`, clean clone of b59a012 | PASS, 4,455 `pix` cycles with known control outputs, 62.3 us |
 | seed regression | `make seed-regression JOBS=6`, clean clone of 6291f8d | PASS, 384 of 384 cells (record *Seed regression*) |
