@@ -89,5 +89,19 @@ seed regression: PASS (384 of 384 cells) in 27.5 min
 
 Over all cells that is 1.92 hours of simulation and 2.74 hours of cell time.
 Every cell of every run passed at offsets 0 to 23, so no failure is left to
-read. The full-size suite (`--suite full`) and the full-length runs are not part
+read.
+
+The regression ran again on a clean clone of d038483, whose `rtl/` and
+`model/` are those of the release and whose checker adds the probe's S count
+hold assertion, the motion decisions compared with the model on every merged
+pixel, and the link columns of every merged row (the probe's first substituted
+column against the model's). With the machine to itself and twelve jobs:
+
+```
+make seed-regression JOBS=12
+seed regression: PASS (384 of 384 cells) in 9.8 min
+```
+
+Every run passed at all 24 offsets again, with 1.19 hours of simulation and
+1.77 hours of cell time over all cells. The full-size suite (`--suite full`) and the full-length runs are not part
 of the regression.
