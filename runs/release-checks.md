@@ -73,7 +73,7 @@ clean clone*).
 | netlist smoke test, ci_wrap | `flow/netlist_smoke.py --only ci_wrap --jobs 2 --timeout 20000`, clean clone of 790fc72 (release rtl/) | PASS in 7,431 s (synthesis 399 s, build 827 s, simulation 6,160 s): 10 frames compared on four ports, 0 with mismatches, 7,200 merged rows and 9.2 million motion decisions equal to the model's, 4.9 million S ring reads with the assertion silent. An earlier attempt had passed only on the netlist of a copy of rtl/ whose `sensor_rx.v` lacked the start at the current pop |
 | crossing bounds | `make cdc-bounds` on seed 1 of the release run | PASS, 0 failures over 2,877 paths; largest routed delay 4.78 ns (sys_clk to reg_clk) |
 | four-state run | `sh sim/four_state/run.sh`, clean clone of b59a012 | PASS, 4,455 `pix` cycles with known control outputs, 62.3 us |
-| seed regression | `make seed-regression JOBS=6`, clean clone of 6291f8d | PASS, 384 of 384 cells (record *Seed regression*) |
+| seed regression | `make seed-regression JOBS=6`, clean clone of 6291f8d, and `JOBS=12` on a clean clone of d038483 with the probe's hold, decision and link-column checks | PASS, 384 of 384 cells both times (record *Seed regression*) |
 
 Coverage below 100% is in the same places as at release 2.0: `channel_regs.v`
 (237 of 262), `clock_monitor.v` (61 of 69, a clock outside the window and an
