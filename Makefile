@@ -217,7 +217,7 @@ release-checks:
 freeze-check:
 	$(PYTHON) flow/freeze_check.py
 
-# Full-length runs of four drifting sensors, 121 frames each (about 1 h 45 min)
+# Full-length runs of four drifting sensors, 121 frames each (about 1 h 35 min)
 long:
 	$(PYTHON) tests/top/long.py --jobs 4
 

@@ -69,7 +69,7 @@ make freeze-check     # pins, clocks, PLL settings and floorplan regions against
 This is release 2.1; the VERSION register reads 0x0201. It gives every link
 event on which the model and the RTL used to decide differently one rule, which
 the specification states and the model, the receiver and the testbenches follow
-(review rows E1 to E9), and it closes the other gaps of rows E10 to E14, on the
+(review rows E1 to E9), and it closes the other gaps of rows E10 to E15, on the
 pins, clocks, PLL settings and floorplan regions of release 1.0. The release RTL
 is that of commit 601c99d (receiver, VERSION in 2ea7349) and the release model
 that of 6291f8d (f88bd71 and an atomic write of the scene generator). The release

@@ -33,9 +33,9 @@ lines, lane dropouts, a silent lane), a pix reset and a hold of the reset pin,
 after which the model restarts every port as at power-up. It checks every frame
 against the model like `check.py`, and adds the frame numbering, the rate over
 the whole run (over the spans of live frames between resets and losses in the
-third run) and the delay on every line. The first two took about 1 h 45 min at
-release 1.0 side by side (run record *Full-length runs of four drifting
-sensors*). Each run has its own seed (1, 2 and 3), and `--seed N` is an offset
+third run) and the delay on every line. The three took 1 h 35 min side by side at
+release 2.1 from an empty build folder (run record *Full-length runs of four
+drifting sensors*). Each run has its own seed (1, 2 and 3), and `--seed N` is an offset
 as for `run.py`. `--frames N` cuts every case to N
 frames and moves the events in proportion, keeping each event's frames inside
 the run.
