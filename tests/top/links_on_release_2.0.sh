@@ -4,15 +4,17 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-release=9eb6d58
+release=${RELEASE:-9eb6d58}
 out=${1:-build/links_on_2.0}
 rm -rf "$out"
 mkdir -p "$out/rtl" "$out/model"
 
 # release 2.0 RTL; the probe binds to s_count_held, which 2.0 lacks, so the net reads 0
 git archive "$release" rtl | tar -x -C "$out/rtl"
-sed -i 's|^    wire \[8:0\]  s_wr_gray;$|&\n    wire        s_count_held = 1'"'"'b0;|' "$out/rtl/rtl/hdr_channel.v"
-grep -q "s_count_held = 1'b0" "$out/rtl/rtl/hdr_channel.v"
+if ! grep -q "s_count_held" "$out/rtl/rtl/hdr_channel.v"; then
+    sed -i 's|^    wire \[8:0\]  s_wr_gray;$|&\n    wire        s_count_held = 1'"'"'b0;|' "$out/rtl/rtl/hdr_channel.v"
+    grep -q "s_count_held = 1'b0" "$out/rtl/rtl/hdr_channel.v"
+fi
 
 # release 2.1 model and scene generator with the channel model of release 2.0
 git archive HEAD model | tar -x -C "$out/model"
@@ -30,7 +32,7 @@ SPUME_TB_BUILD=$PWD/$out/tb_model SPUME_TB_MODEL=$PWD/$out/model/model \
 echo "release 2.0 model: run.py exit $status, log $out/model.log"
 model_status=$status
 
-failed=$(grep -c "verdict FAIL" "$out/rtl.log" "$out/model.log" | awk -F: '{s += $2} END {print s}')
+failed=$(cat "$out/rtl.log" "$out/model.log" | awk '/verdict FAIL/ {n++} END {print n + 0}')
 echo "runs failed: $failed of 6"
 if [ "$rtl_status" -ne 1 ] || [ "$model_status" -ne 1 ] || [ "$failed" -ne 6 ]; then
     echo "links on release 2.0: FAIL (every run should fail)"
