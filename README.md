@@ -76,7 +76,9 @@ that of 6291f8d (f88bd71 and an atomic write of the scene generator). The releas
 place and route ran on a clean clone of 45fe69c. Later commits change tests,
 documents and run records, and none changes `rtl/`, the constraints or the
 place-and-route steps. Every figure below names the run that made it, and each
-run record says which tree it was built from.
+run record says which tree it was built from. Each link-event run fails on the
+release 2.0 receiver or channel model wherever that side decided differently
+(record *Link-event runs on release 2.0*).
 
 | Target | State | Evidence |
 |---|---|---|
