@@ -259,3 +259,9 @@ Verification gaps
 31. The spacing of at least six cycles between a stopped line's end event and
     the event before it is visible only in the receiver's unit testbench; the
     model places that end event two word times after the stop.
+32. `tests/top/links_on_release_2.0.sh` passes when all six runs fail on the
+    release 2.0 receiver and model, whatever the failure; which case fails on
+    which rows was read from its logs (record *Link-event runs on release
+    2.0*). At top level the clock stop inside an S line (E7) cannot fail on the
+    2.0 model, because its row is black at the port and that model gives no
+    substitution column, so it is seen to fail in the model tests only.

@@ -127,6 +127,15 @@ suite plus one (ci_a 1 to ci_dropout 13, full 1). Runs picked with `--only` were
 then numbered from 1 again, so the planted faults that simulate a single run and
 the netlist smoke test now see other stimulus than before.
 
+## Link events on release 2.0
+
+`tests/top/links_on_release_2.0.sh` runs link_a to link_c once on `rtl/` of
+release 2.0 and once on the release 2.0 channel model (with the 2.1 scene
+generator, so the cases are the same), and passes only when all six runs fail.
+The probe's `s_count_held` net, which 2.0 lacks, is tied to 0 in its copy of
+the RTL. `RELEASE=<commit>` picks another tree, and with `RELEASE=HEAD` every
+run passes and the script fails.
+
 ## Seed regression
 
 `make seed-regression` (`flow/seed_regression.py`) runs every run of the CI
