@@ -103,7 +103,7 @@ release 2.0 receiver or channel model wherever that side decided differently
 | Every top-level run at 20 or more seeds | met: `make seed-regression`, the sixteen CI runs at 24 seeds each, 384 of 384 cells pass on the release 2.1 RTL and model, at 6291f8d and again at d038483 with the probe's hold assertion, decision and link-column checks (9.8 min); on release 2.0, 8 cells of ci_f failed, all on the frame that starts as the simulation ends, which the checker's end-of-run rule now places | *Seed regression* (clean clones of 6291f8d and d038483) |
 | Synthesis gives the same netlist every time | met at release 2.0 (five syntheses, one netlist, Yosys on one thread); the netlist check passed in the release run | *Synthesis determinism* |
 | Planted faults caught by CI | 10 of 10, and 3 drawn faults listed as equivalent (proved unchanged by Yosys); every check of the top-level testbench fails on its own planted fault, 37 of 37 with the receiver that never holds its S count (`tests/top/plant.py`, outside CI, at 419bcbd); the receiver's unit bench adds 12 rows (45 caught, 2 lines gone) | `tests/faults/table.csv`; `tests/top/plant.py`; `sim/unit/rx/plant.py` |
-| CI from a fresh clone with an empty HOME | all 18 checks pass from a fresh clone of 738b263 with an empty HOME in 7 min 1 s (`.ci/run`, apt and pip included), and from 7fcd426 in 8 min 7 s; the fresh clone of 0ea9cb0 before it failed the register testbench alone, which still expected VERSION 0x0200 (fixed in bf5de6d) | `.ci/run` |
+| CI from a fresh clone with an empty HOME | all 18 checks pass from a fresh clone of 6a868a1 with an empty HOME in 7 min 29 s (`.ci/run`, apt and pip included), and from 738b263 in 7 min 1 s; the fresh clone of 0ea9cb0 before it failed the register testbench alone, which still expected VERSION 0x0200 (fixed in bf5de6d) | `.ci/run` |
 | Resources against the estimate of about 47,700 LUTs, 132 RAMs and 116 multipliers | 45,966 LUT4 (carry halves included), 51,809 FF, 156 DP16KD and 124 MULT18X18D on seed 1 of the release run (release 2.0: 45,671, 51,717, 156, 124); see known issue 2 | *Release 2.1: place and route of four seeds from a clean clone* |
 
 ## Known issues
