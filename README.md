@@ -88,7 +88,7 @@ release 2.0 receiver or channel model wherever that side decided differently
 | The check's own figures | met on seven of nine moving scenes: at most 1e-4 of a still frame falls back (worst 4.1e-5), at least 75% of the ghost pixels removed (worst 81.8%); ghost_right_slow and ghost_dark_vehicle miss, listed with their causes (known issue 9) | *Ghost figure on eight-frame scenes*; specification (Figures of the check) |
 | Growth of the merge unit by at most a tenth of release 1.0 | met and unchanged: +109 LUT4 with carry, -60 FF, +1 EBR, no multiplier, against 125, 136, 1 and 0 (`make growth` on the release clone) | *Release 2.1: place and route of four seeds from a clean clone* |
 | 60 frames per second from four drifting sensors, no row lost, the same delay in rows on every frame | met on the release 2.1 RTL in three runs of 121 frames per sensor: 60.01800, 59.98200, 60.06000 and 59.94000 frames/s, each the sensor's own rate, over the live frames of every port without a stop or reset and over the spans between resets and losses of the run with link faults; 0 rows lost, on the untouched frames of that run too (110 to 115 a port) | *Full-length runs of four drifting sensors*, section "Release 2.1" (clean clone of 790fc72) |
-| Delay of at most eight rows | met: five row slots by construction; 5.047 to 5.051 rows on every line of the release 2.1 full-length runs, with a spread of at most 0.0009 row on each port | specification (Output stream); *Full-length runs of four drifting sensors*, section "Release 2.1" |
+| Delay of at most eight rows | met: five row slots by construction; 5.047 to 5.050 rows on every line of the release 2.1 full-length runs, with a spread of at most 0.0009 row on each port | specification (Output stream); *Full-length runs of four drifting sensors*, section "Release 2.1" |
 | A stopped sensor disturbs no other channel and resumes within two frames | met in CI and the full-length runs of release 2.1: first live frame 0.531 frames after a 40 ms stop, and 0.998 and 0.478 frames after the two stops of a second loss, while the other ports lost no row; the model's sweep of the return time puts the latest first live line 1,485.94 slots after the return, against 1,500 (release 2.1 model at 790fc72, the same figure as release 2.0) | *Full-length runs of four drifting sensors*; *Return phase sweep* |
 | Pins, clocks, PLL settings and floorplan regions of release 1.0 | met: `make freeze-check` on the release clone, pins, clocks, PLL settings and the 192 region lines equal to those of 31ed2b3 | *Release 2.1: place and route of four seeds from a clean clone* |
 | Every clock met on the whole device, hold included, on the committed seed and at least one other | met on all four seeds from a clean clone of 45fe69c, all routed: `sys_clk` 126.18 (seed 1), 125.71, 123.67 and 124.22 MHz against 99 (release 2.0: 119.98, 112.68, 128.92, 123.02), every other clock with wider margin; the fall on seed 3 was read and has no single cause | *Release 2.1: place and route of four seeds from a clean clone* |
