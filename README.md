@@ -134,8 +134,10 @@ Targets and checks
    shared DSP control inputs. That the bitstream is unchanged by it rests on
    nextpnr's device database and a comparison of the textual configurations; no
    bitstream was loaded onto a device.
-6. The port 3 delays of two of the full-length runs sit 0.0012 row earlier
-   than at release 2.0 with the same spread, and the cause was not traced. A
+6. The port 3 delays of two of the full-length runs sit 0.0012 row (one
+   sensor word time) earlier than at release 2.0 with the same spread, because
+   the 2.1 receiver passes that sensor's lines on one word sooner from the
+   same stimulus; which change of the receiver does it was not confirmed. A
    clock stop inside an S line with good words in its last 12 word times is
    not in any full-length case.
 7. The netlist under test in the smoke test keeps the probe's 21 nets, so it

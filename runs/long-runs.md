@@ -70,9 +70,16 @@ matched the model bit for bit, the frames after the reset pin with the model
 that restarts there. The delays of ports 0 to 2 of long_clean and long_events
 are those of release 2.0 to the last digit. On port 3 of both runs the whole
 range sits 0.0012 row earlier than at release 2.0 with the same spread of
-0.0009 row. The runs' seeds are the same, so the sensor's phase or lane skews
-must have come out differently from the planner or the case generator, which
-changed for release 2.1. We did not trace it further.
+0.0009 row. The planner gives that sensor the same start time and lane
+skews as at release 2.0 (`top.plan` of 9eb6d58 on long_clean, same seed, read
+from its `run.json`). Eight frames of long_clean on the release 2.0 RTL and on
+the release 2.1 RTL, with the same plan (`long.py --frames 8 --only long_clean`,
+the 2.0 copy with the probe's hold net tied to 0), gave port 3 5.04876 ..
+5.04966 and 5.04754 .. 5.04845 rows, and ports 0 to 2 the same figures on
+both. The 2.1 receiver therefore passes this sensor's lines on 2.01 `pix`
+cycles sooner, which is one sensor word time (26.97 ns at -1,000 ppm). The
+group's start at the current pop is the change of release 2.1 that can move a
+group by one word, but we did not confirm it line by line.
 The stopped sensor of long_events was live again 0.531 frames after its clock
 came back. In long_faults sensor 1 was live again 0.998 frames after the first
 stop and 0.478 frames after the second, which fell in the black frame that the
