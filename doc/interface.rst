@@ -156,8 +156,9 @@ Every read word is fetched when the previous word's first nibble is driven
 fetch, a status word that needs a snapshot from ``sys``, is answered within 7
 ``reg`` cycles.
 
-The host must meet the following, which include one ``reg`` period for the
-synchronizers and a margin of about 5 ns:
+The host must meet the following. The three 25 ns limits hold one ``reg``
+period for the synchronizers, the board and route skews and the clock jitter,
+and leave 1.95 ns (*spume-hdr I/O timing budgets*, Register port):
 
 ==============================================  ===========  ===================
 Parameter                                       Limit        Reason

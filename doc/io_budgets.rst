@@ -177,29 +177,33 @@ Write nibbles, the command and the address are taken from the same
 synchronizer edge that first sees SCLK high, which comes up to one ``reg``
 period after SCLK reaches the flop. The IO lines must therefore be stable from
 just before the SCLK rising edge until one ``reg`` period after it. The host
-changes them after its falling edge (mode 0). At 12 MHz, with SCLK high and low
-for at least 45% of the period (37.5 ns), we get:
+changes them after its falling edge (mode 0). The budget takes the host limits
+of the interface document (*spume-hdr interface*, QSPI timing), SCLK high and
+low for at least 25 ns each, and ``flow/io_budget.py`` fails when that table
+asks for other figures:
 
 ===================================  =========  =========  ===================================
 Term                                 Before     After      Kind
                                      SCLK rise  SCLK rise
 ===================================  =========  =========  ===================================
-Shortest SCLK low or high time       37.500 ns  37.500 ns  assumption (45% of 83.333 ns)
+Shortest SCLK low or high time       25.000 ns  25.000 ns  design (interface, QSPI timing)
 Host IO output delay                 5.000 ns              assumption
 Latest sample, one ``reg`` cycle                20.202 ns  design
 Board skew, IO to SCLK               0.500 ns   0.500 ns   assumption
 Route skew, IO to SCLK               2.000 ns   2.000 ns   assumption
 ``reg_clk`` jitter                              0.350 ns   assumption
-Margin                               30.000 ns  14.448 ns
+Margin                               17.500 ns  1.948 ns
 ===================================  =========  =========  ===================================
 
 A bit lasts 4.125 ``reg`` cycles at 12 MHz, and each SCLK level lasts more
 than one ``reg`` period, so every edge is seen once. CS goes through the same
 synchronizer. It must be low at the edge that first sees SCLK high, and still
 low one ``reg`` period after the last rising edge, or that nibble is lost. With
-an assumed host spacing of half an SCLK period (41.667 ns) from CS to the
-first and from the last rising edge, the margins are 39.167 ns before and
-18.615 ns after, with the same skews and jitter as above.
+the interface's 25 ns from CS to the first and from the last rising edge to
+CS, the margins are 22.500 ns before and 1.948 ns after, with the same skews
+and jitter as above. The two margins after an SCLK rising edge are the
+smallest of the register port, and they rest on the assumed 2.0 ns route
+skew.
 
 Oscillator and PLL
 ------------------
@@ -238,10 +242,10 @@ Output port setup at the host      2.13 ns
 Output port hold at the host       3.63 ns
 QSPI read setup at the host        9.01 ns
 QSPI read hold at the host         38.40 ns
-QSPI write sampling, before SCLK   30.00 ns
-QSPI write sampling, after SCLK    14.45 ns
-QSPI CS before the first SCLK      39.17 ns
-QSPI CS after the last SCLK        18.61 ns
+QSPI write sampling, before SCLK   17.50 ns
+QSPI write sampling, after SCLK    1.95 ns
+QSPI CS before the first SCLK      22.50 ns
+QSPI CS after the last SCLK        1.95 ns
 Clock drift                        150.00 ppm
 Clock uncertainty                  0.10 ns
 =================================  ===========

@@ -15,6 +15,7 @@ HSIO_CENTERED = HSIO + ", GDDRX2_RX.ECLK.Centered preference example at maximum 
 TRELLIS = "Project Trellis ECP5 timing database, speed grade 8"
 SPEC = "spume-hdr specification"
 BUDGETS = "spume-hdr I/O timing budgets"
+INTERFACE = "spume-hdr interface, QSPI timing"
 SOW = "Statement of work"
 
 # Figures: name -> (value, unit, kind, source)
@@ -57,10 +58,10 @@ FIGURES = {
     "lvcmos33_slow_output": (4.0, "ns", "assumption", "LVCMOS33 output buffer, 8 mA, slow slew, host load"),
     "host_qspi_setup": (3.0, "ns", "assumption", "host QSPI read data setup before its SCLK rising edge"),
     "host_qspi_hold": (2.0, "ns", "assumption", "host QSPI read data hold after its SCLK rising edge"),
-    "host_sclk_duty": (45.0, "%", "assumption", "shortest SCLK high or low time as a share of the period"),
+    "host_sclk_level": (25.0, "ns", "design", INTERFACE + ", SCLK high time, SCLK low time"),
     "host_qspi_output_delay": (5.0, "ns", "assumption", "host IO change after its SCLK falling edge, maximum"),
-    "host_cs_spacing": (50.0, "%", "assumption",
-                        "host CS fall before the first SCLK rising edge and CS rise after the last one"),
+    "host_cs_lead": (25.0, "ns", "design", INTERFACE + ", CS low to first SCLK rising edge"),
+    "host_cs_lag": (25.0, "ns", "design", INTERFACE + ", last SCLK rising edge to CS high"),
 
     # Oscillator and PLL
     "design_drift": (300.0, "ppm", "design", SPEC + ", Clocks"),
@@ -171,7 +172,7 @@ def budgets(f):
         ("shortest sampling latency", (f("read_latency_cycles") - 1) * reg_period),
         ("host hold", -f("host_qspi_hold")),
     ]))
-    sclk_level = sclk_period * f("host_sclk_duty") / 100
+    sclk_level = f("host_sclk_level")
     checks.append(("QSPI write sampling, before SCLK", "ns", [
         ("shortest SCLK low time", sclk_level),
         ("host IO output delay", -f("host_qspi_output_delay")),
@@ -186,14 +187,13 @@ def budgets(f):
         ("reg_clk jitter", -f("pll_output_jitter")),
     ]))
 
-    cs_spacing = sclk_period * f("host_cs_spacing") / 100
     checks.append(("QSPI CS before the first SCLK", "ns", [
-        ("host CS lead", cs_spacing),
+        ("host CS lead", f("host_cs_lead")),
         ("board skew, CS to SCLK", -f("qspi_board_flight")),
         ("route skew, CS to SCLK", -f("fabric_route_in")),
     ]))
     checks.append(("QSPI CS after the last SCLK", "ns", [
-        ("host CS lag", cs_spacing),
+        ("host CS lag", f("host_cs_lag")),
         ("latest sample, one reg cycle", -reg_period),
         ("board skew, CS to SCLK", -f("qspi_board_flight")),
         ("route skew, CS to SCLK", -f("fabric_route_in")),
@@ -232,16 +232,43 @@ def doc_margins(path, labels):
     return found
 
 
+# The host limits of the interface document, which the QSPI budgets take as given
+HOST_LIMITS = {
+    "SCLK high time, SCLK low time": "host_sclk_level",
+    "CS low to first SCLK rising edge": "host_cs_lead",
+    "last SCLK rising edge to CS high": "host_cs_lag",
+}
+
+
+def host_limits(path, figures):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise FigureError("cannot read %s: %s" % (path, error.strerror))
+    errors = []
+    for row, name in HOST_LIMITS.items():
+        match = re.search(r"^%s\s{2,}(\d+(?:\.\d+)?) ns min\s" % re.escape(row), text, re.MULTILINE)
+        if not match:
+            errors.append("%s: no row in the host table of %s" % (row, path))
+        elif float(match.group(1)) != figures(name):
+            errors.append("%s: the interface document asks %s ns, the budget uses %s ns"
+                          % (row, match.group(1), figures(name)))
+    return errors
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--doc", default=os.path.join(REPO, "doc", "io_budgets.rst"),
                         help="document whose margin summary must match")
+    parser.add_argument("--interface", default=os.path.join(REPO, "doc", "interface.rst"),
+                        help="document whose QSPI host limits the budgets must use")
     args = parser.parse_args()
 
     figures = Figures(FIGURES)
     try:
         checks, targets = budgets(figures)
         errors = figures.check()
+        errors += host_limits(args.interface, figures)
         documented = doc_margins(args.doc, [label for label, _, _ in checks])
     except (FigureError, TypeError, ValueError, ZeroDivisionError) as error:
         print("io_budget: %s" % error, file=sys.stderr)

@@ -96,7 +96,7 @@ release 2.0 receiver or channel model wherever that side decided differently
 | Every clock crossing listed, synchronized and within its routed-delay bound | met on seed 1 of the release run (`make cdc-bounds`, 2,877 paths, 0 failures, largest 4.78 ns) | *Release 2.1: place and route of four seeds from a clean clone*; specification (Clock crossings) |
 | Every port has its pin and I/O standard | met: 97 signals on 125 balls, checked by `flow/pinplan.py --check` in CI | specification (Pins and banks); interface document (Pins) |
 | Every unit a third above its clock out of context | met for every unit; the receiver with the link rules at 155.18 to 179.40 MHz on four seeds (target 148.5); the merge (unchanged) at 152.5 to 167.5 MHz | *Receiver out of context and the S count hold*; `runs/ooc-*.md` |
-| Sensor and output timing budgets close | met, with 21 of 39 figures marked as assumptions | *spume-hdr I/O timing budgets*; `flow/io_budget.py` |
+| Sensor and output timing budgets close | met, with 19 of 40 figures marked as assumptions; the QSPI host limits are the interface document's 25 ns, which leave 1.95 ns after an SCLK rising edge and before CS rises | *spume-hdr I/O timing budgets*; `flow/io_budget.py` |
 | Testbench covers 90% of the RTL's lines | met: 98.6% (3,092 of 3,137 lines) over the sixteen CI runs, at b59a012; `sensor_rx.v` 454 of 454 lines | *Release checks* |
 | Smoke test on the synthesized netlist | met on all sixteen CI runs on the netlist of the release RTL, with the probe bound to the kept nets (S ring and hold assertions, cut-line check and motion decisions): the fifteen short runs, 15 of 15, and ci_wrap at full size from a clean clone of 790fc72 (7,431 s); see known issue 7 | *Release checks* |
 | No unknown control output after reset | met in a four-state Icarus run of 62 us (clean clone of b59a012, 4,455 `pix` cycles with known control outputs) | `sim/four_state/` |
@@ -255,9 +255,12 @@ Verification gaps
 29. Three of the nine planted faults drawn for the check were equivalent (the
     off-by-one operator on a bit range that is cut back), and rows 5 to 13 name
     lines of `rtl/merge.v` at e3c67fe, so an edit of that file can move them.
-30. Of the 39 figures in the I/O budgets, 21 are assumptions, because the
+30. Of the 40 figures in the I/O budgets, 19 are assumptions, because the
     stored material did not contain the family data sheet's switching tables
-    (spume-hdr I/O timing budgets, section "Open items").
+    (spume-hdr I/O timing budgets, section "Open items"). The QSPI write
+    sampling and the CS rise after the last SCLK edge keep 1.95 ns at the
+    interface's 25 ns host limits, and that margin rests on the assumed 2.0 ns
+    route skew, which the flow's timing report does not check.
 31. The spacing of at least six cycles between a stopped line's end event and
     the event before it is visible only in the receiver's unit testbench; the
     model places that end event two word times after the stop.
