@@ -310,7 +310,13 @@ These details complete the register tables.
   other order is refused, because 25 is less than 720 + 9.
 * KNEE_SHIFT holds 4 bits and a value outside 8 to 11 is stored as the
   nearest of the two limits. LINE_OFFSET holds 10 bits and a value above 600
-  is stored as 600. The register reads back the stored value.
+  is stored as 600. The register reads back the stored value. LEAK_SHIFT
+  holds 3 bits, ROW_PERIOD 12 bits and TICK_WINDOW 8 bits.
+* The derivations of the specification hold for ROW_PERIOD 2,200 and
+  TICK_WINDOW 32 alone, and other values are forbidden. For example, below
+  1,707 ``sys`` cycles (one output line) the lines of black frames overlap
+  and line valid stays high, and the output buffer margin and the 600-cycle
+  limit of LINE_OFFSET are derived for 2,200.
 * CURVE_C registers read back their 13 bits with bits 15:13 as 0.
 * MOTION reads back bit 0 of its shadow. The motion check of the channel runs
   from the frame start that applies the next COMMIT after MOTION is written.
@@ -320,12 +326,19 @@ These details complete the register tables.
 * IRQ_STATUS bits 3:0 (frame done) are set at that moment, once per frame.
 * COMMIT bit 0 clears 3 to 4 ``reg`` cycles after the frame start that
   applies the commit. COMMIT bit 1 follows the bank copies 2 to 3 ``reg``
-  cycles late and stays 1 until both tables are copied.
+  cycles late and stays 1 until both tables are copied. Every reset of a
+  channel's ``sys`` logic, power-up included, starts the bank copy, so COMMIT
+  reads 2 and table writes are refused for 3,072 ``sys`` cycles after the
+  reset ends.
 * STATUS bits 11:8 show a channel lost when its clock monitor has not
   qualified the sensor clock or its row flywheel has declared the sensor
   lost. The loss and return interrupts follow the rising and falling edges of
-  these bits. Every sensor starts lost, so the first qualification of each
-  sensor after power-up raises its return interrupt.
+  these bits. Every sensor starts lost. The flywheel's loss ends, and the
+  return interrupt comes, at the frame start of the first sensor frame sent
+  after the loss, after power-up too. Black frames of the flywheel's own
+  timing do not end it.
+* STATUS bits 7:4 are set while the channel's frame in progress is live. A
+  loss clears the bit at the next pass.
 * LANE_STATUS bits 5:0 show the lanes that are down, and bits 13:8 the lanes
   of the last lane failure, both as the receiver defines them
   (specification, Lane failure). Bits 13:8 are held until the next lane failure

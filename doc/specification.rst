@@ -179,7 +179,7 @@ Exposure order and skew
 L(r) is sent in slot ``r + k_L``, M(r) in slot ``r + k_M`` and S(r) in slot
 ``r + k_S`` of the sensor's own slot count, with ``k_L <= k_M <= k_S <= k_L + 3``.
 Inside one slot the lines go L, M, S, whatever rows they carry. The skew may
-change only at a frame start. The row tick is the S line of every slot, so row
+change only at a frame start, and ``k_S`` by at most three. The row tick is the S line of every slot, so row
 ``r`` is merged in the pass that starts with S(r).
 
 Receiver
@@ -262,8 +262,9 @@ with data 0, which is not usable.
 
 A line also ends early when the group takes a preamble marked on at least four
 lanes whose last word falls on line word 5 to 220 of the line, which happens when
-the next line starts early. The line ends at that word, and the code word after
-the preamble is decoded as usual, so a start code there starts the next line. A
+the next line starts early. The line ends at that word. The two words after
+that preamble are decoded and counted as a start code and a row tag, whatever
+they hold, so a start code there starts the next line. A
 framed line that is cut or ends early has no valid check word and counts once
 as a check failure (status word 7), whatever its check word shows. Lines whose
 start code or row tag was lost are not framed and follow the decoding rules of
@@ -447,7 +448,8 @@ active L and M lines with a usable start code and row tag are written into the
 rings. Ring tags and pixel counts are cleared at reset and when the sensor is
 lost. They are kept when the receiver's group stops and starts again, because a
 line that the stop cut short carries its own pixel count. Error counts travel
-with the end event, and the end event of a stopped line carries none.
+with the end event, and the end event of a stopped line carries none. Code
+errors of a line that raises no events are counted with the next end event.
 
 Numbers and the pixel path
 --------------------------
@@ -967,7 +969,9 @@ and node ``j`` at ``x_j = 256 j`` is::
 
 The divisions and products run bit-serially during blanking, so the unit needs
 no multiplier. The curve computed from the histogram of frame ``f`` is used for
-every pixel of frame ``f + 1``. The first frame after a reset uses the curve of
+every pixel of frame ``f + 1``. The curve for frame ``f + 1`` is built in the
+blanking of frame ``f`` with frame ``f``'s curve limits and leak shift, also
+when frame ``f`` is not live. The first frame after a reset uses the curve of
 the initial state. Frames that are not live (black or without ratios) leave the
 state untouched.
 
@@ -1051,7 +1055,9 @@ frames, and all counters saturate at 4,095. A sensor frame that is not sent has
 no passes, so its events count in the next frame sent. For example, when a
 sensor returns and one sensor frame is skipped, the code errors of that frame
 after the pass ``H`` of the last black frame show in the status line of the
-first live frame. The first frame after a reset counts from the reset. A line
+first live frame. The first frame after a reset counts from the reset. The flywheel inserts
+ticks only while it follows the sensor, from the first S frame start that it
+takes after a reset or a loss. A line
 counts when its end event arrives, at its check word, at a preamble that ends it
 early or at a stop of the receiver's group. Substituted rows are counted over the
 passes that ran in this frame, and only in frames that are merged, because a
@@ -1074,7 +1080,9 @@ Word  Content
 6     detected uncorrectable code words in this frame
 7     lines with a check-word failure in this frame
 8     inserted ticks in this frame
-9     loss events since reset (saturating)
+9     loss events since reset (saturating). A sensor that is lost when its
+      channel leaves reset (every sensor at power-up) counts as one loss
+      event, without a loss interrupt
 10    ``A_lo`` of the curve in use
 11    ``A_mid`` of the curve in use
 12    ``A_hi`` of the curve in use
@@ -1082,6 +1090,9 @@ Word  Content
 14    ``rho_S`` in use, 0 without a valid packet
 15    data value of the frame tag in use, 0 without a valid packet
 ====  ===================================================================
+
+In a frame that a loss turns black, words 13 to 15 keep the packet that the
+frame started with.
 
 Clocks
 ------
@@ -1198,9 +1209,10 @@ Sensor loss and return
 ----------------------
 
 A sensor is lost when its ``sclk`` has not toggled for 2 us, when its frequency
-leaves a 1% window, or when the flywheel inserts two ticks in a row. The channel
-then merges black (radiance code 0) for every row of the current frame not yet
-merged, and black frames follow with the status line flagged. While the sensor
+leaves a 1% window, or when the flywheel inserts two ticks in a row. Every
+output line whose tick (pass ``r + 5``) comes after the loss is then black, so a
+line that starts up to the line offset after the loss keeps its row, and black
+frames follow with the status line flagged. While the sensor
 is lost the flywheel makes its own ticks at the nominal period ``T``, in frames
 of ``F`` slots, so the port keeps its line and frame timing.
 
@@ -1226,9 +1238,8 @@ sensor frame is taken. Frames that are not taken are
 not sent at all, so the gap stretches one vertical blanking and no frame is ever
 cut short.
 
-When a sensor is lost in the middle of a frame, every row whose output line
-starts at or after the loss is black, and the frame is flagged and counts as not
-live, so it leaves the curve state untouched. A clock stop inside an S line
+When a sensor is lost in the middle of a frame, the frame is flagged and counts
+as not live, so it leaves the curve state untouched. A clock stop inside an S line
 leaves its ring count where it was, and the merge overtakes the line there. The
 count holds the good words (and any hold) up to line word ``w - 12``, where ``w``
 is the line word at which the clock stopped, because the words of the last 12
@@ -1519,7 +1530,11 @@ RTL structure
 Module                 Domain      Function
 =====================  ==========  ===================================================
 ``spume_top``          all         pins, PLL, LVDS input gearing, output I/O cells
-``spume_core``         all         four channels, register port, reset control
+``spume_core``         all         four channels, register port, reset control.
+                                   ``rx_nib[24n + 4l + 3 : 24n + 4l]`` carries lane
+                                   ``l`` of sensor ``n``, bit ``24n + 4l + 3`` the
+                                   earliest (IDDRX2F Q0), and
+                                   ``out_d[12n + 11 : 12n]`` carries port ``n``
 ``clock_reset``        reg         reset sequencing, per-domain synchronous release
 ``clock_monitor``      reg, sclk   free-running ``sclk / 16`` divider, loss and return
 ``reg_port``           reg         QSPI slave, global registers, channel request bus
