@@ -81,9 +81,9 @@ Offset     Name         Access  Reset    Content
 0x021      MOTION       RW      0        bit 0: motion check enabled
 0x040      FRAME_COUNT  R       0        frames started since reset, the one in
                                          progress included, bits 15:0
-0x041      ANCHOR_LO    R                ``A_lo``, ``A_mid``, ``A_hi`` of the curve in use
-0x042      ANCHOR_MID   R
-0x043      ANCHOR_HI    R
+0x041      ANCHOR_LO    R       640      ``A_lo``, ``A_mid``, ``A_hi`` of the curve in use
+0x042      ANCHOR_MID   R       1280
+0x043      ANCHOR_HI    R       2048
 0x044      ERR_CODE     R       0        corrected code words, cumulative, saturating
 0x045      ERR_FATAL    R       0        uncorrectable code words, cumulative
 0x046      ERR_CHECK    R       0        check-word failures, cumulative
@@ -227,11 +227,13 @@ Statistics update and a read       All status words (0x040 to 0x047) read in one
                                    first status read of that transaction. The error counters
                                    change together at the start of pass ``H + 1``, so a
                                    transaction sees all of them before or all after an update.
-                                   FRAME_COUNT and the anchors change at the frame start, so a
-                                   snapshot taken between the frame start and pass ``H + 1``
-                                   shows the number of the frame in progress while the
-                                   counters end with the frame before it. A new transaction
-                                   always takes a new snapshot.
+                                   FRAME_COUNT and the anchors change together in the
+                                   ``sys`` cycle after the frame start, so a snapshot shows
+                                   both from before or both from after it. A snapshot taken
+                                   between the frame start and pass ``H + 1`` shows the count
+                                   of the frame in progress while the error counters end with
+                                   the frame before it. A new transaction always takes a new
+                                   snapshot.
 Access and a channel reset         While RESET_CTRL bit ``n`` holds the channel, and until its
                                    ``sys`` logic is out of reset again, every access to the
                                    channel is refused with ACCESS_ERROR bit ``n`` alone, a
@@ -243,7 +245,10 @@ Access and a channel reset         While RESET_CTRL bit ``n`` holds the channel,
                                    first nibble of the refused word, so the word fetched ahead
                                    at the end of a burst never sets an error.
 Work in flight and channel reset   A pending COMMIT is discarded and the channel restarts with
-                                   the reset values, while the shadows keep the host's values
+                                   the reset values. The first access after the reset reads
+                                   the status words at their reset values (FRAME_COUNT and the
+                                   error counters 0, the anchors 640, 1280 and 2048). The
+                                   shadows keep the host's values
                                    until the next COMMIT, so the motion check is off until
                                    the host commits again. A table entry written before the
                                    RESET_CTRL word has always reached the idle bank, because an
@@ -313,7 +318,8 @@ These details complete the register tables.
 * CURVE_C registers read back their 13 bits with bits 15:13 as 0.
 * MOTION reads back bit 0 of its shadow. The motion check of the channel runs
   from the frame start that applies the next COMMIT after MOTION is written.
-* FRAME_COUNT is bits 15:0 of the channel's frame number.
+* FRAME_COUNT reads 0 from a reset to the first frame start, and then the
+  frame number of the frame in progress plus one, bits 15:0.
 * ERR_CODE, ERR_FATAL, ERR_CHECK and SUBST_ROWS all saturate at 0xFFFF. They
   add the counts of each finished frame at the start of pass ``H + 1``.
 * IRQ_STATUS bits 3:0 (frame done) are set at that moment, once per frame.

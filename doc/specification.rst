@@ -1177,9 +1177,11 @@ reg              reset pin, PLL lock            everything: the pin and the loss
                                                 every domain in reset
 sys, channel n   RESET_CTRL bit n               channel ``n``'s pipeline, flywheel, statistics
                                                 state and active configuration return to reset
-                                                values. Host accesses to the channel are
-                                                refused (reads return 0, writes are dropped,
-                                                ACCESS_ERROR is set). Its port sends nothing
+                                                values, and the status registers read theirs
+                                                from the first access after release. Host
+                                                accesses to the channel are refused (reads
+                                                return 0, writes are dropped, ACCESS_ERROR is
+                                                set). Its port sends nothing
                                                 until the first frame start after release.
                                                 Other channels are not affected.
 pix              RESET_CTRL bit 4               all four ports hold frame valid and line valid

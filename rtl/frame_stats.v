@@ -31,9 +31,9 @@ module frame_stats (
     input  wire [2:0]   cfg_leak,
 
     output reg  [203:0] g_nodes = 204'd0,
-    output reg  [11:0]  anchor_lo = 12'd0,
-    output reg  [11:0]  anchor_mid = 12'd0,
-    output reg  [11:0]  anchor_hi = 12'd0
+    output reg  [11:0]  anchor_lo = 12'd640,
+    output reg  [11:0]  anchor_mid = 12'd1280,
+    output reg  [11:0]  anchor_hi = 12'd2048
 );
 
     localparam [3:0] S_CLEAR  = 4'd0,
@@ -199,6 +199,11 @@ module frame_stats (
     // for the frame start after the statistics that made them. Anchors are
     // at most 3,104 for illumination from the log path (l <= 2,944), so their
     // low 12 bits are the whole value.
+    //
+    // The anchors of the reset state are loaded in reset, not by the
+    // sequencer's run of about 390 cycles, so that the first register read
+    // after a reset sees them. The floors never act on the reset levels, so
+    // these are the levels over 16.
     wire publish = sys_rst_n && ready && state == S_IDLE && (initial_curve || frame_start);
 
     always @(posedge sys_clk) begin
@@ -442,8 +447,14 @@ module frame_stats (
     end
 
     always @(posedge sys_clk) begin
-        if (publish) begin
-            g_nodes    <= pending;
+        if (publish)
+            g_nodes <= pending;
+
+        if (!sys_rst_n) begin
+            anchor_lo  <= 12'd640;
+            anchor_mid <= 12'd1280;
+            anchor_hi  <= 12'd2048;
+        end else if (publish) begin
             anchor_lo  <= point_lo[11:0];
             anchor_mid <= point_mid[11:0];
             anchor_hi  <= point_hi[11:0];

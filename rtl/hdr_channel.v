@@ -143,8 +143,6 @@ module hdr_channel #(
     wire        frame_no_ratio;
     wire        frame_lost_flag;
     wire        status_live = frame_live && !frame_lost_flag;
-    // FRAME_COUNT counts the frames started, the one in progress included
-    wire [15:0] frame_count = frame_number[15:0] + 16'd1;
     wire [11:0] frm_inserted;
     wire [11:0] frm_code_corr;
     wire [11:0] frm_code_fatal;
@@ -311,6 +309,18 @@ module hdr_channel #(
     wire [11:0]  anchor_lo;
     wire [11:0]  anchor_mid;
     wire [11:0]  anchor_hi;
+
+    // FRAME_COUNT, frames started since reset with the one in progress. It
+    // loads a cycle after frame_start, in the cycle in which the anchors
+    // switch, so that no status snapshot pairs a new count with old anchors.
+    reg  [15:0]  frame_count = 16'd0;
+
+    always @(posedge sys_clk) begin
+        if (!sys_rst_n)
+            frame_count <= 16'd0;
+        else if (frame_start)
+            frame_count <= frame_number[15:0] + 16'd1;
+    end
 
     frame_stats u_stats (
         .sys_clk         (sys_clk),
