@@ -321,7 +321,9 @@ These details complete the register tables.
 * FRAME_COUNT reads 0 from a reset to the first frame start, and then the
   frame number of the frame in progress plus one, bits 15:0.
 * ERR_CODE, ERR_FATAL, ERR_CHECK and SUBST_ROWS all saturate at 0xFFFF. They
-  add the counts of each finished frame at the start of pass ``H + 1``.
+  add the counts of each finished frame at the start of pass ``H + 1``. These
+  counts are not cut at 4,095 like status line words 5 to 7, so each register
+  reads the true total up to 0xFFFF.
 * IRQ_STATUS bits 3:0 (frame done) are set at that moment, once per frame.
 * COMMIT bit 0 clears 3 to 4 ``reg`` cycles after the frame start that
   applies the commit. COMMIT bit 1 follows the bank copies 2 to 3 ``reg``

@@ -1047,7 +1047,9 @@ The frame number counts the frames sent since reset, black frames included,
 starting at 0. Sensor frames that are not sent get no number. The per-frame
 counters (words 5 to 8) count the events after the pass ``H`` of the previous
 frame sent, up to the pass ``H`` of this one, so an event is never lost between
-frames, and all counters saturate at 4,095. A sensor frame that is not sent has
+frames, and all counters saturate at 4,095. ERR_CODE, ERR_FATAL and ERR_CHECK
+add the counts of words 5 to 7 as they were before that saturation. A sensor
+frame that is not sent has
 no passes, so its events count in the next frame sent. For example, when a
 sensor returns and one sensor frame is skipped, the code errors of that frame
 after the pass ``H`` of the last black frame show in the status line of the

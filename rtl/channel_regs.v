@@ -44,9 +44,9 @@ module channel_regs #(
     input  wire         frame_live,
     input  wire         fly_lost,
     input  wire [15:0]  frame_number,
-    input  wire [11:0]  frm_code_corr,
-    input  wire [11:0]  frm_code_fatal,
-    input  wire [11:0]  frm_check_fail,
+    input  wire [15:0]  frm_code_corr,
+    input  wire [15:0]  frm_code_fatal,
+    input  wire [15:0]  frm_check_fail,
     input  wire [11:0]  frm_subst_count,
     input  wire [11:0]  anchor_lo,
     input  wire [11:0]  anchor_mid,
@@ -551,10 +551,10 @@ module channel_regs #(
     // Bit 16 is a sticky overflow that the read folds into 0xFFFF
     function [16:0] accumulate;
         input [16:0] total;
-        input [11:0] amount;
+        input [15:0] amount;
         reg   [16:0] sum;
         begin
-            sum = {1'b0, total[15:0]} + {5'd0, amount};
+            sum = {1'b0, total[15:0]} + {1'b0, amount};
             accumulate = {total[16] | sum[16], sum[15:0]};
         end
     endfunction
@@ -626,7 +626,7 @@ module channel_regs #(
                 err_code   <= accumulate(err_code, frm_code_corr);
                 err_fatal  <= accumulate(err_fatal, frm_code_fatal);
                 err_check  <= accumulate(err_check, frm_check_fail);
-                subst_rows <= accumulate(subst_rows, frm_subst_count);
+                subst_rows <= accumulate(subst_rows, {4'd0, frm_subst_count});
             end
         end
     end

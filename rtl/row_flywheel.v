@@ -37,9 +37,9 @@ module row_flywheel (
     output reg  [23:0] frame_number,
     output reg         fly_lost,
     output reg  [11:0] frm_inserted,
-    output reg  [11:0] frm_code_corr,
-    output reg  [11:0] frm_code_fatal,
-    output reg  [11:0] frm_check_fail,
+    output reg  [15:0] frm_code_corr,
+    output reg  [15:0] frm_code_fatal,
+    output reg  [15:0] frm_check_fail,
     output reg  [11:0] loss_events
 );
 
@@ -631,11 +631,13 @@ module row_flywheel (
     always @(posedge sys_clk)
         lost_delay <= {lost_delay[11:0], frame_lost && sys_rst_n};
 
-    // per-frame counters, saturating
+    // Per-frame counters, saturating. The error counts are 16 bits because
+    // the cumulative registers add them whole, and only the status line
+    // words stop at 4,095.
     reg [11:0] count_inserted = 12'd0;
-    reg [11:0] count_corr = 12'd0;
-    reg [11:0] count_fatal = 12'd0;
-    reg [11:0] count_check = 12'd0;
+    reg [15:0] count_corr = 16'd0;
+    reg [15:0] count_fatal = 16'd0;
+    reg [15:0] count_check = 16'd0;
     reg [11:0] count_loss = 12'd0;
     reg [23:0] frames_sent = 24'd0;
 
@@ -646,6 +648,16 @@ module row_flywheel (
         begin
             total   = {1'b0, base} + {8'd0, more};
             add_sat = total[12] ? 12'hFFF : total[11:0];
+        end
+    endfunction
+
+    function [15:0] add_sat_wide;
+        input [15:0] base;
+        input [4:0]  more;
+        reg   [16:0] total;
+        begin
+            total        = {1'b0, base} + {12'd0, more};
+            add_sat_wide = total[16] ? 16'hFFFF : total[15:0];
         end
     endfunction
 
@@ -681,14 +693,14 @@ module row_flywheel (
             frames_sent     <= 24'd0;
             fly_lost        <= 1'b0;
             count_inserted  <= 12'd0;
-            count_corr      <= 12'd0;
-            count_fatal     <= 12'd0;
-            count_check     <= 12'd0;
+            count_corr      <= 16'd0;
+            count_fatal     <= 16'd0;
+            count_check     <= 16'd0;
             count_loss      <= 12'd0;
             frm_inserted    <= 12'd0;
-            frm_code_corr   <= 12'd0;
-            frm_code_fatal  <= 12'd0;
-            frm_check_fail  <= 12'd0;
+            frm_code_corr   <= 16'd0;
+            frm_code_fatal  <= 16'd0;
+            frm_check_fail  <= 16'd0;
             loss_events     <= 12'd0;
         end else begin
             pass_start      <= issue;
@@ -723,14 +735,14 @@ module row_flywheel (
                 frm_check_fail <= count_check;
                 loss_events    <= count_loss;
                 count_inserted <= {7'd0, add_inserted};
-                count_corr     <= {7'd0, add_corr};
-                count_fatal    <= {7'd0, add_fatal};
-                count_check    <= {7'd0, add_check};
+                count_corr     <= {11'd0, add_corr};
+                count_fatal    <= {11'd0, add_fatal};
+                count_check    <= {11'd0, add_check};
             end else begin
                 count_inserted <= add_sat(count_inserted, add_inserted);
-                count_corr     <= add_sat(count_corr, add_corr);
-                count_fatal    <= add_sat(count_fatal, add_fatal);
-                count_check    <= add_sat(count_check, add_check);
+                count_corr     <= add_sat_wide(count_corr, add_corr);
+                count_fatal    <= add_sat_wide(count_fatal, add_fatal);
+                count_check    <= add_sat_wide(count_check, add_check);
             end
 
             if (count_lose && count_loss != 12'hFFF)

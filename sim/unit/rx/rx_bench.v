@@ -50,9 +50,9 @@ module rx_bench (
     output wire [23:0] frame_number,
     output wire        fly_lost,
     output wire [11:0] frm_inserted,
-    output wire [11:0] frm_code_corr,
-    output wire [11:0] frm_code_fatal,
-    output wire [11:0] frm_check_fail,
+    output wire [15:0] frm_code_corr,
+    output wire [15:0] frm_code_fatal,
+    output wire [15:0] frm_check_fail,
     output wire [11:0] loss_events
 );
 
