@@ -144,9 +144,12 @@ module hdr_channel #(
     wire        frame_lost_flag;
     wire        status_live = frame_live && !frame_lost_flag;
     wire [11:0] frm_inserted;
-    wire [15:0] frm_code_corr;
-    wire [15:0] frm_code_fatal;
-    wire [15:0] frm_check_fail;
+    wire [11:0] frm_code_corr;
+    wire [11:0] frm_code_fatal;
+    wire [11:0] frm_check_fail;
+    wire [15:0] frm_code_corr_full;
+    wire [15:0] frm_code_fatal_full;
+    wire [15:0] frm_check_fail_full;
     wire [11:0] loss_events;
 
     row_flywheel u_flywheel (
@@ -178,6 +181,9 @@ module hdr_channel #(
         .frm_code_corr   (frm_code_corr),
         .frm_code_fatal  (frm_code_fatal),
         .frm_check_fail  (frm_check_fail),
+        .frm_code_corr_full  (frm_code_corr_full),
+        .frm_code_fatal_full (frm_code_fatal_full),
+        .frm_check_fail_full (frm_check_fail_full),
         .loss_events     (loss_events)
     );
 
@@ -383,15 +389,7 @@ module hdr_channel #(
     // output port
     // A loss in mid-frame blacks every line that leaves after it, and the
     // status line reports it.
-    wire status_check_seen = (frm_check_fail != 16'd0);
-
-    // status line counts stop at 4,095
-    function [11:0] status_count;
-        input [15:0] count;
-        begin
-            status_count = (count[15:12] != 4'd0) ? 12'hFFF : count[11:0];
-        end
-    endfunction
+    wire status_check_seen = (frm_check_fail != 12'd0);
 
     out_port u_port (
         .sys_clk               (sys_clk),
@@ -417,9 +415,9 @@ module hdr_channel #(
         .status_black          (~status_live),
         .status_no_ratio       (frame_no_ratio),
         .status_check_seen     (status_check_seen),
-        .status_code_corrected (status_count(frm_code_corr)),
-        .status_code_fatal     (status_count(frm_code_fatal)),
-        .status_check_lines    (status_count(frm_check_fail)),
+        .status_code_corrected (frm_code_corr),
+        .status_code_fatal     (frm_code_fatal),
+        .status_check_lines    (frm_check_fail),
         .status_inserted       (frm_inserted),
         .status_loss_events    (loss_events),
         .status_anchor_lo      (anchor_lo),
@@ -466,9 +464,9 @@ module hdr_channel #(
         .frame_live      (frame_live),
         .fly_lost        (fly_lost),
         .frame_number    (frame_count),
-        .frm_code_corr   (frm_code_corr),
-        .frm_code_fatal  (frm_code_fatal),
-        .frm_check_fail  (frm_check_fail),
+        .frm_code_corr   (frm_code_corr_full),
+        .frm_code_fatal  (frm_code_fatal_full),
+        .frm_check_fail  (frm_check_fail_full),
         .frm_subst_count (frm_subst_count),
         .anchor_lo       (anchor_lo),
         .anchor_mid      (anchor_mid),

@@ -37,9 +37,12 @@ module row_flywheel (
     output reg  [23:0] frame_number,
     output reg         fly_lost,
     output reg  [11:0] frm_inserted,
-    output reg  [15:0] frm_code_corr,
-    output reg  [15:0] frm_code_fatal,
-    output reg  [15:0] frm_check_fail,
+    output wire [11:0] frm_code_corr,
+    output wire [11:0] frm_code_fatal,
+    output wire [11:0] frm_check_fail,
+    output reg  [15:0] frm_code_corr_full,
+    output reg  [15:0] frm_code_fatal_full,
+    output reg  [15:0] frm_check_fail_full,
     output reg  [11:0] loss_events
 );
 
@@ -661,6 +664,17 @@ module row_flywheel (
         end
     endfunction
 
+    function [11:0] status_word;
+        input [15:0] count;
+        begin
+            status_word = (count[15:12] != 4'd0) ? 12'hFFF : count[11:0];
+        end
+    endfunction
+
+    assign frm_code_corr  = status_word(frm_code_corr_full);
+    assign frm_code_fatal = status_word(frm_code_fatal_full);
+    assign frm_check_fail = status_word(frm_check_fail_full);
+
     wire       line_end = event_in && ev_end;
     wire [4:0] add_corr = line_end ? ev_corr : 5'd0;
     wire [4:0] add_fatal = line_end ? ev_fatal : 5'd0;
@@ -698,9 +712,9 @@ module row_flywheel (
             count_check     <= 16'd0;
             count_loss      <= 12'd0;
             frm_inserted    <= 12'd0;
-            frm_code_corr   <= 16'd0;
-            frm_code_fatal  <= 16'd0;
-            frm_check_fail  <= 16'd0;
+            frm_code_corr_full  <= 16'd0;
+            frm_code_fatal_full <= 16'd0;
+            frm_check_fail_full <= 16'd0;
             loss_events     <= 12'd0;
         end else begin
             pass_start      <= issue;
@@ -730,9 +744,9 @@ module row_flywheel (
 
             if (latch_counts) begin
                 frm_inserted   <= count_inserted;
-                frm_code_corr  <= count_corr;
-                frm_code_fatal <= count_fatal;
-                frm_check_fail <= count_check;
+                frm_code_corr_full  <= count_corr;
+                frm_code_fatal_full <= count_fatal;
+                frm_check_fail_full <= count_check;
                 loss_events    <= count_loss;
                 count_inserted <= {7'd0, add_inserted};
                 count_corr     <= {11'd0, add_corr};

@@ -50,9 +50,12 @@ module rx_bench (
     output wire [23:0] frame_number,
     output wire        fly_lost,
     output wire [11:0] frm_inserted,
-    output wire [15:0] frm_code_corr,
-    output wire [15:0] frm_code_fatal,
-    output wire [15:0] frm_check_fail,
+    output wire [11:0] frm_code_corr,
+    output wire [11:0] frm_code_fatal,
+    output wire [11:0] frm_check_fail,
+    output wire [15:0] frm_code_corr_full,
+    output wire [15:0] frm_code_fatal_full,
+    output wire [15:0] frm_check_fail_full,
     output wire [11:0] loss_events
 );
 
@@ -121,6 +124,9 @@ module rx_bench (
         .frm_code_corr   (frm_code_corr),
         .frm_code_fatal  (frm_code_fatal),
         .frm_check_fail  (frm_check_fail),
+        .frm_code_corr_full  (frm_code_corr_full),
+        .frm_code_fatal_full (frm_code_fatal_full),
+        .frm_check_fail_full (frm_check_fail_full),
         .loss_events     (loss_events)
     );
 
