@@ -143,12 +143,13 @@ module hdr_channel #(
     wire        frame_no_ratio;
     wire        frame_lost_flag;
     wire        status_live = frame_live && !frame_lost_flag;
-    // FRAME_COUNT counts the frames started, the one in progress included
-    wire [15:0] frame_count = frame_number[15:0] + 16'd1;
     wire [11:0] frm_inserted;
     wire [11:0] frm_code_corr;
     wire [11:0] frm_code_fatal;
     wire [11:0] frm_check_fail;
+    wire [15:0] frm_code_corr_full;
+    wire [15:0] frm_code_fatal_full;
+    wire [15:0] frm_check_fail_full;
     wire [11:0] loss_events;
 
     row_flywheel u_flywheel (
@@ -180,6 +181,9 @@ module hdr_channel #(
         .frm_code_corr   (frm_code_corr),
         .frm_code_fatal  (frm_code_fatal),
         .frm_check_fail  (frm_check_fail),
+        .frm_code_corr_full  (frm_code_corr_full),
+        .frm_code_fatal_full (frm_code_fatal_full),
+        .frm_check_fail_full (frm_check_fail_full),
         .loss_events     (loss_events)
     );
 
@@ -312,6 +316,18 @@ module hdr_channel #(
     wire [11:0]  anchor_mid;
     wire [11:0]  anchor_hi;
 
+    // FRAME_COUNT, frames started since reset with the one in progress. It
+    // loads a cycle after frame_start, in the cycle in which the anchors
+    // switch, so that no status snapshot pairs a new count with old anchors.
+    reg  [15:0]  frame_count = 16'd0;
+
+    always @(posedge sys_clk) begin
+        if (!sys_rst_n)
+            frame_count <= 16'd0;
+        else if (frame_start)
+            frame_count <= frame_number[15:0] + 16'd1;
+    end
+
     frame_stats u_stats (
         .sys_clk         (sys_clk),
         .sys_rst_n       (sys_rst_n),
@@ -374,7 +390,6 @@ module hdr_channel #(
     // A loss in mid-frame blacks every line that leaves after it, and the
     // status line reports it.
     wire status_check_seen = (frm_check_fail != 12'd0);
-
 
     out_port u_port (
         .sys_clk               (sys_clk),
@@ -449,9 +464,9 @@ module hdr_channel #(
         .frame_live      (frame_live),
         .fly_lost        (fly_lost),
         .frame_number    (frame_count),
-        .frm_code_corr   (frm_code_corr),
-        .frm_code_fatal  (frm_code_fatal),
-        .frm_check_fail  (frm_check_fail),
+        .frm_code_corr   (frm_code_corr_full),
+        .frm_code_fatal  (frm_code_fatal_full),
+        .frm_check_fail  (frm_check_fail_full),
         .frm_subst_count (frm_subst_count),
         .anchor_lo       (anchor_lo),
         .anchor_mid      (anchor_mid),

@@ -37,9 +37,12 @@ module row_flywheel (
     output reg  [23:0] frame_number,
     output reg         fly_lost,
     output reg  [11:0] frm_inserted,
-    output reg  [11:0] frm_code_corr,
-    output reg  [11:0] frm_code_fatal,
-    output reg  [11:0] frm_check_fail,
+    output wire [11:0] frm_code_corr,
+    output wire [11:0] frm_code_fatal,
+    output wire [11:0] frm_check_fail,
+    output reg  [15:0] frm_code_corr_full,
+    output reg  [15:0] frm_code_fatal_full,
+    output reg  [15:0] frm_check_fail_full,
     output reg  [11:0] loss_events
 );
 
@@ -631,11 +634,13 @@ module row_flywheel (
     always @(posedge sys_clk)
         lost_delay <= {lost_delay[11:0], frame_lost && sys_rst_n};
 
-    // per-frame counters, saturating
+    // Per-frame counters, saturating. The error counts are 16 bits because
+    // the cumulative registers add them whole, and only the status line
+    // words stop at 4,095.
     reg [11:0] count_inserted = 12'd0;
-    reg [11:0] count_corr = 12'd0;
-    reg [11:0] count_fatal = 12'd0;
-    reg [11:0] count_check = 12'd0;
+    reg [15:0] count_corr = 16'd0;
+    reg [15:0] count_fatal = 16'd0;
+    reg [15:0] count_check = 16'd0;
     reg [11:0] count_loss = 12'd0;
     reg [23:0] frames_sent = 24'd0;
 
@@ -648,6 +653,27 @@ module row_flywheel (
             add_sat = total[12] ? 12'hFFF : total[11:0];
         end
     endfunction
+
+    function [15:0] add_sat_wide;
+        input [15:0] base;
+        input [4:0]  more;
+        reg   [16:0] total;
+        begin
+            total        = {1'b0, base} + {12'd0, more};
+            add_sat_wide = total[16] ? 16'hFFFF : total[15:0];
+        end
+    endfunction
+
+    function [11:0] status_word;
+        input [15:0] count;
+        begin
+            status_word = (count[15:12] != 4'd0) ? 12'hFFF : count[11:0];
+        end
+    endfunction
+
+    assign frm_code_corr  = status_word(frm_code_corr_full);
+    assign frm_code_fatal = status_word(frm_code_fatal_full);
+    assign frm_check_fail = status_word(frm_check_fail_full);
 
     wire       line_end = event_in && ev_end;
     wire [4:0] add_corr = line_end ? ev_corr : 5'd0;
@@ -681,14 +707,14 @@ module row_flywheel (
             frames_sent     <= 24'd0;
             fly_lost        <= 1'b0;
             count_inserted  <= 12'd0;
-            count_corr      <= 12'd0;
-            count_fatal     <= 12'd0;
-            count_check     <= 12'd0;
+            count_corr      <= 16'd0;
+            count_fatal     <= 16'd0;
+            count_check     <= 16'd0;
             count_loss      <= 12'd0;
             frm_inserted    <= 12'd0;
-            frm_code_corr   <= 12'd0;
-            frm_code_fatal  <= 12'd0;
-            frm_check_fail  <= 12'd0;
+            frm_code_corr_full  <= 16'd0;
+            frm_code_fatal_full <= 16'd0;
+            frm_check_fail_full <= 16'd0;
             loss_events     <= 12'd0;
         end else begin
             pass_start      <= issue;
@@ -718,19 +744,19 @@ module row_flywheel (
 
             if (latch_counts) begin
                 frm_inserted   <= count_inserted;
-                frm_code_corr  <= count_corr;
-                frm_code_fatal <= count_fatal;
-                frm_check_fail <= count_check;
+                frm_code_corr_full  <= count_corr;
+                frm_code_fatal_full <= count_fatal;
+                frm_check_fail_full <= count_check;
                 loss_events    <= count_loss;
                 count_inserted <= {7'd0, add_inserted};
-                count_corr     <= {7'd0, add_corr};
-                count_fatal    <= {7'd0, add_fatal};
-                count_check    <= {7'd0, add_check};
+                count_corr     <= {11'd0, add_corr};
+                count_fatal    <= {11'd0, add_fatal};
+                count_check    <= {11'd0, add_check};
             end else begin
                 count_inserted <= add_sat(count_inserted, add_inserted);
-                count_corr     <= add_sat(count_corr, add_corr);
-                count_fatal    <= add_sat(count_fatal, add_fatal);
-                count_check    <= add_sat(count_check, add_check);
+                count_corr     <= add_sat_wide(count_corr, add_corr);
+                count_fatal    <= add_sat_wide(count_fatal, add_fatal);
+                count_check    <= add_sat_wide(count_check, add_check);
             end
 
             if (count_lose && count_loss != 12'hFFF)
