@@ -7,7 +7,9 @@
 // fit the expected row and that arrives inside the window makes the tick at
 // once; otherwise the tick is inserted at the end of the window. Two inserted
 // ticks in a row, or the clock monitor, declare the sensor lost, and we then
-// run black frames on our own period until a live S frame start is taken.
+// run black frames on our own period until an S frame start is taken. Every
+// frame taken from the sensor is sent, and it is live when its ratio packet
+// is valid.
 module row_flywheel (
     input  wire        sys_clk,
     input  wire        sys_rst_n,
@@ -213,8 +215,6 @@ module row_flywheel (
     reg        seen_l = 1'b0;
     reg        seen_m = 1'b0;
 
-    reg        sending = 1'b0;
-    reg        virtual_frame = 1'b0;
     reg        missed = 1'b0;
     reg        status_done = 1'b0;
     reg        loss_cut = 1'b0;
@@ -229,7 +229,7 @@ module row_flywheel (
     wire s_zero    = q_valid && q_fits_zero;
     wire s_accept  = q_valid && window_open && (q_fits_next || (q_fits_zero && next_restart));
     wire s_rephase = q_valid && q_fits_row && missed && rephase_open;
-    wire may_join  = ready && !lost_in && quiet && (status_done || virtual_frame);
+    wire may_join  = !lost_in && quiet && status_done;
 
     // decision of this cycle
     reg       tick_zero;
@@ -239,13 +239,12 @@ module row_flywheel (
     reg       frame_begin;
     reg       frame_black;
     reg       frame_packet;
+    reg       late_start;
     reg       anchor;
     reg       lose;
     reg       mark_lost;
     reg       clear_start;
     reg [1:0] mode_next;
-    reg       sending_next;
-    reg       virtual_next;
     reg       missed_next;
 
     always @(*) begin
@@ -257,13 +256,12 @@ module row_flywheel (
         frame_begin   = 1'b0;
         frame_black   = 1'b0;
         frame_packet  = 1'b0;
+        late_start    = 1'b0;
         anchor        = 1'b0;
         lose          = 1'b0;
         mark_lost     = 1'b0;
         clear_start   = 1'b0;
         mode_next     = mode;
-        sending_next  = sending;
-        virtual_next  = virtual_frame;
         missed_next   = missed;
 
         case (mode)
@@ -278,68 +276,60 @@ module row_flywheel (
                     frame_begin  = 1'b1;
                     frame_black  = 1'b1;
                     mode_next    = MODE_LOST;
-                    virtual_next = 1'b0;
                 end else if (s_zero) begin
                     tick         = 1'b1;
                     tick_zero    = 1'b1;
                     tick_sensor  = 1'b1;
+                    tick_send    = 1'b1;
+                    frame_begin  = 1'b1;
+                    frame_packet = ready;
                     anchor       = 1'b1;
                     clear_start  = 1'b1;
                     mode_next    = MODE_RUN;
                     missed_next  = 1'b0;
-                    sending_next = ready;
-                    tick_send    = ready;
-                    frame_begin  = ready;
-                    frame_packet = ready;
                 end
             end
 
-            // following the sensor, frames sent or not yet
+            // following the sensor
             MODE_RUN: begin
                 if (lost_in) begin
-                    lose         = 1'b1;
-                    mark_lost    = sending && !loss_cut;
-                    mode_next    = MODE_LOST;
-                    virtual_next = !sending;
+                    lose      = 1'b1;
+                    mark_lost = !loss_cut;
+                    mode_next = MODE_LOST;
                 end else if (s_accept) begin
-                    tick        = 1'b1;
-                    tick_zero   = !q_fits_next;
-                    tick_sensor = 1'b1;
-                    anchor      = 1'b1;
-                    missed_next = 1'b0;
-                    tick_send   = sending;
-                    if (!q_fits_next) begin
-                        clear_start  = 1'b1;
-                        sending_next = sending || ready;
-                        tick_send    = sending || ready;
-                        frame_begin  = sending || ready;
-                        frame_packet = packet_valid;
-                    end
+                    tick         = 1'b1;
+                    tick_zero    = !q_fits_next;
+                    tick_sensor  = 1'b1;
+                    tick_send    = 1'b1;
+                    frame_begin  = !q_fits_next;
+                    frame_packet = !q_fits_next && packet_valid;
+                    anchor       = 1'b1;
+                    clear_start  = !q_fits_next || (missed && row_f);
+                    missed_next  = 1'b0;
                 end else if (window_end) begin
+                    // An inserted S(0) tick begins the frame black and keeps
+                    // the packet state for the late S(0), which may still
+                    // re-phase the grid and hand the packet over.
                     tick          = 1'b1;
                     tick_zero     = next_wraps;
                     tick_sensor   = 1'b1;
                     tick_inserted = 1'b1;
-                    clear_start   = next_wraps;
+                    tick_send     = 1'b1;
+                    frame_begin   = next_wraps;
                     missed_next   = 1'b1;
-                    tick_send     = sending;
-                    frame_begin   = sending && next_wraps;
                     if (missed) begin
                         lose      = 1'b1;
                         mode_next = MODE_LOST;
-                        if (next_wraps) begin
-                            tick_send    = 1'b1;
-                            frame_begin  = 1'b1;
-                            frame_black  = 1'b1;
-                            virtual_next = 1'b0;
-                        end else begin
-                            mark_lost    = sending && !loss_cut;
-                            virtual_next = !sending;
-                        end
+                        if (next_wraps)
+                            frame_black = 1'b1;
+                        else
+                            mark_lost = !loss_cut;
                     end
                 end else if (s_rephase) begin
                     anchor      = 1'b1;
                     missed_next = 1'b0;
+                    clear_start = row_f;
+                    late_start  = row_f;
                 end
             end
 
@@ -356,22 +346,20 @@ module row_flywheel (
                     tick_sensor  = 1'b1;
                     tick_send    = 1'b1;
                     frame_begin  = 1'b1;
-                    frame_packet = 1'b1;
+                    frame_packet = ready;
                     anchor       = 1'b1;
                     missed_next  = 1'b0;
                     mode_next    = MODE_RUN;
-                    sending_next = 1'b1;
                 end else if (period_end && next_wraps && aligned) begin
                     mode_next = MODE_SEEK;
                 end else if (period_end) begin
                     tick      = 1'b1;
                     tick_zero = next_wraps;
-                    tick_send = !virtual_frame && next_shown;
+                    tick_send = next_shown;
                     if (next_wraps) begin
-                        tick_send    = 1'b1;
-                        frame_begin  = 1'b1;
-                        frame_black  = 1'b1;
-                        virtual_next = 1'b0;
+                        tick_send   = 1'b1;
+                        frame_begin = 1'b1;
+                        frame_black = 1'b1;
                     end
                 end
             end
@@ -397,8 +385,6 @@ module row_flywheel (
             rephase_open  <= 1'b0;
             silence_end   <= 1'b0;
             long_gap      <= 1'b0;
-            sending       <= 1'b0;
-            virtual_frame <= 1'b0;
             missed        <= 1'b0;
             status_done   <= 1'b0;
             loss_cut      <= 1'b0;
@@ -408,8 +394,6 @@ module row_flywheel (
             frame_lost    <= 1'b0;
         end else begin
             mode          <= mode_next;
-            sending       <= sending_next;
-            virtual_frame <= virtual_next;
             missed        <= missed_next;
 
             // timers
@@ -480,7 +464,7 @@ module row_flywheel (
             if (lose) begin
                 realigned  <= 1'b0;
                 lost_state <= 1'b1;
-            end else if (mode_next == MODE_RUN && sending_next) begin
+            end else if (mode_next == MODE_RUN) begin
                 lost_state <= 1'b0;
             end
         end
@@ -496,6 +480,31 @@ module row_flywheel (
         clear_late <= clear_start || lose;
         lose_late  <= lose;
     end
+
+    // Packet of a late S(0). It reaches the frame outputs on the delay of
+    // the passes, so always after pass 0 of the frame that the inserted tick
+    // began and long before pass 1.
+    reg [3:0]  late_count = 4'd0;
+    reg        late_live = 1'b0;
+    reg [11:0] late_m = 12'd0;
+    reg [11:0] late_s = 12'd0;
+    reg [6:0]  late_tag = 7'd0;
+
+    always @(posedge sys_clk) begin
+        if (!sys_rst_n) begin
+            late_count <= 4'd0;
+        end else if (late_start) begin
+            late_count <= 4'd14;
+            late_live  <= packet_valid;
+            late_m     <= packet_m;
+            late_s     <= packet_s;
+            late_tag   <= packet_tag;
+        end else if (late_count != 4'd0) begin
+            late_count <= late_count - 4'd1;
+        end
+    end
+
+    wire late_issue = (late_count == 4'd1) && late_live;
 
     always @(posedge sys_clk) begin
         if (!sys_rst_n || clear_late) begin
@@ -714,6 +723,14 @@ module row_flywheel (
                     frame_number   <= frames_sent;
                     frames_sent    <= frames_sent + 24'd1;
                 end
+            end
+
+            if (late_issue) begin
+                frame_live     <= 1'b1;
+                frame_no_ratio <= 1'b0;
+                ratio_m        <= late_m;
+                ratio_s        <= late_s;
+                ratio_tag      <= late_tag;
             end
 
             if (latch_counts) begin

@@ -648,27 +648,37 @@ class Channel:
             tick, accepted, line_index = lines.time[sync], True, sync
             anchor, slots = tick, 0
             row, misses, record, previous_start, awaiting = 0, 0, None, align, True
-            lost_at = None
+            lost_at, late_zero, drop_packet = None, None, False
 
             while True:
                 consume(tick)
+                if drop_packet:
+                    state["packet"], drop_packet = None, False
                 if row == 0:
                     if record is not None:
                         records.append(record)
-                    # the packet travels with the S(0) event, so an inserted S(0) has none
-                    packet = state["packet"] if accepted else None
-                    state["packet"] = None
-                    record = Record("sensor", tick, packet=packet)
+                    # The packet travels with the S(0) event. After an inserted S(0) tick it goes
+                    # with the late S(0) that re-phases the grid, and without one the frame has
+                    # none and what came since the last frame start is dropped at the next tick.
+                    if accepted or late_zero is not None:
+                        if late_zero is not None:
+                            consume(late_zero)
+                        packet, state["packet"] = state["packet"], None
+                    else:
+                        packet, drop_packet = None, True
+                    late_zero = None
                     pass_index = 0
                     if awaiting:
                         fresh = min(state["lf"], state["mf"]) >= max(align, previous_start)
                         late_enough = black_end is None or tick > black_end
-                        record.output = accepted and packet is not None and fresh and late_enough
-                        record.live = record.output
-                        awaiting = not record.output
+                        output = accepted and late_enough
+                        if not fresh:
+                            packet = None
+                        awaiting = not output
                     else:
-                        record.output = True
-                        record.live = packet is not None
+                        output = True
+                    record = Record("sensor", tick, packet=packet, output=output)
+                    record.live = output and packet is not None
                     record.merged = record.live
                     previous_start = tick
                 if row < height:
@@ -729,6 +739,8 @@ class Channel:
                     while position < len(s_times) and s_times[position] <= tick + period / 4:
                         if self._consistent(lines, s_lines[position], row):
                             anchor, slots, misses = s_times[position], 0, 0
+                            if row == 0:
+                                late_zero = anchor
                             break
                         position += 1
                 if misses == 2:

@@ -2,7 +2,7 @@
 
 import pytest
 
-from short_streams import BLACK, CHECK, LIVE, LOST, Stream, assert_frames, code_counts
+from short_streams import BLACK, CHECK, LIVE, LOST, NO_RATIO, Stream, assert_frames, code_counts
 
 ALL = list(range(6))
 
@@ -91,16 +91,20 @@ def test_silent_lane_pixels_never_reach_the_port():
         assert (frames[1][row] == 0).all(), f"row {row} carries a silent lane"
 
 
-def test_lanes_back_after_frame_start_skip_that_frame():
+def test_lanes_back_after_frame_start_send_that_frame_black():
     stream = Stream()
     height = stream.height
     stream.silence([2], (1, 10, "L"), (2, 1, "L"))
 
-    # L(0) of frame 2 came before the lanes aligned again, so frame 2 is not sent at all
+    # L(0) of frame 2 came before the lanes aligned again, so frame 2 is sent black
     frames, metadata = stream.run()
-    assert len(frames) == 3, f"{len(frames)} frames sent"
+    assert len(frames) == 4, f"{len(frames)} frames sent"
     assert frames[1][height][4] & LOST
-    live_frame(stream, frames[2], metadata[2], 3, "frame 2")
+    line = frames[2][height]
+    assert line[4] == BLACK | NO_RATIO, f"frame 2: state {line[4]:#x}"
+    assert (frames[2][:height] == 0).all(), "frame 2: not black"
+    assert line[2] == 0 and line[3] == 0xFFF and list(line[13:16]) == [0, 0, 0], f"frame 2: {list(line[:16])}"
+    live_frame(stream, frames[3], metadata[3], 3, "frame 3")
 
 
 def test_lanes_back_late_after_a_black_frame():

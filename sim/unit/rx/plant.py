@@ -80,6 +80,15 @@ BUGS = [
     ("inserted_start_keeps_packet", "row_flywheel.v",
      "clear_start   = next_wraps;", "clear_start   = 1'b0;",
      "test_rx.py::test_inserted_frame_start"),
+    ("inserted_start_packet_kept", "row_flywheel.v",
+     "clear_start  = !q_fits_next || (missed && row_f);", "clear_start  = !q_fits_next;",
+     "test_rx.py::test_inserted_frame_start"),
+    ("late_start_packet_kept", "row_flywheel.v",
+     "clear_start = row_f;", "clear_start = 1'b0;",
+     "test_rx.py::test_late_frame_start_rephases"),
+    ("late_start_black", "row_flywheel.v",
+     "late_start  = row_f;", "late_start  = 1'b0;",
+     "test_rx.py::test_late_frame_start_rephases"),
     ("no_ratio_never_set", "row_flywheel.v",
      "pend_no_ratio  <= !frame_black && !frame_packet;", "pend_no_ratio  <= 1'b0;",
      "test_model.py::test_case_against_model[frame_start_lost]"),
@@ -92,6 +101,10 @@ BUGS = [
     ("join_before_status_line", "row_flywheel.v",
      "wire may_join  = ready && !lost_in && quiet && (status_done || virtual_frame);",
      "wire may_join  = ready && !lost_in && quiet;",
+     "test_rx.py::test_clock_loss_and_return"),
+    ("join_before_black_status_line", "row_flywheel.v",
+     "wire may_join  = !lost_in && quiet && status_done;",
+     "wire may_join  = !lost_in && quiet;",
      "test_rx.py::test_clock_loss_and_return"),
     ("lost_flag_only_at_frame_start", "row_flywheel.v",
      "if (mark_lost)\n                frame_lost <= 1'b1;", "if (1'b0)\n                frame_lost <= 1'b1;",
@@ -183,6 +196,8 @@ BUGS = [
 GONE = {
     "check_word_ignored": "the check flag of a stopped line joined that line",
     "s_count_ignores_goodness": "the count hold joined that line",
+    "inserted_start_keeps_packet": "the packet state is cleared after the late S(0) or at the next tick",
+    "join_before_status_line": "a join no longer waits for a packet",
 }
 
 

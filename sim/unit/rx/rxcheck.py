@@ -213,12 +213,20 @@ def rtl_status(run):
         by_t = {p["t"]: p for p in passes}
         if height + 5 not in by_t:
             continue
+        # The packet of a late S(0) is handed over after pass 0 has started
+        # and before row 0 ends, so that pass merges with what pass 1 shows.
         start, latched, shown = passes[0], by_t[height + 1], by_t[height + 5]
+        if len(passes) > 1 and passes[1]["live"] and not start["live"]:
+            start = passes[1]
         lost = shown["lost_flag"]
         live = start["live"] and not lost
+
+        def merges_live(p):
+            return start["live"] if p is passes[0] else p["live"]
+
         # the merge counts a marked row only in a pass that merges live
-        subst = [p["t"] for p in passes if p["t"] < height and p["live"] and substituted(p)]
-        only_s = [p["t"] for p in passes if p["t"] < height and p["live"] and overtaken(p)
+        subst = [p["t"] for p in passes if p["t"] < height and merges_live(p) and substituted(p)]
+        only_s = [p["t"] for p in passes if p["t"] < height and merges_live(p) and overtaken(p)
                   and not p["subst"] and 3 * p["limit"] >= link.WIDTH]
         flags = (live | (lost << 1) | ((not live) << 2) | (start["no_ratio"] << 3)
                  | ((latched["check"] != 0) << 4))

@@ -436,8 +436,9 @@ def test_late_s_line_rephases(workdir):
 
 
 def test_late_frame_start_rephases(workdir):
-    # The same pause just before S(0) of frame 2: row 0 is inserted, the
-    # frame goes out black with NO_RATIO, and frame 3 is live again.
+    # The same pause just before S(0) of frame 2: row 0 is inserted and frame
+    # 2 starts black. The late S(0) re-phases the grid and hands its packet
+    # over before pass 1, so row 0 is substituted and the rest is live.
     sensor = lg.Sensor(H, F, (0, 1, 2))
     s_slot = slot_of(2, 0, link.EXPOSURE_S)
     run, words, meta = paused_run(workdir, "rephase_zero", sensor, -4, 4 * F + 4,
@@ -445,6 +446,10 @@ def test_late_frame_start_rephases(workdir):
     frames = check_never_cut(run)
     starts = [p[0] for p in frames]
     assert [(s["live"], s["no_ratio"]) for s in starts[:4]] == [(1, 0), (1, 0), (0, 1), (1, 0)]
+    second = frames[2][1]
+    assert (second["live"], second["no_ratio"]) == (1, 0)
+    assert (second["rho_m"], second["rho_s"], second["ratio_tag"]) == (*lg.ratios(2), link.frame_tag(2))
+    assert frames[2][0]["subst"] == 1 and not any(p["subst"] for p in frames[2][1:])
     assert all(p["lost"] == 0 for p in run.log["passes"])
     agrees_with_model(run, words, meta)
 
@@ -545,8 +550,8 @@ def test_ratio_with_bit_11_error(workdir):
 
 
 def test_first_frame_after_reset(workdir):
-    # The stream starts just after L(0), so frame 0 cannot go live: no pass is
-    # made for it, and frame 1 is the first frame sent, as frame number 0.
+    # The stream starts just after L(0), so frame 0 cannot go live. It is sent
+    # black with NO_RATIO as frame number 0, and frame 1 is live.
     sensor = lg.Sensor(H, F, (0, 1, 2))
     stimulus = lg.Stimulus()
     stimulus.reset(60)
@@ -554,8 +559,9 @@ def test_first_frame_after_reset(workdir):
     run = rc.simulate(workdir, "first", stimulus, [segment], active=H, frame_rows=F)
     frames = check_never_cut(run)
     sources = rc.pass_sources(run)
-    first = sources[run.log["passes"].index(frames[0][0])]
-    assert first["frame"] == 1 and frames[0][0]["live"] == 1 and frames[0][0]["frame_number"] == 0
+    sent = [sources[run.log["passes"].index(p[0])]["frame"] for p in frames]
+    assert sent[:2] == [0, 1], sent
+    assert [(p[0]["frame_number"], p[0]["live"], p[0]["no_ratio"]) for p in frames[:2]] == [(0, 0, 1), (1, 1, 0)]
     assert run.log["passes"][0] is frames[0][0]
     agrees_with_model(run, segment.words)
 
@@ -579,7 +585,8 @@ def test_live_rule_after_loss(workdir, missing):
     # S codes of rows 18 and 19 of frame 1 are lost, which declares the loss.
     # The receiver keeps running, so no black frame follows, and frame 2 can
     # go live only with its L(0), M(0) and a packet received after the loss.
-    # Without one of them frame 2 is not sent at all, and frame 3 is.
+    # Without one of them frame 2 is sent black with NO_RATIO, and frame 3
+    # is live.
     skew = (0, 1, 3)
     edits = [lose_s_codes([18, 19], skew=skew)]
     if missing == "l_start":
@@ -595,15 +602,17 @@ def test_live_rule_after_loss(workdir, missing):
     frames = check_never_cut(run)
     sources = rc.pass_sources(run)
     sent = [sources[run.log["passes"].index(p[0])] for p in frames]
-    assert [s["frame"] for s in sent[:3]] == [0, 1, 3], [s["frame"] for s in sent]
+    assert [s["frame"] for s in sent[:4]] == [0, 1, 2, 3], [s["frame"] for s in sent]
     assert [p[0]["frame_number"] for p in frames] == list(range(len(frames)))
-    assert frames[2][0]["live"] == 1
+    assert (frames[2][0]["live"], frames[2][0]["no_ratio"]) == (0, 1)
+    assert not any(p["live"] or p["lost_flag"] for p in frames[2])
+    assert frames[3][0]["live"] == 1
     assert not any(p["lost_flag"] for p in frames[1][:19])
     assert all(p["lost_flag"] for p in frames[1][19:])
-    # frame 3 counts everything after the pass H of frame 1
+    # frame 2 counts everything after the pass H of frame 1
     latched = next(p for p in frames[2] if p["t"] == H + 1)
     assert (latched["inserted"], latched["fatal"], latched["loss"]) == (2, 6, 1), latched
-    agrees_with_model(run, run.segments[0].words, after_unsent={2})
+    agrees_with_model(run, run.segments[0].words)
 
 
 def test_s_ring_count_catches_a_pause(workdir):
