@@ -322,9 +322,10 @@ These details complete the register tables.
   cycles late and stays 1 until both tables are copied.
 * STATUS bits 11:8 show a channel lost when its clock monitor has not
   qualified the sensor clock or its row flywheel has declared the sensor
-  lost. The loss and return interrupts follow the rising and falling edges of
-  these bits. Every sensor starts lost, so the first qualification of each
-  sensor after power-up raises its return interrupt.
+  lost and taken no sensor frame since. The loss and return interrupts
+  follow the rising and falling edges of these bits. Every sensor starts
+  lost, so the first qualification of each sensor after power-up raises its
+  return interrupt.
 * LANE_STATUS bits 5:0 show the lanes that are down, and bits 13:8 the lanes
   of the last lane failure, both as the receiver defines them
   (specification, Lane failure). Bits 13:8 are held until the next lane failure

@@ -169,9 +169,11 @@ are voted bitwise-exactly, like the protected words: a value that at least four
 lanes carry is accepted. A packet is valid when its frame tag word decodes, its
 three voted words exist and its check matches. The receiver keeps the first
 valid packet received after the previous S frame start (the S line with F set)
-and hands it to the merge with the next S frame start. A frame with no valid
-packet is sent black and flagged (status bit ``NO_RATIO``). All packets of the
-blanking rows that follow frame ``f`` describe frame ``f + 1``.
+and hands it to the merge with the next S frame start. Every frame that the
+flywheel takes from the sensor is sent. A frame with no valid packet is sent
+black with its status line flagged (status bit ``NO_RATIO``), and its frame
+start applies a pending commit like any other. All packets of the blanking rows
+that follow frame ``f`` describe frame ``f + 1``.
 
 Exposure order and skew
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -425,13 +427,23 @@ the row count to 0 and starts a frame. From then on the expected row is the
 previous one plus one. Once the count has reached ``H + 5`` (the pass of the
 status line), an S line with F set is accepted as row 0 of the next frame,
 because a change of skew at a frame start adds or drops blanking rows. An
-inserted tick wraps the count from ``F - 1`` to 0. A frame whose S(0) tick was
-inserted has no ratio packet, because the packet travels with the S(0) event, so
-it is sent black with ``NO_RATIO`` set and the sensor is not declared lost.
+inserted tick wraps the count from ``F - 1`` to 0.
+
+The packet travels with the S(0) event, so a frame whose S(0) tick was inserted
+starts black. When the late S(0) then re-phases the grid, it hands over the
+packet received before it, as an accepted S(0) would. The handover reaches the
+merge, the statistics and the status line 15 cycles after the re-phase, always
+during pass 0, so row 0 is substituted (code 0) and rows 1 and later are merged
+live. For example, a 1 us pause inside S(F - 1) after its row tag gives a
+frame with status word 2 at 1, word 3 at 0 and the packet in words 13 to 15.
+Without a re-phase the frame stays black with ``NO_RATIO`` set, and the packet
+state is cleared at the next tick.
 
 After a reset of the channel there are no passes until the first S frame start.
-When no usable S line arrives for ``2 (T + W)`` cycles, or the clock monitor
-reports the clock lost, the sensor is declared lost and black frames start.
+That frame is live only if its L and M frame starts and a valid packet came
+before its S(0), and otherwise it is sent black with ``NO_RATIO`` set. When no
+usable S line arrives for ``2 (T + W)`` cycles, or the clock monitor reports the
+clock lost, the sensor is declared lost and black frames start.
 
 Because every accepted event re-anchors the grid, drift needs no tracking, and
 1% of frequency error (22 cycles a slot) still falls inside the window.
@@ -1051,11 +1063,11 @@ frames, and all counters saturate at 4,095. A sensor frame that is not sent has
 no passes, so its events count in the next frame sent. For example, when a
 sensor returns and one sensor frame is skipped, the code errors of that frame
 after the pass ``H`` of the last black frame show in the status line of the
-first live frame. The first frame after a reset counts from the reset. A line
-counts when its end event arrives, at its check word, at a preamble that ends it
-early or at a stop of the receiver's group. Substituted rows are counted over the
-passes that ran in this frame, and only in frames that are merged, because a
-frame sent black from its start has nothing to substitute.
+first sensor frame sent. The first frame after a reset counts from the reset. A
+line counts when its end event arrives, at its check word, at a preamble that
+ends it early or at a stop of the receiver's group. Substituted rows are counted
+over the passes that ran in this frame, and only in frames that are merged,
+because a frame sent black from its start has nothing to substitute.
 
 Status line words (all others are 0):
 
@@ -1068,7 +1080,7 @@ Word  Content
 3     first substituted row, ``0xFFF`` when none
 4     state: bit 0 live (real data), bit 1 lost (loss during the frame or a
       frame of the flywheel's own timing), bit 2 black (not live), bit 3
-      ``NO_RATIO`` (a sensor frame without a valid packet), bit 4 word 7 is
+      ``NO_RATIO`` (a sensor frame without a packet in use), bit 4 word 7 is
       not 0
 5     corrected code words in this frame (saturating at 4,095)
 6     detected uncorrectable code words in this frame
@@ -1078,9 +1090,9 @@ Word  Content
 10    ``A_lo`` of the curve in use
 11    ``A_mid`` of the curve in use
 12    ``A_hi`` of the curve in use
-13    ``rho_M`` in use, 0 without a valid packet
-14    ``rho_S`` in use, 0 without a valid packet
-15    data value of the frame tag in use, 0 without a valid packet
+13    ``rho_M`` in use, 0 without a packet in use
+14    ``rho_S`` in use, 0 without a packet in use
+15    data value of the frame tag in use, 0 without a packet in use
 ====  ===================================================================
 
 Clocks
@@ -1216,15 +1228,16 @@ The model takes the words from 4,617 on, so a case keeps its start preambles at
 least 20 words away from that place. A second stop
 that begins before the release belongs to the first loss. After the release the
 receiver aligns on the next preamble.
-No new black frame starts after that. A frame can go live only if its L, M and S
-frame starts and a valid ratio packet were all received after the receiver
-aligned, so the ring never mixes lines or ratios from before the loss. The live
-frame starts at its S(0) event, provided that the black frame in progress has
-already run its pass ``H + 5``, so that its status line is under way and line 0
-of the live frame follows it. Otherwise the black frame finishes and the next
-sensor frame is taken. Frames that are not taken are
-not sent at all, so the gap stretches one vertical blanking and no frame is ever
-cut short.
+No new black frame starts after that. The flywheel takes the first S frame
+start that comes once the black frame in progress has run its pass ``H + 5``,
+so that its status line is under way and line 0 of the sensor frame follows it.
+A sensor frame that starts earlier is not taken and not sent, so the gap
+stretches one vertical blanking and no frame is ever cut short. From the first
+frame taken on, every sensor frame is sent. A frame can go live only if its L, M
+and S frame starts and a valid ratio packet were all received after the receiver
+aligned, so the ring never mixes lines or ratios from before the loss. A frame
+taken without all of them is sent black with ``NO_RATIO`` set, also when only its
+L or M frame start is missing, and words 13 to 15 of its status line are 0.
 
 When a sensor is lost in the middle of a frame, every row whose output line
 starts at or after the loss is black, and the frame is flagged and counts as not
@@ -1266,7 +1279,8 @@ the next L(0) after alignment comes at most 750 slots later and its S(0) at most
 3 slots after that. When that S(0) falls within the first 725 slots of the
 black frame in progress, the next one comes 750 slots later, which is less than
 1,475 slots after the black frame started, and that black frame started no
-later than the alignment. So the first live frame starts within ``q + 1,475``
+later than the alignment. A sensor frame taken before that S(0) is sent black
+and does not delay it. So the first live frame starts within ``q + 1,475``
 slots of the clock's return and its first line leaves 5 slots later. Two frames
 are 1,500 slots, so ``q`` must stay under 20 slots (0.44 ms). The clock monitor
 qualifies a clock in about 124.1 us and alignment takes two lines (15 us), so
