@@ -340,11 +340,11 @@ These details complete the register tables.
   reset ends.
 * STATUS bits 11:8 show a channel lost when its clock monitor has not
   qualified the sensor clock or its row flywheel has declared the sensor
-  lost. The loss and return interrupts follow the rising and falling edges of
-  these bits. Every sensor starts lost. The flywheel's loss ends, and the
-  return interrupt comes, at the frame start of the first sensor frame sent
-  after the loss, after power-up too. Black frames of the flywheel's own
-  timing do not end it.
+  lost and taken no sensor frame since. The loss and return interrupts
+  follow the rising and falling edges of these bits. Every sensor starts
+  lost. The flywheel's loss ends, and the return interrupt comes, at the S
+  frame start of the first sensor frame sent after the loss, after power-up
+  too. Black frames of the flywheel's own timing do not end it.
 * STATUS bits 7:4 are set while the channel's frame in progress is live. A
   loss clears the bit at the next pass.
 * LANE_STATUS bits 5:0 show the lanes that are down, and bits 13:8 the lanes
