@@ -420,7 +420,9 @@ at ``e = a + n T``, where ``T`` is the nominal row period (2,200 cycles) and
   within ``T / 4`` after it, re-anchors the grid without a new tick and clears
   the missed count. A sensor clock that pauses for less than the loss threshold
   (2 us, 198 cycles) delays every later line, and this rule lets the flywheel
-  follow it at the cost of one substituted row.
+  follow it at the cost of one substituted row. A pause inside the active words
+  of an S line also substitutes that row, from where the merge overtakes it
+  (Substituted rows).
 * Ignored: everything else, including miscorrected codes whose tag does not fit.
 
 Row count and frames. The first S line with F set, V clear and row tag 1 sets
@@ -1207,7 +1209,12 @@ sys, channel n   RESET_CTRL bit n               channel ``n``'s pipeline, flywhe
                                                 accesses to the channel are refused (reads
                                                 return 0, writes are dropped, ACCESS_ERROR is
                                                 set). Its port sends nothing
-                                                until the first frame start after release.
+                                                until the first S frame start after the
+                                                release, and that frame is live only if its
+                                                L and M frame starts and its packet also
+                                                came after the release. An output line in
+                                                progress when the reset asserts runs to its
+                                                end, and no later line of that frame is sent.
                                                 Other channels are not affected.
 pix              RESET_CTRL bit 4               all four ports hold frame valid and line valid
                                                 low. The channels keep running. Each port
