@@ -22,6 +22,11 @@ RESET_MARGIN_PS = 3e6
 LOSS_WORDS = 2.0 * link.SLOT_WORDS / 22.2222
 STATUS_LIVE, STATUS_LOST, STATUS_BLACK = 1, 2, 4
 REPORTED = 8
+REGISTERS = ["FRAME_COUNT", "ANCHOR_LO", "ANCHOR_MID", "ANCHOR_HI", "ERR_CODE", "ERR_FATAL", "ERR_CHECK",
+             "SUBST_ROWS"]
+# A read's snapshot is taken when its address is complete, 11 SCLK half periods after CS falls,
+# and crosses back within 7 reg cycles.
+SNAPSHOT_PS = 11 * bench.QSPI_HALF_PS + 0.15e6
 STATUS_WORDS = ["frame number low", "frame number high", "substituted rows", "first substituted row", "state",
                 "corrected codes", "detected codes", "check failures", "inserted ticks", "loss events",
                 "A_lo", "A_mid", "A_hi", "rho_M", "rho_S", "frame tag"]
@@ -211,6 +216,7 @@ class Expected:
     may_cut: bool = False
     meta: dict = None
     whole_due: bool = True
+    source: int = None
 
 
 def black_frame(number, losses, height):
@@ -352,6 +358,8 @@ class Checker:
         self.results = {}
         self._captured = {}
         self._powerup = {}
+        self._models = {}
+        self._true_counts = {}
 
     def fail(self, text):
         self.failures.append(text)
@@ -465,7 +473,7 @@ class Checker:
                     self.fail(f"write after the reset of {rule['domain']}: read back 0x{readback:04x} with ACCESS_ERROR 0x{error:04x}")
                 else:
                     self.note(f"first write after the reset of {rule['domain']}: {'refused' if refused else 'taken'}")
-            elif kind == "counter":
+            elif kind in ("counter", "status"):
                 pass
             else:
                 self.fail(f"unknown expectation {kind}")
@@ -505,7 +513,7 @@ class Checker:
             models.append((bench.Model(sensor["case_dir"], sensor["drift"], cut=cut), "B", (begin, end)))
 
         expected = []
-        for model, tag, reset in models:
+        for source, (model, tag, reset) in enumerate(models):
             frame_params = self.frame_params(sensor, model, t0)
             substitute = {}
             frames, metadata = model.render(frame_params, substitute)
@@ -518,7 +526,8 @@ class Checker:
                 if tag == "A" and any(sys_start > w[0] - RESET_MARGIN_PS for w in channel_resets):
                     if not any(start + (height + 1) * SLOT_PS > w[0] and sys_start < w[0] for w in channel_resets):
                         continue
-                item = Expected(f"{tag}{meta['frame_number']}", meta["frame_number"], start, frame, meta["kind"], meta=meta)
+                item = Expected(f"{tag}{meta['frame_number']}", meta["frame_number"], start, frame, meta["kind"], meta=meta,
+                                source=source)
                 end = start + height * SLOT_PS + link.WIDTH * PIX_PS
                 for begin, finish in windows:
                     if end < begin - RESET_MARGIN_PS or sys_start > finish + RESET_MARGIN_PS:
@@ -745,6 +754,7 @@ class Checker:
         self._powerup[n] = (len(leading), losses)
 
         expected, models = self.expected_frames(n, sensor) if not never_aligns else ([], [])
+        self._models[n] = models
         self.end_of_run(n, sensor, expected)
         used = set()
         compared = mismatched = 0
@@ -947,31 +957,112 @@ class Checker:
                       f"({1e3 / max(live_periods):.2f} .. {1e3 / min(live_periods):.2f} frames/s), table in frames_port{n}.txt")
 
     def check_counters(self, n, sensor, expected):
+        """Counter reads after the last frame and status bursts, each against the model's snapshot at
+        its time. A channel or reg reset starts the count again, and the counters add the true
+        counts of every frame, not the saturated status words."""
+        field = {5: 4, 6: 5, 7: 6, 2: 7, "frames": 0}
         for rule in self.cfg["expect"]:
-            if rule["rule"] != "counter" or rule["port"] != n:
+            if rule["rule"] not in ("counter", "status") or rule["port"] != n:
                 continue
-            value = self.read(rule["label"])
-            if value is None:
-                continue
-            # After a channel reset the count may restart with the channel or run on from
-            # power-up; the specification leaves that open, so both are taken.
-            choices = []
-            sets = [(False, self._powerup[n])]
-            if rule["from_b"]:
-                sets = [(True, (0, 0)), (False, self._powerup[n])]
-            for only_b, (black, _) in sets:
-                frames = [e for e in expected if e.start_ps < rule["before_ps"]
-                          and (e.label.startswith("B") or not only_b)]
+            if rule["rule"] == "counter":
+                value = self.read(rule["label"])
+                if value is None:
+                    continue
                 if sensor.get("never_aligns"):
                     # black frames only; a frame starts five slots before its first line
                     lead = 5 * SLOT_PS + sensor["offset"] * PIX_PS
                     black = sum(1 for f in self._captured[n] if f.line_ps and f.line_ps[0] - lead < rule["before_ps"])
-                if rule["word"] == "frames":
-                    choices.append((len(frames) + black) & 0xFFFF)
+                    want = {black & 0xFFFF if rule["word"] == "frames" else 0}
                 else:
-                    choices.append(min(sum(int(e.frame[self.height, rule["word"]]) for e in frames), 0xFFFF))
-            if value not in choices:
-                self.fail(f"read {rule['label']}: {value}, the model gives {' or '.join(map(str, choices))}")
+                    states = self.status_states(n, sensor, expected, rule["before_ps"])
+                    if states is None:
+                        self.fail(f"read {rule['label']}: planned while channel {n} is held in reset")
+                        continue
+                    want = {state[field[rule["word"]]] for state in states}
+                if value not in want:
+                    self.fail(f"read {rule['label']}: {value}, the model gives {' or '.join(map(str, sorted(want)))}")
+                continue
+
+            item = self.reads.get(rule["label"])
+            if self.read(rule["label"]) is None:
+                continue
+            values = tuple(item["values"])
+            states = self.status_states(n, sensor, expected, item["start"] + SNAPSHOT_PS)
+            if states is None:
+                self.fail(f"status read {rule['label']}: channel {n} is held in reset")
+                continue
+            shown = {state[:len(values)] for state in states}
+            if values not in shown:
+                got = ", ".join(f"{name} {value}" for name, value in zip(REGISTERS, values))
+                models = " or ".join("(" + ", ".join(map(str, state)) + ")" for state in sorted(shown))
+                self.fail(f"status read {rule['label']} at {item['start'] / 1e6:.3f} us: {got}; the model gives "
+                          f"{models}")
+
+    def status_states(self, n, sensor, expected, at):
+        """Every snapshot of FRAME_COUNT to SUBST_ROWS that channel n may give at `at`, one for each
+        order of the frame starts and counter updates within RESET_MARGIN_PS of it, or None while
+        the channel is held in reset."""
+        models = self._models.get(n) or [(None, "A", None)]
+        epoch = 0
+        for index, (_, _, window) in enumerate(models):
+            if window is None:
+                continue
+            begin, end = window
+            if begin <= at <= end:
+                return None
+            if end < at and (models[epoch][2] is None or end > models[epoch][2][1]):
+                epoch = index
+        frames = sorted((e for e in expected if self.source_of(e, models) == epoch), key=lambda e: e.start_ps)
+        black = self._powerup[n][0] if epoch == 0 else 0
+        if (n, epoch) not in self._true_counts:
+            self._true_counts[(n, epoch)] = self.true_counts(n, frames, models[epoch][0])
+        totals = self._true_counts[(n, epoch)]
+        lead = 5 * SLOT_PS + sensor["offset"] * PIX_PS
+        starts = [e.start_ps - lead for e in frames]
+        # The counters take a frame's counts at the start of pass H + 1.
+        updates = [start + (e.meta["pass_h_time"] - e.meta["start_time"]) * WORD_PS + SLOT_PS
+                   for start, e in zip(starts, frames)]
+
+        def state(t):
+            started = [e for e, start in zip(frames, starts) if start < t]
+            counted = [total for total, update in zip(totals, updates) if update < t]
+            anchors = started[-1].frame[self.height, 10:13] if started else bench.initial_anchors()
+            counts = counted[-1] if counted else (0, 0, 0, 0)
+            return ((black + len(started)) & 0xFFFF, *(int(a) for a in anchors), *(min(c, 0xFFFF) for c in counts))
+
+        events = [t for t in starts + updates if abs(t - at) < RESET_MARGIN_PS]
+        return {state(at - RESET_MARGIN_PS)} | {state(t + 1.0) for t in events}
+
+    @staticmethod
+    def source_of(item, models):
+        if item.source is not None:
+            return item.source
+        tags = [i for i, (_, tag, _) in enumerate(models) if tag == item.label[0]]
+        return tags[-1] if tags else None
+
+    def true_counts(self, n, frames, model):
+        """Cumulative corrected and uncorrectable code words, check failures and substituted rows
+        up to each frame, taken from the model's decoded lines before any saturation. Each frame's
+        share must match its status line where the status line does not saturate."""
+        if model is None or not frames:
+            return []
+        lines = model.lines
+        result, previous = [], None
+        for e in frames:
+            upto = lines.end_time <= e.meta["pass_h_time"]
+            subst = (result[-1][3] if result else 0) + len(e.meta["substituted_rows"])
+            counts = (int(lines.corrected[upto].sum()), int(lines.detected[upto].sum()),
+                      int(lines.check_fail[upto].sum()), subst)
+            if previous is not None and e.number == previous[0].number + 1 or previous is None and e.number == 0:
+                before = previous[1] if previous else (0, 0, 0, 0)
+                status = [int(e.frame[self.height, word]) for word in (5, 6, 7, 2)]
+                share = [min(now - then, 4095) for now, then in zip(counts, before)]
+                if share != status:
+                    self.fail(f"port {n}: model frame {e.label} counts {share} from its lines, but its status line "
+                              f"holds {status}")
+            previous = (e, counts)
+            result.append(counts)
+        return result
 
 
 def main(argv=None):

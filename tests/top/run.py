@@ -228,6 +228,7 @@ def plan(run, out, seed):
         host.value(f"line_offset{n}", sensor.offset)
 
     for sensor in sensors:
+        n = sensor.index
         for event in sensor.spec.get("events", []):
             if event["kind"] == "channel_reset":
                 channel_reset(host, sensor, event)
@@ -239,6 +240,9 @@ def plan(run, out, seed):
                 lane_status(host, sensor, event)
             elif event["kind"] == "frame_size":
                 frame_size_refusal(host, sensor, event, height, run["frame_rows"])
+            elif event["kind"] == "status":
+                for frame in event["frames"]:
+                    status_read(host, sensor, sensor.frame_ps(frame, event["slot"]), f"status{n}_frame{frame}")
             else:
                 raise BenchError(f"unknown event {event['kind']}")
     if run.get("pix_reset"):
@@ -248,13 +252,12 @@ def plan(run, out, seed):
     for sensor in sensors:
         n = sensor.index
         at = sensor.end_ps(height) + 0.3 * SLOT_PS
-        from_b = any(e["kind"] == "channel_reset" for e in sensor.spec.get("events", []))
         for name, word in (("err_code", 5), ("err_fatal", 6), ("err_check", 7), ("subst_rows", 2),
                            ("frame_count", "frames")):
             label = f"{name}{n}"
             host.read(at, channel_address(n, name), label)
             host.expect.append({"rule": "counter", "label": label, "port": n, "word": word,
-                                "before_ps": at, "from_b": from_b})
+                                "before_ps": at})
 
     schedule = host.schedule()
     end = max(max(s.end_ps(height) for s in sensors) + SLOT_PS, schedule[-1][0] + 50e6)
@@ -294,6 +297,7 @@ def channel_reset(host, sensor, event):
 
     release = at + event["hold_us"] * 1e6
     host.write(release, bench.REG_RESET_CTRL, 0)
+    status_read(host, sensor, release, f"rst{n}_status")
     host.read(release, knee, f"rst{n}_first")
     host.read(release, bench.REG_ACCESS_ERROR, f"rst{n}_first_error")
     host.write(release, bench.REG_ACCESS_ERROR, 0xFF)
@@ -309,6 +313,14 @@ def channel_reset(host, sensor, event):
         {"rule": "not_equal", "label": f"rst{n}_write_back", "value": 0x0ABC},
     ]
 
+    # FRAME_COUNT stays 0 until the first frame start after the release, which is the next S(0).
+    first = next((k for k in range(len(sensor.starts)) if sensor.frame_ps(k) > release + 3 * SLOT_PS), None)
+    if first is not None:
+        status_read(host, sensor, sensor.frame_ps(first, -1.5), f"rst{n}_before_start")
+        status_read(host, sensor, sensor.frame_ps(first, 1.5), f"rst{n}_after_start")
+    if first is not None and first + 1 < len(sensor.starts):
+        status_read(host, sensor, sensor.frame_ps(first + 1, 1.5), f"rst{n}_second_start")
+
     # The shadows outlive the reset, so a commit some frames later applies them again.
     again = event.get("commit")
     if again:
@@ -318,6 +330,12 @@ def channel_reset(host, sensor, event):
         host.write(at, channel_address(n, "commit"), 1)
         sensor.param_changes.append({"addr": channel_address(n, "commit"), "value": 1, "after": at - 1e6,
                                      "params": dict(again["registers"])})
+
+
+def status_read(host, sensor, at, label):
+    """FRAME_COUNT to SUBST_ROWS in one burst, judged against the model as one snapshot."""
+    host.read(at, channel_address(sensor.index, "frame_count"), label, count=8)
+    host.expect.append({"rule": "status", "label": label, "port": sensor.index})
 
 
 def table_commit(host, sensor):

@@ -92,12 +92,13 @@ loss count of the model frames are shifted by what the port sent before them.
 
 The QSPI host runs SCLK at 12 MHz. Each run reads ID, VERSION and STATUS, writes
 and reads SCRATCH, and reads the cumulative counters of every channel after its
-last frame. The runs add these events:
+last frame. A status read is a burst of FRAME_COUNT to SUBST_ROWS (0x040 to
+0x047) in one transaction. The runs add these events:
 
 | Run | Sensor | Event |
 |-----|--------|-------|
 | ci_b | 0 | LINE_OFFSET 600 with knee, detector and curve-limit shadows, committed before the first frame |
-| ci_c | 0 | RESET_CTRL reset of channel 0 for 30 us mid-frame; a read and a write while held; a read, then a write, at once after the release |
+| ci_c | 0 | RESET_CTRL reset of channel 0 for 30 us mid-frame; a read and a write while held; a status read, then a read and a write, at once after the release; status reads 1.5 slots before and after the first frame start after the release and 1.5 slots after the second |
 | ci_c | 1 | full response table written across a frame start, committed with a knee change; table writes while the commit is pending and during the bank copy; a second commit |
 | ci_c | all | RESET_CTRL reset of pix for 25 us, with reads at once after the release |
 | ci_f | 0 | LANE_STATUS read 20 us into the clock stop (lanes down 0x3F) and after the return (0) |
@@ -188,7 +189,8 @@ The machine was shared with other work during these runs.
 | checker | every parameter change that the plan marks visible (MOTION on before the first frame, the noise table, MOTION off and on again) alters the model's image in the frames it names, so that a core that ignored it could not pass |
 | checker | the headlight case holds pixels where the check fires while S is saturated and L or M is not, and S would give another radiance (counted on the case's codes) |
 | checker | every model frame that the run lasted long enough to send present (see End of a run), no frame the model does not have, capture files complete and parsed |
-| checker | register reads, reset refusals, the outcome of the first access after a reset, table-write refusals, frame-size refusals, LANE_STATUS, cumulative counters against the model |
+| checker | register reads, reset refusals, the outcome of the first access after a reset, table-write refusals, frame-size refusals, LANE_STATUS |
+| checker | every status read and counter read equal to one snapshot of the model at its time (see Status registers) |
 | checker | the probe is bound into all four channels and its assertion saw reads |
 | harness, checker | S hold assertion on every overtake of an S line, and every motion decision of a live merged row equal to the model's (see Channel probe) |
 | checker | cut lines, from the stream words and the rule alone: each row with a framed line cut short is substituted from the first missing pixel (the smallest pixel count of its three lines) to the end, or not at all when every count is 1,280, and its frame's status line counts at least those rows and the cut lines as check failures |
@@ -247,6 +249,28 @@ us. With the rule the frame counts as one after the stream, and all three seeds
 pass. Deleting frame A6 from the seed 4 capture fails with "model frame A6
 (sensor) is missing from the capture".
 
+## Status registers
+
+The checker works out what a status read must return from the model of the
+sensor's stream. FRAME_COUNT is the number of frames whose frame start came
+before the snapshot, power-up black frames included. The anchors are words 10
+to 12 of the status line of the last of those frames, or 640, 1,280 and 2,048
+when no frame has started. Each counter is the true total over the model's
+decoded lines up to pass `H` of the last frame whose pass `H + 1` came before
+the snapshot, and the substituted rows are the sum of the model's lists, each
+taken before any saturation and then limited to 0xFFFF. The saturated status
+words 2 and 5 to 7 are therefore never added up. Each frame's share of these
+totals must equal its status word wherever that word is below 4,095, which
+checks the checker's own windows against the model.
+
+After a channel reset every one of these starts again from the reset, with
+the model of the stream from the release on, so the first transaction after
+the release must read FRAME_COUNT 0, the initial anchors and counters of 0.
+The snapshot is taken 11 SCLK half periods after CS falls, when the address
+is complete. A frame start or counter update within 3 us of it makes every
+order of those events acceptable, but the words of one read must always come
+from one of them.
+
 ## Channel probe
 
 The probe (`sim/top/channel_probe.sv`) is bound into every channel. It watches the receiver's
@@ -287,4 +311,6 @@ needs six nibbles before its address is known. The reg reset (the reset pin) in
 mid-traffic runs only in the full-length run `long_faults`. The probe's hold
 assertion reads `s_count_held` one cycle after the overtake, and it does not
 see clock pauses of 8 sys cycles or less, which it would then not excuse. The
-decisions are compared only where the model's `fired_valid` is set.
+decisions are compared only where the model's `fired_valid` is set. Status reads
+are planned only while the model has the sensor's frames, because the black
+frames that the flywheel sends after the stream are not modelled.
