@@ -204,7 +204,65 @@ module channel_probe (
 
 endmodule
 
-// The netlist smoke test binds the probe to the synthesized nets itself.
+// Status snapshot assertion, bound into every channel
+//
+// A status read takes FRAME_COUNT and the anchors from one sys cycle, so the two must move in
+// the same cycle. We compare every cycle with the one before: an anchor change without a
+// FRAME_COUNT change fails, and so does a change of either, or of the active parameter set,
+// that is not within two cycles of a frame start. The reset is asserted asynchronously, so a
+// cycle is judged only when the reset is off at both of its edges.
+module snapshot_probe (
+    input wire         sys_clk,
+    input wire         sys_rst_n,
+    input wire         frame_start,
+    input wire [15:0]  frame_count,
+    input wire [35:0]  anchors,
+    input wire [386:0] active_set
+);
+
+    import "DPI-C" function void snapshot_hello(input string scope);
+    import "DPI-C" function void snapshot_change(input string scope, input int count_moved, input int anchors_moved,
+                                                 input int active_moved, input int near_start, input int since_count,
+                                                 input int count_before, input int count_after,
+                                                 input longint anchors_before, input longint anchors_after);
+
+    string scope;
+
+    initial begin
+        scope = $sformatf("%m");
+        snapshot_hello(scope);
+    end
+
+    logic         armed = 1'b0;
+    logic [1:0]   start_seen = 2'd0;
+    logic [15:0]  count_last = 16'd0;
+    logic [35:0]  anchors_last = 36'd0;
+    logic [386:0] active_last = '0;
+    int           since_count = 0;
+
+    always @(posedge sys_clk) begin
+        logic count_moved;
+        logic anchors_moved;
+        logic active_moved;
+        count_moved   = frame_count != count_last;
+        anchors_moved = anchors != anchors_last;
+        active_moved  = active_set != active_last;
+        if (armed && sys_rst_n && (count_moved || anchors_moved || active_moved))
+            snapshot_change(scope, int'(count_moved), int'(anchors_moved), int'(active_moved),
+                            int'(frame_start || start_seen != 2'd0), since_count, int'(count_last),
+                            int'(frame_count), longint'(anchors_last), longint'(anchors));
+        armed        <= sys_rst_n;
+        start_seen   <= {start_seen[0], frame_start};
+        count_last   <= frame_count;
+        anchors_last <= anchors;
+        active_last  <= active_set;
+        since_count  <= count_moved ? 1 : since_count + 1;
+    end
+
+endmodule
+
+// The netlist smoke test binds the channel probe to the synthesized nets itself, and leaves the
+// snapshot probe out.
 `ifndef SPUME_NETLIST
 bind hdr_channel channel_probe u_probe (
     .sclk             (sclk),
@@ -230,5 +288,16 @@ bind hdr_channel channel_probe u_probe (
     .rad_t            (rad_t),
     .rad_valid        (rad_valid),
     .rad_subst        (rad_subst)
+);
+
+bind hdr_channel snapshot_probe u_snapshot (
+    .sys_clk     (sys_clk),
+    .sys_rst_n   (sys_rst_n),
+    .frame_start (frame_start),
+    .frame_count (frame_count),
+    .anchors     ({anchor_hi, anchor_mid, anchor_lo}),
+    .active_set  ({cfg_motion, cfg_curve_c, cfg_frame_rows, cfg_active_rows, cfg_tick_window, cfg_row_period,
+                   cfg_line_offset, cfg_leak, cfg_out_hi, cfg_out_mid, cfg_out_lo, cfg_dark_t, cfg_det_t3,
+                   cfg_det_t2, cfg_det_t1, cfg_knee_shift, cfg_knee_t0})
 );
 `endif

@@ -537,12 +537,29 @@ struct Probe {
     long unheld = 0;
 };
 
+// Snapshot probe (snapshot_probe in channel_probe.sv): changes of FRAME_COUNT, the anchors and the
+// active parameter set.
+struct Snapshot {
+    bool present = false;
+    long count_changes = 0;
+    long anchor_changes = 0;
+    long active_changes = 0;
+    long split = 0;
+    long away = 0;
+    long active_away = 0;
+};
+
 // simulation time of the event being evaluated
 double now_ps = 0;
 Probe probes[SENSORS];
+Snapshot snapshots[SENSORS];
 FILE *probe_log = nullptr;
 FILE *merge_log = nullptr;
+FILE *snapshot_log = nullptr;
 int probe_fired_logged = 0;
+int snapshot_logged = 0;
+
+bool snapshot_logged_ok() { return snapshot_log && snapshot_logged++ < 40; }
 
 int probe_channel(const char *scope) {
     const char *at = strstr(scope, "g_channel[");
@@ -606,6 +623,35 @@ extern "C" void probe_overtake(const char *scope, int row, int word, int count, 
                 count, held, paused, verdict);
 }
 
+extern "C" void snapshot_hello(const char *scope) { snapshots[probe_channel(scope)].present = true; }
+
+// An anchor change must come with a FRAME_COUNT change, and neither may come, nor a change of the
+// active set, away from a frame start.
+extern "C" void snapshot_change(const char *scope, int count_moved, int anchors_moved, int active_moved, int near_start,
+                                int since_count, int count_before, int count_after, long long anchors_before,
+                                long long anchors_after) {
+    int n = probe_channel(scope);
+    Snapshot &s = snapshots[n];
+    s.count_changes += count_moved;
+    s.anchor_changes += anchors_moved;
+    s.active_changes += active_moved;
+    bool split = anchors_moved && !count_moved;
+    bool away = (count_moved || anchors_moved) && !near_start;
+    bool active_away = active_moved && !near_start;
+    s.split += split;
+    s.away += away;
+    s.active_away += active_away;
+    if (!(split || away || active_away) || !snapshot_logged_ok()) return;
+    auto anchor = [](long long value, int k) { return (int)((value >> (12 * k)) & 0xFFF); };
+    fprintf(snapshot_log,
+            "change %d ps %.1f frame_count %d %d anchors %d %d %d to %d %d %d active %d near_start %d "
+            "after_count %d%s%s%s\n",
+            n, now_ps, count_before, count_after, anchor(anchors_before, 0), anchor(anchors_before, 1),
+            anchor(anchors_before, 2), anchor(anchors_after, 0), anchor(anchors_after, 1), anchor(anchors_after, 2),
+            active_moved, near_start, since_count, split ? " split" : "", away ? " away" : "",
+            active_away ? " active_away" : "");
+}
+
 int main(int argc, char **argv) {
     if (argc < 2) fail("usage: harness CONFIG [+verilator options]");
     Config cfg = read_config(argv[1]);
@@ -631,6 +677,8 @@ int main(int argc, char **argv) {
     if (!probe_log) fail("cannot write probe log");
     merge_log = fopen((cfg.out + "/probe_merge.txt").c_str(), "w");
     if (!merge_log) fail("cannot write probe merge log");
+    snapshot_log = fopen((cfg.out + "/probe_snapshot.txt").c_str(), "w");
+    if (!snapshot_log) fail("cannot write snapshot probe log");
     Host host;
     host.half = cfg.qspi_half;
     host.ops = cfg.host;
@@ -873,8 +921,21 @@ int main(int argc, char **argv) {
                 p.decisions_fired, p.overtakes, p.excused, p.unheld, p.unheld ? "FAIL" : "PASS");
         if (p.fired || p.unheld) pass = false;
     }
+    for (int n = 0; n < SENSORS; n++) {
+        const Snapshot &s = snapshots[n];
+        if (!s.present) {
+            fprintf(summary, "snapshot %d absent\n", n);
+            continue;
+        }
+        bool ok = s.split == 0 && s.away == 0 && s.active_away == 0;
+        fprintf(summary, "snapshot %d frame_count %ld anchors %ld active %ld split %ld away %ld active_away %ld %s\n", n,
+                s.count_changes, s.anchor_changes, s.active_changes, s.split, s.away, s.active_away,
+                ok ? "PASS" : "FAIL");
+        if (!ok) pass = false;
+    }
     fclose(probe_log);
     fclose(merge_log);
+    fclose(snapshot_log);
     fprintf(summary, "host ops %zu of %zu contention %d %s\n", host.next_op - (host.busy ? 1 : 0), host.ops.size(),
             host.contention, (host.contention == 0 && host.next_op == host.ops.size() && !host.busy) ? "PASS" : "FAIL");
     if (host.contention || host.next_op != host.ops.size() || host.busy) pass = false;

@@ -89,8 +89,10 @@ def build(name, core, libraries, height, frame_rows, threads=1, log=None, jobs=N
     return binary
 
 
-# Builds that replace this one (netlist, coverage) have no probe bound in.
+# Builds that replace this one (netlist, coverage) have no probe bound in, and the netlist
+# build binds the channel probe alone.
 build.probe = True
+build.snapshot_probe = True
 
 
 # streams

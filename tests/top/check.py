@@ -104,6 +104,9 @@ SUMMARY_PATTERNS = [
     re.compile(r"done (PASS|FAIL)$"),
     re.compile(r"probe (\d) absent$"),
     re.compile(r"probe (\d) passes (\d+) reads (\d+) unwritten (\d+) fired (\d+) (PASS|FAIL)$"),
+    re.compile(r"snapshot (\d) absent$"),
+    re.compile(r"snapshot (\d) frame_count (\d+) anchors (\d+) active (\d+) split (\d+) away (\d+) "
+               r"active_away (\d+) (PASS|FAIL)$"),
 ]
 
 
@@ -127,7 +130,7 @@ def parse_summary(run_dir):
     if not path.exists():
         raise ParseError("summary.txt missing: the harness did not finish")
     result = {"t0": {}, "period": {}, "windows": {n: [] for n in range(4)}, "lines": [], "delay": {}, "done": None,
-              "probe": {}}
+              "probe": {}, "snapshot": {}}
     for number, text in enumerate(path.read_text().splitlines(), start=1):
         kind = next((i for i, pattern in enumerate(SUMMARY_PATTERNS) if pattern.match(text)), None)
         if kind is None:
@@ -153,6 +156,12 @@ def parse_summary(run_dir):
         elif kind == 8:
             values = [int(v) for v in match.groups()[1:5]]
             result["probe"][int(match.group(1))] = dict(zip(("passes", "reads", "unwritten", "fired"), values))
+        elif kind == 9:
+            result["snapshot"][int(match.group(1))] = None
+        elif kind == 10:
+            values = [int(v) for v in match.groups()[1:7]]
+            result["snapshot"][int(match.group(1))] = dict(zip(
+                ("frame_count", "anchors", "active", "split", "away", "active_away"), values))
     if result["done"] is None:
         raise ParseError("summary.txt has no done line")
     return result
@@ -379,6 +388,7 @@ class Checker:
             if text.endswith("FAIL"):
                 self.fail(f"harness: {text}")
         self.check_probe()
+        self.check_snapshot()
         self.check_reads()
         for n, sensor in enumerate(self.cfg["sensors"]):
             if sensor is None:
@@ -418,6 +428,26 @@ class Checker:
             fired = [text for text in (self.run_dir / "probe.txt").read_text().splitlines() if text.startswith("fired")]
             self.fail("S ring assertion: the merge used ring words that were not written; first: "
                       + "; ".join(fired[:4]))
+
+    def check_snapshot(self):
+        """The snapshot probe must be bound into every channel and see frame starts; its failures
+        come with the first changes it logged."""
+        snapshots = self.summary["snapshot"]
+        if not self.cfg.get("snapshot_probe") and not any(snapshots.values()):
+            self.note("the core was built without the snapshot probe, so the snapshot assertion did not run")
+            return
+        for n in range(4 if self.cfg.get("snapshot_probe") else 0):
+            if n not in snapshots:
+                self.fail(f"summary.txt has no snapshot line for channel {n}")
+            elif snapshots[n] is None:
+                self.fail(f"channel {n}: the snapshot probe was not bound in")
+            elif snapshots[n]["frame_count"] == 0:
+                self.fail(f"channel {n}: the snapshot assertion saw no FRAME_COUNT change")
+        if any(s and (s["split"] or s["away"] or s["active_away"]) for s in snapshots.values()):
+            path = self.run_dir / "probe_snapshot.txt"
+            logged = path.read_text().splitlines() if path.exists() else ["probe_snapshot.txt missing"]
+            self.fail("snapshot assertion: FRAME_COUNT, the anchors or the active set changed apart or away from a "
+                      "frame start; first: " + "; ".join(logged[:3]))
 
     # register reads
     def read(self, label):

@@ -69,6 +69,7 @@ def write(run_dir):
         elif rule["rule"] != "counter":
             raise ValueError(f"a model capture takes no {rule['rule']} rule")
     summary += [f"probe {n} passes 1 reads 1 unwritten 0 fired 0 PASS" for n in range(4)]
+    summary += [f"snapshot {n} frame_count 1 anchors 0 active 0 split 0 away 0 active_away 0 PASS" for n in range(4)]
     (run_dir / "probe.txt").write_text("")
     (run_dir / "probe_merge.txt").write_text("\n".join(merge) + "\n")
     summary += ["host ops 0 of 0 contention 0 PASS", "done PASS"]

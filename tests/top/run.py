@@ -182,6 +182,7 @@ def plan(run, out, seed):
     host = Host()
     description = {"name": run["name"], "height": height, "frame_rows": run["frame_rows"], "seed": seed,
                    "table": bool(run.get("table")), "probe": getattr(bench.build, "probe", False),
+                   "snapshot_probe": getattr(bench.build, "snapshot_probe", False),
                    "sensors": [], "expect": host.expect}
     if any(spec.get("release_frames") for spec in run["sensors"]):
         description["release_frames"] = str(release_frames.DIGESTS)

@@ -191,6 +191,7 @@ The machine was shared with other work during these runs.
 | checker | every model frame that the run lasted long enough to send present (see End of a run), no frame the model does not have, capture files complete and parsed |
 | checker | register reads, reset refusals, the outcome of the first access after a reset, table-write refusals, frame-size refusals, LANE_STATUS |
 | checker | every status read and counter read equal to one snapshot of the model at its time (see Status registers) |
+| harness, checker | snapshot assertion on every sys cycle of every channel (see Channel probe) |
 | checker | the probe is bound into all four channels and its assertion saw reads |
 | harness, checker | S hold assertion on every overtake of an S line, and every motion decision of a live merged row equal to the model's (see Channel probe) |
 | checker | cut lines, from the stream words and the rule alone: each row with a framed line cut short is substituted from the first missing pixel (the smallest pixel count of its three lines) to the end, or not at all when every count is 1,280, and its frame's status line counts at least those rows and the cut lines as check failures |
@@ -275,7 +276,8 @@ from one of them.
 
 The probe (`sim/top/channel_probe.sv`) is bound into every channel. It watches the receiver's
 S ring writes and the merge, makes two assertions that the harness turns into a failed run,
-and writes two reports for the checker.
+and writes two reports for the checker. A second module in the same file, the snapshot probe,
+watches what a status read takes from the channel.
 
 | Item | Rule |
 |------|------|
@@ -283,6 +285,7 @@ and writes two reports for the checker.
 | S hold assertion | when the merge overtakes an S line in a live frame (the S count, not a marked row or a short L or M line, gives the row's first substituted word), `s_count_held` must be set and the count must equal the overtaken word. A row whose sensor clock showed no edge for more than 8 sys cycles after the S line's start event is excused and counted as paused (`probe_merge.txt`, `overtake` lines) |
 | substitution report | first substituted column and substituted count of every merged row (`probe.txt`), for the cut-line check |
 | decision report | the columns of every merged row where the motion check fell back, as runs of start+length (`probe_merge.txt`, `decide` lines). The merge's `disagree8` leads the rad stream by four cycles |
+| snapshot assertion | a change of the anchors (`anchor_lo` to `anchor_hi`) must come in the same sys cycle as a change of `frame_count`, and a change of either, or of the active parameter set (`cfg_knee_t0` to `cfg_motion`), must come within two cycles of `frame_start`. A cycle is judged only when the channel's reset is off at both of its edges (`probe_snapshot.txt`, the first 40 failing changes) |
 
 `check_probe.py` compares the decision report with the model's `fired` wherever the model's
 `fired_valid` is set in a live frame that the run must hold, leaving out the columns that the
@@ -295,7 +298,8 @@ pixel comparison and fail the hold assertion.
 
 The netlist smoke test keeps the probe's nets through synthesis (a `keep` attribute on each net
 before flattening) and binds the same probe to their flattened names, so both assertions, the
-cut-line check and the decision comparison run on the netlist as well. A net that synthesis
+cut-line check and the decision comparison run on the netlist as well. The snapshot probe
+is not bound there, and the checker notes that its assertion did not run. A net that synthesis
 lost stops the test before the build. Keeping the nets adds one flip-flop a channel (rad_subst,
 which has no load) and moves the LUT mapping a little: on the same RTL at H = 16, 51,805
 against 51,801 TRELLIS_FF, 25,212 against 25,174 LUT4, 2,796 against 2,809 PFUMX and 321
@@ -311,6 +315,9 @@ needs six nibbles before its address is known. The reg reset (the reset pin) in
 mid-traffic runs only in the full-length run `long_faults`. The probe's hold
 assertion reads `s_count_held` one cycle after the overtake, and it does not
 see clock pauses of 8 sys cycles or less, which it would then not excuse. The
-decisions are compared only where the model's `fired_valid` is set. Status reads
+decisions are compared only where the model's `fired_valid` is set. The
+snapshot assertion does not watch the cumulative counters, which are held
+inside the register block, so a status read that mixed two of their updates
+would show only as a read that matches no snapshot of the model. Status reads
 are planned only while the model has the sensor's frames, because the black
 frames that the flywheel sends after the stream are not modelled.
