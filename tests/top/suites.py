@@ -207,6 +207,28 @@ CI += [
     },
 ]
 
+# Frames of 200 rows, so that the counts of one frame pass 4,095: a code word error on every lane
+# of every code word, uncorrectable tag words on two lanes, and check failures with substituted
+# rows. The status registers are read in the middle of every frame and after a channel reset.
+STATUS_READS = {"kind": "status", "frames": [1, 2, 3, 4, 5], "slot": 100}
+
+CI += [
+    {
+        "name": "ci_regs",
+        "seed": 14,
+        "sensors": [
+            {"name": "code_all_words", "case": CASES / "mid_code_all_words.json", "drift": 300, "covers": "C3",
+             "events": [STATUS_READS]},
+            {"name": "code_fatal", "case": CASES / "mid_code_fatal.json", "drift": -300, "covers": "C3",
+             "events": [STATUS_READS]},
+            {"name": "channel_reset", "case": CASES / "mid_clean.json", "drift": 1000, "covers": "R7",
+             "events": [{"kind": "channel_reset", "frame": 2, "slot": 100, "hold_us": 30}]},
+            {"name": "check_subst", "case": CASES / "mid_check_subst.json", "drift": -1000, "covers": "C3",
+             "events": [STATUS_READS]},
+        ],
+    },
+]
+
 # runs of the link events
 CI += LINK
 

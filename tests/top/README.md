@@ -12,7 +12,7 @@ against the model.
 ## Running
 
 ```
-python3 tests/top/run.py --suite ci          # short frames and one full-size run, about five minutes
+python3 tests/top/run.py --suite ci          # short frames, 200-row frames and one full-size run
 python3 tests/top/run.py --suite full        # 1280 x 720, F = 750, three frames a sensor
 python3 tests/top/long.py                    # three full-length runs, 121 frames a sensor (make long)
 python3 tests/top/long.py --frames 8         # the same plan cut to eight frames, as a trial
@@ -67,9 +67,9 @@ core (the planted faults use this), `--threads N` builds a threaded model,
 environment variable `SPUME_TB_MODEL` names another copy of the model folder to
 check against, for runs on an older tree. The core is built with
 `ACTIVE_ROWS_RESET` and `FRAME_ROWS_RESET` taken from the cases of each run, one
-harness per frame size (H = 16 and F = 25 for the short cases, 720 and 750 for
-ci_wrap), and every run reads ACTIVE_ROWS and FRAME_ROWS first to confirm that
-the core took them.
+harness per frame size (H = 16 and F = 25 for the short cases, 200 and 209 for
+ci_regs, 720 and 750 for ci_wrap), and every run reads ACTIVE_ROWS and
+FRAME_ROWS first to confirm that the core took them.
 Everything generated goes to `build/top_tb/` (or to the folder named by the
 environment variable `SPUME_TB_BUILD`): the builds (`obj_TAG_H_F`), the
 rendered cases (`cases/`) and one folder per run (`runs/TAG/RUN`), which holds
@@ -110,6 +110,13 @@ last frame. A status read is a burst of FRAME_COUNT to SUBST_ROWS (0x040 to
 | ci_k | 0 to 2 | MOTION written 1 and committed before the first frame (moving, headlight and static scenes); every run reads MOTION of each channel as 0 at the start |
 | ci_k | 2 | noise table for K = 1 written as one burst across a frame start and committed; NOISE writes while the commit is pending and during the bank copy, each refused; COMMIT read as 0b10 during the copy; a plain commit that swaps in the copied bank; MOTION written 0 and committed, then 1 and committed, each read back |
 | ci_k | 3 | the moving scene with the check off, against the release 1.0 frames |
+| ci_regs | 0 | a single bit error in the start code, row tag and end code of every line on every lane (11,286 corrected code words a frame, 66,276 in all), status reads in row 100 of frames 1 to 5 |
+| ci_regs | 1 | the same with two bit errors in the row tag on lanes 0 and 1 (1,254 uncorrectable code words a frame), status reads as on sensor 0 |
+| ci_regs | 2 | the channel reset of ci_c in row 100 of frame 2, with the same reads |
+| ci_regs | 3 | a pixel bit error in every M line and lost start codes of five L lines a frame (check failures and substituted rows), status reads as on sensor 0 |
+
+The cases of ci_regs have frames of 200 rows (F = 209) and leave rows 110 to
+129 of their last frame clean, so that the delay check has lines to count.
 
 ## Seeds
 
@@ -124,9 +131,10 @@ case with noise and texture of its own, and the seed of the run does not change
 it.
 
 The CI runs keep the seeds they had when the seed was the run's place in the
-suite plus one (ci_a 1 to ci_dropout 13, full 1). Runs picked with `--only` were
-then numbered from 1 again, so the planted faults that simulate a single run and
-the netlist smoke test now see other stimulus than before.
+suite plus one (ci_a 1 to ci_dropout 13, full 1), and ci_regs has 14. Runs
+picked with `--only` were then numbered from 1 again, so the planted faults that
+simulate a single run and the netlist smoke test now see other stimulus than
+before.
 
 ## Link events on release 2.0
 
