@@ -12,7 +12,7 @@ against the model.
 ## Running
 
 ```
-python3 tests/top/run.py --suite ci          # short frames and one full-size run, about five minutes
+python3 tests/top/run.py --suite ci          # short frames, 200-row frames and one full-size run
 python3 tests/top/run.py --suite full        # 1280 x 720, F = 750, three frames a sensor
 python3 tests/top/long.py                    # three full-length runs, 121 frames a sensor (make long)
 python3 tests/top/long.py --frames 8         # the same plan cut to eight frames, as a trial
@@ -67,9 +67,9 @@ core (the planted faults use this), `--threads N` builds a threaded model,
 environment variable `SPUME_TB_MODEL` names another copy of the model folder to
 check against, for runs on an older tree. The core is built with
 `ACTIVE_ROWS_RESET` and `FRAME_ROWS_RESET` taken from the cases of each run, one
-harness per frame size (H = 16 and F = 25 for the short cases, 720 and 750 for
-ci_wrap), and every run reads ACTIVE_ROWS and FRAME_ROWS first to confirm that
-the core took them.
+harness per frame size (H = 16 and F = 25 for the short cases, 200 and 209 for
+ci_regs, 720 and 750 for ci_wrap), and every run reads ACTIVE_ROWS and
+FRAME_ROWS first to confirm that the core took them.
 Everything generated goes to `build/top_tb/` (or to the folder named by the
 environment variable `SPUME_TB_BUILD`): the builds (`obj_TAG_H_F`), the
 rendered cases (`cases/`) and one folder per run (`runs/TAG/RUN`), which holds
@@ -92,12 +92,13 @@ loss count of the model frames are shifted by what the port sent before them.
 
 The QSPI host runs SCLK at 12 MHz. Each run reads ID, VERSION and STATUS, writes
 and reads SCRATCH, and reads the cumulative counters of every channel after its
-last frame. The runs add these events:
+last frame. A status read is a burst of FRAME_COUNT to SUBST_ROWS (0x040 to
+0x047) in one transaction. The runs add these events:
 
 | Run | Sensor | Event |
 |-----|--------|-------|
 | ci_b | 0 | LINE_OFFSET 600 with knee, detector and curve-limit shadows, committed before the first frame |
-| ci_c | 0 | RESET_CTRL reset of channel 0 for 30 us mid-frame; a read and a write while held; a read, then a write, at once after the release |
+| ci_c | 0 | RESET_CTRL reset of channel 0 for 30 us mid-frame; a read and a write while held; a status read, then a read and a write, at once after the release; status reads 1.5 slots before and after the first frame start after the release and 1.5 slots after the second |
 | ci_c | 1 | full response table written across a frame start, committed with a knee change; table writes while the commit is pending and during the bank copy; a second commit |
 | ci_c | all | RESET_CTRL reset of pix for 25 us, with reads at once after the release |
 | ci_f | 0 | LANE_STATUS read 20 us into the clock stop (lanes down 0x3F) and after the return (0) |
@@ -109,6 +110,13 @@ last frame. The runs add these events:
 | ci_k | 0 to 2 | MOTION written 1 and committed before the first frame (moving, headlight and static scenes); every run reads MOTION of each channel as 0 at the start |
 | ci_k | 2 | noise table for K = 1 written as one burst across a frame start and committed; NOISE writes while the commit is pending and during the bank copy, each refused; COMMIT read as 0b10 during the copy; a plain commit that swaps in the copied bank; MOTION written 0 and committed, then 1 and committed, each read back |
 | ci_k | 3 | the moving scene with the check off, against the release 1.0 frames |
+| ci_regs | 0 | a single bit error in the start code, row tag and end code of every line on every lane (11,286 corrected code words a frame, 66,276 in all), status reads in row 100 of frames 1 to 5 |
+| ci_regs | 1 | the same with two bit errors in the row tag on lanes 0 and 1 (1,254 uncorrectable code words a frame), status reads as on sensor 0 |
+| ci_regs | 2 | the channel reset of ci_c in row 100 of frame 2, with the same reads |
+| ci_regs | 3 | a pixel bit error in every M line and lost start codes of five L lines a frame (check failures and substituted rows), status reads as on sensor 0 |
+
+The cases of ci_regs have frames of 200 rows (F = 209) and leave rows 110 to
+129 of their last frame clean, so that the delay check has lines to count.
 
 ## Seeds
 
@@ -123,9 +131,10 @@ case with noise and texture of its own, and the seed of the run does not change
 it.
 
 The CI runs keep the seeds they had when the seed was the run's place in the
-suite plus one (ci_a 1 to ci_dropout 13, full 1). Runs picked with `--only` were
-then numbered from 1 again, so the planted faults that simulate a single run and
-the netlist smoke test now see other stimulus than before.
+suite plus one (ci_a 1 to ci_dropout 13, full 1), and ci_regs has 14. Runs
+picked with `--only` were then numbered from 1 again, so the planted faults that
+simulate a single run and the netlist smoke test now see other stimulus than
+before.
 
 ## Link events on release 2.0
 
@@ -188,7 +197,9 @@ The machine was shared with other work during these runs.
 | checker | every parameter change that the plan marks visible (MOTION on before the first frame, the noise table, MOTION off and on again) alters the model's image in the frames it names, so that a core that ignored it could not pass |
 | checker | the headlight case holds pixels where the check fires while S is saturated and L or M is not, and S would give another radiance (counted on the case's codes) |
 | checker | every model frame that the run lasted long enough to send present (see End of a run), no frame the model does not have, capture files complete and parsed |
-| checker | register reads, reset refusals, the outcome of the first access after a reset, table-write refusals, frame-size refusals, LANE_STATUS, cumulative counters against the model |
+| checker | register reads, reset refusals, the outcome of the first access after a reset, table-write refusals, frame-size refusals, LANE_STATUS |
+| checker | every status read and counter read equal to one snapshot of the model at its time (see Status registers) |
+| harness, checker | snapshot assertion on every sys cycle of every channel (see Channel probe) |
 | checker | the probe is bound into all four channels and its assertion saw reads |
 | harness, checker | S hold assertion on every overtake of an S line, and every motion decision of a live merged row equal to the model's (see Channel probe) |
 | checker | cut lines, from the stream words and the rule alone: each row with a framed line cut short is substituted from the first missing pixel (the smallest pixel count of its three lines) to the end, or not at all when every count is 1,280, and its frame's status line counts at least those rows and the cut lines as check failures |
@@ -247,11 +258,34 @@ us. With the rule the frame counts as one after the stream, and all three seeds
 pass. Deleting frame A6 from the seed 4 capture fails with "model frame A6
 (sensor) is missing from the capture".
 
+## Status registers
+
+The checker works out what a status read must return from the model of the
+sensor's stream. FRAME_COUNT is the number of frames whose frame start came
+before the snapshot, power-up black frames included. The anchors are words 10
+to 12 of the status line of the last of those frames, or 640, 1,280 and 2,048
+when no frame has started. Each counter is the true total over the model's
+decoded lines up to pass `H` of the last frame whose pass `H + 1` came before
+the snapshot, and the substituted rows are the sum of the model's lists, each
+taken before any saturation and then limited to 0xFFFF. The saturated status
+words 2 and 5 to 7 are therefore never added up. Each frame's share of these
+totals must equal its status word wherever that word is below 4,095, which
+checks the checker's own windows against the model.
+
+After a channel reset every one of these starts again from the reset, with
+the model of the stream from the release on, so the first transaction after
+the release must read FRAME_COUNT 0, the initial anchors and counters of 0.
+The snapshot is taken 11 SCLK half periods after CS falls, when the address
+is complete. A frame start or counter update within 3 us of it makes every
+order of those events acceptable, but the words of one read must always come
+from one of them.
+
 ## Channel probe
 
 The probe (`sim/top/channel_probe.sv`) is bound into every channel. It watches the receiver's
 S ring writes and the merge, makes two assertions that the harness turns into a failed run,
-and writes two reports for the checker.
+and writes two reports for the checker. A second module in the same file, the snapshot probe,
+watches what a status read takes from the channel.
 
 | Item | Rule |
 |------|------|
@@ -259,6 +293,7 @@ and writes two reports for the checker.
 | S hold assertion | when the merge overtakes an S line in a live frame (the S count, not a marked row or a short L or M line, gives the row's first substituted word), `s_count_held` must be set and the count must equal the overtaken word. A row whose sensor clock showed no edge for more than 8 sys cycles after the S line's start event is excused and counted as paused (`probe_merge.txt`, `overtake` lines) |
 | substitution report | first substituted column and substituted count of every merged row (`probe.txt`), for the cut-line check |
 | decision report | the columns of every merged row where the motion check fell back, as runs of start+length (`probe_merge.txt`, `decide` lines). The merge's `disagree8` leads the rad stream by four cycles |
+| snapshot assertion | a change of the anchors (`anchor_lo` to `anchor_hi`) must come in the same sys cycle as a change of `frame_count`, and a change of either, or of the active parameter set (`cfg_knee_t0` to `cfg_motion`), must come within two cycles of `frame_start`. A cycle is judged only when the channel's reset is off at both of its edges (`probe_snapshot.txt`, the first 40 failing changes) |
 
 `check_probe.py` compares the decision report with the model's `fired` wherever the model's
 `fired_valid` is set in a live frame that the run must hold, leaving out the columns that the
@@ -271,7 +306,8 @@ pixel comparison and fail the hold assertion.
 
 The netlist smoke test keeps the probe's nets through synthesis (a `keep` attribute on each net
 before flattening) and binds the same probe to their flattened names, so both assertions, the
-cut-line check and the decision comparison run on the netlist as well. A net that synthesis
+cut-line check and the decision comparison run on the netlist as well. The snapshot probe
+is not bound there, and the checker notes that its assertion did not run. A net that synthesis
 lost stops the test before the build. Keeping the nets adds one flip-flop a channel (rad_subst,
 which has no load) and moves the LUT mapping a little: on the same RTL at H = 16, 51,805
 against 51,801 TRELLIS_FF, 25,212 against 25,174 LUT4, 2,796 against 2,809 PFUMX and 321
@@ -287,4 +323,9 @@ needs six nibbles before its address is known. The reg reset (the reset pin) in
 mid-traffic runs only in the full-length run `long_faults`. The probe's hold
 assertion reads `s_count_held` one cycle after the overtake, and it does not
 see clock pauses of 8 sys cycles or less, which it would then not excuse. The
-decisions are compared only where the model's `fired_valid` is set.
+decisions are compared only where the model's `fired_valid` is set. The
+snapshot assertion does not watch the cumulative counters, which are held
+inside the register block, so a status read that mixed two of their updates
+would show only as a read that matches no snapshot of the model. Status reads
+are planned only while the model has the sensor's frames, because the black
+frames that the flywheel sends after the stream are not modelled.
