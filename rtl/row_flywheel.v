@@ -523,6 +523,12 @@ module row_flywheel (
     // only once the line's end event has brought it (l_done, m_done), so a
     // line that the receiver dropped in mid-line has none. An end event always
     // belongs to the start event just before it, whose slot is kept.
+    //
+    // Row tags repeat every 120 rows and every frame, so a tag must not outlive
+    // its row. Every tick that follows the sensor clears the slot of its active
+    // row in the cycle in which the pass check samples it, and a line written
+    // in that cycle wins. A written line with F set clears the other slots of
+    // its ring, which covers lines that arrived while no ticks followed.
     reg [34:0] l_tags = 35'd0;
     reg [34:0] m_tags = 35'd0;
     reg [4:0]  l_done = 5'd0;
@@ -536,6 +542,25 @@ module row_flywheel (
     wire lm_event = event_in && !ev_end && ev_written;
     wire l_end    = event_in && ev_end && open_l;
     wire m_end    = event_in && ev_end && open_m;
+
+    // slot use, in step with the pass check
+    reg [3:0] used_count = 4'd0;
+    reg [2:0] used_slot = 3'd0;
+    reg [9:0] used_row = 10'd0;
+
+    always @(posedge sys_clk) begin
+        if (!sys_rst_n) begin
+            used_count <= 4'd0;
+        end else if (tick && tick_sensor) begin
+            used_count <= 4'd13;
+            used_slot  <= tick_slot;
+            used_row   <= tick_row;
+        end else if (used_count != 4'd0) begin
+            used_count <= used_count - 4'd1;
+        end
+    end
+
+    wire slot_used = (used_count == 4'd1) && (used_row <= active_last);
 
     always @(posedge sys_clk) begin
         if (!sys_rst_n || lose_late) begin
@@ -551,11 +576,19 @@ module row_flywheel (
                 open_m    <= lm_event && ev_exposure == EXPOSURE_M;
                 open_slot <= ev_slot;
             end
+            if (slot_used) begin
+                l_tags[7 * used_slot +: 7] <= 7'd0;
+                m_tags[7 * used_slot +: 7] <= 7'd0;
+            end
             if (lm_event && ev_exposure == EXPOSURE_L) begin
+                if (ev_f)
+                    l_tags <= 35'd0;
                 l_tags[7 * ev_slot +: 7] <= ev_tag;
                 l_done[ev_slot]          <= 1'b0;
             end
             if (lm_event && ev_exposure == EXPOSURE_M) begin
+                if (ev_f)
+                    m_tags <= 35'd0;
                 m_tags[7 * ev_slot +: 7] <= ev_tag;
                 m_done[ev_slot]          <= 1'b0;
             end
