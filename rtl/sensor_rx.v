@@ -675,8 +675,33 @@ module sensor_rx (
     // The merge reads the slot of an active S line for most of the next
     // line. A correct L line after it never has that slot, so one that does
     // carries a damaged tag and is not written, to keep the read intact.
-    reg       reading_slot = 1'b0;
-    reg [2:0] read_slot = 3'd0;
+    // This holds only when the S line's own tag is right, so we predict it
+    // from the S lines before, as the flywheel does: one row on for every S
+    // slot, and no prediction after two slots in a row that do not fit, until
+    // a frame start. Any S line with tag 1, F and no V is a frame start, and
+    // an active S line with tag 2 after a blanking row and one missed slot is
+    // row 1. The slot count runs on our own clock, 2,475 cycles a slot, so a
+    // slot without a usable S start code is missed 1.5 slots after the last.
+    localparam [11:0] SLOT_MISSED = 12'd3712;
+    localparam [11:0] SLOT_HALF   = 12'd1237;
+
+    reg        reading_slot = 1'b0;
+    reg  [2:0] read_slot = 3'd0;
+    reg        s_known = 1'b0;
+    reg  [6:0] s_expect = 7'd0;
+    reg        s_blank = 1'b0;
+    reg        s_missed = 1'b0;
+    reg [11:0] s_wait = 12'd0;
+
+    wire [6:0] line_tag     = vote_value[6:0];
+    wire [6:0] tag_after    = (line_tag == 7'd120) ? 7'd1 : line_tag + 7'd1;
+    wire [6:0] expect_after = (s_expect == 7'd120) ? 7'd1 : s_expect + 7'd1;
+    wire       s_start      = tag_ok && line_tag == 7'd1 && line_f && !line_v;
+    wire       s_follows    = s_known && tag_ok && !line_f &&
+                              (line_v ? line_tag == s_expect :
+                               s_blank ? s_missed && line_tag == 7'd2 : line_tag == s_expect);
+    wire       s_fits       = s_start || s_follows;
+    wire       slot_missed  = (s_wait == SLOT_MISSED);
 
     wire lands = line_code_ok && tag_ok && !line_v &&
                  !(reading_slot && line_exposure == EXPOSURE_L && vote_slot == read_slot);
@@ -695,6 +720,9 @@ module sensor_rx (
             packet_range  <= 1'b0;
             line_packet   <= 1'b0;
             reading_slot  <= 1'b0;
+            s_known       <= 1'b0;
+            s_missed      <= 1'b0;
+            s_wait        <= 12'd0;
             fresh         <= 1'b1;
             s_count       <= 9'd0;
             s_good        <= 8'd0;
@@ -735,7 +763,7 @@ module sensor_rx (
                 dropped       <= 1'b0;
                 line_info     <= {33'd0, lands, fresh, vote_slot, vote_value[6:0], tag_ok,
                                   line_f, line_v, line_code_ok, line_exposure, 1'b0};
-                reading_slot  <= line_code_ok && tag_ok && !line_v && line_exposure == EXPOSURE_S;
+                reading_slot  <= line_code_ok && line_exposure == EXPOSURE_S && !line_v && s_fits;
                 read_slot     <= vote_slot;
                 ring_wr_exposure <= line_exposure;
                 ring_wr_slot     <= vote_slot;
@@ -796,6 +824,28 @@ module sensor_rx (
                     default:
                         line_packet <= packet_good && packet_range;
                 endcase
+            end
+
+            // S row prediction
+            if (s_opens) begin
+                s_wait <= 12'd0;
+                if (s_fits) begin
+                    s_known  <= 1'b1;
+                    s_expect <= tag_after;
+                    s_blank  <= line_v;
+                    s_missed <= 1'b0;
+                end else begin
+                    s_known  <= s_known && !s_missed;
+                    s_expect <= expect_after;
+                    s_missed <= 1'b1;
+                end
+            end else if (slot_missed) begin
+                s_wait   <= SLOT_HALF;
+                s_known  <= s_known && !s_missed;
+                s_expect <= expect_after;
+                s_missed <= 1'b1;
+            end else begin
+                s_wait <= s_wait + 12'd1;
             end
 
             // S ring count, restarting with every S line. A step in the
