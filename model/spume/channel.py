@@ -37,6 +37,52 @@ QUALIFY_WORDS = 4617
 # count holds only the words up to line word cut_word - IN_FLIGHT_WORDS.
 IN_FLIGHT_WORDS = 12
 
+# S row prediction of the receiver, in sclk cycles from the start event of the last usable S line:
+# a slot with no usable S start code counts as missed at SLOT_MISSED and then every slot after.
+SLOT_CYCLES = 3 * link.SLOT_WORDS
+SLOT_MISSED = 3713
+
+
+class SlotPrediction:
+    """The receiver's prediction of the next S row tag. An S line fits when its tag is the
+    predicted one, when it is a frame start (tag 1, F, no V), or when it is row 1 (tag 2, no F, no
+    V) after a blanking row and one missed slot. Every slot without a fitting S line moves the
+    prediction on by one row, and the second such slot in a row drops it until a frame start."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.known, self.expect, self.blank, self.missed = False, 0, False, False
+        self.last = None
+
+    def _miss(self):
+        self.known = self.known and not self.missed
+        self.expect = self.expect % 120 + 1
+        self.missed = True
+
+    def s_line(self, position, tag, v, f):
+        """An S line with a usable start code whose start event is at stream word `position`;
+        tag is -1 when lost. Returns whether it fits."""
+        if self.last is not None:
+            cycles = 3 * (position - self.last)
+            if cycles > SLOT_MISSED:
+                for _ in range((cycles - SLOT_MISSED - 1) // SLOT_CYCLES + 1):
+                    self._miss()
+        self.last = position
+        start = tag == 1 and f and not v
+        if not self.known or tag < 1 or f:
+            follows = False
+        elif v or not self.blank:
+            follows = tag == self.expect
+        else:
+            follows = self.missed and tag == 2
+        if start or follows:
+            self.known, self.expect, self.blank, self.missed = True, tag % 120 + 1, bool(v), False
+            return True
+        self._miss()
+        return False
+
 
 def read_bound(cycle):
     return (10 * cycle - 10 * HOLD_OFFSET) // 33
@@ -210,6 +256,7 @@ class Lines:
     stop_pop: np.ndarray = None
     good_words: np.ndarray = None
     pixel_limit: np.ndarray = None
+    refused: np.ndarray = None
     failures: list = None
 
 
@@ -339,7 +386,7 @@ class Channel:
     PER_LINE = ("start", "time", "end_time", "exposure", "v", "f", "code_ok", "tag", "corrected", "detected",
                 "check_fail", "packet", "pixels", "sav_agree", "check_bad", "good_upto", "eav_ok", "eav_counts",
                 "drop_word")
-    RECEIVED = ("cut_word", "ended", "cut", "end_word", "stop_pop", "good_words", "pixel_limit")
+    RECEIVED = ("cut_word", "ended", "cut", "end_word", "stop_pop", "good_words", "pixel_limit", "refused")
 
     def _decode_lines(self, words, starts, time):
         parts = [self._decode_block(words, starts[i:i + 2048], time) for i in range(0, len(starts), 2048)]
@@ -354,7 +401,8 @@ class Channel:
     def _receive(self, lines, pattern, marks, slips, resume):
         """Follow the receiver's lane group through the lines and return which of them raise a
         start event. Sets, per line, whether it raised an end event, whether it is cut, its good
-        word count and the first pixel that the merge may not use, and the list of lane failures.
+        word count, the first pixel that the merge may not use and whether an L line is refused
+        because its slot is being read, and the list of lane failures.
 
         The group starts at a preamble marked on all six lanes and stops when a lane is down,
         when one to three lanes show a preamble, when a lane that slipped runs its FIFO empty, at
@@ -394,7 +442,30 @@ class Channel:
         good_words = np.zeros(count, np.int64)
         end_word = np.full(count, -1, np.int64)
         stop_pop = np.full(count, -1, np.int64)
+        refused = np.zeros(count, bool)
         failures = []
+        prediction = SlotPrediction()
+        reading, opened_in = None, None
+        group = 0
+
+        # An L line is refused when the line opened just before it in the same run of the group
+        # is an active S line that fits the prediction and names the same slot.
+        def opens(i):
+            nonlocal reading, opened_in
+            if opened_in != group:
+                reading = None
+            opened_in = group
+            tag = int(lines.tag[i])
+            if not lines.code_ok[i]:
+                reading = None
+                return
+            if lines.exposure[i] == link.EXPOSURE_L and tag >= 1 and not lines.v[i]:
+                refused[i] = reading == (tag - 1) % 5
+            if lines.exposure[i] != link.EXPOSURE_S:
+                reading = None
+                return
+            fits = prediction.s_line(int(lines.start[i]), tag, bool(lines.v[i]), bool(lines.f[i]))
+            reading = (tag - 1) % 5 if fits and not lines.v[i] else None
         previous = np.zeros(link.LANES, bool)
         none = np.zeros(link.LANES, bool)
         running, stop, floor = False, -1, -1
@@ -412,6 +483,7 @@ class Channel:
             while pauses and pauses[0][0] <= mark:
                 running, floor = False, pauses[0][1] - 1
                 previous = none.copy()
+                prediction.reset()
                 pauses.pop(0)
 
             # the group must run when it pops the start preamble
@@ -425,12 +497,14 @@ class Channel:
                 if index == len(full) or full[index] > mark:
                     break
                 running, stop = True, first_stop(full[index])
+                group += 1
             if not running:
                 continue
 
             # clock stop inside the line, unless the group stopped first
             if lines.cut_word[i] >= 0 and stop >= start + lines.cut_word[i]:
                 raised[i] = True
+                opens(i)
                 continue
 
             # start event at the row tag, unless the start code makes a lane failure
@@ -444,6 +518,7 @@ class Channel:
                 stop = tag_step
                 continue
             raised[i] = True
+            opens(i)
 
             # a preamble on at least four lanes can end the line early
             index = np.searchsorted(framing, start + EARLY_FIRST)
@@ -501,6 +576,7 @@ class Channel:
         lines.ended, lines.cut, lines.end_word, lines.good_words = ended, cut, end_word, good_words
         lines.stop_pop = stop_pop
         lines.pixel_limit = limit
+        lines.refused = refused
         lines.failures = failures
         return raised
 
@@ -592,7 +668,9 @@ class Channel:
                     if state["packet"] is None and lines.packet[i, 0] >= 1:
                         state["packet"] = tuple(int(x) for x in lines.packet[i])
                     continue
-                if lines.exposure[i] in rings and lines.tag[i] >= 1:
+                if lines.exposure[i] in rings and lines.tag[i] >= 1 and not lines.refused[i]:
+                    if lines.f[i]:
+                        rings[lines.exposure[i]] = [(0, None)] * 5
                     rings[lines.exposure[i]][(lines.tag[i] - 1) % 5] = (int(lines.tag[i]), i)
                     if lines.f[i]:
                         state["lf" if lines.exposure[i] == link.EXPOSURE_L else "mf"] = lines.time[i]
@@ -681,6 +759,12 @@ class Channel:
                         column = min(lines.pixel_limit[i] for i in record.rows[row][1:])
                         if column < link.WIDTH:
                             record.cut_from[row] = int(column)
+                    # A tick that follows the sensor uses up the row's slots, sent or not, so that
+                    # their tags cannot match a later row. Ticks of a frame that is not taken
+                    # while black frames run do not follow it.
+                    if not (awaiting and record.start < timer_end):
+                        for exposure in (link.EXPOSURE_L, link.EXPOSURE_M):
+                            rings[exposure][row % 5] = (0, None)
                 if row == height:
                     record.pass_h = tick
                 last_tick, last_pass = tick, pass_index
