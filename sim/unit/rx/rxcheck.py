@@ -29,6 +29,7 @@ class Run:
     frame_rows: int
     period: int
     window: int
+    controls: np.ndarray = field(default=None, repr=False)
 
     def all_lines(self):
         for segment in self.segments:
@@ -65,7 +66,7 @@ def simulate(tmp_path, name, stimulus, segments, active=8, frame_rows=14, period
                  frame=frame_rows, ppm=ppm, counts=counts)
     assert not log["errors"], log["errors"]
     return Run(log=log, segments=segments, active=active, frame_rows=frame_rows,
-               period=period, window=window)
+               period=period, window=window, controls=stimulus.array() >> 24)
 
 
 def match_events(run):
@@ -110,6 +111,77 @@ def writes_by_line(run):
         assert index >= 0, f"ring write before any line event: {write}"
         groups[index].append(write)
     return {id(e): g for e, g in zip(events, groups)}
+
+
+# Ring writes. An L line that names the slot of the active S line opened just
+# before it is refused when that S line fits the prediction of S row tags, which
+# counts slots on the receiver's own clock.
+
+SLOT_CYCLES = 3 * link.SLOT_WORDS
+SLOT_MISSED = 3713
+
+
+def next_tag(tag):
+    return 1 if tag == 120 else tag + 1
+
+
+def ring_landing(run):
+    """Whether the line of each start event must be written into the L or M ring, by id of
+    the event. Events of S and blanking lines are left out."""
+    controls = run.controls
+    running = (controls & (lg.CTRL_STOPPED >> 24)) == 0
+    edges = np.cumsum(running)
+    resets = np.cumsum(running & ((controls & (lg.CTRL_RESET >> 24)) != 0))
+    known, expect, blank, missed = False, 0, False, False
+    last_s, last_reset = None, 0
+    reading = None
+    result = {}
+
+    def miss():
+        nonlocal known, expect, missed
+        known, expect, missed = known and not missed, next_tag(expect), True
+
+    for event in run.log["events"]:
+        at = event["sc"]
+        if resets[at] != last_reset:
+            known, missed, last_s, last_reset = False, False, None, resets[at]
+        if event["restart"]:
+            reading = None
+        usable = event["code_ok"] and event["tag_ok"]
+        if event["code_ok"] and event["exposure"] != link.EXPOSURE_S and not event["v"]:
+            result[id(event)] = bool(usable and not (event["exposure"] == link.EXPOSURE_L
+                                                    and reading == event["slot"]))
+        if not event["code_ok"] or event["exposure"] != link.EXPOSURE_S:
+            reading = None
+            continue
+
+        if last_s is not None:
+            cycles = int(edges[at] - edges[last_s])
+            if cycles > SLOT_MISSED:
+                for _ in range((cycles - SLOT_MISSED - 1) // SLOT_CYCLES + 1):
+                    miss()
+        last_s = at
+        tag, v, f = event["tag"], event["v"], event["f"]
+        fits = usable and not f and known and (tag == expect if v or not blank else missed and tag == 2)
+        fits = fits or (usable and tag == 1 and f and not v)
+        if fits:
+            known, expect, blank, missed = True, next_tag(tag), bool(v), False
+        else:
+            miss()
+        reading = event["slot"] if fits and not v else None
+    return result
+
+
+def check_ring_landing(run):
+    """Every L and M line is written exactly when the write rule says so; returns the count of
+    lines checked. The last start event is left out, as the run may end inside its line."""
+    landing = ring_landing(run)
+    groups = writes_by_line(run)
+    events = run.log["events"][:-1]
+    wrong = [(e["sc"], e["exposure"], e["tag"], landing[id(e)]) for e in events
+             if id(e) in landing and landing[id(e)] != bool(groups[id(e)])]
+    assert not wrong, wrong
+    return sum(id(e) in landing for e in events)
 
 
 def check_line_written(meta, writes):
