@@ -48,11 +48,10 @@ Output port read          t - 5                   (in the ``pix`` domain)
 Passes run for ``t = 0 .. H + 3``, so the last four filter rows are finished on
 blanking ticks. A frame has ``F`` row slots (750). ``F >= H + 9`` keeps room for
 the status line before the next frame even when a change of skew drops three
-blanking rows, and ``H >= 10`` keeps the row tags of a short frame from matching
-rows left in the rings by the frame before. The channel registers enforce both:
-a write of ACTIVE_ROWS or FRAME_ROWS that would break them is refused, and so is
-an ``F`` above 1,023, the largest that the 10-bit row and pass counters hold
-(which also limits ``H`` to 1,014). The interface document gives the outcome
+blanking rows. With ``H >= 10`` this is the frame size rule, and the channel
+registers enforce it: a write of ACTIVE_ROWS or FRAME_ROWS that would break it
+is refused, and so is an ``F`` above 1,023, the largest that the 10-bit row and
+pass counters hold (which also limits ``H`` to 1,014). The interface document gives the outcome
 (Access outcomes).
 
 Borders are mirrored without repeating the edge sample (index ``-k`` reads
@@ -238,14 +237,66 @@ held until the next event and crosses to ``sys`` with a toggle synchronizer.
 
 Rings. Active L and M lines are written into 5-line rings at slot
 ``row mod 5``, where ``row`` comes from the voted row tag. The S line goes into a
-1-line ring. A line with a lost start code or row tag is not written, and its
-ring slot keeps its old row tag, so the merge sees a tag mismatch. Three pixels
-form one 36-bit ring word (pixel ``3j`` in bits 11:0, ``3j+1`` in 23:12, ``3j+2``
-in 35:24), so a line is 427 words. The flywheel keeps the pixel count of each L
-and M line beside the row tag of its slot. It is 0 from the line's start event
-until its end event brings the count. Every line that the group opens gets an end
-event, except where the sensor clock itself stops inside it, and then the sensor
-is lost and the rows that could use the line are sent black.
+1-line ring. Three pixels form one 36-bit ring word (pixel ``3j`` in bits 11:0,
+``3j+1`` in 23:12, ``3j+2`` in 35:24), so a line is 427 words. The flywheel keeps
+the row tag of every L and M slot, and beside it the pixel count of the line
+written there. The count is 0 from the line's start event until its end event
+brings it. Every line that the group opens gets an end event, except where the
+sensor clock itself stops inside it, and then the sensor is lost and the rows
+that could use the line are sent black.
+
+Ring tags. Pass ``t`` merges row ``t`` only when both slots ``t mod 5`` hold the
+tag of row ``t``, and otherwise substitutes it. Tags repeat every 120 rows, and
+in short frames every frame, so a tag is kept only until its row has been used.
+Every tick that follows the sensor (accepted or inserted, in a frame that is sent
+or not) clears the L and M tags of its row's slot when the row is active. The
+clear comes 13 ``sys`` cycles after the tick, in the cycle in which the pass
+samples the tags, and a line written to the slot in that cycle keeps its tag. An
+L or M line with F set clears the other four slots of its ring as it is written,
+which removes lines left from a frame that no tick followed (before the first
+frame start, or while black frames run). Tag 0 never matches. A line with a lost
+start code or row tag is not written, so its slot holds 0 or the tag of an
+earlier row and the row is substituted. For example, take frames of 16 active
+rows in which the start codes of L(12) of one frame and of L(2) and L(7) of the
+next are lost. Slot 2 would still hold L(7) of the first frame with the tag of
+row 7, but pass 7 of the first frame cleared it, so row 7 of the second frame
+is substituted from pixel 0.
+
+Refused L lines. The merge reads the L slot of row ``t`` while the L line after
+S(t) arrives. That line carries row ``t + k_S - k_L + 1`` and never has slot
+``t mod 5``, so an L line that names the slot of the active S line just before
+it carries a damaged tag. It is refused (not written), which keeps the read
+intact. The rule needs the S line's own tag to be right, so the receiver predicts
+the tag of every S line from the S lines before it, as the flywheel does. An S
+line with a usable start code and row tag *fits* in these cases:
+
+* it is a frame start (tag 1, F set, V clear);
+* F is clear, its tag is the predicted one, and it is a blanking line or the
+  last fitting S line was active;
+* it is row 1 of a frame whose S(0) was missed (tag 2, F and V clear) after a
+  blanking row and exactly one missed slot.
+
+A fitting S line predicts the tag after its own (1 after 120) for the next slot.
+A slot whose S line does not fit is *missed*, and so is a slot without any S line
+that has a usable start code. The receiver counts slots on its own clock (2,475
+``sclk`` cycles) and counts that second kind 3,713 cycles after the start event
+of the last S line with a usable start code, and every 2,475 cycles after that.
+A missed slot moves the prediction on by one tag, and a second missed slot in a
+row drops it until the next frame start. A reset of the ``sclk`` domain drops it too, while a stop of the group
+does not. An L line with a usable start code and row tag is refused when the
+line opened just before it, in the same run of the group, is an active S line
+that fits and has the same slot.
+
+For every stream that follows the link format, bit errors included, each S line
+that the flywheel accepts as an active row fits, and each S line that fits
+carries its own row unless its start code was miscorrected. A correct L line is
+therefore never refused. An S line can fit without being accepted (a late one
+that only re-phases the grid, or one that comes while the flywheel does not
+follow the sensor), and then only a damaged L line is refused. For example,
+with skew (1, 1, 3) an S(4) that carries the tag of row 7 does not fit, and the
+L(7) that follows it is written, so row 4 alone is substituted. After a lost
+S(5), S(6) fits because the missed slot moved the prediction on, and an L line
+after it whose tag names row 6 is refused.
 
 Line ends
 ~~~~~~~~~
