@@ -286,6 +286,77 @@ def test_misdirected_line_does_not_overwrite_the_read(workdir):
     agrees_with_model(run, run.segments[0].words)
 
 
+# S and L tags around the merge's read, with skew (1, 1, 3), where L(r + 3) follows S(r)
+SKEW_113 = (1, 1, 3)
+
+
+def set_tag(words, lines, slot, exposure, row):
+    tag = lg.word_index(lines, slot, exposure, link.WORD_TAG)
+    words[tag, :] = int(link.ENCODE[link.row_tag(row)])
+
+
+def test_wrong_s_tag_keeps_the_next_l_line(workdir):
+    # S(2) of frame 1 and S(5) of frame 2 carry the valid code word of the tags of rows 5 and
+    # 13, both in the ring slot of the L line that follows. The S line is ignored and its row
+    # substituted, and since the merge does not read that slot, L(5) and L(8) are written.
+    faults = [(1, 2, 5), (2, 5, 13)]
+
+    def edit(words, lines):
+        for frame, row, tag_row in faults:
+            set_tag(words, lines, slot_of(frame, row, link.EXPOSURE_S, SKEW_113), link.EXPOSURE_S, tag_row)
+
+    run = clean_run(workdir, "wrong_s_tag", skew=SKEW_113, edit=edit)
+    rc.match_events(run)
+    groups = rc.writes_by_line(run)
+    lines = run.segments[0].lines
+    for frame, row, tag_row in faults:
+        s_slot = slot_of(frame, row, link.EXPOSURE_S, SKEW_113)
+        _, s_line = lg.find_line(lines, s_slot, link.EXPOSURE_S)
+        assert s_line["event"]["tag"] == link.row_tag(tag_row), s_line["event"]
+        for exposure in (link.EXPOSURE_L, link.EXPOSURE_M):
+            _, after = lg.find_line(lines, s_slot + 1, exposure)
+            assert after["row"] == row + 3 and after["row"] % 5 == tag_row % 5, after
+            rc.check_event(after["event"], after)
+            rc.check_line_written(after, groups[id(after["event"])])
+    frames = rc.frames(run)
+    substituted = [(n, p["t"]) for n, passes in enumerate(frames) for p in passes if p["subst"]]
+    assert substituted == [(frame, row) for frame, row, _ in faults], substituted
+    sources = rc.pass_sources(run)
+    assert rc.check_reads(run, sources) >= 2 * H - 2
+    agrees_with_model(run, run.segments[0].words)
+
+
+def test_wrong_l_tag_on_the_read_slot_refused(workdir):
+    # The L line after a correct S(r) names the slot that pass r is reading: in frame 1 L(7)
+    # is miscorrected to row 4, in frame 2 L(9) carries the valid code word of row 11. Neither
+    # is written, so rows 4 and 6 are merged from their own L lines and rows 7 and 9 are
+    # substituted.
+    faults = [(1, 4), (2, 6)]
+
+    def edit(words, lines):
+        first = slot_of(1, 4, link.EXPOSURE_S, SKEW_113) + 1
+        miscorrect_to(words, lg.word_index(lines, first, link.EXPOSURE_L, link.WORD_TAG), range(6), link.row_tag(4))
+        set_tag(words, lines, slot_of(2, 6, link.EXPOSURE_S, SKEW_113) + 1, link.EXPOSURE_L, 11)
+
+    run = clean_run(workdir, "wrong_l_tag", skew=SKEW_113, edit=edit)
+    rc.match_events(run)
+    groups = rc.writes_by_line(run)
+    lines = run.segments[0].lines
+    for frame, row in faults:
+        s_slot = slot_of(frame, row, link.EXPOSURE_S, SKEW_113)
+        _, s_line = lg.find_line(lines, s_slot, link.EXPOSURE_S)
+        rc.check_event(s_line["event"], s_line)
+        _, after = lg.find_line(lines, s_slot + 1, link.EXPOSURE_L)
+        assert after["row"] == row + 3, after
+        assert after["event"]["slot"] == row % 5 and not groups[id(after["event"])], after["event"]
+    frames = rc.frames(run)
+    substituted = [(n, p["t"]) for n, passes in enumerate(frames) for p in passes if p["subst"]]
+    assert substituted == [(frame, row + 3) for frame, row in faults], substituted
+    sources = rc.pass_sources(run)
+    assert rc.check_reads(run, sources) >= 2 * H - 2
+    agrees_with_model(run, run.segments[0].words)
+
+
 def lose_s_codes(rows, frame=1, skew=(0, 1, 2)):
     slots = [slot_of(frame, row, link.EXPOSURE_S, skew) for row in rows]
 
