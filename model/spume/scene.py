@@ -630,6 +630,19 @@ def _fault_start_lost(words, starts, order, fault, rng):
     return _fault_code(words, starts, order, lost, rng)
 
 
+def _fault_row_tag(words, starts, order, fault, rng):
+    """The row tag word carries the valid code word of the tag of row tag_row on every lane."""
+    value = int(link.ENCODE[link.row_tag(int(fault["tag_row"]))])
+    records = []
+    for number in _fault_lines(fault, order):
+        time = int(starts[number]) + link.WORD_TAG
+        original = int(words[time, 0])
+        words[time] = value
+        records.append({"time": time, "lanes": list(range(link.LANES)), "value": value, "original": original,
+                        "tag": link.row_tag(int(fault["tag_row"])), "line": number})
+    return records
+
+
 def _fault_silent_lanes(words, starts, order, fault, rng):
     begin = starts[_line_number(order, *fault["start"])]
     end = starts[_line_number(order, *fault["stop"])] if "stop" in fault else words.shape[0]
@@ -779,6 +792,7 @@ FAULTS = {
     "line_truncated": _fault_line_truncated,
     "line_cut_early": _fault_line_cut_early,
     "start_lost": _fault_start_lost,
+    "row_tag": _fault_row_tag,
     "silent_lanes": _fault_silent_lanes,
     "lane_dropout": _fault_lane_dropout,
     "frame_start_lost": _fault_frame_start_lost,

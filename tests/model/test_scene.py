@@ -335,6 +335,18 @@ def test_idle_run_keeps_the_check_words(link_stream):
     assert (words[~touched] == link_stream.clean[~touched]).all()
 
 
+def test_row_tag_is_another_rows_code_word(link_stream):
+    words, (changes,) = link_stream({"kind": "row_tag", "frame": 1, "row": 4, "exposure": "S", "tag_row": 17})
+    tag = link_stream.line(1, 4, "S") + link.WORD_TAG
+    assert [(c["time"], c["tag"]) for c in changes] == [(tag, 18)]
+    for lane in range(link.LANES):
+        assert rules.decode(int(words[tag, lane])) == (18, "ok")
+    assert rules.decode(int(link_stream.clean[tag, 0])) == (5, "ok")
+    touched = np.zeros(words.shape, bool)
+    touched[tag] = True
+    assert (words[~touched] == link_stream.clean[~touched]).all()
+
+
 @pytest.mark.parametrize("first, shift", [(0, 1), (40, 6), (90, 4), (150, 11), (210, 7)])
 def test_false_preamble_straddles_the_word_boundary(link_stream, first, shift):
     words, (changes,) = link_stream({"kind": "false_preamble", "frame": 1, "row": 9, "exposure": "L",
