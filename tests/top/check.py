@@ -13,6 +13,7 @@ import numpy as np
 import bench
 import check_link
 import check_probe
+import check_rings
 import release_frames
 from bench import PIX_PS, SLOT_PS, SYS_PS, WORD_PS, link, tables
 
@@ -803,6 +804,7 @@ class Checker:
         self.check_counters(n, sensor, expected)
         self.check_cut_lines(n, sensor, captured)
         check_link.check_port(self, n, sensor)
+        check_rings.check_port(self, n, sensor)
         check_probe.check_port(self, n, sensor, expected, models)
         self.check_silent_lanes(n, sensor, captured)
         if self.cfg.get("table"):

@@ -207,6 +207,21 @@ CI += [
     },
 ]
 
+# Ring tags: rows merged from lines left in the rings by the frame before, and S lines whose
+# wrong tag names the slot of the L line after them.
+CI += [
+    {
+        "name": "ci_rings",
+        "seed": 47,
+        "sensors": [
+            {"name": "stale_l", "case": CASES / "ring_stale_l.json", "drift": 600, "covers": "stale ring tag"},
+            {"name": "stale_m", "case": CASES / "ring_stale_m.json", "drift": -900, "covers": "stale ring tag"},
+            {"name": "s_tag", "case": CASES / "ring_s_tag.json", "drift": 1300, "covers": "wrong S tag"},
+            {"name": "s_tag_far", "case": CASES / "ring_s_tag_far.json", "drift": -400, "covers": "wrong S tag"},
+        ],
+    },
+]
+
 # runs of the link events
 CI += LINK
 

@@ -109,6 +109,7 @@ last frame. The runs add these events:
 | ci_k | 0 to 2 | MOTION written 1 and committed before the first frame (moving, headlight and static scenes); every run reads MOTION of each channel as 0 at the start |
 | ci_k | 2 | noise table for K = 1 written as one burst across a frame start and committed; NOISE writes while the commit is pending and during the bank copy, each refused; COMMIT read as 0b10 during the copy; a plain commit that swaps in the copied bank; MOTION written 0 and committed, then 1 and committed, each read back |
 | ci_k | 3 | the moving scene with the check off, against the release 1.0 frames |
+| ci_rings | all | none beyond the reads of every run; the streams carry the ring tag faults (see Ring tags) |
 
 ## Seeds
 
@@ -194,6 +195,7 @@ The machine was shared with other work during these runs.
 | checker | cut lines, from the stream words and the rule alone: each row with a framed line cut short is substituted from the first missing pixel (the smallest pixel count of its three lines) to the end, or not at all when every count is 1,280, and its frame's status line counts at least those rows and the cut lines as check failures |
 | checker | silent lanes: every image line that starts from three slots after lanes fall silent until five slots after they return is black, and the frame in progress is flagged lost |
 | checker | a sensor that never aligns sends only black frames, numbered from 0, at least as many as its stream has frames |
+| checker | ring tags, from the stream words and the rules alone: in the `ring_` cases every row whose own L or M start code was lost, or whose S line carries another row's tag, is substituted from column 0, every other row of every sensor frame is not, and status words 2 and 3 and SUBST_ROWS count exactly those rows (see Ring tags) |
 
 Frames cut by a reset are compared as far as they go. Lines are counted in the
 delay check only in live frames that are not flagged lost and only when no fault
@@ -246,6 +248,38 @@ first line began 12.6, 1.7 and 17.2 us before the end, and a line takes 17.24
 us. With the rule the frame counts as one after the stream, and all three seeds
 pass. Deleting frame A6 from the seed 4 capture fails with "model frame A6
 (sensor) is missing from the capture".
+
+### Ring tags
+
+Run ci_rings has four cases that `check_rings.py` checks from the stream's
+faults and the rules alone, beside the comparison with the model.
+
+Row tags repeat every frame below 120 rows, so a ring slot whose lines were
+lost can still hold a line of the frame before with the row's own tag.
+`ring_stale_l` sets this up on the L ring and `ring_stale_m` on the M ring. For
+one row r a frame, r from 5 to 10 from frame 2 on, the start codes of L(r + 5)
+of the frame before and of L(r - 5) and L(r) of this frame are lost (double bit
+errors on three lanes, so no value reaches four lanes), and the same M lines
+in `ring_stale_m`. For r = 5 we also lose L(15) of the frame before, and for
+r = 10 L(0) of this frame, because either would write the slot in between. Slot
+r mod 5 then holds L(r) of the frame before when row r is merged.
+
+`ring_s_tag` and `ring_s_tag_far` use skew (1, 1, 3), where L(r + 3) and
+M(r + 3) follow S(r). Once a frame, S(r) carries the valid code word of the tag
+of row r + 3 (`ring_s_tag`, r from 1 to 7) or of row r + 8 or r + 13
+(`ring_s_tag_far`), which names the ring slot of L(r + 3). The scene
+generator's fault kind `row_tag` writes that code word on all six lanes.
+
+The checker takes every row whose own L or M line lost its start code, and
+every row whose S line carries another row's tag, as substituted from column 0
+to the end, and every other row of every sensor frame as not substituted, and
+compares that with the probe report. Status words 2 and 3 of each sensor frame
+and SUBST_ROWS after the last frame must count exactly those rows. The checker
+also fails when a case no longer holds its hazard, that is when the stale
+cases do not leave a stale tag for every row from 5 to 10, or when a wrong S
+tag does not name the slot of an undamaged L line right after it. The pixels of
+the substituted rows (the radiance of row r - 2) are left to the model
+comparison.
 
 ## Channel probe
 
