@@ -8,10 +8,13 @@
 // first window may have started before the clock came back into range, and
 // the other five still give 103 us of good clock.
 //
-// A pause shorter than 2 us throws away the window it falls in rather than
-// failing it, so a sensor that hiccups once stays live and the merge
-// substitutes the rows it damaged. Two thrown-away windows in a row count as
-// a loss.
+// A sample that holds for five reg cycles is a pause, because the divider's
+// half period of 3.56 cycles plus the sampling never gives more than four.
+// A pause throws away the window it falls in rather than failing it, so a
+// sensor that hiccups once stays live and the merge substitutes the rows it
+// damaged. The window length is judged only when the window closes, so a
+// pause at the end of a window is thrown away like any other. Two
+// thrown-away windows in a row count as a loss.
 module clock_monitor (
     input  wire sclk,
     input  wire reg_clk,
@@ -22,7 +25,7 @@ module clock_monitor (
 );
 
     localparam [6:0]  STALL_CYCLES = 7'd99;
-    localparam [6:0]  GAP_CYCLES   = 7'd16;
+    localparam [6:0]  GAP_CYCLES   = 7'd4;
     localparam [7:0]  WINDOW_EDGES = 8'd144;
     localparam [10:0] SPAN_LOW     = 11'd1014;
     localparam [10:0] SPAN_HIGH    = 11'd1034;
@@ -114,13 +117,9 @@ module clock_monitor (
                     good   <= 3'd0;
                     clk_ok <= 1'b0;
                 end
-            end else if (too_long) begin
-                armed  <= 1'b0;
-                good   <= 3'd0;
-                voided <= 1'b0;
-                clk_ok <= 1'b0;
             end else begin
-                span <= span + 11'd1;
+                if (!too_long)
+                    span <= span + 11'd1;
                 if (rise)
                     edges <= edges + 8'd1;
             end
