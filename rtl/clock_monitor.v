@@ -12,9 +12,10 @@
 // half period of 3.56 cycles plus the sampling never gives more than four.
 // A pause throws away the window it falls in rather than failing it, so a
 // sensor that hiccups once stays live and the merge substitutes the rows it
-// damaged. The window length is judged only when the window closes, so a
-// pause at the end of a window is thrown away like any other. Two
-// thrown-away windows in a row count as a loss.
+// damaged. Two thrown-away windows in a row count as a loss. The length is
+// judged only when a window closes, so that a pause or a stop at the end of
+// a window is seen as one before the span runs out. A pause too short to be
+// seen only lengthens its window, by less than 1.5 cycles.
 module clock_monitor (
     input  wire sclk,
     input  wire reg_clk,
@@ -118,6 +119,7 @@ module clock_monitor (
                     clk_ok <= 1'b0;
                 end
             end else begin
+                // Span holds one past the limit until the window closes
                 if (!too_long)
                     span <= span + 11'd1;
                 if (rise)
