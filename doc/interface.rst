@@ -346,21 +346,51 @@ Event                       Rule
 ==========================  ===========================================================
 Clock stopped               lost 99 ``reg`` cycles (2.0 us) after the synchronizer last
                             saw the divided clock change, which is at most 72 ns before
-                            the clock stops (testbench: 2.08 us after the last divided
-                            edge, 2.02 us after the stop)
+                            the clock stops, wherever the stop falls in a window
+                            (testbench: 2.08 us after the last divided edge, 2.02 us
+                            after the stop)
 Frequency window            144 periods of the divided clock must span 1014 to 1034
-                            ``reg`` cycles (nominal 1024). With the sampling uncertainty
-                            of two cycles, a clock within 0.77% is always accepted and
-                            one more than 1.19% off is always rejected.
-Frequency change            lost within two windows (41.4 us) of leaving the window
-Pause shorter than 2 us     the window it falls in is discarded without a loss, but a
-                            second pause in the next window is a loss
+                            ``reg`` cycles (nominal 1024), judged when the window
+                            closes. With the sampling uncertainty of two cycles, a
+                            clock within 0.77% is always accepted and one more than
+                            1.19% off is always rejected.
+Frequency change            lost within two windows of leaving the window, 41.4 us at
+                            the nominal window length and 44.2 us at most
+Pause                       the sample holds for five ``reg`` cycles. The window it
+                            falls in is discarded without a loss, also when the pause
+                            meets the window's end or the span has passed 1034 cycles.
+                            A second pause in the next window is a loss.
+Pause shorter than 34 ns    may go unrecognized. It only lengthens its window, by less
+                            than 1.44 cycles (29 ns), which a clock at most 0.64% slow
+                            or 0.77% fast still passes.
+Pause from 1.93 us          may reach the 99 cycles of a stop and is then lost like a
+                            stop. From 1.96 us it always is.
 Return                      qualified after six good windows in a row (13,824 sensor
                             clock cycles, 124.1 us at the nominal clock), so at least
                             103 us of good clock even when the first window began
                             before the clock came back; measured 122 to 125 us over
                             the 1% window
 ==========================  ===========================================================
+
+A running divided clock changes every 3.56 ``reg`` cycles (8 sensor clock
+cycles), and the synchronizer sees each change up to one cycle late, so the
+sample of a clock up to 11% slow never holds for more than four cycles. Five
+cycles therefore mark a pause. The spell between two changes holds 15 sensor
+clock half periods (67 ns, 3.33 cycles) besides the pause. A pause that goes
+unrecognized leaves less than five cycles between two changes, so it is shorter
+than 5 - 3.33 = 1.67 cycles (34 ns) and lengthens the window by less than
+5 - 3.56 = 1.44 cycles. The window still passes when the clock's own span is at
+most 1034 - 2 - 1.44 = 1030.6 cycles, which is a clock 0.64% slow.
+
+The stop count runs from the last change, so a pause longer than
+2.0 us - 67 ns = 1.93 us can reach 99 cycles, and with one more cycle of
+sampling every pause from 1.96 us does.
+
+Because a window is judged only when it closes, a slow clock makes long
+windows before it fails. The slowest clock that shows no pause holds the
+sample for four cycles every half period, so its window spans 288 x 4 = 1152
+cycles. A clock that leaves the range during a window that still passes is
+lost at most 1034 + 1152 cycles (44.2 us) later.
 
 The sensor clock domain is held in reset while the clock is not qualified.
 Its reset asserts as soon as the loss is declared, without a sensor clock

@@ -1197,10 +1197,11 @@ could never qualify its clock again.
 Sensor loss and return
 ----------------------
 
-A sensor is lost when its ``sclk`` has not toggled for 2 us, when its frequency
-leaves a 1% window, or when the flywheel inserts two ticks in a row. The channel
-then merges black (radiance code 0) for every row of the current frame not yet
-merged, and black frames follow with the status line flagged. While the sensor
+A sensor is lost when the clock monitor has seen its divided ``sclk`` hold for
+2 us, when its frequency leaves a 1% window, when its clock pauses in two
+monitor windows in a row, or when the flywheel inserts two ticks in a row. The
+channel then merges black (radiance code 0) for every row of the current frame
+not yet merged, and black frames follow with the status line flagged. While the sensor
 is lost the flywheel makes its own ticks at the nominal period ``T``, in frames
 of ``F`` slots, so the port keeps its line and frame timing.
 
