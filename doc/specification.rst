@@ -1282,8 +1282,9 @@ could never qualify its clock again.
 Sensor loss and return
 ----------------------
 
-A sensor is lost when its ``sclk`` has not toggled for 2 us, when its frequency
-leaves a 1% window, or when the flywheel inserts two ticks in a row. Every
+A sensor is lost when the clock monitor has seen its divided ``sclk`` hold for
+2 us, when its frequency leaves a 1% window, when its clock pauses in two
+monitor windows in a row, or when the flywheel inserts two ticks in a row. Every
 output line whose tick (pass ``r + 5``) comes after the loss is then black, so a
 line that starts up to the line offset after the loss keeps its row, and black
 frames follow with the status line flagged. While the sensor
