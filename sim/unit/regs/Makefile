@@ -19,7 +19,12 @@ REGS_CHECKS    := qspi_map qspi_burst qspi_timing qspi_commit qspi_table qspi_ir
                   chan_reset_edge pix_reset reg_reset reg_reset_edge qspi_bus qspi_refuse qspi_lanes \
                   qspi_motion qspi_noise
 MONITOR_CHECKS := power_up stop return_fast return_slow off_2_fast off_2_slow off_1_25 pause reg_reset \
-                  sclk_reset
+                  sclk_reset freq_accept freq_reject
+MONITOR_SUITES := pause_inside pause_end pause_pair stop_window
+MONITOR_CHECKS_pause_inside := pause_inside
+MONITOR_CHECKS_pause_end    := pause_end
+MONITOR_CHECKS_pause_pair   := pause_pair pause_next_window
+MONITOR_CHECKS_stop_window  := stop_window
 RESET_CHECKS   := order sync_release each_alone short_request async_assert
 
 SYS_PHASES := 0.0 2.5 5.05 7.6
@@ -39,7 +44,8 @@ lint:
 
 # Testbenches
 test: $(foreach p,$(SYS_PHASES),$(BUILD)/sim/tb_channel_regs_$(p).pass) \
-      $(BUILD)/sim/tb_regs.pass $(BUILD)/sim/tb_clock_monitor.pass $(BUILD)/sim/tb_clock_reset.pass
+      $(BUILD)/sim/tb_regs.pass $(BUILD)/sim/tb_clock_monitor.pass \
+      $(foreach s,$(MONITOR_SUITES),$(BUILD)/sim/tb_clock_monitor_$(s).pass) $(BUILD)/sim/tb_clock_reset.pass
 	@echo "all unit testbenches passed"
 
 $(BUILD)/sim/tb_channel_regs_%.pass: $(HERE)/tb_channel_regs.v $(HERE)/*.vh $(UNITS) $(PRIMITIVES)
@@ -57,12 +63,19 @@ $(BUILD)/sim/tb_regs.pass: $(HERE)/tb_regs.v $(HERE)/*.vh $(HARNESS) $(UNITS) $(
 	$(HERE)/check_log.py $(BUILD)/sim/tb_regs.log $(REGS_CHECKS)
 	touch $@
 
-$(BUILD)/sim/tb_clock_monitor.pass: $(HERE)/tb_clock_monitor.v $(HERE)/*.vh $(UNITS) $(PRIMITIVES)
+$(BUILD)/sim/tb_clock_monitor.vvp: $(HERE)/tb_clock_monitor.v $(HERE)/*.vh $(UNITS) $(PRIMITIVES)
 	mkdir -p $(BUILD)/sim
-	$(IVERILOG) -o $(BUILD)/sim/tb_clock_monitor.vvp $(HERE)/tb_clock_monitor.v \
-	    $(RTL)/clock_monitor.v $(RTL)/clock_reset.v $(PRIMITIVES)
-	vvp -n $(BUILD)/sim/tb_clock_monitor.vvp > $(BUILD)/sim/tb_clock_monitor.log
+	$(IVERILOG) -o $@ $(HERE)/tb_clock_monitor.v $(RTL)/clock_monitor.v $(RTL)/clock_reset.v $(PRIMITIVES)
+
+$(BUILD)/sim/tb_clock_monitor.pass: $(BUILD)/sim/tb_clock_monitor.vvp
+	vvp -n $< > $(BUILD)/sim/tb_clock_monitor.log
 	$(HERE)/check_log.py $(BUILD)/sim/tb_clock_monitor.log $(MONITOR_CHECKS)
+	touch $@
+
+# Pause and stop sweeps, one suite a run
+$(BUILD)/sim/tb_clock_monitor_%.pass: $(BUILD)/sim/tb_clock_monitor.vvp
+	vvp -n $< +suite=$* > $(BUILD)/sim/tb_clock_monitor_$*.log
+	$(HERE)/check_log.py $(BUILD)/sim/tb_clock_monitor_$*.log $(MONITOR_CHECKS_$*)
 	touch $@
 
 $(BUILD)/sim/tb_clock_reset.pass: $(HERE)/tb_clock_reset.v $(HERE)/*.vh $(RTL)/clock_reset.v $(PRIMITIVES)
