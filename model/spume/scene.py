@@ -586,6 +586,36 @@ def _fault_packet_bits(words, starts, order, fault, rng):
     return records
 
 
+def _fault_packet(words, starts, order, fault, rng):
+    """Every lane of the blanking lines of the listed frames (all of them when no frame is
+    given) carries rho_M and rho_S as given, and word 3 matching them or, with "check":
+    "wrong", one above the matching value. The sensor sends these words as they are, so the
+    check words of the lines are taken from them and only the packet is wrong."""
+    height = int(fault["_height"])
+    mode = fault.get("check", "wrong")
+    if mode not in ("match", "wrong"):
+        raise CaseError(f"unknown packet check: {mode}")
+    ratios = {key: int(fault[key]) for key in ("rho_m", "rho_s") if key in fault}
+    if any(not 0 < value <= 0xFFF for value in ratios.values()):
+        raise CaseError("packet ratios are 12-bit words above 0")
+    blank = order[:, 3] >= height
+    if "frames" in fault:
+        blank &= np.isin(order[:, 2], [int(frame) for frame in fault["frames"]])
+    records = []
+    for number in np.nonzero(blank)[0]:
+        start = int(starts[number])
+        packet = start + link.WORD_ACTIVE
+        for lane in range(link.LANES):
+            tag, rho_m, rho_s = (int(word) for word in words[packet:packet + 3, lane])
+            rho_m, rho_s = ratios.get("rho_m", rho_m), ratios.get("rho_s", rho_s)
+            total = tag + rho_m + rho_s + (1 if mode == "wrong" else 0)
+            words[packet + 1:packet + 4, lane] = [rho_m, rho_s, link.check_value(total)]
+            words[start + link.WORD_CHECK, lane] = link.check_word(words[packet:start + link.WORD_END_PREAMBLE, lane])
+        records.append({"time": packet, "end": packet + link.PACKET_WORDS, "lanes": list(range(link.LANES)),
+                        "values": [int(word) for word in words[packet:packet + 4, 0]], "line": int(number)})
+    return records
+
+
 def _fault_line_missing(words, starts, order, fault, rng):
     records = []
     first = int(fault.get("after_word", 0))
@@ -775,6 +805,7 @@ FAULTS = {
     "miscorrect": _fault_miscorrect,
     "pixel_bits": _fault_pixel_bits,
     "packet_bits": _fault_packet_bits,
+    "packet": _fault_packet,
     "line_missing": _fault_line_missing,
     "line_truncated": _fault_line_truncated,
     "line_cut_early": _fault_line_cut_early,
