@@ -11,6 +11,7 @@ from pathlib import Path
 import numpy as np
 
 import bench
+import check_flywheel
 import check_link
 import check_probe
 import release_frames
@@ -381,6 +382,14 @@ class Checker:
                 self.fail(str(error))
             except Exception as error:  # a model or checker crash is a failure, never a pass
                 self.fail(f"port {n}: check crashed: {type(error).__name__}: {error}")
+            # The rules of the flywheel cases do not rest on the model, so they run even where
+            # the comparison with the model stopped.
+            try:
+                check_flywheel.check_port(self, n, sensor)
+            except ParseError as error:
+                self.fail(str(error))
+            except Exception as error:
+                self.fail(f"port {n}: flywheel rule check crashed: {type(error).__name__}: {error}")
         return self.finish()
 
     def finish(self):
@@ -465,7 +474,7 @@ class Checker:
                     self.fail(f"write after the reset of {rule['domain']}: read back 0x{readback:04x} with ACCESS_ERROR 0x{error:04x}")
                 else:
                     self.note(f"first write after the reset of {rule['domain']}: {'refused' if refused else 'taken'}")
-            elif kind == "counter":
+            elif kind in ("counter", "commit"):
                 pass
             else:
                 self.fail(f"unknown expectation {kind}")

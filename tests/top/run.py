@@ -86,9 +86,10 @@ class Sensor:
         self.offset = int(self.registers.get("line_offset", tables.default_registers()["line_offset"]))
         self.model = bench.Model(self.case_dir, self.drift, self.registers)
         self.lines = np.load(self.case_dir / "lines.npy")
-        if spec.get("never_aligns"):
+        if spec.get("never_aligns") or spec.get("stream_frames"):
             # A sensor that never aligns, such as one with a lane dead from power-up, is placed
-            # by its stream's frame starts, and the checker expects black frames only.
+            # by its stream's frame starts, and the checker expects black frames only. So is a
+            # sensor whose frames the rules decide, such as one without a valid ratio packet.
             first = self.lines[(self.lines[:, 2] == link.EXPOSURE_S) & (self.lines[:, 4] == 0) & (self.lines[:, 3] >= 0)]
             self.starts = [bench.word_time(self.meta, self.drift, int(start)) for start in first[:, 0]]
         else:
@@ -145,7 +146,7 @@ class Sensor:
         for word, frame, row, slot, clean in self.slines:
             yield f"sline {self.index} word {word} frame {frame} row {row} slot {slot} clean {int(clean)}"
         yield f"offset {self.index} {self.offset}"
-        if self.spec.get("never_aligns"):
+        if self.spec.get("never_aligns") or self.spec.get("never_live"):
             yield f"never_live {self.index}"
 
 
@@ -239,6 +240,8 @@ def plan(run, out, seed):
                 lane_status(host, sensor, event)
             elif event["kind"] == "frame_size":
                 frame_size_refusal(host, sensor, event, height, run["frame_rows"])
+            elif event["kind"] == "commit":
+                commit_applied(host, sensor, event)
             else:
                 raise BenchError(f"unknown event {event['kind']}")
     if run.get("pix_reset"):
@@ -264,7 +267,8 @@ def plan(run, out, seed):
             "drift": sensor.drift, "registers": sensor.registers, "offset": sensor.offset,
             "param_changes": sensor.param_changes, "covers": sensor.spec.get("covers", ""),
             "lanes": sensor.lanes, "t0_request": sensor.t0, "never_aligns": bool(sensor.spec.get("never_aligns")),
-            "release_frames": bool(sensor.spec.get("release_frames")), "headlight": bool(sensor.spec.get("headlight"))})
+            "release_frames": bool(sensor.spec.get("release_frames")), "headlight": bool(sensor.spec.get("headlight")),
+            "stream_frames": bool(sensor.spec.get("stream_frames"))})
 
     lines = [f"out {out}", f"end_ps {end:.1f}", f"lock_ps {LOCK_PS:.1f}", f"release_ps {RELEASE_PS:.1f}",
              f"active_rows {height}", f"frame_rows {run['frame_rows']}", f"qspi_half_ps {QSPI_HALF_PS:.1f}"]
@@ -460,6 +464,21 @@ def frame_size_refusal(host, sensor, event, height, frame_rows):
         host.value(f"{label}_frame", frame_after)
         host.write(at, bench.REG_ACCESS_ERROR, error_bit)
         host.write(at, bench.REG_IRQ_STATUS, irq_bit)
+
+
+def commit_applied(host, sensor, event):
+    """A knee change committed mid-frame: COMMIT bit 0 reads 1 at once and 0 after the next
+    frame start of the sensor's stream."""
+    n = sensor.index
+    commit = channel_address(n, "commit")
+    at = sensor.frame_ps(event["frame"], event["slot"])
+    host.write(at, channel_address(n, "knee_t0"), 2900)
+    host.write(at, commit, 1)
+    host.read(at, commit, f"commit{n}_pending")
+    host.read(sensor.frame_ps(event["frame"] + 1, 2), commit, f"commit{n}_applied")
+    host.expect.append({"rule": "commit", "port": n, "pending": f"commit{n}_pending",
+                        "applied": f"commit{n}_applied"})
+    sensor.param_changes.append({"addr": commit, "value": 1, "after": at - 1e6, "params": {"knee_t0": 2900}})
 
 
 def pix_reset(host, sensors, event):

@@ -207,6 +207,29 @@ CI += [
     },
 ]
 
+# Frames that the rules decide: sensors without a valid ratio packet from power-up (a wrong
+# check word, or rho_M of 15 with a matching one), the first two with a commit while their frames
+# run, one without a packet after a return, and pauses before S(0) that make it late on three
+# frames. The first three are placed by their streams' frame starts, because the rules and not
+# the model decide which of their frames are sent.
+COMMIT_MID_FRAME = {"kind": "commit", "frame": 3, "slot": 12}
+
+CI += [
+    {
+        "name": "ci_fly",
+        "seed": 14,
+        "sensors": [
+            {"name": "no_ratio", "case": CASES / "fly_no_ratio.json", "drift": 400, "covers": "NO_RATIO",
+             "stream_frames": True, "never_live": True, "events": [COMMIT_MID_FRAME]},
+            {"name": "out_of_range", "case": CASES / "fly_out_of_range.json", "drift": -600, "covers": "NO_RATIO",
+             "stream_frames": True, "never_live": True, "events": [COMMIT_MID_FRAME]},
+            {"name": "return_no_ratio", "case": CASES / "fly_return.json", "drift": 900, "covers": "NO_RATIO R9",
+             "stream_frames": True},
+            {"name": "late_start", "case": CASES / "fly_late_start.json", "drift": -300, "covers": "re-phase"},
+        ],
+    },
+]
+
 # runs of the link events
 CI += LINK
 

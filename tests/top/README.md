@@ -89,6 +89,10 @@ placed in the last blanking slots of the first black frame, where the first
 sensor frame goes live at once. The power-up black frames are checked on their
 own (black pixels, numbering from 0, initial anchors), and the frame numbers and
 loss count of the model frames are shifted by what the port sent before them.
+A sensor marked `stream_frames` in `suites.py` is placed by the S(0) lines of
+its stream instead of the model's frames, because the frames of such a sensor
+are judged by the rules (see Frames the rules decide), and one marked
+`never_live` must give no live line, like a sensor that never aligns.
 
 The QSPI host runs SCLK at 12 MHz. Each run reads ID, VERSION and STATUS, writes
 and reads SCRATCH, and reads the cumulative counters of every channel after its
@@ -109,6 +113,9 @@ last frame. The runs add these events:
 | ci_k | 0 to 2 | MOTION written 1 and committed before the first frame (moving, headlight and static scenes); every run reads MOTION of each channel as 0 at the start |
 | ci_k | 2 | noise table for K = 1 written as one burst across a frame start and committed; NOISE writes while the commit is pending and during the bank copy, each refused; COMMIT read as 0b10 during the copy; a plain commit that swaps in the copied bank; MOTION written 0 and committed, then 1 and committed, each read back |
 | ci_k | 3 | the moving scene with the check off, against the release 1.0 frames |
+| ci_fly | 0, 1 | no valid ratio packet from power-up (word 3 one above the matching value on all lanes, or rho_M = 15 with a matching word 3); KNEE_T0 written and committed in the middle of sensor frame 3, COMMIT read at once and two slots into frame 4 |
+| ci_fly | 2 | a clock stop of 60 us in frame 1, with no valid packet after the return |
+| ci_fly | 3 | clock pauses of 0.55, 1.1 and 1.65 us inside S(F - 1) of frames 0 to 2, after the row tag, so that S(0) of the next frame comes after the tick window |
 
 ## Seeds
 
@@ -194,6 +201,7 @@ The machine was shared with other work during these runs.
 | checker | cut lines, from the stream words and the rule alone: each row with a framed line cut short is substituted from the first missing pixel (the smallest pixel count of its three lines) to the end, or not at all when every count is 1,280, and its frame's status line counts at least those rows and the cut lines as check failures |
 | checker | silent lanes: every image line that starts from three slots after lanes fall silent until five slots after they return is black, and the frame in progress is flagged lost |
 | checker | a sensor that never aligns sends only black frames, numbered from 0, at least as many as its stream has frames |
+| checker | frames the rules decide, from the stream words and the rules alone (see Frames the rules decide) |
 
 Frames cut by a reset are compared as far as they go. Lines are counted in the
 delay check only in live frames that are not flagged lost and only when no fault
@@ -246,6 +254,32 @@ first line began 12.6, 1.7 and 17.2 us before the end, and a line takes 17.24
 us. With the rule the frame counts as one after the stream, and all three seeds
 pass. Deleting frame A6 from the seed 4 capture fails with "model frame A6
 (sensor) is missing from the capture".
+
+## Frames the rules decide
+
+`check_flywheel.py` checks the cases of run ci_fly without the model, so that
+a model which shares a fault with the RTL cannot hide it. It votes the ratio
+packet of every blanking line from the stream words, as the receiver does, and
+gives each sensor frame the first valid packet after the previous S(0). The
+checker calls it for every port, also where the comparison with the model has
+stopped.
+
+| Case | Rule |
+|------|------|
+| `fly_no_ratio`, `fly_out_of_range` | every sensor frame of the stream is sent whole and black, flagged black and `NO_RATIO` and neither live nor lost, with status words 2, 3 and 13 to 15 as 0, 0xFFF, 0, 0 and 0, and two sensor frames in a row are numbered one after the other |
+| `fly_return` | the same for every sensor frame whose L(0) follows the release of the receiver after the return (4,619 words after the clock returns, and two lines to align). The first of them may be left out only while a black frame that has not run its pass H + 5 is in progress at its S(0) |
+| `fly_late_start` | the frame after each pause is sent whole and live (not black, lost or `NO_RATIO`) with the packet voted before its S(0) in words 13 to 15, and counts one substituted row from row 0. Its row 0 is black and every other row is not, and in the probe report row 0 is merged live and substituted from pixel 0 and every other row live and whole |
+| every case | COMMIT bit 0 reads 1 right after the commit and 0 after the next frame start, and capture frame k is numbered k |
+
+Each case also fails when it no longer tests its rule: a valid packet where
+there must be none, a pause outside S(F - 1) after the row tag or outside 0.5
+to 1.7 us, pauses of one length only, or fewer than three frames to check.
+
+On the RTL of release 2.1 the run fails on these rules. Ports 0 and 1 send
+nothing after the power-up black frame and COMMIT bit 0 stays 1, port 2 sends
+nothing after the return, and on port 3 the three frames after a late S(0) are
+sent black with `NO_RATIO`. The model of release 2.1 has no frame for ports 0
+and 1, and it agrees with that RTL on ports 2 and 3.
 
 ## Channel probe
 
