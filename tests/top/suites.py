@@ -217,13 +217,13 @@ CI += [
         "name": "ci_regs",
         "seed": 14,
         "sensors": [
-            {"name": "code_all_words", "case": CASES / "mid_code_all_words.json", "drift": 300, "covers": "C3",
+            {"name": "code_all_words", "case": CASES / "mid_code_all_words.json", "drift": 300, "covers": "D6",
              "events": [STATUS_READS]},
-            {"name": "code_fatal", "case": CASES / "mid_code_fatal.json", "drift": -300, "covers": "C3",
+            {"name": "code_fatal", "case": CASES / "mid_code_fatal.json", "drift": -300, "covers": "D6",
              "events": [STATUS_READS]},
-            {"name": "channel_reset", "case": CASES / "mid_clean.json", "drift": 1000, "covers": "R7",
+            {"name": "channel_reset", "case": CASES / "mid_clean.json", "drift": 1000, "covers": "R7 D6",
              "events": [{"kind": "channel_reset", "frame": 2, "slot": 100, "hold_us": 30}]},
-            {"name": "check_subst", "case": CASES / "mid_check_subst.json", "drift": -1000, "covers": "C3",
+            {"name": "check_subst", "case": CASES / "mid_check_subst.json", "drift": -1000, "covers": "D6",
              "events": [STATUS_READS]},
         ],
     },
@@ -236,10 +236,33 @@ CI += [
         "name": "ci_rings",
         "seed": 47,
         "sensors": [
-            {"name": "stale_l", "case": CASES / "ring_stale_l.json", "drift": 600, "covers": "stale ring tag"},
-            {"name": "stale_m", "case": CASES / "ring_stale_m.json", "drift": -900, "covers": "stale ring tag"},
-            {"name": "s_tag", "case": CASES / "ring_s_tag.json", "drift": 1300, "covers": "wrong S tag"},
-            {"name": "s_tag_far", "case": CASES / "ring_s_tag_far.json", "drift": -400, "covers": "wrong S tag"},
+            {"name": "stale_l", "case": CASES / "ring_stale_l.json", "drift": 600, "covers": "D3"},
+            {"name": "stale_m", "case": CASES / "ring_stale_m.json", "drift": -900, "covers": "D3"},
+            {"name": "s_tag", "case": CASES / "ring_s_tag.json", "drift": 1300, "covers": "D5"},
+            {"name": "s_tag_far", "case": CASES / "ring_s_tag_far.json", "drift": -400, "covers": "D5"},
+        ],
+    },
+]
+
+# Frames that the rules decide: sensors without a valid ratio packet from power-up (a wrong
+# check word, or rho_M of 15 with a matching one), the first two with a commit while their frames
+# run, one without a packet after a return, and pauses before S(0) that make it late on three
+# frames. The first three are placed by their streams' frame starts, because the rules and not
+# the model decide which of their frames are sent.
+COMMIT_MID_FRAME = {"kind": "commit", "frame": 3, "slot": 12}
+
+CI += [
+    {
+        "name": "ci_fly",
+        "seed": 53,
+        "sensors": [
+            {"name": "no_ratio", "case": CASES / "fly_no_ratio.json", "drift": 400, "covers": "D2",
+             "stream_frames": True, "never_live": True, "events": [COMMIT_MID_FRAME]},
+            {"name": "out_of_range", "case": CASES / "fly_out_of_range.json", "drift": -600, "covers": "D2",
+             "stream_frames": True, "never_live": True, "events": [COMMIT_MID_FRAME]},
+            {"name": "return_no_ratio", "case": CASES / "fly_return.json", "drift": 900, "covers": "D2 R9",
+             "stream_frames": True},
+            {"name": "late_start", "case": CASES / "fly_late_start.json", "drift": -300, "covers": "D4"},
         ],
     },
 ]

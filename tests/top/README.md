@@ -89,6 +89,10 @@ placed in the last blanking slots of the first black frame, where the first
 sensor frame goes live at once. The power-up black frames are checked on their
 own (black pixels, numbering from 0, initial anchors), and the frame numbers and
 loss count of the model frames are shifted by what the port sent before them.
+A sensor marked `stream_frames` in `suites.py` is placed by the S(0) lines of
+its stream instead of the model's frames, because the frames of such a sensor
+are judged by the rules (see Frames the rules decide), and one marked
+`never_live` must give no live line, like a sensor that never aligns.
 
 The QSPI host runs SCLK at 12 MHz. Each run reads ID, VERSION and STATUS, writes
 and reads SCRATCH, and reads the cumulative counters of every channel after its
@@ -115,6 +119,9 @@ last frame. A status read is a burst of FRAME_COUNT to SUBST_ROWS (0x040 to
 | ci_regs | 2 | the channel reset of ci_c in row 100 of frame 2, with the same reads |
 | ci_regs | 3 | a pixel bit error in every M line and lost start codes of five L lines a frame (check failures and substituted rows), status reads as on sensor 0 |
 | ci_rings | all | none beyond the reads of every run; the streams carry the ring tag faults (see Ring tags) |
+| ci_fly | 0, 1 | no valid ratio packet from power-up (word 3 one above the matching value on all lanes, or rho_M = 15 with a matching word 3); KNEE_T0 written and committed in the middle of sensor frame 3, COMMIT read at once and two slots into frame 4 |
+| ci_fly | 2 | a clock stop of 60 us in frame 1, with no valid packet after the return |
+| ci_fly | 3 | clock pauses of 0.55, 1.1 and 1.65 us inside S(F - 1) of frames 0 to 2, after the row tag, so that S(0) of the next frame comes after the tick window |
 
 The cases of ci_regs have frames of 200 rows (F = 209) and leave rows 110 to
 129 of their last frame clean, so that the delay check has lines to count.
@@ -207,6 +214,7 @@ The machine was shared with other work during these runs.
 | checker | silent lanes: every image line that starts from three slots after lanes fall silent until five slots after they return is black, and the frame in progress is flagged lost |
 | checker | a sensor that never aligns sends only black frames, numbered from 0, at least as many as its stream has frames |
 | checker | ring tags, from the stream words and the rules alone: in the `ring_` cases every row whose own L or M start code was lost, or whose S line carries another row's tag, is substituted from column 0, every other row of every sensor frame is not, and status words 2 and 3 and SUBST_ROWS count exactly those rows (see Ring tags) |
+| checker | frames the rules decide, from the stream words and the rules alone (see Frames the rules decide) |
 
 Frames cut by a reset are compared as far as they go. Lines are counted in the
 delay check only in live frames that are not flagged lost and only when no fault
@@ -313,6 +321,28 @@ cases do not leave a stale tag for every row from 5 to 10, or when a wrong S
 tag does not name the slot of an undamaged L line right after it. The pixels of
 the substituted rows (the radiance of row r - 2) are left to the model
 comparison.
+
+## Frames the rules decide
+
+`check_flywheel.py` checks the cases of run ci_fly without the model, so that
+a model which shares a fault with the RTL cannot hide it. It votes the ratio
+packet of every blanking line from the stream words, as the receiver does, and
+gives each sensor frame the first valid packet after the previous S(0). The
+checker calls it for every port, also where the comparison with the model has
+stopped.
+
+| Case | Rule |
+|------|------|
+| `fly_no_ratio`, `fly_out_of_range` | every sensor frame of the stream is sent whole and black, flagged black and `NO_RATIO` and neither live nor lost, with status words 2, 3 and 13 to 15 as 0, 0xFFF, 0, 0 and 0, and two sensor frames in a row are numbered one after the other |
+| `fly_return` | the same for every sensor frame whose L(0) follows the release of the receiver after the return (4,619 words after the clock returns, and two lines to align). The first of them may be left out only while a black frame that has not run its pass H + 5 is in progress at its S(0) |
+| `fly_late_start` | the frame after each pause is sent whole and live (not black, lost or `NO_RATIO`) with the packet voted before its S(0) in words 13 to 15, and counts one substituted row from row 0. Its row 0 is black and every other row is not, and in the probe report row 0 is merged live and substituted from pixel 0 and every other row live and whole |
+| `commit` event | COMMIT bit 0 reads 1 right after the commit and 0 two slots after the next frame start |
+| every case | capture frame k of the port is numbered k, because the channel is never reset |
+
+Each case also fails when it no longer tests its rule: a valid packet where
+there must be none, a pause outside S(F - 1) after the row tag or outside 0.5
+to 1.7 us, pauses of one length only, or fewer than three frames to check.
+
 
 ## Channel probe
 
