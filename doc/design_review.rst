@@ -12,7 +12,9 @@ Rows M1 to M7 come from the review of the motion check of release 2.0, and rows 
 to P15 are faults of release 1.0 that were found after it and fixed in release 2.0.
 Rows E1 to E15 are link events on which the model and the RTL of release 2.0
 decided differently or that no case reached, and gaps of its testbench, closed in
-release 2.1.
+release 2.1. Rows D1 to D7 are defects of release 2.1 found after it and mended
+in release 2.1.1, each with a test that fails on the release 2.1 RTL (record
+*Defects of release 2.1*).
 
 ====  ========================================  ========  ===========================================  ============================================
 ID    Failing case                              Severity  Fix                                          Covered by
@@ -269,6 +271,46 @@ E15   No link fault had run at full length:     moderate  None needed in the des
       lines, dropouts, a silent lane and the              the motion check on, and judges the rate     sensors, section Release 2.1)
       resets were checked on short frames                 over the spans between resets and losses
       only.                                               and every untouched frame.
+D1    A single sensor clock pause below 2 us    serious   A pause is five reg cycles without a change  Clock monitor unit testbench: pause_inside,
+      lost the sensor: a short pause (200 to              of the divider sample, and a window is       pause_end, pause_pair and stop_window
+      270 ns) stretched its window past 1,034             judged only when it closes, so a pause at a  sweeps, with pause_next_window, freq_accept
+      cycles without being seen as a pause,               window's end is discarded and a stop is      and freq_reject
+      and a longer one or a stop that met a               lost after 2.0 us (interface document,
+      window's end failed the length check                Sensor clock monitor).
+      before the pause or stop rule.
+D2    A sensor that never sent a valid ratio    serious   Every S frame start that the flywheel takes  Top-level run ci_fly no_ratio, out_of_range
+      packet left its port silent: no frame               starts a sent frame, black with NO_RATIO     (COMMIT applied) and return_no_ratio,
+      start, no status line, a COMMIT pending             without a valid packet (specification,       checked by check_flywheel.py; receiver and
+      for ever, from power-up and after a                 Blanking lines and exposure ratios; Sensor   flywheel unit tests
+      return.                                             loss and return).
+D3    In short frames a row was merged from     moderate  Each tick clears the tags of its row's       Top-level run ci_rings stale_l and stale_m,
+      the L or M line of the frame before,                slots when the pass has sampled them, and a  checked by check_rings.py
+      unflagged, when its own line and the                line with F set clears the other slots of
+      lines between were lost, because ring               its ring (specification, Rings).
+      tags repeat every frame below 120 rows.
+D4    A pause below 2 us just before S(0) sent  moderate  The re-phasing S(0) hands over its packet    Top-level run ci_fly late_start (three pause
+      the next frame black, because the                   during pass 0, so row 0 is substituted and   lengths), checked by check_flywheel.py;
+      inserted S(0) tick began the frame                  the rest of the frame is live                flywheel unit test
+      without its packet and the late S(0)                (specification, Row flywheel).               test_late_frame_start_rephases
+      only re-phased the grid.
+D5    An S line with a wrong row tag also       moderate  The receiver predicts each S line's tag and  Top-level run ci_rings s_tag and s_tag_far;
+      dropped the correct L line after it,                refuses an L line only after an active S     receiver unit tests
+      whose slot the receiver protected for a             line that fits (specification, Rings,        test_wrong_s_tag_keeps_the_next_l_line and
+      read that never came.                               Refused L lines).                            test_wrong_l_tag_on_the_read_slot_refused;
+                                                                                                       ring write rule checked on every unit run
+D6    Status registers: the anchors kept their  moderate  The anchors take their reset values in       Top-level run ci_regs (frames of 200 rows,
+      old values for about 4 us after a                   reset, FRAME_COUNT is a register that reads  ERR_CODE at 0xFFFF) and the status reads
+      channel reset, FRAME_COUNT read 1 before            0 until the first frame start and changes    after every channel reset (ci_c, ci_regs);
+      the first frame start, the cumulative               with the anchors, and the counters add       snapshot assertion of the channel probe in
+      error counters added counts cut at                  16-bit frame counts (interface document,     every run
+      4,095, and a snapshot in the frame start            Registers).
+      cycle mixed the new FRAME_COUNT with the
+      old anchors.
+D7    The QSPI write-sampling and CS budgets    minor     The budgets use the interface's 25 ns        flow/io_budget.py in CI, which fails when
+      assumed SCLK levels of 37.5 ns and a CS             limits (1.95 ns of margin) and read them     the host table asks for other figures
+      spacing of 41.667 ns, while the                     from its host table.
+      interface document asked the host for 25
+      ns.
 ====  ========================================  ========  ===========================================  ============================================
 
 The 445.5 Mb/s input budget closes on the data-sheet setup and hold figures only

@@ -487,8 +487,9 @@ The packet travels with the S(0) event, so a frame whose S(0) tick was inserted
 starts black. When the late S(0) then re-phases the grid, it hands over the
 packet received before it, as an accepted S(0) would. The handover reaches the
 merge, the statistics and the status line 15 cycles after the re-phase, always
-during pass 0, so row 0 is substituted (code 0) and rows 1 and later are merged
-live. For example, a 1 us pause inside S(F - 1) after its row tag gives a
+during pass 0, so rows 1 and later are merged live. Row 0 is blanked up to the
+handover and substituted from there, which is code 0 for the whole row either
+way, and it counts as substituted. For example, a 1 us pause inside S(F - 1) after its row tag gives a
 frame with status word 2 at 1, word 3 at 0 and the packet in words 13 to 15.
 Without a re-phase the frame stays black with ``NO_RATIO`` set, and the packet
 state is cleared at the next tick.

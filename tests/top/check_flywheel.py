@@ -24,6 +24,8 @@ RELEASE_WORDS = 4619 + 2 * link.LINE_WORDS
 # A late S(0) needs a pause longer than the tick window and the drift, and shorter than the loss
 # threshold. The cases keep to the lengths that the rule is stated for.
 LATE_PAUSE_US = (0.5, 1.7)
+# The handover comes at most T / 4 + 15 sys cycles after the inserted S(0) tick, one column a cycle.
+HANDOVER_COLUMNS = 2200 // 4 + 15
 
 # What each case is checked for
 CASES = {
@@ -283,18 +285,24 @@ class Port:
             s_ps = self.ps(int(s_line[0, 0]))
             found = [p for p in passes
                      if p["row"] == row and s_ps - MATCH_SLOTS * SLOT_PS < p["ps"] < s_ps + 1.5 * SLOT_PS]
-            want = (True, 0, link.WIDTH) if row == 0 else (True, -1, 0)
             if len(found) != 1:
                 wrong.append(f"row {row} has {len(found)} passes")
                 continue
             merged = found[0]
             got = (merged["live"], merged["first"] if merged["count"] else -1, merged["count"])
-            if got != want:
+            if row == 0:
+                # The packet reaches the merge during pass 0, so row 0 may start black and is
+                # substituted from the handover to its end (code 0 either way).
+                start_ok = got[1] == 0 if got[0] else 0 < got[1] <= HANDOVER_COLUMNS
+                ok = start_ok and got[1] + got[2] == link.WIDTH
+            else:
+                ok = got == (True, -1, 0)
+            if not ok:
                 wrong.append(f"row {row} merged {'live' if got[0] else 'black'} and substituted from {got[1]} "
                              f"for {got[2]} columns")
         if wrong:
-            self.fail(f"{label}: {len(wrong)} rows break the rule (row 0 live and substituted whole, every other "
-                      f"row live and whole) in the probe report, first: " + "; ".join(wrong[:3]))
+            self.fail(f"{label}: {len(wrong)} rows break the rule (row 0 substituted from the handover to its "
+                      f"end, every other row live and whole) in the probe report, first: " + "; ".join(wrong[:3]))
 
     def passes(self):
         if not self.checker.cfg.get("probe"):

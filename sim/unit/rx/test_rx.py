@@ -44,6 +44,7 @@ def agrees_with_model(run, words, meta=None, after_unsent=()):
     metadata = rc.model_run(words, meta or {}, H, F)
     assert rc.compare_with_model(run, metadata, after_unsent) == len(metadata)
     rc.compare_reads(run, metadata)
+    rc.check_ring_landing(run)
     return metadata
 
 

@@ -335,7 +335,7 @@ stopped.
 |------|------|
 | `fly_no_ratio`, `fly_out_of_range` | every sensor frame of the stream is sent whole and black, flagged black and `NO_RATIO` and neither live nor lost, with status words 2, 3 and 13 to 15 as 0, 0xFFF, 0, 0 and 0, and two sensor frames in a row are numbered one after the other |
 | `fly_return` | the same for every sensor frame whose L(0) follows the release of the receiver after the return (4,619 words after the clock returns, and two lines to align). The first of them may be left out only while a black frame that has not run its pass H + 5 is in progress at its S(0) |
-| `fly_late_start` | the frame after each pause is sent whole and live (not black, lost or `NO_RATIO`) with the packet voted before its S(0) in words 13 to 15, and counts one substituted row from row 0. Its row 0 is black and every other row is not, and in the probe report row 0 is merged live and substituted from pixel 0 and every other row live and whole |
+| `fly_late_start` | the frame after each pause is sent whole and live (not black, lost or `NO_RATIO`) with the packet voted before its S(0) in words 13 to 15, and counts one substituted row from row 0. Its row 0 is black and every other row is not, and in the probe report row 0 is substituted from the handover of the packet (at most T / 4 + 15 columns in, black before it, code 0 either way) to its end, and every other row is live and whole |
 | `commit` event | COMMIT bit 0 reads 1 right after the commit and 0 two slots after the next frame start |
 | every case | capture frame k of the port is numbered k, because the channel is never reset |
 
