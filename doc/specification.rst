@@ -300,6 +300,11 @@ L(7) that follows it is written, so row 4 alone is substituted. After a lost
 S(5), S(6) fits because the missed slot moved the prediction on, and an L line
 after it whose tag names row 6 is refused.
 
+An M line with a damaged row tag that names the slot of the row being merged is
+written, and so is an L line that the rule above does not refuse. What the
+merge then reads for that row is free: it can take pixels of the new line
+without a flag.
+
 Line ends
 ~~~~~~~~~
 

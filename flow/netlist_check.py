@@ -41,9 +41,10 @@ TOTAL_BOUNDS = {
 }
 # Most of the register decode sits on the shared register bus and is merged
 # into whichever channel synthesis picks, so the register block's logic cells
-# get wide bounds. Its flip-flops stay close.
+# get wide bounds. Its flip-flops stay close. The carry cells of that decode
+# move as a block of about 110 (39 in three channels, 150 in one).
 SHARED_UNITS = {
-    "u_regs": {"LUT4": (300, 0.0), "CCU2C": (100, 0.0), "TRELLIS_FF": (100, 0.0), "PFUMX": (60, 0.0),
+    "u_regs": {"LUT4": (300, 0.0), "CCU2C": (150, 0.0), "TRELLIS_FF": (100, 0.0), "PFUMX": (60, 0.0),
                "L6MUX21": (16, 0.0)},
 }
 

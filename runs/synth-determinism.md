@@ -222,3 +222,10 @@ allowed 30 either side`). The flip-flop counts show no lost logic, so the
 PFUMX floor went from 30 to 60. The check passed on that netlist with the new
 floor, and `make synth pack` passed (156 DP16KD, 124 MULT18X18D). A stage lost
 to the race would still fail the flip-flop bound of 25 or 3%.
+
+The netlist smoke test of release 2.1.1 synthesizes the core at a third frame
+size (H = 200, F = 209) for run ci_regs. There the shared register decode went
+into channel 2 (`u_regs` CCU2C 39, 39, 150, 39; flip-flops 1,451 to 1,504), and
+the check failed against its floor of 100, so the smoke test stopped before
+any simulation. At H = 16 the same block sat in channel 0 (110 against 39 to
+79). The carry floor of `u_regs` is now 150, and both netlists pass.
