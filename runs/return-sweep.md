@@ -200,3 +200,25 @@ the sweep set the time itself. Release 2.1 gives the model the monitor's figure
 in sensor words, and the sweep still sets its own, later one.
 
 Drift was tried only at the latest return phase.
+
+## Release 2.1.1
+
+Release 2.1.1 takes a returning sensor's first frame start after the black
+frame's pass H + 5 even without L(0), M(0) or a valid packet, and sends that
+frame black with NO_RATIO. The sweep ran again on the model of a clean clone of
+b1b9575 (`python3 tests/model/return_sweep.py --drift 300 -300 -10000 10000
+--jobs 3`, 1,036 s on the shared machine):
+
+| Figure | Release 2.1 | Release 2.1.1 |
+|---|---|---|
+| latest first live line, nominal clocks | 1,485.94 (phase 744.06) | 1,485.95 (phase 744.04) |
+| +300 ppm | 1,485.71 | 1,485.72 |
+| -300 ppm | 1,486.17 | 1,486.19 |
+| -10,000 ppm | 1,493.57 | 1,493.58 |
+| +10,000 ppm | 1,478.46 | 1,478.48 |
+
+A frame taken black before the first live one does not move the first live
+line, because that line still needs L(0), M(0), S(0) and a packet after the
+alignment. The figures differ from release 2.1 by 0.01 to 0.02 slot, and the
+latest return phase moved from 744.06 to 744.04; that shift was not traced.
+The planted rule was not run again.
