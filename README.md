@@ -43,9 +43,9 @@ make ci
 `.ci/run` installs what the checks use and calls it. It runs, side by side, the
 lint of the whole design, the table, pin-plan and frame-size reset checks, the
 I/O budgets, the model tests (short cases, full-size scenes and the ghost
-figures as three checks), every unit testbench, the top-level testbench (fifteen
+figures as three checks), every unit testbench, the top-level testbench (seventeen
 short-frame runs, 1280 wide with 16 active rows, three of them on link events,
-and one full-size run),
+one run with 200 active rows and one full-size run),
 a four-state run in Icarus, synthesis of the whole design with a pack onto the
 device, and the planted-fault table. It prints one line per check and a closing
 line `ci: N passed, N failed`. The tools Yosys, nextpnr-ecp5, ecppack, Verilator
@@ -66,19 +66,24 @@ make freeze-check     # pins, clocks, PLL settings and floorplan regions against
 
 ## Status
 
-This is release 2.1; the VERSION register reads 0x0201. It gives every link
-event on which the model and the RTL used to decide differently one rule, which
-the specification states and the model, the receiver and the testbenches follow
-(review rows E1 to E9), and it closes the other gaps of rows E10 to E15, on the
-pins, clocks, PLL settings and floorplan regions of release 1.0. The release RTL
-is that of commit 601c99d (receiver, VERSION in 2ea7349) and the release model
-that of 6291f8d (f88bd71 and an atomic write of the scene generator). The release
-place and route ran on a clean clone of 45fe69c. Later commits change tests,
-documents and run records, and none changes `rtl/`, the constraints or the
+This is release 2.1.1, which mends seven defects of release 2.1 (review rows
+D1 to D7, record *Defects of release 2.1*): single clock pauses below 2 us
+that lost the sensor, ports left silent by a sensor without a valid ratio
+packet, stale ring tags in short frames, a frame sent black after a late S(0),
+a correct L line dropped after an S line with a wrong tag, four register views
+and the QSPI host budget. Each has a test that fails on the release 2.1 RTL
+(`tests/top/defects_on_release_2.1.sh` runs them there) and passes now. The
+pins, clocks, PLL settings and floorplan regions are those of release 1.0, and
+the VERSION register still reads 0x0201 (known issue 26). The release RTL is
+that of commit 9c57ba1 and the release model that of 635812a. The release
+place and route ran on a clean clone of b1b9575, the netlist smoke test on one
+of 11d3dc8. Later commits change tests, documents, run records and the netlist
+check's bounds, and none changes `rtl/`, the model, the constraints or the
 place-and-route steps. Every figure below names the run that made it, and each
-run record says which tree it was built from. Each link-event run fails on the
-release 2.0 receiver or channel model wherever that side decided differently
-(record *Link-event runs on release 2.0*).
+run record says which tree it was built from. The scripts that run the newer
+tests on older releases stay in the tree outside CI:
+`tests/top/defects_on_release_2.1.sh` runs at 05f5ee1 (release 2.1) and
+`tests/top/links_on_release_2.0.sh` at 9eb6d58 (release 2.0).
 
 | Target | State | Evidence |
 |---|---|---|
@@ -86,25 +91,25 @@ release 2.0 receiver or channel model wherever that side decided differently
 | With the check off, the output of release 1.0 | met: the check-off port of ci_k and three ports of ci_a equal digests of release 1.0's own output frames, and `release_frames.py --render` with the 2.1 model gives the committed digests byte for byte | `tests/top/release_frames.py` |
 | Model within the fixed tolerance of the floating-point method | met on every full-size scene of release 2.0 with the check off and on (worst with the check on 0.0084 / 0.057 / 1.7e-4 against 0.015 / 0.08 / 5e-4); **not met** on two of the seven new eight-frame scenes, check off and on, on the reset curve only; output rounding and kernel flips on the flat part of that curve, traced (known issue 10) | *Motion check in the model*; model tests (test_fixed_float) |
 | The check's own figures | met on seven of nine moving scenes: at most 1e-4 of a still frame falls back (worst 4.1e-5), at least 75% of the ghost pixels removed (worst 81.8%); ghost_right_slow and ghost_dark_vehicle miss, listed with their causes (known issue 9) | *Ghost figure on eight-frame scenes*; specification (Figures of the check) |
-| Growth of the merge unit by at most a tenth of release 1.0 | met and unchanged: +109 LUT4 with carry, -60 FF, +1 EBR, no multiplier, against 125, 136, 1 and 0 (`make growth` on the release clone) | *Release 2.1: place and route of four seeds from a clean clone* |
+| Growth of the merge unit by at most a tenth of release 1.0 | met and unchanged since release 2.1: +109 LUT4 with carry, -60 FF, +1 EBR, no multiplier, against 125, 136, 1 and 0; `rtl/merge.v` and its modules did not change, so `make growth` was not run again | *Release 2.1: place and route of four seeds from a clean clone* |
 | 60 frames per second from four drifting sensors, no row lost, the same delay in rows on every frame | met on the release 2.1 RTL in three runs of 121 frames per sensor: 60.01800, 59.98200, 60.06000 and 59.94000 frames/s, each the sensor's own rate, over the live frames of every port without a stop or reset and over the spans between resets and losses of the run with link faults; 0 rows lost, on the untouched frames of that run too (110 to 115 a port) | *Full-length runs of four drifting sensors*, section "Release 2.1" (clean clone of 790fc72) |
 | Delay of at most eight rows | met: five row slots by construction; 5.047 to 5.050 rows on every line of the release 2.1 full-length runs, with a spread of at most 0.0009 row on each port | specification (Output stream); *Full-length runs of four drifting sensors*, section "Release 2.1" |
-| A stopped sensor disturbs no other channel and resumes within two frames | met in CI and the full-length runs of release 2.1: first live frame 0.531 frames after a 40 ms stop, and 0.998 and 0.478 frames after the two stops of a second loss, while the other ports lost no row; the model's sweep of the return time puts the latest first live line 1,485.94 slots after the return, against 1,500 (release 2.1 model at 790fc72, the same figure as release 2.0) | *Full-length runs of four drifting sensors*; *Return phase sweep* |
-| Pins, clocks, PLL settings and floorplan regions of release 1.0 | met: `make freeze-check` on the release clone, pins, clocks, PLL settings and the 192 region lines equal to those of 31ed2b3 | *Release 2.1: place and route of four seeds from a clean clone* |
-| Every clock met on the whole device, hold included, on the committed seed and at least one other | met on all four seeds from a clean clone of 45fe69c, all routed: `sys_clk` 126.18 (seed 1), 125.71, 123.67 and 124.22 MHz against 99 (release 2.0: 119.98, 112.68, 128.92, 123.02), every other clock with wider margin; the fall on seed 3 was read and has no single cause | *Release 2.1: place and route of four seeds from a clean clone* |
-| Bitstream packs | met on seed 1 of the release run | *Release 2.1: place and route of four seeds from a clean clone* |
-| Every clock crossing listed, synchronized and within its routed-delay bound | met on seed 1 of the release run (`make cdc-bounds`, 2,877 paths, 0 failures, largest 4.78 ns) | *Release 2.1: place and route of four seeds from a clean clone*; specification (Clock crossings) |
+| A stopped sensor disturbs no other channel and resumes within two frames | met in CI and the full-length runs (see the full-length row); the model's sweep of the return time puts the latest first live line 1,485.95 slots after the return, against 1,500 (release 2.1.1 model at b1b9575; 1,485.94 at release 2.1), and 1,493.58 with the sensor 1% slow | *Full-length runs of four drifting sensors*; *Return phase sweep*, section "Release 2.1.1" |
+| Pins, clocks, PLL settings and floorplan regions of release 1.0 | met: `make freeze-check` on the release clone, pins, clocks, the 20 PLL lines and the 192 region lines equal to those of 31ed2b3 | *Release 2.1.1: place and route of four seeds from a clean clone* |
+| Every clock met on the whole device, hold included, on the committed seed and at least one other | met on all four seeds from a clean clone of b1b9575, all routed: `sys_clk` 127.06 (seed 1), 122.34, 118.40 and 122.20 MHz against 99 (release 2.1: 126.18, 125.71, 123.67, 124.22), every other clock with wider margin; the fall on seed 3 was read (known issue 12) | *Release 2.1.1: place and route of four seeds from a clean clone* |
+| Bitstream packs | met on seed 1 of the release run (2,289,333 bytes) | *Release 2.1.1: place and route of four seeds from a clean clone* |
+| Every clock crossing listed, synchronized and within its routed-delay bound | met on seed 1 of the release run (`make cdc-bounds`, 2,877 paths, 0 failures, largest 4.66 ns) | *Release 2.1.1: place and route of four seeds from a clean clone*; specification (Clock crossings) |
 | Every port has its pin and I/O standard | met: 97 signals on 125 balls, checked by `flow/pinplan.py --check` in CI | specification (Pins and banks); interface document (Pins) |
-| Every unit a third above its clock out of context | met for every unit; the receiver with the link rules at 155.18 to 179.40 MHz on four seeds (target 148.5); the merge (unchanged) at 152.5 to 167.5 MHz | *Receiver out of context and the S count hold*; `runs/ooc-*.md` |
-| Sensor and output timing budgets close | met, with 19 of 40 figures marked as assumptions; the QSPI host limits are the interface document's 25 ns, which leave 1.95 ns after an SCLK rising edge and before CS rises | *spume-hdr I/O timing budgets*; `flow/io_budget.py` |
+| Every unit a third above its clock out of context | met for every unit; at release 2.1.1 the receiver at 172.38 to 174.06 MHz on four seeds (target 148.5), the flywheel at 165.84 to 174.49 MHz (target 132) and the register unit at 109.2 to 113.7 MHz of `reg_clk` (target 66); the merge (unchanged) at 152.5 to 167.5 MHz | *Defects of release 2.1*; `runs/ooc-*.md` |
+| Sensor and output timing budgets close | met, with 19 of 40 figures marked as assumptions; the QSPI budgets take the interface document's 25 ns host limits and read them from it, leaving 1.95 ns after an SCLK rising edge and before CS rises (known issue 36) | *spume-hdr I/O timing budgets*; `flow/io_budget.py` |
 | Testbench covers 90% of the RTL's lines | met: 98.6% (3,092 of 3,137 lines) over the sixteen CI runs, at b59a012; `sensor_rx.v` 454 of 454 lines | *Release checks* |
 | Smoke test on the synthesized netlist | met on all sixteen CI runs on the netlist of the release RTL, with the probe bound to the kept nets (S ring and hold assertions, cut-line check and motion decisions): the fifteen short runs, 15 of 15, and ci_wrap at full size from a clean clone of 790fc72 (7,431 s); see known issue 7 | *Release checks* |
 | No unknown control output after reset | met in a four-state Icarus run of 62 us (clean clone of b59a012, 4,455 `pix` cycles with known control outputs) | `sim/four_state/` |
 | Every top-level run at 20 or more seeds | met: `make seed-regression`, the sixteen CI runs at 24 seeds each, 384 of 384 cells pass on the release 2.1 RTL and model, at 6291f8d and again at d038483 with the probe's hold assertion, decision and link-column checks (9.8 min); on release 2.0, 8 cells of ci_f failed, all on the frame that starts as the simulation ends, which the checker's end-of-run rule now places | *Seed regression* (clean clones of 6291f8d and d038483) |
 | Synthesis gives the same netlist every time | met at release 2.0 (five syntheses, one netlist, Yosys on one thread); the netlist check passed in the release run | *Synthesis determinism* |
 | Planted faults caught by CI | 10 of 10, and 3 drawn faults listed as equivalent (proved unchanged by Yosys); every check of the top-level testbench fails on its own planted fault, 37 of 37 with the receiver that never holds its S count (`tests/top/plant.py`, outside CI, at 419bcbd); the receiver's unit bench adds 12 rows (45 caught, 2 lines gone) | `tests/faults/table.csv`; `tests/top/plant.py`; `sim/unit/rx/plant.py` |
-| CI from a fresh clone with an empty HOME | all 18 checks pass from a fresh clone of 6a868a1 with an empty HOME in 7 min 29 s (`.ci/run`, apt and pip included), and from 738b263 in 7 min 1 s; the fresh clone of 0ea9cb0 before it failed the register testbench alone, which still expected VERSION 0x0200 (fixed in bf5de6d) | `.ci/run` |
-| Resources against the estimate of about 47,700 LUTs, 132 RAMs and 116 multipliers | 45,966 LUT4 (carry halves included), 51,809 FF, 156 DP16KD and 124 MULT18X18D on seed 1 of the release run (release 2.0: 45,671, 51,717, 156, 124); see known issue 2 | *Release 2.1: place and route of four seeds from a clean clone* |
+| CI from a fresh clone with an empty HOME | all 18 checks pass from a fresh clone of 7610ce4 with an empty HOME in 12 min 9 s (`.ci/run`, apt and pip included, on a machine shared with the release runs); before the mends the merged tree failed the top-level testbench on ci_fly and the synthesis on the netlist check, both fixed in b1b9575 | `.ci/run` |
+| Resources against the estimate of about 47,700 LUTs, 132 RAMs and 116 multipliers | 46,981 LUT4 (carry halves included), 52,261 FF, 156 DP16KD and 124 MULT18X18D on seed 1 of the release run (release 2.1: 45,966, 51,809, 156, 124); see known issue 2 | *Release 2.1.1: place and route of four seeds from a clean clone* |
 
 ## Known issues
 
@@ -116,7 +121,11 @@ Targets and checks
    against 700, after the link rules added 37 LUT4, 12 carry cells and 23
    flip-flops), the register port with clocks, resets and monitors (2,992
    against 2,500 at release 1.0) and the statistics unit (1,062 against 700).
-   The whole design stays below the total of 47,700.
+   These figures are of release 2.1. At release 2.1.1 the register unit's
+   out-of-context run counts 3,142 LUT4 with carry (`make -C sim/unit/regs
+   ooc` at 7610ce4, `reg_clk` 109.2 to 113.7 MHz on four seeds), and the receiver and the statistics unit were not counted alone
+   again. The whole design has 46,981 LUT4 with carry on seed 1 of the release
+   run, below the total of 47,700 by 719.
 2. The design uses 156 EBRs against the estimate of 132 (the plan derives 148,
    and the motion check adds one noise table per channel) and 124 multipliers
    against 116 (the plan derives 124, with the two Retinex curve multipliers of
@@ -129,7 +138,10 @@ Targets and checks
    check compares every cell type of every unit per channel, but the tool fault
    itself stays. The check lets a lost stage pass if it has fewer than 25
    flip-flops or 3% of its unit, and in the register block fewer than 100
-   flip-flops and 300 LUT4 (record *Synthesis determinism*).
+   flip-flops and 300 LUT4 (record *Synthesis determinism*). Its PFUMX floor
+   is 60 and the register block's carry floor 150, because one channel's
+   flywheel and the shared register decode map differently at equal
+   flip-flops in the release 2.1.1 netlists.
 5. The DSP control fix (`flow/dsp_controls.py`) drops duplicate connections into
    shared DSP control inputs. That the bitstream is unchanged by it rests on
    nextpnr's device database and a comparison of the textual configurations; no
@@ -176,11 +188,14 @@ Targets and checks
     144 divided periods in 1,014 to 1,034 `reg` cycles, which a sensor 1% off
     misses (interface document, Sensor clock monitor), so no run covers the
     hold at exactly 1%.
-12. The seed 3 place and route of release 2.1 lost 5.25 MHz of `sys_clk`
-    against release 2.0 (123.67 MHz). Its worst path (a configuration register
-    through an adder shared by the flywheel and lum_log) was read, and no
-    register stage was tried, because the worst paths of the four seeds lie
-    within 0.17 ns of each other in four different places.
+12. The seed 3 place and route of release 2.1.1 lost 5.27 MHz of `sys_clk`
+    against release 2.1 (118.40 MHz against 123.67). Its worst path runs from
+    channel 0's ACTIVE_ROWS copy through a compare shared by the merge and the
+    flywheel into the reset of a flywheel error counter, now 16 bits wide, and
+    6.68 of its 8.44 ns are routing. Registering that compare a cycle early
+    was not tried, because every seed meets every clock and this RTL was laid
+    out as it is (record *Release 2.1.1: place and route of four seeds from a
+    clean clone*).
 
 Design weaknesses
 13. Under the motion check a dark pixel that falls back reads S, which is 0 or
@@ -195,7 +210,11 @@ Design weaknesses
     4,094 leaves the check word unchanged, so by rule that lane counts no miss
     and the line no check failure, while the row is still substituted.
 15. A row tag miscorrected identically on four lanes (three bit errors on each)
-    can put another row's L or M line into a ring slot without a flag.
+    can put another row's L or M line into a ring slot without a flag. An M
+    line with a damaged row tag that names the slot of the row being merged,
+    or an L line that the refusal rule lets through, overwrites that slot
+    during the read, and what the row then merges is free (specification,
+    Rings).
 16. A complete S line with a run of words that are not good (six pixels of
     exactly 0x040 on all lanes, repeated) is held and substituted from the start
     of the run when the run has at least 2.47 + 1.2 (g + 1) words after good
@@ -214,59 +233,114 @@ Design weaknesses
     Cases keep a run of words that are not good over those words; ci_i's
     stop_s row has good words up to the stop, and its substitution column is
     not compared (the pixels of that row are black anyway).
+21. The clock monitor recognizes a pause after five `reg` cycles without a
+    change of its sample. A pause shorter than 34 ns can go unseen and only
+    lengthens its window by less than 1.44 cycles, which a clock up to 0.64%
+    slow or 0.77% fast still passes, so a clock between 0.64% and 0.77% slow
+    can fail a window, and be lost, on such a pause. A pause from 1.93 us can
+    reach the stop count and from 1.96 us always does, because the count runs
+    from the last change seen. A frequency change is lost within 44.2 us at
+    most, 41.4 us at the nominal window length (interface document, Sensor
+    clock monitor).
+22. A ring slot's tag is cleared by the tick of its row, and a line left from
+    a frame that no tick followed (before the first frame start, or while
+    black frames run) only by the next frame's L(0) or M(0). If that line is
+    lost as well, the stale line can be merged without a flag: with H = 10 it
+    takes L(0) and L(5) both lost in the first followed frame.
+23. The receiver's rule for refusing an L line predicts S tags on its own
+    slot count (2,475 `sclk` cycles). An S line moved by more than half a
+    slot, or a miscorrected start code that flips F or V, can be judged
+    wrongly; neither occurs in a stream that follows the link format.
+24. After a late S(0) the packet reaches the merge during pass 0, so STATUS
+    bits 7:4 read the channel not live for up to T / 4 + 15 `sys` cycles at
+    the start of that frame, and the merge blanks row 0 up to the handover
+    before it substitutes the rest (code 0 either way).
+25. After a channel reset the curve nodes keep their old values until the
+    reset state is published about 390 `sys` cycles later. No register shows
+    them and no frame starts that soon after a reset.
+26. Release 2.1.1 still reads VERSION 0x0201, so a host cannot tell it from
+    release 2.1 by that register, which holds only a major and a minor
+    number.
 
 Verification gaps
-21. The model starts from word-aligned lane words. Bit alignment and lane deskew
+27. The model starts from word-aligned lane words. Bit alignment and lane deskew
     are checked by the receiver's unit testbench; the model follows a lane's
     alignment only for false preambles near 0x000 words, and cannot follow a
     lane that finds a second false preamble at its new place (it stops with an
     error). The receiver's stop after about 500 words without a preamble is not
     modelled.
-22. The column at which a paused S line is overtaken cannot be predicted from
+28. The column at which a paused S line is overtaken cannot be predicted from
     the words; the top-level checker searches 30 columns either side of an
     estimate and fails if no column matches exactly. Cut lines, stopped lines,
     dropouts and held S counts do not need this.
-23. The assertion that the output buffer's writer never passes its reader runs
+29. The assertion that the output buffer's writer never passes its reader runs
     in the port's unit testbench; at top level the case with the largest line
     offset is covered by comparing every pixel.
-24. The first cycle after a channel reset cannot be reached through QSPI, so it
+30. The first cycle after a channel reset cannot be reached through QSPI, so it
     is tested at the channel bus in the register unit testbench only. A noise
     table write in the two cycles between the frame start that applies a commit
     and the start of the copy is reached only by the random loops of that
     testbench.
-25. The return sweep runs in the model only, with the sensor phase below 749
+31. The return sweep runs in the model only, with the sensor phase below 749
     slots, with drift only at the latest phase, and with its own qualification
     time (125 us and one line) rather than the model's 4,617 words, which puts
-    its figures up to 0.03 slot late. On the release 2.1 model it gave the
-    figures of release 2.0 again. With the sensor clock 1% slow the latest
+    its figures up to 0.03 slot late. On the release 2.1.1 model it gave
+    1,485.95 slots, 0.01 above release 2.1, and the 0.02-slot shift of the
+    latest return phase was not traced. With the sensor clock 1% slow the latest
     first line is 1,493.57 slots, past the derivation's q + 1,480 (counted in
     nominal slots) but inside two frames.
-26. A silence of one or two lanes shorter than three slots is not in any case.
+32. A silence of one or two lanes shorter than three slots is not in any case.
     For frames in which the receiver stops, some counts of the model tests'
     expectations are worked out by hand rather than from the words.
-27. The probe's hold assertion reads `s_count_held` one cycle after the
+33. The probe's hold assertion reads `s_count_held` one cycle after the
     overtake and does not see sensor clock pauses of 8 `sys` cycles or less. The
     motion decisions are compared only where the model marks the pixel as
     merged from its own row.
-28. The summary of the default noise table in the interface document is typed
+34. The summary of the default noise table in the interface document is typed
     from `model/tables/noise.hex` and not checked against it. Uncommitted table
     entries are lost at a channel reset, because the reset starts the bank copy;
     the interface document says so, but no test covers it.
-29. Three of the nine planted faults drawn for the check were equivalent (the
+35. Three of the nine planted faults drawn for the check were equivalent (the
     off-by-one operator on a bit range that is cut back), and rows 5 to 13 name
     lines of `rtl/merge.v` at e3c67fe, so an edit of that file can move them.
-30. Of the 40 figures in the I/O budgets, 19 are assumptions, because the
+36. Of the 40 figures in the I/O budgets, 19 are assumptions, because the
     stored material did not contain the family data sheet's switching tables
     (spume-hdr I/O timing budgets, section "Open items"). The QSPI write
     sampling and the CS rise after the last SCLK edge keep 1.95 ns at the
     interface's 25 ns host limits, and that margin rests on the assumed 2.0 ns
     route skew, which the flow's timing report does not check.
-31. The spacing of at least six cycles between a stopped line's end event and
+37. The spacing of at least six cycles between a stopped line's end event and
     the event before it is visible only in the receiver's unit testbench; the
     model places that end event two word times after the stop.
-32. `tests/top/links_on_release_2.0.sh` passes when all six runs fail on the
+38. `tests/top/links_on_release_2.0.sh` passes when all six runs fail on the
     release 2.0 receiver and model, whatever the failure; which case fails on
     which rows was read from its logs (record *Link-event runs on release
     2.0*). At top level the clock stop inside an S line (E7) cannot fail on the
     2.0 model, because its row is black at the port and that model gives no
     substitution column, so it is seen to fail in the model tests only.
+39. The model and the RTL can decide differently on a re-phase of an inserted
+    S(0) in a sensor frame that is not taken, right after a return; no case
+    has it. In a unit-bench trial with lines damaged before the receiver
+    aligned, the first frame's check-failure count differed by one (RTL 19,
+    model 20), which is the counting window of the first frame and not in
+    any committed case.
+40. The status-register reads are judged only while the model has the
+    sensor's frames, so the reads after a stream has ended (ci_c after its
+    pix reset) are not checked. The probe's snapshot assertion does not watch
+    the cumulative counters inside `channel_regs`, and it is not bound in the
+    netlist smoke test.
+41. The checks `check_flywheel.py`, `check_rings.py`, the status reads and the
+    snapshot assertion have no planted fault in `tests/top/plant.py`. They
+    were seen to fail on the release 2.1 RTL (`tests/top/defects_on_release_2.1.sh`,
+    record *Defects of release 2.1*). The first form of the ci_fly check asked
+    for row 0 after a late S(0) substituted from column 0, which no design
+    can decide before the late S(0) arrives, and it now accepts the merge
+    blanking row 0 up to the packet's handover.
+42. The clock monitor sweeps try each drift, length and place once, the
+    1.9 us pause has about one `reg` cycle of margin against the stop rule,
+    and the stop bound (99 to 103 cycles after the last divided edge) has no
+    slack at 2.081 us. The model takes a pause as a loss from exactly 2.0 us,
+    and no case lies in the 1.93 to 1.96 us band.
+43. The receiver's S tag prediction across the row tag wrap at 120 was run in
+    unit-bench trials of 130-row frames, not in a committed case, and the
+    stale-tag cases run at H = 16 only.
