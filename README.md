@@ -102,10 +102,10 @@ tests on older releases stay in the tree outside CI:
 | Every port has its pin and I/O standard | met: 97 signals on 125 balls, checked by `flow/pinplan.py --check` in CI | specification (Pins and banks); interface document (Pins) |
 | Every unit a third above its clock out of context | met for every unit; at release 2.1.1 the receiver at 172.38 to 174.06 MHz on four seeds (target 148.5), the flywheel at 165.84 to 174.49 MHz (target 132) and the register unit at 109.2 to 113.7 MHz of `reg_clk` (target 66); the merge (unchanged) at 152.5 to 167.5 MHz | *Defects of release 2.1*; `runs/ooc-*.md` |
 | Sensor and output timing budgets close | met, with 19 of 40 figures marked as assumptions; the QSPI budgets take the interface document's 25 ns host limits and read them from it, leaving 1.95 ns after an SCLK rising edge and before CS rises (known issue 36) | *spume-hdr I/O timing budgets*; `flow/io_budget.py` |
-| Testbench covers 90% of the RTL's lines | met: 98.6% (3,092 of 3,137 lines) over the sixteen CI runs, at b59a012; `sensor_rx.v` 454 of 454 lines | *Release checks* |
+| Testbench covers 90% of the RTL's lines | met: 98.8% (3,162 of 3,202 lines) over the nineteen CI runs, clean clone of 11d3dc8; `sensor_rx.v` and `row_flywheel.v` every line | *Release checks*, section "Release 2.1.1" |
 | Smoke test on the synthesized netlist | met on all sixteen CI runs on the netlist of the release RTL, with the probe bound to the kept nets (S ring and hold assertions, cut-line check and motion decisions): the fifteen short runs, 15 of 15, and ci_wrap at full size from a clean clone of 790fc72 (7,431 s); see known issue 7 | *Release checks* |
-| No unknown control output after reset | met in a four-state Icarus run of 62 us (clean clone of b59a012, 4,455 `pix` cycles with known control outputs) | `sim/four_state/` |
-| Every top-level run at 20 or more seeds | met: `make seed-regression`, the sixteen CI runs at 24 seeds each, 384 of 384 cells pass on the release 2.1 RTL and model, at 6291f8d and again at d038483 with the probe's hold assertion, decision and link-column checks (9.8 min); on release 2.0, 8 cells of ci_f failed, all on the frame that starts as the simulation ends, which the checker's end-of-run rule now places | *Seed regression* (clean clones of 6291f8d and d038483) |
+| No unknown control output after reset | met in a four-state Icarus run of 62 us (CI from a fresh clone of 7610ce4, 4,455 `pix` cycles with known control outputs) | `sim/four_state/` |
+| Every top-level run at 20 or more seeds | met: `make seed-regression`, the nineteen CI runs at 24 seeds each, 456 of 456 cells pass on the release 2.1.1 RTL and model (clean clone of 11d3dc8, 42.2 min on a shared machine) | *Seed regression*, section "Release 2.1.1" |
 | Synthesis gives the same netlist every time | met at release 2.0 (five syntheses, one netlist, Yosys on one thread); the netlist check passed in the release run | *Synthesis determinism* |
 | Planted faults caught by CI | 10 of 10, and 3 drawn faults listed as equivalent (proved unchanged by Yosys); every check of the top-level testbench fails on its own planted fault, 37 of 37 with the receiver that never holds its S count (`tests/top/plant.py`, outside CI, at 419bcbd); the receiver's unit bench adds 12 rows (45 caught, 2 lines gone) | `tests/faults/table.csv`; `tests/top/plant.py`; `sim/unit/rx/plant.py` |
 | CI from a fresh clone with an empty HOME | all 18 checks pass from a fresh clone of 7610ce4 with an empty HOME in 12 min 9 s (`.ci/run`, apt and pip included, on a machine shared with the release runs); before the mends the merged tree failed the top-level testbench on ci_fly and the synthesis on the netlist check, both fixed in b1b9575 | `.ci/run` |

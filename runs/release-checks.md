@@ -88,6 +88,33 @@ flip-flops against 51,801 and 25,212 LUT4 against 25,174, with the same block
 RAMs, multipliers and carry cells. A net that synthesis lost stops the test
 before the build (the release 2.0 netlist lacks 20 of them).
 
+## Release 2.1.1
+
+The checks ran on the release 2.1.1 RTL (rtl/ of 9c57ba1, unchanged since)
+from clean clones with empty build folders, on a machine shared with the
+full-length runs. The crossing check ran on the release run itself (record
+*Release 2.1.1: place and route of four seeds from a clean clone*).
+
+| Check | Command | Result |
+|---|---|---|
+| line coverage | `make coverage`, clean clone of 11d3dc8 | PASS: 3,162 of 3,202 lines, 98.8%, over the nineteen CI runs (19 of 19 passed); `sensor_rx.v` 482 of 482 and `row_flywheel.v` 495 of 495 lines |
+| netlist smoke test | `flow/netlist_smoke.py --out build/release/netlist --jobs 3 --timeout 20000` on all nineteen CI runs, clean clone of 11d3dc8, with the probe bound to the kept nets | NETLIST_PLACEHOLDER |
+| crossing bounds | `make cdc-bounds` on seed 1 of the release run | PASS, 0 failures over 2,877 paths; largest routed delay 4.66 ns (sys_clk to reg_clk) |
+| four-state run | `sh sim/four_state/run.sh` in `.ci/run` from a fresh clone of 7610ce4 | PASS, 4,455 `pix` cycles with known control outputs, 62.3 us |
+| seed regression | `make seed-regression JOBS=6`, clean clone of 11d3dc8 | PASS, 456 of 456 cells in 42.2 min (record *Seed regression*) |
+
+Coverage below 100% is where it was at release 2.1, except in
+`clock_monitor.v` (61 of 65): the window that closes outside its span and the
+second pause in a row are reached by the monitor's unit testbench but by no
+top-level run. `channel_regs.v` (238 of 262), `frame_stats.v` (262 of 266),
+`reg_port.v` (143 of 146), `retinex.v` (139 of 141), `detect_filter_ring.v`
+(116 of 117) and `merge.v` (314 of 316) miss the lines they missed before.
+
+The first netlist smoke attempt, on a clean clone of b1b9575, stopped after
+synthesis: the netlist check failed on the shared register decode at the new
+frame size of ci_regs (record *Synthesis determinism*), and no run was
+simulated. The check's carry floor for that block was widened in 11d3dc8.
+
 ## Line coverage
 
 `flow/coverage.py` builds the top-level testbench's harness with

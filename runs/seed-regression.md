@@ -105,3 +105,19 @@ seed regression: PASS (384 of 384 cells) in 9.8 min
 Every run passed at all 24 offsets again, with 1.19 hours of simulation and
 1.77 hours of cell time over all cells. The full-size suite (`--suite full`) and the full-length runs are not part
 of the regression.
+
+## Release 2.1.1
+
+The regression ran on a clean clone of 11d3dc8 (RTL of 9c57ba1, model of
+635812a), with the three new runs ci_regs (200 active rows), ci_rings and
+ci_fly, while the full-length runs and the netlist smoke test shared the
+machine:
+
+```
+make seed-regression JOBS=6
+seed regression: PASS (456 of 456 cells) in 42.2 min
+```
+
+Every run passed at all 24 offsets, with 2.41 hours of simulation and 4.01
+hours of cell time. ci_regs is the slowest short-frame run (79 s of simulation
+and 197 s a cell, median), ci_wrap 127 and 184 s.
