@@ -87,14 +87,14 @@ tests on older releases stay in the tree outside CI:
 
 | Target | State | Evidence |
 |---|---|---|
-| Bit-exact RTL against the model on generated scenes | met on all sixteen CI runs of the top-level testbench (64 sensor cases with drift from 100 to 5,000 ppm, link faults, cut and stopped lines, S count holds at and beside their threshold, restarts right after a stop, false preambles, lane dropouts, silent and dead lanes, pauses, stops and returns, second losses, resets, table writes, moving scenes with the check on), at 24 seeds each in the seed regression, and on the three full-length runs (every frame of 121 per sensor, the probe's substitution column of every merged row and 107.8 to 111.5 million motion decisions per port equal to the model's) | clean clone of 6291f8d (16 of 16); *Seed regression* (clean clones of 6291f8d and d038483); *Full-length runs of four drifting sensors*, section "Release 2.1" (clean clone of 790fc72) |
+| Bit-exact RTL against the model on generated scenes | met on all nineteen CI runs of the top-level testbench (76 sensor cases with drift from 100 to 5,000 ppm, link faults, cut and stopped lines, S count holds, restarts, false preambles, lane dropouts, silent and dead lanes, pauses, stops and returns, second losses, resets, table writes, moving scenes with the check on, frames without a valid packet, late S(0), stale ring tags, S lines with wrong tags and 200-row frames with every code word in error), at 24 seeds each in the seed regression, and on the three full-length runs (every frame of 121 per sensor, the probe's substitution column of every merged row and 107.8 to 111.5 million motion decisions per port equal to the model's) | CI from a fresh clone of 7610ce4 (19 of 19 runs); *Seed regression*, section "Release 2.1.1"; *Full-length runs of four drifting sensors*, section "Release 2.1.1" (clean clone of b1b9575) |
 | With the check off, the output of release 1.0 | met: the check-off port of ci_k and three ports of ci_a equal digests of release 1.0's own output frames, and `release_frames.py --render` with the 2.1 model gives the committed digests byte for byte | `tests/top/release_frames.py` |
 | Model within the fixed tolerance of the floating-point method | met on every full-size scene of release 2.0 with the check off and on (worst with the check on 0.0084 / 0.057 / 1.7e-4 against 0.015 / 0.08 / 5e-4); **not met** on two of the seven new eight-frame scenes, check off and on, on the reset curve only; output rounding and kernel flips on the flat part of that curve, traced (known issue 10) | *Motion check in the model*; model tests (test_fixed_float) |
 | The check's own figures | met on seven of nine moving scenes: at most 1e-4 of a still frame falls back (worst 4.1e-5), at least 75% of the ghost pixels removed (worst 81.8%); ghost_right_slow and ghost_dark_vehicle miss, listed with their causes (known issue 9) | *Ghost figure on eight-frame scenes*; specification (Figures of the check) |
 | Growth of the merge unit by at most a tenth of release 1.0 | met and unchanged since release 2.1: +109 LUT4 with carry, -60 FF, +1 EBR, no multiplier, against 125, 136, 1 and 0; `rtl/merge.v` and its modules did not change, so `make growth` was not run again | *Release 2.1: place and route of four seeds from a clean clone* |
-| 60 frames per second from four drifting sensors, no row lost, the same delay in rows on every frame | met on the release 2.1 RTL in three runs of 121 frames per sensor: 60.01800, 59.98200, 60.06000 and 59.94000 frames/s, each the sensor's own rate, over the live frames of every port without a stop or reset and over the spans between resets and losses of the run with link faults; 0 rows lost, on the untouched frames of that run too (110 to 115 a port) | *Full-length runs of four drifting sensors*, section "Release 2.1" (clean clone of 790fc72) |
-| Delay of at most eight rows | met: five row slots by construction; 5.047 to 5.050 rows on every line of the release 2.1 full-length runs, with a spread of at most 0.0009 row on each port | specification (Output stream); *Full-length runs of four drifting sensors*, section "Release 2.1" |
-| A stopped sensor disturbs no other channel and resumes within two frames | met in CI and the full-length runs (see the full-length row); the model's sweep of the return time puts the latest first live line 1,485.95 slots after the return, against 1,500 (release 2.1.1 model at b1b9575; 1,485.94 at release 2.1), and 1,493.58 with the sensor 1% slow | *Full-length runs of four drifting sensors*; *Return phase sweep*, section "Release 2.1.1" |
+| 60 frames per second from four drifting sensors, no row lost, the same delay in rows on every frame | met on the release 2.1.1 RTL in three runs of 121 frames per sensor: 60.01800, 59.98200, 60.06000 and 59.94000 frames/s, each the sensor's own rate, over the live frames of every port without a stop or reset and over the spans between resets and losses of the run with link faults; 0 rows lost, on the untouched frames of that run too (110 to 115 a port) | *Full-length runs of four drifting sensors*, section "Release 2.1.1" (clean clone of b1b9575) |
+| Delay of at most eight rows | met: five row slots by construction; 5.047 to 5.050 rows on every line of the release 2.1.1 full-length runs, with a spread of at most 0.0009 row on each port | specification (Output stream); *Full-length runs of four drifting sensors*, section "Release 2.1.1" (clean clone of b1b9575) |
+| A stopped sensor disturbs no other channel and resumes within two frames | met in CI and the full-length runs of release 2.1.1: first live frame 0.531 frames after a 40 ms stop, and 0.998 and 0.478 frames after the two stops of a second loss, while the other ports lost no row; the model's sweep of the return time puts the latest first live line 1,485.95 slots after the return, against 1,500 (1,485.94 at release 2.1), and 1,493.58 with the sensor 1% slow | *Full-length runs of four drifting sensors*, section "Release 2.1.1" (clean clone of b1b9575); *Return phase sweep*, section "Release 2.1.1" |
 | Pins, clocks, PLL settings and floorplan regions of release 1.0 | met: `make freeze-check` on the release clone, pins, clocks, the 20 PLL lines and the 192 region lines equal to those of 31ed2b3 | *Release 2.1.1: place and route of four seeds from a clean clone* |
 | Every clock met on the whole device, hold included, on the committed seed and at least one other | met on all four seeds from a clean clone of b1b9575, all routed: `sys_clk` 127.06 (seed 1), 122.34, 118.40 and 122.20 MHz against 99 (release 2.1: 126.18, 125.71, 123.67, 124.22), every other clock with wider margin; the fall on seed 3 was read (known issue 12) | *Release 2.1.1: place and route of four seeds from a clean clone* |
 | Bitstream packs | met on seed 1 of the release run (2,289,333 bytes) | *Release 2.1.1: place and route of four seeds from a clean clone* |

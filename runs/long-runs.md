@@ -19,6 +19,44 @@ writes while held, accesses at once after the release, writes refused while the
 commit is pending and during the bank copy), moved to the middle of the run. The
 moving objects of `long_motion` cross the picture over the whole run.
 
+## Release 2.1.1
+
+The three runs ran again on the release 2.1.1 RTL (rtl/ of 9c57ba1) and model
+(635812a) from a clean clone of b1b9575 with an empty build folder, with the
+probe and its new snapshot assertion bound in:
+
+```
+git clone <repository> rel211 && cd rel211
+make long                               # tests/top/long.py --jobs 4
+```
+
+It took 8,376 s (2 h 20 min) on a machine shared with the release place and
+route, the netlist smoke test, the seed regression and a CI run: simulation
+3,658 s (long_clean), 3,799 s (long_events) and 3,591 s (long_faults), checking
+874, 1,157 and 908 s.
+
+```
+run long_clean ... verdict PASS
+run long_events ... verdict PASS
+run long_faults: simulation 3591 s, harness exit 1
+run long_faults ... verdict PASS
+long runs: PASS (3 of 3 runs) in 8376 s
+```
+
+The harness of long_faults exits with 1 for the frame that the reset pin cuts
+on each port, which the checker excuses as before (`1 frames cut by the reset
+pin, which the harness counts as bad`). The rates, delays, untouched frames
+and return times of the release 2.1 table below came out the same, line for
+line: every live frame equal to the model, the rates
+60.01800, 59.98200, 60.06000 and 59.94000 frames/s (over the spans between
+resets and losses in long_faults too), the delay 5.04674 to 5.05009 rows on
+every line, 0 rows lost on every untouched frame (110, 115, 115 and 114 in
+long_faults), the first live frame 0.531 frames after the 40 ms stop and 0.998
+and 0.478 frames after the two stops of the second loss. The probe checked
+150.2, 152.6 and 150.9 million S ring reads and never fired, the snapshot
+assertion passed on every port of every run, and the checker compared 107.8 to
+111.5 million motion decisions per port, every one equal to the model's.
+
 ## Release 2.1
 
 All three runs, `long_clean`, `long_events` and `long_faults` (section *Link
