@@ -88,7 +88,7 @@ tests on older releases stay in the tree outside CI:
 | Target | State | Evidence |
 |---|---|---|
 | Bit-exact RTL against the model on generated scenes | met on all nineteen CI runs of the top-level testbench (76 sensor cases with drift from 100 to 5,000 ppm, link faults, cut and stopped lines, S count holds, restarts, false preambles, lane dropouts, silent and dead lanes, pauses, stops and returns, second losses, resets, table writes, moving scenes with the check on, frames without a valid packet, late S(0), stale ring tags, S lines with wrong tags and 200-row frames with every code word in error), at 24 seeds each in the seed regression, and on the three full-length runs (every frame of 121 per sensor, the probe's substitution column of every merged row and 107.8 to 111.5 million motion decisions per port equal to the model's) | CI from a fresh clone of 7610ce4 (19 of 19 runs); *Seed regression*, section "Release 2.1.1"; *Full-length runs of four drifting sensors*, section "Release 2.1.1" (clean clone of b1b9575) |
-| With the check off, the output of release 1.0 | met: the check-off port of ci_k and three ports of ci_a equal digests of release 1.0's own output frames, and `release_frames.py --render` with the 2.1 model gives the committed digests byte for byte | `tests/top/release_frames.py` |
+| With the check off, the output of release 1.0 | met in CI of 7610ce4 on the release 2.1.1 RTL: the check-off port of ci_k and three ports of ci_a equal digests of release 1.0's own output frames, and `release_frames.py --check` at 7610ce4 gives the committed digests from the release 1.0 model | `tests/top/release_frames.py` |
 | Model within the fixed tolerance of the floating-point method | met on every full-size scene of release 2.0 with the check off and on (worst with the check on 0.0084 / 0.057 / 1.7e-4 against 0.015 / 0.08 / 5e-4); **not met** on two of the seven new eight-frame scenes, check off and on, on the reset curve only; output rounding and kernel flips on the flat part of that curve, traced (known issue 10) | *Motion check in the model*; model tests (test_fixed_float) |
 | The check's own figures | met on seven of nine moving scenes: at most 1e-4 of a still frame falls back (worst 4.1e-5), at least 75% of the ghost pixels removed (worst 81.8%); ghost_right_slow and ghost_dark_vehicle miss, listed with their causes (known issue 9) | *Ghost figure on eight-frame scenes*; specification (Figures of the check) |
 | Growth of the merge unit by at most a tenth of release 1.0 | met and unchanged since release 2.1: +109 LUT4 with carry, -60 FF, +1 EBR, no multiplier, against 125, 136, 1 and 0; `rtl/merge.v` and its modules did not change, so `make growth` was not run again | *Release 2.1: place and route of four seeds from a clean clone* |
