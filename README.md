@@ -108,7 +108,7 @@ tests on older releases stay in the tree outside CI:
 | Every top-level run at 20 or more seeds | met: `make seed-regression`, the nineteen CI runs at 24 seeds each, 456 of 456 cells pass on the release 2.1.1 RTL and model (clean clone of 11d3dc8, 42.2 min on a shared machine) | *Seed regression*, section "Release 2.1.1" |
 | Synthesis gives the same netlist every time | met at release 2.0 (five syntheses, one netlist, Yosys on one thread); the netlist check passed in the release run | *Synthesis determinism* |
 | Planted faults caught by CI | 10 of 10 in CI of 7610ce4, and 3 drawn faults listed as equivalent (proved unchanged by Yosys); every check of the top-level testbench of release 2.1 fails on its own planted fault, 37 of 37 (`tests/top/plant.py`, outside CI, at 419bcbd); the checks added in release 2.1.1 have no planted fault and were seen to fail on the release 2.1 RTL instead (known issue 41); `sim/unit/rx/plant.py` on the release 2.1.1 RTL catches 48 of 48 faults whose lines exist, four new flywheel rows included, and lists 4 rows whose lines are gone | `tests/faults/table.csv`; `tests/top/plant.py`; `sim/unit/rx/plant.py`; `tests/top/defects_on_release_2.1.sh` |
-| CI from a fresh clone with an empty HOME | all 18 checks pass from a fresh clone of 7610ce4 with an empty HOME in 12 min 9 s (`.ci/run`, apt and pip included, on a machine shared with the release runs); before the mends the merged tree failed the top-level testbench on ci_fly and the synthesis on the netlist check, both fixed in b1b9575 | `.ci/run` |
+| CI from a fresh clone with an empty HOME | all 18 checks pass from a fresh clone of 7610ce4 with an empty HOME in 12 min 9 s (`.ci/run`, apt and pip included, on a machine shared with the release runs); `flow/ci.py` on the merged tree at 635812a, before that, failed the top-level testbench (ci_fly's row 0 rule) and the synthesis (the netlist check's PFUMX bound), both changed in b1b9575 | `.ci/run` |
 | Resources against the estimate of about 47,700 LUTs, 132 RAMs and 116 multipliers | 46,981 LUT4 (carry halves included), 52,261 FF, 156 DP16KD and 124 MULT18X18D on seed 1 of the release run (release 2.1: 45,966, 51,809, 156, 124); see known issue 2 | *Release 2.1.1: place and route of four seeds from a clean clone* |
 
 ## Known issues
