@@ -103,7 +103,7 @@ tests on older releases stay in the tree outside CI:
 | Every unit a third above its clock out of context | met for every unit; at release 2.1.1 the receiver at 172.38 to 174.06 MHz on four seeds (target 148.5), the flywheel at 165.84 to 174.49 MHz (target 132) and the register unit at 109.2 to 113.7 MHz of `reg_clk` (target 66); the merge (unchanged) at 152.5 to 167.5 MHz | *Defects of release 2.1*; `runs/ooc-*.md` |
 | Sensor and output timing budgets close | met, with 19 of 40 figures marked as assumptions; the QSPI budgets take the interface document's 25 ns host limits and read them from it, leaving 1.95 ns after an SCLK rising edge and before CS rises (known issue 36) | *spume-hdr I/O timing budgets*; `flow/io_budget.py` |
 | Testbench covers 90% of the RTL's lines | met: 98.8% (3,162 of 3,202 lines) over the nineteen CI runs, clean clone of 11d3dc8; `sensor_rx.v` and `row_flywheel.v` every line | *Release checks*, section "Release 2.1.1" |
-| Smoke test on the synthesized netlist | met on the seventeen short CI runs on the netlist of the release 2.1.1 RTL, with the probe bound to the kept nets (clean clone of 11d3dc8); **not finished** on ci_regs (200 rows) and ci_wrap (full size), whose netlist simulations ran about 3 times slower than at release 2.1 and were still running when these figures were taken (known issue 7) | *Release checks*, section "Release 2.1.1" |
+| Smoke test on the synthesized netlist | met on eighteen of the nineteen CI runs on the netlist of the release 2.1.1 RTL, with the probe bound to the kept nets (clean clone of 11d3dc8): the seventeen short runs and ci_regs (200 rows); **not finished** on ci_wrap (full size), whose netlist simulation ran about 3 times slower than at release 2.1 and was still running when these figures were taken (known issue 7) | *Release checks*, section "Release 2.1.1" |
 | No unknown control output after reset | met in a four-state Icarus run of 62 us (CI from a fresh clone of 7610ce4, 4,455 `pix` cycles with known control outputs) | `sim/four_state/` |
 | Every top-level run at 20 or more seeds | met: `make seed-regression`, the nineteen CI runs at 24 seeds each, 456 of 456 cells pass on the release 2.1.1 RTL and model (clean clone of 11d3dc8, 42.2 min on a shared machine) | *Seed regression*, section "Release 2.1.1" |
 | Synthesis gives the same netlist every time | met at release 2.0 (five syntheses, one netlist, Yosys on one thread); the netlist check passed in the release run | *Synthesis determinism* |
@@ -152,9 +152,9 @@ Targets and checks
    same stimulus; which change of the receiver does it was not confirmed. A
    clock stop inside an S line with good words in its last 12 word times is
    not in any full-length case.
-7. The netlist smoke test of release 2.1.1 passed the seventeen short CI runs,
-   and its runs ci_regs and ci_wrap did not finish: after 1 h 50 min they had
-   simulated 21.3 of 32.5 ms and 21.2 of 65.9 ms. The netlist runs
+7. The netlist smoke test of release 2.1.1 passed the seventeen short CI runs
+   and ci_regs, and its run ci_wrap did not finish: after 1 h 50 min it had
+   simulated 21.2 of 65.9 ms. The netlist runs
    were 2.7 times (short runs) to 3.2 times (ci_wrap) slower than at release
    2.1 with a whole core each, and the cause was not traced. The netlist under
    test keeps the probe's 21 nets, so it differs a little from the shipping

@@ -98,7 +98,7 @@ full-length runs. The crossing check ran on the release run itself (record
 | Check | Command | Result |
 |---|---|---|
 | line coverage | `make coverage`, clean clone of 11d3dc8 | PASS: 3,162 of 3,202 lines, 98.8%, over the nineteen CI runs (19 of 19 passed); `sensor_rx.v` 482 of 482 and `row_flywheel.v` 495 of 495 lines |
-| netlist smoke test | `flow/netlist_smoke.py --out build/release/netlist --jobs 3 --timeout 20000` on all nineteen CI runs, clean clone of 11d3dc8, with the probe bound to the kept nets | 17 of 17 short runs PASS, ci_regs and ci_wrap **not finished**: the first invocation passed ci_a to ci_e, and a second one on the same netlist (`--netlist build/release/netlist/synth_16_25/spume_core_netlist.v --only ci_e ... link_c --jobs 7`, reusing the verilated harness) passed ci_e to link_c, 13 of 13 in 2,131 s (722 to 1,303 s a run); ci_regs had simulated 21.3 ms of 32.5 and ci_wrap 21.2 ms of 65.9 after 1 h 50 min, when the results were taken |
+| netlist smoke test | `flow/netlist_smoke.py --out build/release/netlist --jobs 3 --timeout 20000` on all nineteen CI runs, clean clone of 11d3dc8, with the probe bound to the kept nets | 17 of 17 short runs and ci_regs PASS, ci_wrap **not finished**: the first invocation passed ci_a to ci_e, and a second one on the same netlist (`--netlist build/release/netlist/synth_16_25/spume_core_netlist.v --only ci_e ... link_c --jobs 7`, reusing the verilated harness) passed ci_e to link_c, 13 of 13 in 2,131 s (722 to 1,303 s a run); ci_regs passed in the first invocation after about 2 h 20 min of simulation, and ci_wrap had simulated 21.2 ms of 65.9 after 1 h 50 min and was still running when the results were taken |
 | crossing bounds | `make cdc-bounds` on seed 1 of the release run | PASS, 0 failures over 2,877 paths; largest routed delay 4.66 ns (sys_clk to reg_clk) |
 | four-state run | `sh sim/four_state/run.sh` in `.ci/run` from a fresh clone of 7610ce4 | PASS, 4,455 `pix` cycles with known control outputs, 62.3 us |
 | seed regression | `make seed-regression JOBS=6`, clean clone of 11d3dc8 | PASS, 456 of 456 cells in 42.2 min (record *Seed regression*) |
