@@ -261,10 +261,10 @@ E13   A wrong motion decision where the         moderate  The channel probe repo
       saturated, could not be seen at the                 and the checker compares them with the       the blend, ci_k passes the pixels and fails
       port.                                               model's decisions.                           with 8,819, 2,054 and 35,848 differing
                                                                                                        decisions
-E14   The netlist smoke test ran without the S  moderate  The probe's nets are kept through synthesis  Netlist smoke test: all sixteen CI runs,
+E14   The netlist smoke test ran without the S  moderate  The probe's nets are kept through synthesis  Netlist smoke test: all nineteen CI runs,
       ring assertion and the cut-line check,              and the probe is bound to their netlist      ci_wrap included, pass on the netlist of
-      and on four runs only.                              names, so its assertions, the cut-line       the release RTL (record Release checks)
-                                                          check and the decisions run on the netlist;
+      and on four runs only.                              names, so its assertions, the cut-line       the release 2.1.1 RTL (record Release
+                                                          check and the decisions run on the netlist;  checks, section Release 2.1.1)
                                                           the test runs every CI run.
 E15   No link fault had run at full length:     moderate  None needed in the design; a full-length     Full-length run long_faults (make long,
       the second loss in black frames, cut                run puts them on four drifting sensors with  record Full-length runs of four drifting

@@ -76,11 +76,11 @@ and the QSPI host budget. Each has a test that fails on the release 2.1 RTL
 pins, clocks, PLL settings and floorplan regions are those of release 1.0, and
 the VERSION register still reads 0x0201 (known issue 26). The release RTL is
 that of commit 9c57ba1 and the release model that of 635812a. The release
-place and route ran on a clean clone of b1b9575, the netlist smoke test on one
-of 11d3dc8. Later commits change tests, documents, run records and the netlist
-check's bounds, and none changes `rtl/`, the model, the constraints or the
-place-and-route steps. Every figure below names the run that made it, and each
-run record says which tree it was built from. The scripts that run the newer
+place and route ran on a clean clone of b1b9575, the netlist smoke test on
+clean clones of 11d3dc8 and 475b125. Later commits change tests, documents,
+run records and the netlist check's bounds, and none changes `rtl/`, the
+model, the constraints or the place-and-route steps. Every figure below names
+the run that made it, and each run record says which tree it was built from. The scripts that run the newer
 tests on older releases stay in the tree outside CI:
 `tests/top/defects_on_release_2.1.sh` runs at 05f5ee1 (release 2.1) and
 `tests/top/links_on_release_2.0.sh` at 9eb6d58 (release 2.0).
@@ -103,7 +103,7 @@ tests on older releases stay in the tree outside CI:
 | Every unit a third above its clock out of context | met for every unit; at release 2.1.1 the receiver at 172.38 to 174.06 MHz on four seeds (target 148.5), the flywheel at 165.84 to 174.49 MHz (target 132) and the register unit at 109.2 to 113.7 MHz of `reg_clk` (target 66); the merge (unchanged) at 152.5 to 167.5 MHz | *Defects of release 2.1*; `runs/ooc-*.md` |
 | Sensor and output timing budgets close | met, with 19 of 40 figures marked as assumptions; the QSPI budgets take the interface document's 25 ns host limits and read them from it, leaving 1.95 ns after an SCLK rising edge and before CS rises (known issue 36) | *spume-hdr I/O timing budgets*; `flow/io_budget.py` |
 | Testbench covers 90% of the RTL's lines | met: 98.8% (3,162 of 3,202 lines) over the nineteen CI runs, clean clone of 11d3dc8; `sensor_rx.v` and `row_flywheel.v` every line | *Release checks*, section "Release 2.1.1" |
-| Smoke test on the synthesized netlist | met on eighteen of the nineteen CI runs on the netlist of the release 2.1.1 RTL, with the probe bound to the kept nets (clean clone of 11d3dc8): the seventeen short runs and ci_regs (200 rows); **not finished** on ci_wrap (full size), whose netlist simulation ran about 3 times slower than at release 2.1 and was still running when these figures were taken (known issue 7) | *Release checks*, section "Release 2.1.1" |
+| Smoke test on the synthesized netlist | met on all nineteen CI runs on the netlist of the release 2.1.1 RTL, with the probe bound to the kept nets: the seventeen short runs and ci_regs (200 rows) on a clean clone of 11d3dc8, and ci_wrap (full size, 10 frames equal to the model, 9.2 million motion decisions and 4.9 million S ring reads checked) on a clean clone of 475b125 in 11,691 s of simulation; the same command on the release 2.1 tree beside it took 11,458 s, so the netlist is not what made these runs slower than at release 2.1 (known issue 7) | *Release checks*, section "Release 2.1.1" |
 | No unknown control output after reset | met in a four-state Icarus run of 62 us (CI from a fresh clone of 7610ce4, 4,455 `pix` cycles with known control outputs) | `sim/four_state/` |
 | Every top-level run at 20 or more seeds | met: `make seed-regression`, the nineteen CI runs at 24 seeds each, 456 of 456 cells pass on the release 2.1.1 RTL and model (clean clone of 11d3dc8, 42.2 min on a shared machine) | *Seed regression*, section "Release 2.1.1" |
 | Synthesis gives the same netlist every time | met at release 2.0 (five syntheses, one netlist, Yosys on one thread); the netlist check passed in the release run | *Synthesis determinism* |
@@ -152,15 +152,15 @@ Targets and checks
    same stimulus; which change of the receiver does it was not confirmed. A
    clock stop inside an S line with good words in its last 12 word times is
    not in any full-length case.
-7. The netlist smoke test of release 2.1.1 passed the seventeen short CI runs
-   and ci_regs, and its run ci_wrap did not finish: after 1 h 50 min it had
-   simulated 21.2 of 65.9 ms. The netlist runs
-   were 2.7 times (short runs) to 3.2 times (ci_wrap) slower than at release
-   2.1 with a whole core each, and the cause was not traced. The netlist under
-   test keeps the probe's 21 nets, so it differs a little from the shipping
-   netlist (51,805 against 51,801
-   flip-flops and 25,212 against 25,174 LUT4 at H = 16). The full-length runs
-   were not run on the netlist.
+7. The netlist simulations of release 2.1.1 took 1.9 to 2.7 times as long as
+   those of release 2.1 (ci_wrap 11,691 s against 6,160 s). The release 2.1
+   tree's own ci_wrap, run beside it on the same machine, took 11,458 s, so
+   the netlist is not the cause; the machine's processor and shared cache are
+   candidates that were not tested. A full netlist smoke
+   test now takes about 3 h 30 min for ci_wrap alone. The netlist under test
+   keeps the probe's 21 nets, so it differs a little from the shipping
+   netlist (51,805 against 51,801 flip-flops and 25,212 against 25,174 LUT4
+   at H = 16). The full-length runs were not run on the netlist.
 8. The sensor lanes of both sensors of a side share one bank (6 on the left, 3 on
    the right) instead of one bank per sensor as planned, because nextpnr gives
    the first edge clock of every bank the same CLKDIVF. Pins are frozen, so the

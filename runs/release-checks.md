@@ -91,14 +91,16 @@ before the build (the release 2.0 netlist lacks 20 of them).
 ## Release 2.1.1
 
 The checks ran on the release 2.1.1 RTL (rtl/ of 9c57ba1, unchanged since)
-from clean clones with empty build folders, on a machine shared with the
-full-length runs. The crossing check ran on the release run itself (record
-*Release 2.1.1: place and route of four seeds from a clean clone*).
+from clean clones with empty build folders, all but the last netlist run on a
+machine shared with the full-length runs. The crossing check ran on the
+release run itself (record *Release 2.1.1: place and route of four seeds from a
+clean clone*).
 
 | Check | Command | Result |
 |---|---|---|
 | line coverage | `make coverage`, clean clone of 11d3dc8 | PASS: 3,162 of 3,202 lines, 98.8%, over the nineteen CI runs (19 of 19 passed); `sensor_rx.v` 482 of 482 and `row_flywheel.v` 495 of 495 lines |
-| netlist smoke test | `flow/netlist_smoke.py --out build/release/netlist --jobs 3 --timeout 20000` on all nineteen CI runs, clean clone of 11d3dc8, with the probe bound to the kept nets | 17 of 17 short runs and ci_regs PASS, ci_wrap **not finished**: the first invocation passed ci_a to ci_e, and a second one on the same netlist (`--netlist build/release/netlist/synth_16_25/spume_core_netlist.v --only ci_e ... link_c --jobs 7`, reusing the verilated harness) passed ci_e to link_c, 13 of 13 in 2,131 s (722 to 1,303 s a run); ci_regs passed in the first invocation after about 2 h 20 min of simulation, and ci_wrap had simulated 21.2 ms of 65.9 after 1 h 50 min and was still running when the results were taken |
+| netlist smoke test | `flow/netlist_smoke.py --out build/release/netlist --jobs 3 --timeout 20000` on all nineteen CI runs, clean clone of 11d3dc8, with the probe bound to the kept nets | 17 of 17 short runs and ci_regs PASS: the first invocation passed ci_a to ci_e, and a second one on the same netlist (`--netlist build/release/netlist/synth_16_25/spume_core_netlist.v --only ci_e ... link_c --jobs 7`, reusing the verilated harness) passed ci_e to link_c, 13 of 13 in 2,131 s (722 to 1,303 s a run); ci_regs passed in the first invocation after about 2 h 20 min of simulation; ci_wrap was still running when the results were taken and was run again alone (next row) |
+| netlist smoke test, ci_wrap | `flow/netlist_smoke.py --out build/release/netlist --only ci_wrap --jobs 12 --timeout 30000`, clean clone of 475b125 (release 2.1.1 rtl/), beside the same command on the release 2.1 tree and nothing else | PASS in 12,783 s (synthesis 407 s, build 629 s, simulation 11,691 s): 10 frames compared on four ports, 0 with mismatches, delay 5.04678 to 5.04973 slots, 7,200 merged rows and 9.2 million motion decisions equal to the model's, 4.9 million S ring reads with the assertion silent, 39 of 39 host operations; the snapshot assertion is not built into the netlist harness |
 | crossing bounds | `make cdc-bounds` on seed 1 of the release run | PASS, 0 failures over 2,877 paths; largest routed delay 4.66 ns (sys_clk to reg_clk) |
 | four-state run | `sh sim/four_state/run.sh` in `.ci/run` from a fresh clone of 7610ce4 | PASS, 4,455 `pix` cycles with known control outputs, 62.3 us |
 | seed regression | `make seed-regression JOBS=6`, clean clone of 11d3dc8 | PASS, 456 of 456 cells in 42.2 min (record *Seed regression*) |
@@ -110,11 +112,23 @@ top-level run. `channel_regs.v` (238 of 262), `frame_stats.v` (262 of 266),
 `reg_port.v` (143 of 146), `retinex.v` (139 of 141), `detect_filter_ring.v`
 (116 of 117) and `merge.v` (314 of 316) miss the lines they missed before.
 
-The netlist runs are slower than at release 2.1 on this shared machine: 722
-to 1,303 s a short run against 265 to 491 s, and ci_wrap about 3.2 times
-slower (18.6 ms of simulated time in its first 92 minutes, against 6,160 s for
-the whole run at release 2.1). The harness had a whole core. The cause was not
-traced. The syntheses passed the netlist check at all three frame sizes (573,
+The netlist runs of release 2.1.1 took longer than those of release 2.1: 722
+to 1,303 s a short run against 265 to 491 s, and 11,691 s of simulation for
+ci_wrap against 6,160 s. The slowdown is not in the netlist. The release 2.1
+tree (clean clone of 790fc72, the tree of that release's ci_wrap record) ran
+the same command side by side with the 2.1.1 run above, the two started four
+minutes apart on a machine running nothing else, each on a core of its own and
+both sharing the processor's L3 cache. Its ci_wrap passed with the same
+figures in 11,458 s of simulation (synthesis 382 s, build 729 s): 2% faster
+than the 2.1.1 netlist and 1.86 times its own time at release 2.1. Synthesis
+and the Verilator build took about as long as at release 2.1 (399 s and 827
+s), so only the simulation, whose harness steps a large flattened model on one
+core, slowed down. The machine of these runs reports an AMD EPYC processor of
+family 23 with 8 MiB of L3 cache for 15 cores; the processor of the release
+2.1 runs was not recorded, and whether the processor, the shared cache or both
+make the difference was not tested. The short runs of the first 2.1.1
+invocations also shared the machine with the full-length runs. The syntheses
+of those invocations passed the netlist check at all three frame sizes (573,
 578 and 582 s), and the Verilator builds took 982 and 999 s.
 
 The first netlist smoke attempt, on a clean clone of b1b9575, stopped after
