@@ -498,7 +498,8 @@ def main():
     parser.add_argument("--netlist", type=Path, help="simulate this netlist instead of synthesizing one")
     parser.add_argument("--only", nargs="*", help="runs of the CI suite (default: all of them)")
     parser.add_argument("--jobs", type=int, default=4, help="syntheses, compile jobs and simulations at once")
-    parser.add_argument("--timeout", type=float, default=14400.0, help="seconds per simulation")
+    parser.add_argument("--timeout", type=float, default=28800.0,
+                        help="seconds per simulation; ci_wrap alone took 11,691 s at release 2.1.1")
     args = parser.parse_args()
 
     out = args.out.resolve()

@@ -156,8 +156,8 @@ Targets and checks
    those of release 2.1 (ci_wrap 11,691 s against 6,160 s). The release 2.1
    tree's own ci_wrap, run beside it on the same machine, took 11,458 s, so
    the netlist is not the cause; the machine's processor and shared cache are
-   candidates that were not tested. A full netlist smoke
-   test now takes about 3 h 30 min for ci_wrap alone. The netlist under test
+   candidates that were not tested. The netlist smoke test now takes about
+   3 h 30 min for ci_wrap alone, and its default limit is 8 h a simulation. The netlist under test
    keeps the probe's 21 nets, so it differs a little from the shipping
    netlist (51,805 against 51,801 flip-flops and 25,212 against 25,174 LUT4
    at H = 16). The full-length runs were not run on the netlist.
