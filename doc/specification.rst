@@ -477,8 +477,9 @@ at ``e = a + n T``, where ``T`` is the nominal row period (2,200 cycles) and
   the missed count. A sensor clock that pauses for less than the loss threshold
   (2 us, 198 cycles) delays every later line, and this rule lets the flywheel
   follow it at the cost of one substituted row. A pause inside the active words
-  of an S line also substitutes that row, from where the merge overtakes it
-  (Substituted rows).
+  of an S line also substitutes that row when the merge's read overtakes the S
+  ring's count (Substituted rows). A short pause, or one late in the line,
+  leaves the row whole.
 * Ignored: everything else, including miscorrected codes whose tag does not fit.
 
 Row count and frames. The first S line with F set, V clear and row tag 1 sets

@@ -249,9 +249,11 @@ Design weaknesses
     clock monitor).
 22. A ring slot's tag is cleared by the tick of its row, and a line left from
     a frame that no tick followed (before the first frame start, or while
-    black frames run) only by the next frame's L(0) or M(0). If that line is
-    lost as well, the stale line can be merged without a flag: with H = 10 it
-    takes L(0) and L(5) both lost in the first followed frame.
+    black frames run) only by the next frame's L(0) or M(0). A frame taken
+    after a reset or a loss that lacks its L or M frame start is sent black
+    with `NO_RATIO` set (specification, Row flywheel and Sensor loss and
+    return), so no stale line reaches a live row, and one lost start code
+    costs that whole frame.
 23. The receiver's rule for refusing an L line predicts S tags on its own
     slot count (2,475 `sclk` cycles). An S line moved by more than half a
     slot, or a miscorrected start code that flips F or V, can be judged
